@@ -74,3 +74,14 @@ load_ff = 20
 [[goal]]
 figure = "bench_cell_cycles"       # sustained cycles per range-Doppler cell
 max    = 96
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 1,930,440 um2 of synthesized cells and SRAMs at 45% starting utilization in a 3:1 core,
+# on the cell grid, is a 3583.68 x 1194.48 um core and a 3624.00 x 1239.84 um die (4,493,180 um2)
+[[goal]]
+figure = "die_area_um2"
+min    = 4493000
+max    = 4493400
