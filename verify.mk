@@ -71,3 +71,21 @@ ci: model model-selftest bench xcheck xcheck-selftest flow-ci equivalence place 
 signoff: signoff-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/afft -j $(THREADS); status=$$?; \
 	 $(MAKE) --no-print-directory xcheck scan-sim clock-report check-floorplan || exit 1; exit $$status
+
+# ----------------------------------------------------------------------------
+# The kit's extra DRC rules
+# ----------------------------------------------------------------------------
+
+# Routine runs leave the extra rules out; this run takes them, on the same routed GDS, with time-outs
+# long enough for the single-core groups on this die
+EXTRA_DRC_CONFIG := build/configs/afft_extra_drc.toml
+EXTRA_DRC_PATIENCE ?= 12
+
+.PHONY: drc-extra
+drc-extra: signoff-flow
+	@mkdir -p $(dir $(EXTRA_DRC_CONFIG))
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+	    -e 's/^design  = .*/&\npatience = $(EXTRA_DRC_PATIENCE)/' $(SIGNOFF_CONFIG) > $(EXTRA_DRC_CONFIG)
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC_CONFIG)
+	grep -q '^patience = ' $(EXTRA_DRC_CONFIG)
+	$(SIGNOFF) run $(EXTRA_DRC_CONFIG) --only drc --out build/signoff/extra_drc -j $(THREADS)
