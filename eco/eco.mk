@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# eco.mk    Late changes on the routed databases
+# ----------------------------------------------------------------------------
+
+# Each revision is a copy of the base's sources with its patches applied, under build/REVISION/src, its
+# synthesis, and an ECO stage on the routed database that it starts from. The base's sources and flow stay
+# as they are. The copy's vectors come from its own patched model.
+
+ECO_SOURCES      := design.json rtl tb model doc
+ECO_SOURCE_FILES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.rst model/*.py doc/*.rst) scripts/eco_design.py
+# Fill cells within this distance of a new cell are taken out and put back after it is placed, in um
+export ECO_FILL_WINDOW    = 12
+export ECO_INSTANCE_LIMIT = 200
+# Fanout limit of the kit, which binds the clock leaves that new flops join
+export ECO_LEAF_LIMIT     = 8
+
+.PHONY: eco-src eco1 eco2 eco-flow
+
+# $(call eco_revision,NAME,PATCHES,STAGE,START,EXTRA)
+define eco_revision
+$(1)_SRC    := build/$(1)/src
+$(1)_FLOW   := build/$(1)/flow
+$(1)_STAMPS := build/$(1)/flow/stamps
+$(1)_RTL     = $$(addprefix build/$(1)/src/,$$(RTL_BASE_FILES))
+
+$$($(1)_STAMPS)/src.sha256: FORCE $(ECO_SOURCE_FILES) $(2)
+	$$(STAMP)
+$$($(1)_SRC)/design.json: $$($(1)_STAMPS)/src.sha256
+	@echo "eco: $(1) sources with $(2)"
+	@rm -rf $$($(1)_SRC) && mkdir -p $$($(1)_SRC)/tests
+	@cp -r $(ECO_SOURCES) $$($(1)_SRC)/
+	@for patch in $(2); do patch -d $$($(1)_SRC) -p1 -s --no-backup-if-mismatch < $$$$patch || exit 1; done
+	@python3 $$($(1)_SRC)/model/gen_cases.py --out $$($(1)_SRC)/tests/cases > build/$(1)/gen_cases.log
+	@python3 scripts/eco_design.py $$($(1)_SRC)
+
+$$($(1)_RTL): $$($(1)_SRC)/design.json ;
+
+$$($(1)_STAMPS)/synth.sha256: FORCE $$($(1)_RTL) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(STAMPS)/versions.txt
+	$$(STAMP)
+$$($(1)_FLOW)/1_synth.v: $$($(1)_STAMPS)/synth.sha256
+	$$(call synthesis_step,$$($(1)_RTL),$(FLOW_SDC),$$@,$$($(1)_FLOW)/reports/synth,$$($(1)_FLOW)/logs/synth.log)
+
+$$($(1)_STAMPS)/eco.sha256: FORCE $(4)/6_final.odb $(4)/reports/scan_chains.txt $$($(1)_FLOW)/1_synth.v $(3) \
+                             eco/eco_lib.tcl eco/eco.mk $(5) $(CORNER_FILES)
+	$$(STAMP)
+$$($(1)_FLOW)/6_final.odb: $$($(1)_STAMPS)/eco.sha256
+	$$(call router_step,$(3),$$($(1)_FLOW)/logs/eco.log,FLOW_DIR=$$($(1)_FLOW) ECO_START_DB=$(4)/6_final.odb \
+	    ECO_START_CHAINS=$(4)/reports/scan_chains.txt ECO_SYNTH=$$($(1)_FLOW)/1_synth.v ECO_CONES=$(5))
+	@sed -n '/^ECO stage/,/^run time/p' $$($(1)_FLOW)/reports/eco.rpt
+$$($(1)_FLOW)/6_final.def $$($(1)_FLOW)/6_final.v $$($(1)_FLOW)/reports/scan_chains.txt: $$($(1)_FLOW)/6_final.odb ;
+
+$$($(1)_STAMPS)/gds.sha256: private STAMP_VALUES = $$(STREAMER_VERSION)
+$$($(1)_STAMPS)/gds.sha256: FORCE $$($(1)_FLOW)/6_final.def flow/gds.py flow/settings.mk tools/tools.mk
+	$$(STAMP)
+$$($(1)_FLOW)/6_final.gds: $$($(1)_STAMPS)/gds.sha256
+	$$(call stream_step,$$($(1)_FLOW)/6_final.def,$$@,$$($(1)_FLOW)/logs/gds.log)
+
+$(1): $$($(1)_FLOW)/1_synth.v $$($(1)_FLOW)/6_final.def $$($(1)_FLOW)/6_final.gds
+endef
+
+RTL_BASE_FILES = $(RTL_FILES)
+
+# ECO 2's new and changed registers take their logic cones from the patched synthesis
+ECO2_CONES := build/eco2/flow/eco_cones.tcl
+ECO2_TARGETS := u_regs.overflow_clear_strobe u_regs.overflow_seen u_regs.overflow_flag \
+                u_regs.s_axil_rdata[0] u_regs.s_axil_rdata[4]
+
+$(eval $(call eco_revision,eco1,eco/eco1_rounding.patch,eco/eco1_rounding.tcl,build/flow))
+$(eval $(call eco_revision,eco2,eco/eco1_rounding.patch eco/eco2_overflow.patch,eco/eco2_overflow.tcl,build/eco1/flow,$(ECO2_CONES)))
+
+$(ECO2_CONES): build/eco1/flow/6_final.v $(eco2_FLOW)/1_synth.v scripts/eco_cones.py eco/eco.mk
+	python3 scripts/eco_cones.py --base build/eco1/flow/6_final.v --patched $(eco2_FLOW)/1_synth.v \
+	    --scan-flops '$(SCAN_FLOPS)' --registers '$(ECO2_TARGETS)' --prefix eco2 --out $@
+
+eco-src: build/eco1/src/design.json build/eco2/src/design.json
+eco-flow: eco1 eco2

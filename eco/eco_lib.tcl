@@ -1,0 +1,575 @@
+# ----------------------------------------------------------------------------
+# eco_lib.tcl    Edits, placement and routing of a functional ECO
+# ----------------------------------------------------------------------------
+
+# Sourced after setup.tcl and corners.tcl by each ECO stage. The stage loads its start database with
+# eco_start, edits the netlist with the procedures below, and ends with eco_finish, which places the new
+# cells with every other cell locked, routes the touched nets incrementally, fills and writes the outputs.
+
+set ::eco_new_insts   {}
+set ::eco_removed     {}
+set ::eco_touched     [dict create]
+set ::eco_used_spares {}
+set ::eco_chain_moves {}
+set ::eco_started     [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+
+# The database escapes the brackets of a name; the RTL and the synthesized netlist do not
+proc plain_name {name} {
+    string map {\\ ""} $name
+}
+
+proc glob_quote {text} {
+    string map {[ \\[ ] \\] * \\* ? \\?} $text
+}
+
+proc index_registers {} {
+    set ::eco_registers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [plain_name [$inst getName]]
+        set cut [string first {$_} $name]
+        if {$cut > 0} {
+            dict lappend ::eco_registers [string range $name 0 [expr {$cut - 1}]] $inst
+        }
+    }
+}
+
+# The one register instance of an RTL register name
+proc find_register {rtl_name} {
+    if {![dict exists $::eco_registers $rtl_name]} {
+        error "eco: no register $rtl_name"
+    }
+    set found [dict get $::eco_registers $rtl_name]
+    if {[llength $found] != 1} {
+        error "eco: register $rtl_name has [llength $found] instances"
+    }
+    lindex $found 0
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: [$inst getName] has no pin $pin"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "eco: [$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+proc register_output {rtl_name} {
+    pin_net [find_register $rtl_name] Q
+}
+
+# A register's output pin, given a net of its own if it has none
+proc register_pin_net {rtl_name pin} {
+    set inst  [find_register $rtl_name]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: [$inst getName] has no pin $pin"
+    }
+    if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [eco_net [string map {$ _} [regsub {\$_.*} [plain_name [$inst getName]] ""]]_$pin]
+    }
+    $iterm getNet
+}
+
+proc find_cell {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    error "eco: no cell $name"
+}
+
+# The net inside an input port's buffer, or the port's own net
+proc port_net {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "eco: no port $port"
+    }
+    set net [$bterm getNet]
+    set loads [lsearch -all -inline -not [$net getITerms] {}]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return [pin_net $inst X]
+        }
+    }
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Netlist edits
+# ----------------------------------------------------------------------------
+
+proc touch {net} {
+    dict set ::eco_touched [$net getName] $net
+}
+
+proc eco_net {name} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} {
+        error "eco: net $name exists"
+    }
+    touch $net
+    return $net
+}
+
+proc connect_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: [$inst getName] has no pin $pin"
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    touch $net
+}
+
+# A new cell, first placed at the mean of the cells that its nets reach; connections as pin net pairs
+proc eco_cell {name master_name connections} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no cell $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+        error "eco: instance $name exists"
+    }
+    foreach {pin net} $connections {
+        connect_pin $inst $pin $net
+    }
+    global_connect
+    lappend ::eco_new_insts $inst
+    return $inst
+}
+
+# An unused spare of the master at a site, with its tied inputs freed, or NULL
+proc take_spare {site master_name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match spare_${site}_*_$master_name $name] || $inst in $::eco_used_spares} {
+            continue
+        }
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set tie [$iterm getNet]
+            if {[$iterm isInputSignal] && $tie ne "NULL"} {
+                touch $tie
+                $tie setDoNotTouch 0
+                $iterm disconnect
+                $tie setDoNotTouch 1
+            }
+        }
+        lappend ::eco_used_spares $inst
+        return $inst
+    }
+    return NULL
+}
+
+proc use_spare {inst connections} {
+    foreach {pin net} $connections {
+        connect_pin $inst $pin $net
+    }
+    return $inst
+}
+
+proc eco_remove {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            touch $net
+        }
+    }
+    lappend ::eco_removed [$inst getName]
+    odb::dbInst_destroy $inst
+}
+
+# Moves every load of a net except scan inputs to another net
+proc move_loads {from to} {
+    set moved 0
+    foreach iterm [$from getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        connect_pin $inst $pin $to
+        incr moved
+    }
+    return $moved
+}
+
+# The nets of a buffer tree from its root net
+proc buffer_tree {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend nets {*}[buffer_tree [pin_net $inst X]]
+        }
+    }
+    return $nets
+}
+
+# The nets that carry a signal through buffers, delay cells and inverters, each with 1 where it is inverted
+proc polarity_tree {net {inverted 0}} {
+    set tree [dict create [$net getName] [list $net $inverted]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set tree [dict merge $tree [polarity_tree [pin_net $inst X] $inverted]]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set tree [dict merge $tree [polarity_tree [pin_net $inst Y] [expr {!$inverted}]]]
+        }
+    }
+    return $tree
+}
+
+# ----------------------------------------------------------------------------
+# Flops: clock leaf and scan chain
+# ----------------------------------------------------------------------------
+
+# A new scan flop on the clock leaf, reset and scan enable of a reference flop, and inserted into the scan
+# chain right after it
+proc eco_flop {name master_name reference data} {
+    set flop [eco_cell $name $master_name [list \
+        CLK     [pin_net $reference CLK] \
+        RESET_B [pin_net $reference RESET_B] \
+        SCE     [pin_net $reference SCE] \
+        D       $data]]
+    set out [eco_net [string map {$ _} [regsub {\$_.*} $name ""]]]
+    connect_pin $flop Q $out
+
+    # The next flop of the chain reads the reference's output, through buffers if any
+    set next {}
+    foreach {tree_net inverted} [concat {*}[dict values [polarity_tree [pin_net $reference Q]]]] {
+        foreach iterm [$tree_net getITerms] {
+            if {!$inverted && [[$iterm getMTerm] getName] eq "SCD"} {
+                lappend next $iterm $tree_net
+            }
+        }
+    }
+    if {[llength $next] != 2} {
+        error "eco: [$reference getName] feeds [expr {[llength $next] / 2}] scan inputs"
+    }
+    lassign $next next_scan chain_net
+    connect_pin $flop SCD $chain_net
+    connect_pin [$next_scan getInst] SCD $out
+    lappend ::eco_chain_moves [$reference getName] [$flop getName]
+    return $flop
+}
+
+# Sinks of a clock leaf must stay within the fanout limit
+proc check_leaf {net limit} {
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    if {$sinks > $limit} {
+        error "eco: clock leaf [$net getName] has $sinks sinks, more than $limit"
+    }
+    return $sinks
+}
+
+# ----------------------------------------------------------------------------
+# Start and finish
+# ----------------------------------------------------------------------------
+
+proc timing_figures {} {
+    set figures {}
+    foreach corner $::env(REPAIR_CORNERS) {
+        lappend figures $corner [format %.3f [sta::worst_slack -max -scene $corner]] \
+            [format %.3f [sta::worst_slack -min -scene $corner]]
+    }
+    return $figures
+}
+
+proc extract {} {
+    global views
+    extract_parasitics -ext_model_file $views/rcx_patterns.rules -for_timing
+}
+
+proc eco_start {start_db} {
+    global views
+    set macro $::env(MACRO_MASTER)
+    read_lef $views/lef/sg13g2_tech.lef
+    read_lef $views/lef/sg13g2_stdcell.lef
+    read_lef $views/lef/$macro.lef
+    define_corners {*}$::env(REPAIR_CORNERS)
+    foreach corner $::env(REPAIR_CORNERS) {
+        foreach file [corner_liberty $corner] {
+            read_liberty -corner $corner $file
+        }
+    }
+    read_db $start_db
+    set ::clock_tree_built 1
+    read_sdc $::sdc_file
+    set_wire_values
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_propagated_clock [all_clocks]
+
+    extract
+    set ::eco_before [timing_figures]
+
+    set ::eco_start_places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::eco_start_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    index_registers
+}
+
+# Fill cells are taken out only around the new cells, so that the rest of the layout keeps its cells
+proc clear_fill {window} {
+    set block  [ord::get_db_block]
+    set fill   $::env(FILL_CELLS)
+    set reach  [dbu $window]
+    set boxes  {}
+    foreach inst $::eco_new_insts {
+        lassign [$inst getLocation] x y
+        lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $fill} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    return $removed
+}
+
+# Each new cell starts at the mean of the placed cells on its nets; cells that reach only other new cells
+# follow, pass by pass, from those placed before them
+proc seed_locations {} {
+    set waiting $::eco_new_insts
+    set placed {}
+    while {[llength $waiting]} {
+        set next {}
+        set seeded {}
+        foreach inst $waiting {
+            set x 0
+            set y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set other_inst [$other getInst]
+                    if {$other_inst eq $inst || ($other_inst in $::eco_new_insts && $other_inst ni $placed)} {
+                        continue
+                    }
+                    lassign [$other_inst getLocation] other_x other_y
+                    incr x $other_x
+                    incr y $other_y
+                    incr count
+                }
+            }
+            if {$count} {
+                lappend seeded [list $inst [expr {$x / $count}] [expr {$y / $count}]]
+            } else {
+                lappend next $inst
+            }
+        }
+        if {![llength $seeded]} {
+            error "eco: [join [lmap inst $next {$inst getName}] { }] reach no placed cell"
+        }
+        foreach item $seeded {
+            lassign $item inst x y
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend placed $inst
+        }
+        set waiting $next
+    }
+}
+
+proc eco_finish {stage} {
+    global flow_dir
+    set block [ord::get_db_block]
+
+    # Placement of the new cells alone
+    seed_locations
+    set fill_removed [clear_fill $::env(ECO_FILL_WINDOW)]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $::eco_new_insts && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose -report_file_name $flow_dir/reports/eco_placement.rpt
+
+    # Routes of the touched nets
+    set_routing_layers -signal $::env(ROUTE_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX)
+    foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    global_route -start_incremental
+    set rerouted 0
+    dict for {name net} $::eco_touched {
+        if {[$block findNet $name] eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
+    detailed_route \
+        -bottom_routing_layer $::env(SIGNAL_LAYER_MIN) \
+        -top_routing_layer    $::env(SIGNAL_LAYER_MAX) \
+        -output_drc           $flow_dir/reports/eco_route_drc.rpt \
+        -droute_end_iter      64
+    set markers [detailed_route_num_drvs]
+    check_antennas -report_file $flow_dir/reports/eco_antenna.rpt
+    global_connect
+
+    # Outputs, written before extraction as the final stage does
+    save_stage 6_final 1
+    write_verilog -remove_cells $::env(FILL_CELLS) $flow_dir/6_final.v
+
+    extract
+    set after [timing_figures]
+
+    # Start and end compared cell by cell, fill aside
+    set added 0
+    set moved 0
+    set resized 0
+    set fill $::env(FILL_CELLS)
+    set present [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $fill} {
+            continue
+        }
+        set name [$inst getName]
+        dict set present $name 1
+        if {![dict exists $::eco_start_places $name]} {
+            incr added
+            continue
+        }
+        lassign [dict get $::eco_start_places $name] x y start_master
+        lassign [$inst getLocation] now_x now_y
+        if {$x != $now_x || $y != $now_y} {
+            incr moved
+        }
+        if {$master ne $start_master} {
+            incr resized
+        }
+    }
+    set removed 0
+    dict for {name place} $::eco_start_places {
+        if {[lindex $place 2] ni $fill && ![dict exists $present $name]} {
+            incr removed
+        }
+    }
+
+    set report [open $flow_dir/reports/eco.rpt w]
+    puts $report "ECO stage $stage"
+    puts $report ""
+    puts $report [format "%-28s %8d" "cells added" $added]
+    puts $report [format "%-28s %8d" "cells removed" $removed]
+    puts $report [format "%-28s %8d" "cells resized" $resized]
+    puts $report [format "%-28s %8d" "cells moved" $moved]
+    puts $report [format "%-28s %8d" "spare cells used" [llength $::eco_used_spares]]
+    puts $report [format "%-28s %8d" "added or moved" [expr {$added + $moved}]]
+    puts $report [format "%-28s %8d" "fill cells replaced" $fill_removed]
+    puts $report [format "%-28s %8d" "nets rerouted" $rerouted]
+    puts $report [format "%-28s %8d" "router markers" $markers]
+    puts $report ""
+    puts $report [format "%-8s %12s %12s %12s %12s" corner "setup before" "setup after" "hold before" "hold after"]
+    foreach {corner setup_before hold_before} $::eco_before {corner_after setup_after hold_after} $after {
+        puts $report [format "%-8s %12s %12s %12s %12s" $corner $setup_before $setup_after $hold_before $hold_after]
+    }
+    puts $report ""
+    puts $report "spare cells used: [join [lmap inst $::eco_used_spares {$inst getName}] { }]"
+    puts $report "run time [expr {[clock seconds] - $::eco_started}] s"
+    close $report
+
+    set in [open $flow_dir/reports/eco.rpt]
+    puts [read $in]
+    close $in
+
+    if {$added + $moved > $::env(ECO_INSTANCE_LIMIT)} {
+        error "eco: $added added and $moved moved cells, more than $::env(ECO_INSTANCE_LIMIT)"
+    }
+    if {$markers} {
+        error "eco: $markers router markers left"
+    }
+}
+
+# Chain report of the start, with each new flop counted in the chain of its reference
+proc write_chain_report {start_report} {
+    global flow_dir
+    set block [ord::get_db_block]
+    set in [open $start_report]
+    set lines [split [string trimright [read $in]] \n]
+    close $in
+
+    set out [open $flow_dir/reports/scan_chains.txt w]
+    puts $out [lindex $lines 0]
+    foreach line [lrange $lines 1 end] {
+        if {![regexp {^(\d+)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> index clock flops first last]} {
+            error "eco: unreadable chain report line: $line"
+        }
+        # Walk the chain from its first flop, output to scan input, counting flops
+        set inst  [$block findInst $first]
+        set count 0
+        set tail  $first
+        while {$inst ne "NULL"} {
+            incr count
+            set tail [$inst getName]
+            set next NULL
+            foreach {tree_net inverted} [concat {*}[dict values [polarity_tree [pin_net $inst Q]]]] {
+                foreach iterm [$tree_net getITerms] {
+                    if {!$inverted && [[$iterm getMTerm] getName] eq "SCD"} {
+                        set next [$iterm getInst]
+                    }
+                }
+            }
+            set inst $next
+        }
+        if {[plain_name $tail] ne [plain_name $last] && [lsearch -exact $::eco_chain_moves $last] < 0} {
+            error "eco: chain $index ends on $tail, the start report gives $last"
+        }
+        puts $out [format "%-6d %-9s %7d  %s %s" $index $clock $count $first $tail]
+    }
+    close $out
+}
