@@ -179,12 +179,16 @@ $(ROUTED_PICTURE): $(STAMPS)/routed_picture.sha256
 # Checks
 # ----------------------------------------------------------------------------
 
+# The own checks of the routed design take the flow folder of a revision; a late change keeps the base's
+# floorplan
+CHECK_FLOW ?= $(FLOW_DIR)
+
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.mk \
                   --floorplan $(FLOW_DIR)/2_1_floorplan.def
 
 # The routed design, with its scan chains and clock tree
-check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
-	$(FLOORPLAN_CHECK) --placed $(FLOW_DIR)/6_final.def
+check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(CHECK_FLOW)/6_final.def
+	$(FLOORPLAN_CHECK) --placed $(CHECK_FLOW)/6_final.def
 
 # The check must reject, as a fault (exit 1) and not as an input that it cannot read (exit 2), a routed
 # design with one north macro flipped, one with a flop cut out of a scan chain, and the stitched design
@@ -209,16 +213,16 @@ check-floorplan-selftest: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def 
 # Scan shift and clock reports
 # ----------------------------------------------------------------------------
 
-SCAN_SIM_NETLIST ?= $(FLOW_DIR)/6_final.v
-SCAN_SIM_DIR     := $(FLOW_DIR)/scan_sim
+SCAN_SIM_NETLIST ?= $(CHECK_FLOW)/6_final.v
+SCAN_SIM_DIR     := $(CHECK_FLOW)/scan_sim
 CELL_MODELS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 MACRO_MODELS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(MACRO_MASTER).v \
                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-SCAN_SIM = python3 scripts/scan_shift_sim.py --netlist $(SCAN_SIM_NETLIST) --chains $(FLOW_DIR)/reports/scan_chains.txt \
+SCAN_SIM = python3 scripts/scan_shift_sim.py --netlist $(SCAN_SIM_NETLIST) --chains $(CHECK_FLOW)/reports/scan_chains.txt \
            --cells $(CELL_MODELS) --macros $(MACRO_MODELS)
 
 # Every chain must give its pattern back after its length
-scan-sim: $(SCAN_SIM_NETLIST) $(FLOW_DIR)/reports/scan_chains.txt
+scan-sim: $(SCAN_SIM_NETLIST) $(CHECK_FLOW)/reports/scan_chains.txt
 	$(SCAN_SIM) --work $(SCAN_SIM_DIR)/shift
 	$(call simulation_step,$(SCAN_SIM_DIR)/shift/files.f,scan_shift_tb,$(SCAN_SIM_DIR)/shift/sim.log) \
 	    || { tail -12 $(SCAN_SIM_DIR)/shift/sim.log; exit 1; }
@@ -226,7 +230,7 @@ scan-sim: $(SCAN_SIM_NETLIST) $(FLOW_DIR)/reports/scan_chains.txt
 	@test $$(grep -c 'scan shift: chain [0-7] on [a-z_]* passes' $(SCAN_SIM_DIR)/shift/sim.log) -eq 8
 
 # A copy of the netlist with one flop bypassed in chain 3 must fail on that chain, and only there
-scan-sim-selftest: $(SCAN_SIM_NETLIST) $(FLOW_DIR)/reports/scan_chains.txt
+scan-sim-selftest: $(SCAN_SIM_NETLIST) $(CHECK_FLOW)/reports/scan_chains.txt
 	$(SCAN_SIM) --work $(SCAN_SIM_DIR)/cut --cut 3
 	! $(call simulation_step,$(SCAN_SIM_DIR)/cut/files.f,scan_shift_tb,$(SCAN_SIM_DIR)/cut/sim.log)
 	@grep 'scan shift: chain' $(SCAN_SIM_DIR)/cut/sim.log
@@ -237,10 +241,10 @@ scan-sim-selftest: $(SCAN_SIM_NETLIST) $(FLOW_DIR)/reports/scan_chains.txt
 # Insertion, skew and inter-clock slack, one corner a session
 CLOCK_STAGE   ?= 6_final
 CLOCK_CORNERS := slow typ fast
-clock-report: $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/reports/clock_$(corner).rpt)
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_FLOW)/reports/clock_$(corner).rpt)
 
-$(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/$(CLOCK_STAGE).odb scripts/clock_report.tcl $(CORNER_FILES) $(TIMING_SDC)
-	$(call router_step,scripts/clock_report.tcl,$(LOGS)/clock_$*.log,CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$* CLOCK_REPORT=$@)
+$(CHECK_FLOW)/reports/clock_%.rpt: $(CHECK_FLOW)/$(CLOCK_STAGE).odb scripts/clock_report.tcl $(CORNER_FILES) $(TIMING_SDC)
+	$(call router_step,scripts/clock_report.tcl,$(CHECK_FLOW)/logs/clock_$*.log,FLOW_DIR=$(CHECK_FLOW) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$* CLOCK_REPORT=$@)
 
 equivalence: $(FLOW_DIR)/3_1_place_global.odb
 	$(call equivalence_step,$(RTL_FILES),$(FLOW_DIR)/3_1_place_global.v,$(FLOW_DIR)/reports/synth/stages,$(FLOW_DIR)/equivalence)
@@ -251,3 +255,7 @@ equivalence-final: $(FLOW_DIR)/6_final.v
 
 early: $(FLOW_DIR)/3_2_place_detail.def
 	$(call early_step,$(SIGNOFF_CONFIG),$<,build/signoff-early)
+
+# Late changes and hand-off views, after the base flow whose files they start from
+include eco/eco.mk
+include handoff.mk

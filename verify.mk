@@ -35,25 +35,30 @@ bench:
 # Four-state reset check
 # ----------------------------------------------------------------------------
 
-$(VERIFY_DIR)/xcheck.f: design.json tb/afft_xcheck_tb.sv
+# A revision's copy gives its own design description and check bench
+XCHECK_DESIGN ?= design.json
+XCHECK_BENCH  ?= tb/afft_xcheck_tb.sv
+XCHECK_DIR    ?= $(VERIFY_DIR)
+
+$(XCHECK_DIR)/xcheck.f: $(XCHECK_DESIGN) $(XCHECK_BENCH)
 	@mkdir -p $(@D)
-	@{ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
-	   echo tb/afft_xcheck_tb.sv; \
+	@{ python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(XCHECK_DESIGN); \
+	   echo $(XCHECK_BENCH); \
 	   echo $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
 	   echo $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v; \
 	   echo $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v; \
 	   echo "-v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; } > $@
 
-xcheck: $(VERIFY_DIR)/xcheck.f
-	$(call four_state_step,$<,afft_xcheck_tb,,$(VERIFY_DIR)/xcheck.log)
+xcheck: $(XCHECK_DIR)/xcheck.f
+	$(call four_state_step,$<,afft_xcheck_tb,,$(XCHECK_DIR)/xcheck.log)
 
 # Without a reset the flops stay unknown, and the check must say so
-xcheck-selftest: $(VERIFY_DIR)/xcheck.f
+xcheck-selftest: $(XCHECK_DIR)/xcheck.f
 	! $(MAKE) --no-print-directory xcheck-broken
 	@echo "xcheck-selftest: a design left without reset fails the check"
 
-xcheck-broken: $(VERIFY_DIR)/xcheck.f
-	$(call four_state_step,$<,afft_xcheck_tb,+no_reset,$(VERIFY_DIR)/xcheck_broken.log)
+xcheck-broken: $(XCHECK_DIR)/xcheck.f
+	$(call four_state_step,$<,afft_xcheck_tb,+no_reset,$(XCHECK_DIR)/xcheck_broken.log)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -66,11 +71,22 @@ ci: model model-selftest bench xcheck xcheck-selftest flow-ci equivalence place 
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the level to GDS and runs the sign-off command and the project's own checks; outside CI.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
-signoff: signoff-flow
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/afft -j $(THREADS); status=$$?; \
-	 $(MAKE) --no-print-directory xcheck scan-sim clock-report check-floorplan || exit 1; exit $$status
+# Rebuilds the base revision and both late changes to GDS, and runs the sign-off command and the project's
+# own checks on each revision, every one even after a failure; outside CI. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_REVISIONS := afft:build/flow:. afft_eco1:build/eco1/flow:build/eco1/src afft_eco2:build/eco2/flow:build/eco2/src
+
+define signoff_revision
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1) -j $(THREADS) || status=1; \
+	 $(MAKE) --no-print-directory xcheck scan-sim clock-report check-floorplan CHECK_FLOW=$(2) \
+	     XCHECK_DESIGN=$(3)/design.json XCHECK_BENCH=$(3)/tb/afft_xcheck_tb.sv XCHECK_DIR=build/verify/$(1) || status=1; \
+	 echo "signoff: $(1) done, status so far $$status";
+endef
+
+signoff: signoff-flow eco-flow
+	@status=0; \
+	 $(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_revision,$(word 1,$(subst :, ,$(revision))),$(word 2,$(subst :, ,$(revision))),$(word 3,$(subst :, ,$(revision))))) \
+	 exit $$status
 
 # ----------------------------------------------------------------------------
 # The kit's extra DRC rules
@@ -89,3 +105,34 @@ drc-extra: signoff-flow
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_CONFIG)
 	grep -q '^patience = ' $(EXTRA_DRC_CONFIG)
 	$(SIGNOFF) run $(EXTRA_DRC_CONFIG) --only drc --out build/signoff/extra_drc -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Supply margin against the parent's strap pitch
+# ----------------------------------------------------------------------------
+
+# Static IR drop of the routed base revision with the parent's straps at each pitch, for the integration notes.
+# A pitch whose drop exceeds the limit fails its check, which is the figure sought, so the sweep fails
+# only where a report or its drop figure is missing.
+IR_PITCHES ?= 100 200 400 600 800 1200
+IR_DIR     := build/signoff/ir_sweep
+
+.PHONY: ir-sweep
+ir-sweep: $(foreach pitch,$(IR_PITCHES),$(IR_DIR)/pitch_$(pitch).txt)
+	@cat $^
+
+build/configs/afft_feeds_%.toml: build/flow/6_final.def scripts/power_feeds.py
+	@mkdir -p $(@D)
+	python3 scripts/power_feeds.py --def $< --layer $(SUPPLY_LAYER_TOP) --pitch $* --out $@
+
+build/configs/afft_ir_%.toml: signoff/afft.toml build/configs/afft_feeds_%.toml
+	sed 's|"signoff/afft_feeds.toml"|"build/configs/afft_feeds_$*.toml"|' $< > $@
+	grep -q '"build/configs/afft_feeds_$*.toml"' $@
+
+$(IR_DIR)/pitch_%.txt: build/configs/afft_ir_%.toml signoff-flow
+	@mkdir -p $(@D)
+	-$(SIGNOFF) run $< --only ir --out $(IR_DIR)/run_$* -j $(THREADS) > $(IR_DIR)/run_$*.log 2>&1
+	python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["ir"]; \
+	    drops = {item["name"]: item["text"] for item in check["items"] if item["name"].startswith("drop/")}; \
+	    assert len(drops) == 2, drops; \
+	    print(f"pitch $* um: " + "; ".join(f"{name} {text}" for name, text in sorted(drops.items())))' \
+	    $(IR_DIR)/run_$*/report.json > $@
