@@ -64,7 +64,7 @@ xcheck-broken: $(XCHECK_DIR)/xcheck.f
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model model-selftest bench xcheck xcheck-selftest flow-ci equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest
+ci: model model-selftest bench eco-bench xcheck xcheck-selftest flow-ci equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # ----------------------------------------------------------------------------

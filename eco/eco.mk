@@ -48,6 +48,11 @@ $$($(1)_FLOW)/6_final.odb: $$($(1)_STAMPS)/eco.sha256
 	    ECO_START_CHAINS=$(4)/reports/scan_chains.txt ECO_SYNTH=$$($(1)_FLOW)/1_synth.v ECO_CONES=$(5))
 	@sed -n '/^ECO stage/,/^run time/p' $$($(1)_FLOW)/reports/eco.rpt
 $$($(1)_FLOW)/6_final.def $$($(1)_FLOW)/6_final.v $$($(1)_FLOW)/reports/scan_chains.txt: $$($(1)_FLOW)/6_final.odb ;
+$$($(1)_FLOW)/reports/eco_changes.txt: $$($(1)_FLOW)/6_final.odb ;
+
+# The frozen check's exceptions are committed, and a rebuild that changes them shows in the diff
+signoff/afft_$(1)_except.toml: $$($(1)_FLOW)/reports/eco_changes.txt scripts/eco_except.py
+	python3 scripts/eco_except.py --changes $$< --name afft_$(1) --out $$@
 
 $$($(1)_STAMPS)/gds.sha256: private STAMP_VALUES = $$(STREAMER_VERSION)
 $$($(1)_STAMPS)/gds.sha256: FORCE $$($(1)_FLOW)/6_final.def flow/gds.py flow/settings.mk tools/tools.mk
@@ -55,7 +60,7 @@ $$($(1)_STAMPS)/gds.sha256: FORCE $$($(1)_FLOW)/6_final.def flow/gds.py flow/set
 $$($(1)_FLOW)/6_final.gds: $$($(1)_STAMPS)/gds.sha256
 	$$(call stream_step,$$($(1)_FLOW)/6_final.def,$$@,$$($(1)_FLOW)/logs/gds.log)
 
-$(1): $$($(1)_FLOW)/1_synth.v $$($(1)_FLOW)/6_final.def $$($(1)_FLOW)/6_final.gds
+$(1): $$($(1)_FLOW)/1_synth.v $$($(1)_FLOW)/6_final.def $$($(1)_FLOW)/6_final.gds signoff/afft_$(1)_except.toml
 endef
 
 RTL_BASE_FILES = $(RTL_FILES)
@@ -74,3 +79,8 @@ $(ECO2_CONES): build/eco1/flow/6_final.v $(eco2_FLOW)/1_synth.v scripts/eco_cone
 
 eco-src: build/eco1/src/design.json build/eco2/src/design.json
 eco-flow: eco1 eco2
+
+# The changed revision's patches must apply and its testbench pass, in CI
+.PHONY: eco-bench
+eco-bench: build/eco2/src/design.json
+	$(SIGNOFF) run signoff/afft_eco2.toml --only lock,design,bench --out $(VERIFY_DIR)/eco2 -j $(THREADS)

@@ -21,20 +21,23 @@ foreach butterfly {0 1} {
         set low  [register_output $prefix\[0\]]
         set next [register_output $prefix\[1\]]
 
-        # The shift as the low bit's loads see it, in either polarity, the true one first
+        # The stage shift from the net of its buffer tree nearest the low bit's register that has room for
+        # another load, in either polarity
+        lassign [[[$low getFirstOutput] getInst] getLocation] low_x low_y
         set shift {}
-        foreach iterm [$low getITerms] {
-            foreach input [[$iterm getInst] getITerms] {
-                set net [$input getNet]
-                if {[$input isInputSignal] && $net ne "NULL" && [dict exists $shift_tree [$net getName]]} {
-                    lappend shift [dict get $shift_tree [$net getName]]
-                }
+        dict for {tree_name entry} $shift_tree {
+            lassign $entry tree_net polarity
+            set sinks [expr {[llength [$tree_net getITerms]] - 1}]
+            if {$sinks >= $::env(ECO_LEAF_LIMIT)} {
+                continue
             }
+            lassign [[[$tree_net getFirstOutput] getInst] getLocation] x y
+            lappend shift [list $tree_net $polarity [expr {abs($x - $low_x) + abs($y - $low_y)}]]
         }
         if {$shift eq {}} {
-            error "eco: no load of [$low getName] reads the stage shift"
+            error "eco: no net of the stage shift has room for another load"
         }
-        lassign [lindex [lsort -integer -index 1 $shift] 0] shift inverted
+        lassign [lindex [lsort -integer -index 2 $shift] 0] shift inverted
 
         set name    eco1_${butterfly}_$part
         set rounded [eco_net ${name}_low]
@@ -69,5 +72,6 @@ foreach butterfly {0 1} {
     }
 }
 
+fix_fanout eco1 $::env(ECO_LEAF_LIMIT) sg13g2_buf_2
 eco_finish eco1_rounding
 write_chain_report $::env(ECO_START_CHAINS)

@@ -42,7 +42,11 @@ set ::eco_reference [dict create \
 # Cones of the patched synthesis
 # ----------------------------------------------------------------------------
 
+# Cells of the cones take the spare gates beside the status flags first
+set ::eco_spare_site status
 source $::env(ECO_CONES)
+unset ::eco_spare_site
+fix_fanout eco2 $::env(ECO_LEAF_LIMIT) sg13g2_buf_2
 
 dict for {name reference} $::eco_reference {
     set clock_leaf [pin_net [find_register $reference] CLK]

@@ -11,6 +11,7 @@ set ::eco_removed     {}
 set ::eco_touched     [dict create]
 set ::eco_used_spares {}
 set ::eco_chain_moves {}
+set ::eco_new_flops   {}
 set ::eco_started     [clock seconds]
 
 # ----------------------------------------------------------------------------
@@ -139,8 +140,15 @@ proc connect_pin {inst pin net} {
     touch $net
 }
 
-# A new cell, first placed at the mean of the cells that its nets reach; connections as pin net pairs
+# A new cell, first placed at the mean of the cells that its nets reach; connections as pin net pairs. Where
+# the stage names a spare site, a free spare of the same cell there is used instead.
 proc eco_cell {name master_name connections} {
+    if {[info exists ::eco_spare_site]} {
+        set spare [take_spare $::eco_spare_site $master_name]
+        if {$spare ne "NULL"} {
+            return [use_spare $spare $connections]
+        }
+    }
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
@@ -247,6 +255,82 @@ proc polarity_tree {net {inverted 0}} {
     return $tree
 }
 
+# The net of a signal's buffer tree, in its own polarity, that is nearest a point and has room for more
+# loads within the fanout limit
+proc roomy_net {net limit x y {count 1}} {
+    set root $net
+    while {1} {
+        set driver [$root getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+            break
+        }
+        set root [pin_net [$driver getInst] A]
+    }
+    set best {}
+    foreach {name entry} [polarity_tree $root] {
+        lassign $entry tree_net inverted
+        set sinks [expr {[llength [$tree_net getITerms]] - ([$tree_net getFirstOutput] eq "NULL" ? 0 : 1)}]
+        if {$inverted || $sinks + $count > $limit} {
+            continue
+        }
+        set driver [$tree_net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set distance [expr {1 << 40}]
+        } else {
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        }
+        lappend best [list $tree_net $distance]
+    }
+    if {$best eq {}} {
+        error "eco: no net of [$net getName]'s tree has room for $count more loads"
+    }
+    lindex [lsort -integer -index 1 $best] 0 0
+}
+
+# Where the new loads take a net over the fanout limit, they move behind a buffer of their own, so that
+# the net's old loads keep their timing
+proc fix_fanout {prefix limit master} {
+    set count 0
+    dict for {name net} $::eco_touched {
+        if {[[ord::get_db_block] findNet $name] eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+            expr {[$iterm isOutputSignal] ? "" : $iterm}}] {}]
+        if {[llength $loads] <= $limit || "CLK" in [lmap iterm $loads {[$iterm getMTerm] getName}]} {
+            continue
+        }
+        set moving [lsearch -all -inline -not [lmap iterm $loads {
+            expr {[$iterm getInst] in [concat $::eco_new_insts $::eco_used_spares] ? $iterm : ""}}] {}]
+        # A net that is full already hands its new loads to another net of its tree that has room
+        set driver [$net getFirstOutput]
+        if {[llength $loads] - [llength $moving] + 1 > $limit && $driver ne "NULL"} {
+            lassign [[$driver getInst] getLocation] x y
+            set other [roomy_net $net $limit $x $y [llength $moving]]
+            foreach iterm $moving {
+                connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $other
+            }
+            puts "eco: [llength $moving] new loads of $name moved to [$other getName] of the same tree"
+            continue
+        }
+        if {[llength $loads] - [llength $moving] + 1 > $limit || [llength $moving] > $limit} {
+            error "eco: net $name has [llength $loads] loads, [llength $moving] of them new"
+        }
+        set buffered [eco_net ${prefix}_fanout[incr count]]
+        foreach iterm $moving {
+            connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $buffered
+        }
+        eco_cell ${prefix}_fanout${count}_buffer $master [list A $net X $buffered]
+        puts "eco: [llength $moving] new loads of $name moved behind a buffer"
+    }
+    return $count
+}
+
 # ----------------------------------------------------------------------------
 # Flops: clock leaf and scan chain
 # ----------------------------------------------------------------------------
@@ -254,10 +338,12 @@ proc polarity_tree {net {inverted 0}} {
 # A new scan flop on the clock leaf, reset and scan enable of a reference flop, and inserted into the scan
 # chain right after it
 proc eco_flop {name master_name reference data} {
+    lassign [$reference getLocation] x y
+    set limit $::env(ECO_LEAF_LIMIT)
     set flop [eco_cell $name $master_name [list \
         CLK     [pin_net $reference CLK] \
-        RESET_B [pin_net $reference RESET_B] \
-        SCE     [pin_net $reference SCE] \
+        RESET_B [roomy_net [pin_net $reference RESET_B] $limit $x $y] \
+        SCE     [roomy_net [pin_net $reference SCE] $limit $x $y] \
         D       $data]]
     set out [eco_net [string map {$ _} [regsub {\$_.*} $name ""]]]
     connect_pin $flop Q $out
@@ -278,6 +364,7 @@ proc eco_flop {name master_name reference data} {
     connect_pin $flop SCD $chain_net
     connect_pin [$next_scan getInst] SCD $out
     lappend ::eco_chain_moves [$reference getName] [$flop getName]
+    lappend ::eco_new_flops [$flop getName]
     return $flop
 }
 
@@ -526,6 +613,17 @@ proc eco_finish {stage} {
     set in [open $flow_dir/reports/eco.rpt]
     puts [read $in]
     close $in
+
+    # The start cells that the frozen check will find changed: added flops join the clock tree, and the
+    # old cones' cells are removed
+    set changes [open $flow_dir/reports/eco_changes.txt w]
+    foreach name $::eco_new_flops {
+        puts $changes "added_flop [plain_name $name]"
+    }
+    foreach name $::eco_removed {
+        puts $changes "removed [plain_name $name]"
+    }
+    close $changes
 
     if {$added + $moved > $::env(ECO_INSTANCE_LIMIT)} {
         error "eco: $added added and $moved moved cells, more than $::env(ECO_INSTANCE_LIMIT)"

@@ -2,7 +2,8 @@
 # afft_eco1.toml    Sign-off configuration of afft with ECO 1 (rounding)
 # ----------------------------------------------------------------------------
 
-include = ["signoff/afft.limits.toml", "signoff/afft_feeds.toml", "signoff/afft_block.toml"]
+include = ["signoff/afft.limits.toml", "signoff/afft_feeds.toml", "signoff/afft_block.toml",
+           "signoff/afft_eco1_except.toml"]
 design  = "build/eco1/src/design.json"
 
 [files]

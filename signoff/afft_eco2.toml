@@ -2,7 +2,8 @@
 # afft_eco2.toml    Sign-off configuration of afft with ECO 1 and ECO 2 (overflow flag)
 # ----------------------------------------------------------------------------
 
-include = ["signoff/afft.limits.toml", "signoff/afft_feeds.toml", "signoff/afft_block.toml"]
+include = ["signoff/afft.limits.toml", "signoff/afft_feeds.toml", "signoff/afft_block.toml",
+           "signoff/afft_eco2_except.toml"]
 design  = "build/eco2/src/design.json"
 
 [files]
