@@ -352,8 +352,11 @@ re-read gap to 4, so the loop of Section 6.4 would not fit, and the former and f
 samples a cycle. That setting is not designed.
 
 Every flop of the working store has a clock gate per entry, which replaces the write-enable multiplexers. The FFT
-engine, the former and the corner-turn read run behind clock gates that the formatter's freeze closes. Clock gates are
-``sg13g2_slgcp_1`` behind ``afft_clock_gate``, with ``scan_en`` on the test enable.
+engine, the former and the corner-turn read run behind clock gates that the formatter's freeze closes. The former's
+beat pipeline has a further gate, which is open only while the pipeline holds a beat (one being issued, or one in the
+lookup, gather or output stage) and the first beat of a cell is not waiting for the FFT. The gate is therefore closed
+in every cycle in which the pipeline holds no beat, and the pipeline's flops take no clock edge while the former is
+idle. Clock gates are ``sg13g2_slgcp_1`` behind ``afft_clock_gate``, with ``scan_en`` on the test enable.
 
 12. Late Changes
 ================
