@@ -64,7 +64,7 @@ xcheck-broken: $(XCHECK_DIR)/xcheck.f
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model model-selftest bench eco-bench xcheck xcheck-selftest flow-ci equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest
+ci: model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-check-selftest flow-ci equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # ----------------------------------------------------------------------------
@@ -78,8 +78,10 @@ SIGNOFF_REVISIONS := afft:build/flow:. afft_eco1:build/eco1/flow:build/eco1/src 
 
 define signoff_revision
 	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1) -j $(THREADS) || status=1; \
-	 $(MAKE) --no-print-directory xcheck scan-sim clock-report check-floorplan CHECK_FLOW=$(2) \
-	     XCHECK_DESIGN=$(3)/design.json XCHECK_BENCH=$(3)/tb/afft_xcheck_tb.sv XCHECK_DIR=build/verify/$(1) || status=1; \
+	 $(MAKE) --no-print-directory xcheck gate-check scan-sim clock-report check-floorplan CHECK_FLOW=$(2) \
+	     XCHECK_DESIGN=$(3)/design.json XCHECK_BENCH=$(3)/tb/afft_xcheck_tb.sv XCHECK_DIR=build/verify/$(1) \
+	     GATE_CHECK_DESIGN=$(3)/design.json GATE_CHECK_TB=$(3)/tb/afft_tb.sv \
+	     GATE_CHECK_DIR=build/verify/$(1)/gate_check || status=1; \
 	 echo "signoff: $(1) done, status so far $$status";
 endef
 
@@ -113,7 +115,7 @@ drc-extra: signoff-flow
 # Static IR drop of the routed base revision with the parent's straps at each pitch, for the integration notes.
 # A pitch whose drop exceeds the limit fails its check, which is the figure sought, so the sweep fails
 # only where a report or its drop figure is missing.
-IR_PITCHES ?= 100 200 400 600 800 1200
+IR_PITCHES ?= 100 200 400 600 800 1200 1600
 IR_DIR     := build/signoff/ir_sweep
 
 .PHONY: ir-sweep
@@ -128,7 +130,7 @@ build/configs/afft_ir_%.toml: signoff/afft.toml build/configs/afft_feeds_%.toml
 	sed 's|"signoff/afft_feeds.toml"|"build/configs/afft_feeds_$*.toml"|' $< > $@
 	grep -q '"build/configs/afft_feeds_$*.toml"' $@
 
-$(IR_DIR)/pitch_%.txt: build/configs/afft_ir_%.toml signoff-flow
+$(IR_DIR)/pitch_%.txt: build/configs/afft_ir_%.toml build/flow/6_final.def build/flow/6_final.gds | signoff-flow
 	@mkdir -p $(@D)
 	-$(SIGNOFF) run $< --only ir --out $(IR_DIR)/run_$* -j $(THREADS) > $(IR_DIR)/run_$*.log 2>&1
 	python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["ir"]; \
@@ -136,3 +138,82 @@ $(IR_DIR)/pitch_%.txt: build/configs/afft_ir_%.toml signoff-flow
 	    assert len(drops) == 2, drops; \
 	    print(f"pitch $* um: " + "; ".join(f"{name} {text}" for name, text in sorted(drops.items())))' \
 	    $(IR_DIR)/run_$*/report.json > $@
+
+# ----------------------------------------------------------------------------
+# Former clock gate check
+# ----------------------------------------------------------------------------
+
+# The check file reaches inside the design, which the sign-off's bench must not do, so it runs here. A
+# revision's copy gives its own design description and bench, and the check file and the cell model are
+# taken from the bench's folder.
+GATE_CHECK_DESIGN ?= design.json
+GATE_CHECK_TB     ?= tb/afft_tb.sv
+GATE_CHECK_DIR    ?= $(VERIFY_DIR)/gate_check
+GATE_MUTANT_DIR   ?= $(VERIFY_DIR)/gate_check_mutant
+
+GATE_CHECK_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GATE_CHECK_DESIGN))
+GATE_CHECK_BENCH   = $(dir $(GATE_CHECK_TB))afft_cell_models.sv $(GATE_CHECK_TB) $(dir $(GATE_CHECK_TB))afft_tb_gate_check.sv
+GATE_CHECK_SRAM   := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+GATE_CHECK_PERIOD := +period_ns=8.333
+GATE_CHECK_LIMIT  := 120
+
+.PHONY: gate-check gate-check-selftest
+
+# The C++ compile of the bench's main initial block takes most of the build, so it is built with -Og,
+# which takes about 30 s against 80 s at the default -Os and runs as fast.
+GATE_CHECK_OPT := OPT_FAST=-Og OPT_SLOW=-O0 OPT_GLOBAL=-Og
+
+# $(call gate_check_build,RTL,FOLDER)
+define gate_check_build
+	@rm -rf $(2)/obj && mkdir -p $(2)
+	@echo "verilator: afft_tb with the gate check in $(2)"
+	@verilator --binary --timing -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module afft_tb --Mdir $(2)/obj -o afft_tb -j $(THREADS) -MAKEFLAGS "$(GATE_CHECK_OPT)" \
+	    $(GATE_CHECK_SRAM) $(1) $(GATE_CHECK_BENCH) > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+# $(call gate_check_run,FOLDER,PLUSARGS,LOG), with the bench's last line in $last. Verilator's closing
+# lines start with a dash and are skipped.
+gate_check_run = timeout $(GATE_CHECK_LIMIT) $(1)/obj/afft_tb $(2) $(GATE_CHECK_PERIOD) +verilator+quiet > $(3) 2>&1; \
+                 last=$$(grep -v '^- ' $(3) | tail -n 1)
+
+$(GATE_CHECK_DIR)/obj/afft_tb: $(GATE_CHECK_DESIGN) $(GATE_CHECK_RTL) $(GATE_CHECK_BENCH) verify.mk
+	$(call gate_check_build,$(GATE_CHECK_RTL),$(GATE_CHECK_DIR))
+
+# Every run of the design description must end in BENCH PASS with the gate check on
+gate-check: $(GATE_CHECK_DIR)/obj/afft_tb
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(GATE_CHECK_DESIGN) > $(GATE_CHECK_DIR)/runs.txt
+	@test -s $(GATE_CHECK_DIR)/runs.txt
+	@runs=0; passed=0; \
+	 while IFS= read -r plusargs; do \
+	     log=$(GATE_CHECK_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '__').log; \
+	     runs=$$((runs + 1)); \
+	     $(call gate_check_run,$(GATE_CHECK_DIR),$$plusargs,$$log); \
+	     grep -q 'former clock gate check on' $$log || last="$${last:-no output}, gate check not on"; \
+	     if [ "$$last" = "BENCH PASS" ]; then passed=$$((passed + 1)); else echo "gate-check: $$plusargs: $${last:-no output}"; fi; \
+	 done < $(GATE_CHECK_DIR)/runs.txt; \
+	 echo "gate-check: $$passed of $$runs runs pass"; \
+	 [ $$runs -gt 0 ] && [ $$passed -eq $$runs ]
+
+# The mutant that the sign-off's mutant check leaves alive, gather_valid stuck at 1 in the former's
+# output_valid, must fail the smoke run on the gate check
+GATE_MUTANT_FILE := afft_array_former.sv
+GATE_MUTANT_LINE := 298
+GATE_MUTANT_RTL   = $(addprefix $(GATE_MUTANT_DIR)/rtl/,$(notdir $(GATE_CHECK_RTL)))
+GATE_MUTANT_TEXT := the former's pipeline clock gate has enable 1 while staging rows
+
+$(GATE_MUTANT_DIR)/obj/afft_tb: $(GATE_CHECK_DESIGN) $(GATE_CHECK_RTL) $(GATE_CHECK_BENCH) verify.mk
+	@rm -rf $(GATE_MUTANT_DIR)/rtl && mkdir -p $(GATE_MUTANT_DIR)/rtl
+	@cp $(GATE_CHECK_RTL) $(GATE_MUTANT_DIR)/rtl/
+	sed -i '$(GATE_MUTANT_LINE)s/<= gather_valid & ~gather_scan;/<= 1'"'"'b1 \& ~gather_scan;/' $(GATE_MUTANT_DIR)/rtl/$(GATE_MUTANT_FILE)
+	@sed -n '$(GATE_MUTANT_LINE)p' $(GATE_MUTANT_DIR)/rtl/$(GATE_MUTANT_FILE) | grep -q "output_valid *<= 1'b1 & ~gather_scan;" \
+	    || { echo "gate-check-selftest: line $(GATE_MUTANT_LINE) of $(GATE_MUTANT_FILE) did not change"; exit 1; }
+	$(call gate_check_build,$(GATE_MUTANT_RTL),$(GATE_MUTANT_DIR))
+
+gate-check-selftest: $(GATE_MUTANT_DIR)/obj/afft_tb
+	@$(call gate_check_run,$(GATE_MUTANT_DIR),+test=smoke,$(GATE_MUTANT_DIR)/smoke.log); \
+	 case "$$last" in \
+	     "BENCH FAIL"*"$(GATE_MUTANT_TEXT)"*) echo "gate-check-selftest: the mutant fails the smoke run on the gate check";; \
+	     *) echo "gate-check-selftest: the mutant was not caught: $${last:-no output}"; exit 1;; \
+	 esac
