@@ -48,6 +48,27 @@ Pitch of one rail's straps      100 um
 Via stack to TopMetal1          at every crossing of a strap of its own net
 =============================== ===========================================
 
+The sign-off of both revisions uses these feed points. The static drop of the routed base revision at sparser SoC
+straps is given in the following table, from the sign-off command's IR check with the workload's activity (run 07).
+The first rail's straps lie a quarter pitch and the second rail's three quarters of a pitch from the south edge of the
+die, so at 1,600 um one strap of each rail crosses the block, VDD at 400 um and VSS at 1,200 um.
+
+========= ============== ============== ============
+Pitch um  Feed points    VDD drop %     VSS drop %
+========= ============== ============== ============
+100       611, 576       0.092          0.078
+200       282, 288       0.093          0.084
+400       141, 144       0.138          0.124
+600       94, 96         0.172          0.177
+800       94, 48         0.258          0.290
+1,200     47, 48         0.465          0.502
+1,600     47, 48         0.371          0.752
+========= ============== ============== ============
+
+The block therefore accepts a pitch of up to 1,600 um for each rail, that is one TopMetal2 strap of each rail across
+its height, within its 3% per rail. The drop then depends on where the strap crosses, and the figures hold for the
+positions given. A pitch above 1,650 um can leave a rail with no strap across the block at these offsets.
+
 5. Timing at the Ports
 ======================
 
