@@ -187,7 +187,7 @@ gate-check: $(GATE_CHECK_DIR)/obj/afft_tb
 	@test -s $(GATE_CHECK_DIR)/runs.txt
 	@runs=0; passed=0; \
 	 while IFS= read -r plusargs; do \
-	     log=$(GATE_CHECK_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '__').log; \
+	     log=$(GATE_CHECK_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =/' '___').log; \
 	     runs=$$((runs + 1)); \
 	     $(call gate_check_run,$(GATE_CHECK_DIR),$$plusargs,$$log); \
 	     grep -q 'former clock gate check on' $$log || last="$${last:-no output}, gate check not on"; \

@@ -313,10 +313,10 @@ index fcc4a34..e3ab148 100644
          low     = rounded[17] & ~(rounded[16] & rounded[15]);
          if (high) begin
 diff --git a/tb/README.rst b/tb/README.rst
-index 722452e..c7a8ca3 100644
+index 7a700a0..901edf4 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -51,12 +51,12 @@ The following protocol and status checks run throughout.
+@@ -58,12 +58,12 @@ The following protocol and status checks run throughout.
  3. Run List
  ===========
  
@@ -331,7 +331,7 @@ index 722452e..c7a8ca3 100644
  random         ``+test=random``
  stalls         ``+test=stalls +seed=3``
  workload       ``+test=workload``
-@@ -68,12 +68,14 @@ r1_frames      ``+test=r1_frames``            R1
+@@ -75,12 +75,14 @@ r1_frames      ``+test=r1_frames``            R1
  r2_commit      ``+test=r2_commit +seed=9``    R2
  r3_r9          ``+test=r3_r9``                R3, R9
  r4_events      ``+test=r4_events +seed=11``   R4
@@ -347,7 +347,7 @@ index 722452e..c7a8ca3 100644
  
  3.2 random
  ----------
-@@ -161,6 +163,26 @@ event of each flag on an ``axil_clk`` rising edge and one between two give the f
+@@ -168,6 +170,26 @@ event of each flag on an ``axil_clk`` rising edge and one between two give the f
  A W1C of the flag then meets a set in the clear's first ``clk`` cycle (flag kept, irq stays high), one cycle before it
  (flag cleared) and in its second ``clk`` cycle (flag kept). At the end DONE and ERROR clear in one W1C.
  

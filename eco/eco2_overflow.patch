@@ -277,10 +277,10 @@ index ef2e4a1..c293402 100644
                  default:     read_value = 32'd0;
              endcase
 diff --git a/tb/README.rst b/tb/README.rst
-index c7a8ca3..4729088 100644
+index 901edf4..ab5f6dc 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -44,9 +44,11 @@ The following protocol and status checks run throughout.
+@@ -46,7 +46,7 @@ The following protocol and status checks run throughout.
  * ``s_axis_tready`` and ``m_axis_tvalid`` are low during a core reset, and the AXI4-Lite ready and valid outputs and
    ``irq`` during a register reset, from the third edge of the domain's clock that sees the pin low.
  * Every read of a read-write register returns what the bench last wrote, masked to its fields. Unmapped addresses
@@ -288,12 +288,17 @@ index c7a8ca3..4729088 100644
 +  and the reserved bits [31:5] of ``STATUS`` read 0, and ``ID`` reads 0x4146_0101.
  * ``STATUS`` DONE, ERROR, PENDING and BUSY, and ``irq``, follow the events that the bench expects, once no event
    has come for 16 ``clk`` cycles.
+ * In a build that adds ``tb/afft_tb_gate_check.sv`` after ``tb/afft_tb.sv``, the enable of the former's beat pipeline
+@@ -54,6 +54,8 @@ The following protocol and status checks run throughout.
+   probe bound to every ``sg13g2_slgcp_1`` cell samples the enables at the falling ``clk`` edge, and the run fails when
+   the former's pipeline gate and four row gates are not all found. The file is not among the bench files of
+   ``design.json``, because the sign-off's design check fails a bench that reaches inside the design.
 +* ``STATUS.OVERFLOW`` reads 0 until the first gate of the run starts, and after a core reset until the next gate
 +  starts. The vectors do not say which cells clamp, so only run overflow follows the flag further.
  
  3. Run List
  ===========
-@@ -57,7 +59,6 @@ written for. The sign-off takes at most twelve runs.
+@@ -64,7 +66,6 @@ written for. The sign-off takes at most twelve runs.
  ============== ============================== =======
  Name           Plusargs                       Finding
  ============== ============================== =======
@@ -301,7 +306,7 @@ index c7a8ca3..4729088 100644
  stalls         ``+test=stalls +seed=3``
  workload       ``+test=workload``
  reset_core     ``+test=reset_core +seed=5``
-@@ -69,6 +70,7 @@ r2_commit      ``+test=r2_commit +seed=9``    R2
+@@ -76,6 +77,7 @@ r2_commit      ``+test=r2_commit +seed=9``    R2
  r3_r9          ``+test=r3_r9``                R3, R9
  r4_events      ``+test=r4_events +seed=11``   R4
  rounding       ``+test=rounding``             ECO 1
@@ -309,7 +314,7 @@ index c7a8ca3..4729088 100644
  ============== ============================== =======
  
  3.1 smoke
-@@ -81,7 +83,8 @@ Case smoke at full rate with no stalls, and the status at the end of the run. Th
+@@ -88,7 +90,8 @@ Case smoke at full rate with no stalls, and the status at the end of the run. Th
  ----------
  
  Case random, which has random maps and scaling. The register writes use random channel orders (address and data
@@ -319,7 +324,7 @@ index c7a8ca3..4729088 100644
  
  3.3 stalls
  ----------
-@@ -183,6 +186,26 @@ come from ``dc_bias.mean.hex``, which the case generator writes beside the case.
+@@ -190,6 +193,26 @@ come from ``dc_bias.mean.hex``, which the case generator writes beside the case.
  and the sums of bin 0 (I, then Q) under the model, under round half up and, in units of 2^-8, exact. Round half up
  lies 1.51 (I) and 1.49 (Q) above the exact mean and the model within 0.01 of it, in LSB.
  
@@ -346,7 +351,7 @@ index c7a8ca3..4729088 100644
  4. Requests That Meet
  =====================
  
-@@ -193,7 +216,8 @@ Requests                                        Runs
+@@ -200,7 +223,8 @@ Requests                                        Runs
  =============================================== ==================================
  Read and write of one register in one cycle     registers
  Write-one-to-clear and a set of one flag        r4_events
