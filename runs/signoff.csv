@@ -13,3 +13,31 @@ afft,setup_slack_ns,1.09307
 afft,synth_cells,40319
 afft,timed_endpoints,41076
 afft,wire_length_um,3.56325e+06
+afft_eco1,bench_cell_cycles,96
+afft_eco1,cell_area_um2,962240
+afft_eco1,core_area_um2,4.28063e+06
+afft_eco1,die_area_um2,4.49318e+06
+afft_eco1,excepted_endpoints,2554
+afft_eco1,exceptions,8
+afft_eco1,hold_slack_ns,0.078955
+afft_eco1,max_delays_ns,24.999
+afft_eco1,period_ns,8.333
+afft_eco1,power_mw,56.2854
+afft_eco1,setup_slack_ns,1.09307
+afft_eco1,synth_cells,40325
+afft_eco1,timed_endpoints,41076
+afft_eco1,wire_length_um,3.5642e+06
+afft_eco2,bench_cell_cycles,96
+afft_eco2,cell_area_um2,962991
+afft_eco2,core_area_um2,4.28063e+06
+afft_eco2,die_area_um2,4.49318e+06
+afft_eco2,excepted_endpoints,2560
+afft_eco2,exceptions,8
+afft_eco2,hold_slack_ns,0.078953
+afft_eco2,max_delays_ns,24.999
+afft_eco2,period_ns,8.333
+afft_eco2,power_mw,56.31
+afft_eco2,setup_slack_ns,1.09351
+afft_eco2,synth_cells,40200
+afft_eco2,timed_endpoints,41094
+afft_eco2,wire_length_um,3.59241e+06
