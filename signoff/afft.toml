@@ -14,7 +14,7 @@ gds   = "build/flow/6_final.gds"
 # Decks
 # ----------------------------------------------------------------------------
 
-# As at a release of a design over 10,000 cells, the kit's extra rules are left out: two of their six groups
-# ran for over an hour on this 4.5 mm2 die
+# As at a release of a design over 10,000 cells, the kit's extra rules are left out of routine runs. Run 11 ran
+# every group of them on this routed GDS to the end, in 2 hours, with no marker.
 [decks]
 extra_rules = false

@@ -15,7 +15,8 @@ gds   = "build/eco1/flow/6_final.gds"
 # Frozen layout
 # ----------------------------------------------------------------------------
 
-# The ECO starts from the routed base revision
+# The ECO starts from the routed base revision. Its exceptions, the added flops and the removed cells, are
+# generated into the included except file.
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -37,6 +38,7 @@ max    = 200
 # Decks
 # ----------------------------------------------------------------------------
 
-# As the base revision: the extra rules are left out, as at a release of a design over 10,000 cells
+# As the base revision: the extra rules are left out, as at a release of a design over 10,000 cells. Run 11 ran
+# them on the base revision's GDS with no marker.
 [decks]
 extra_rules = false
