@@ -181,8 +181,9 @@ that procedure from the sign-off installation, so a timer that reads these files
 ----------------------
 
 The base revision's worst slack at each mode and corner, as the hand-off views gave it in ``make handoff`` at
-commit ``47cc9f5``, is listed in the following table. The figures are in ns, and no path fails. The changed
-revision's figures differ by 1 ps at most.
+commit ``d558129``, is listed in the following table. The figures are in ns, and no path fails. The changed
+revision's figures differ by 1 ps at most, and ``make handoff`` found its abstract equal to the base's (402 pins, 685
+pin shapes).
 
 ===== ====== ========== ========
 Mode  Corner Setup      Hold
