@@ -10,7 +10,7 @@ Delaine-AFFT Design Review
 ===========
 
 The plan of the block was reviewed by reading, against the customer's requirements, before the RTL was written. A
-second reading added the cases R11 to R14. Each finding that held is listed in the following table with the fix taken
+second reading added the cases R11 to R14, and working the second late change through the plan added R15 and R16. Each finding that held is listed in the following table with the fix taken
 into the datasheet and the testbench run or flow run that covers it. A run name is a testbench run of ``tb/afft_tb.sv``
 (``+test=NAME``) unless a flow or sign-off step is named.
 
@@ -67,6 +67,15 @@ R14   medium   After a core reset in mid-gate the input had   After a reset or a
                no rule to find its place in the stream.       hunts: it accepts and discards beats until   cycle after the reset, then a new
                                                               ``s_axis_tuser[0]``, which starts a new      frame), ``stream_error``
                                                               frame.
+R15   medium   The plan's two new ``clk`` flops of ECO 2 (a   The registered saturation holds through the  ``overflow`` of the changed revision
+               registered saturation and the flag) leave no   clear strobe, so the flag takes it once the  (a W1C meeting the set in the cycle
+               flop to tell the first ``clk`` cycle of a      clear has passed. The outcome equals the     before the clear and in each of its
+               clear from the second, so a saturation set in  other flags' rule without a third ``clk``    two ``clk`` cycles)
+               the first cycle was cleared in the second.     flop.
+R16   low      The write data of a clear are valid only in    ECO 2 adds a clear strobe flop on            ``overflow``, and the ECO 2 sign-off
+               the ``axil_clk`` cycle of the handshake, so    ``axil_clk``, as DONE and ERROR have, beside (crossings, frozen clock tree with the
+               the two ``clk`` flops alone cannot take a      the two ``clk`` flops of the plan. It joins  flop listed, clock leaf of 8 sinks)
+               write-one-to-clear of bit 4.                   an ``axil_clk`` leaf that has room.
 ===== ======== ============================================== ============================================ ====================================
 
 2. Results
@@ -92,6 +101,8 @@ R11    ``r4_events`` passes with a set in each of the two ``clk`` cycles of a cl
 R12    ``r1_frames`` and ``r2_commit`` pass with back-to-back one-gate frames.
 R13    ``reset_core`` and ``reset_axil`` pass, and recovery and removal pass at sign-off (run 05).
 R14    ``reset_core`` and ``stream_error`` pass, with a beat in the first cycle after the reset.
+R15    ``overflow`` passes on the changed revision and fails on the revision before ECO 2.
+R16    ``overflow`` passes, and the ECO 2 sign-off passes crossings and the frozen clock tree.
 ====== ===========================================================================================
 
 3. Cases That Held

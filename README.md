@@ -11,54 +11,79 @@ hardened block in IHP SG13G2.
 
 ## Status
 
-The base revision signs off: `make signoff` at commit `8fc691c` gave **SIGNOFF PASS** (run 05), with the RTL frozen at
-commit `6b5781d`. The two late functional changes (ECOs) are not made yet. Each figure below names the commit and the
-run that made it; the records are in `runs/`.
+Both revisions are built from this repository by `make signoff`: the base revision, with the RTL frozen at commit
+`6b5781d`, and the changed revision, which adds two late functional changes made on the routed database (ECO 1, round
+half to even in the stage shift, on the base's database; ECO 2, a sticky overflow flag in `STATUS` bit 4, on ECO 1's).
+Both lie in the same outline and pins. Each figure below names the commit and the run that made it; the records are in
+`runs/`, and the release section gives the state of the whole.
 
-| Target (specification)                          | Measured                                     | Commit    | Run                     | State  |
-|-------------------------------------------------|----------------------------------------------|-----------|-------------------------|--------|
-| Sustained cell time at most 96 cycles           | 96 (`FIGURE cell_cycles 96`)                 | `8fc691c` | 05, bench workload      | closed |
-| Core clock 120 MHz at slow with 5% OCV, setup   | WNS +1.093 ns, TNS 0                         | `8fc691c` | 05                      | closed |
-| Hold at every corner, both modes                | worst +0.079 ns (fast)                       | `8fc691c` | 05                      | closed |
-| AXI4-Lite clock 60 MHz, synchronous to clk      | inter-clock setup +5.22 ns, hold +0.47 ns at slow | `8fc691c` | 05, clock report   | closed |
-| Scan shift 25 MHz, eight chains                 | shift mode setup +2.758 ns; all chains shift | `8fc691c` | 05, `make scan-sim`     | closed |
-| Port budgets 3.3 / 3.8 / 8.3 ns from mean arrival | sdc and slack checks pass                  | `8fc691c` | 05                      | closed |
-| Outline 3:1 at 45% starting utilization         | 3583.68 x 1194.48 um core, 45.11%            | `8fc691c` | 05, floorplan check     | closed |
-| Signals on Metal1 to Metal5, nothing on TopMetal2 | no wire above Metal5                       | `8fc691c` | 05, routing check       | closed |
-| Static IR drop at most 3% per rail              | 0.09% at the assumed feed points             | `8fc691c` | 05                      | closed |
-| DRC and LVS clean                               | 0 markers (main rules), LVS pass             | `8fc691c` | 05                      | closed |
-| Cells at most 1.5 x 66,000                      | 40,319 synthesized (40,304 logic)            | `8fc691c` | 05                      | closed |
-| Testbench, coverage, mutants, gate simulation   | 12 of 12 runs; 90% bars met; 29 of 30 and 20 of 20 mutants | `8fc691c` | 05     | closed |
-| No unknown control output after reset           | passes (four-state simulation)               | `8fc691c` | 05, `make xcheck`       | closed |
-| Rounding ECO and overflow-flag ECO              | not started                                  |           |                         | open   |
+The figures of the base revision come from run 06 (release bars, commit `893dd3c`, layout of run 05), those of the
+changed revision from run 09 (ECO 2, whole sign-off, commit `ef56d88`); ECO 1 alone (run 08) gives the same timing
+as the base. Every target is met in both revisions.
 
-Known limits of these figures: the kit's extra DRC rules were left out, as a release run does at this size, after two
-of their groups ran for over an hour (run 04); the SRAMs are black boxes in LVS; the IR drop rests on the feed points
-that the integration notes (Section 4) assume; one mutant survives, as the testbench notes (Section 6) explain. Synthesized cell area at the
-freeze is 729,620 um2 (1,930,440 um2 with the SRAMs), and 45% in a 3:1 outline gives a die of 3624.00 x 1239.84 um.
+| Target (specification)                          | Base revision                     | Changed revision (ECO 1 + 2)      | State  |
+|-------------------------------------------------|-----------------------------------|-----------------------------------|--------|
+| Sustained cell time at most 96 cycles           | 96 (`FIGURE cell_cycles 96`)      | 96                                | closed |
+| Core clock 120 MHz at slow with 5% OCV, setup   | WNS +1.093 ns, TNS 0              | WNS +1.094 ns, TNS 0              | closed |
+| Hold at every corner, both modes                | worst +0.079 ns (fast)            | worst +0.079 ns (fast)            | closed |
+| AXI4-Lite clock 60 MHz, synchronous to clk      | inter-clock setup +5.22 ns, hold +0.47 ns (run 05, clock report) | clocks and crossings checks pass | closed |
+| Scan shift 25 MHz, eight chains                 | shift setup +2.758 ns; 8 chains shift | shift setup +2.757 ns; chains 0 and 6 one and two flops longer | closed |
+| Port budgets 3.3 / 3.8 / 8.3 ns from mean arrival | sdc and slack checks pass; port skew 0.063 ns | pass; port skew 0.063 ns | closed |
+| Clock skew and slew                              | 0.146 ns, 55 ps                   | 0.146 ns, 55 ps                   | closed |
+| Outline 3:1 at 45% starting utilization, die 4,493,000 to 4,493,400 um2 | 3624.00 x 1239.84 um, 4,493,180 um2, 45.11% | same outline and pins (frozen check, LEF comparison) | closed |
+| Signals on Metal1 to Metal5, nothing on TopMetal2 | routing check passes             | routing check passes              | closed |
+| Static IR drop at most 3% per rail              | 0.092% at the assumed feed points; 0.75% at one SoC strap a rail (run 07) | 0.092% | closed |
+| DRC and LVS clean                               | 0 markers (main rules), LVS pass  | 0 markers (main rules), LVS pass  | closed |
+| Cells at most 1.5 x 66,000                      | 40,319 synthesized, 49,992 placed | 40,200 synthesized, 50,086 placed | closed |
+| Testbench, coverage, mutants, gate simulation   | 12 of 12 runs; lines 99.6%, branches 99.3%; 29 of 30 and 20 of 20 | 12 of 12 runs; 99.6%, 99.3%; 29 of 30 and 20 of 20 | closed |
+| No unknown control output after reset           | passes (`make xcheck`)            | passes                            | closed |
+| Late change within 200 added or moved instances, SRAMs and clock tree frozen | | ECO 1: 12 added (7 spares used); ECO 2: 114 added (3 flops, 6 spares used), 32 removed; 0 moved; frozen checks pass | closed |
+| Each late change equivalent to its patched RTL  |                                   | equiv and rtl checks pass for ECO 1 and ECO 2 | closed |
+| Power (workload, typical)                       | 56.4 mW                           | 56.3 mW                           | -      |
+
+Known limits of these figures: the kit's extra DRC rules are left out of the routine and release runs at this size, and
+run 11 runs them once; the SRAMs are black boxes in LVS; the IR drop rests on the feed points that the integration
+notes (Section 4) assume, and run 07 gives it at sparser SoC straps; the sign-off command's mutant check leaves one
+mutant alive, which `make gate-check` catches (testbench notes, Section 6). Synthesized cell area at the freeze is
+729,620 um2 (1,930,440 um2 with the SRAMs), and 45% in a 3:1 outline gives a die of 3624.00 x 1239.84 um.
+
+## Release
+
+Release 1.0 is the commit at which a clean `make signoff SIGNOFF_FLAGS=--release` gives SIGNOFF PASS for the base
+revision and for both late changes. That run (run 10) is under way at commit `d54990f`; until it is recorded here, the
+base revision's release run (run 06) and each changed revision's whole sign-off (runs 08 and 09) are the figures above,
+and release 1.0 is not declared.
 
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model checks, the sign-off command on the lock,
-design, testbench, coverage and mutants, the four-state reset check, the flow through placement with its own checks,
-the equivalence check of the placed netlist against the RTL, the early sign-off on the placed DEF, and the floorplan,
-scan-chain and scan shift checks on the routed layout. It takes about 8 minutes.
+design, testbench, coverage and mutants, the same on the changed revision's lock, design and testbench with both
+patches applied, the four-state reset check, the former's clock-gate check, the flow with its own checks, the
+equivalence check of the placed netlist against the RTL, the early sign-off on the placed DEF, and the floorplan,
+scan-chain and scan shift checks on the routed layout. It takes about 13 minutes.
 
-| Command                   | What it does                                                                 |
-|---------------------------|------------------------------------------------------------------------------|
-| `make model`              | model self-checks, FFT schedule check, vectors equal to a fresh generation   |
-| `make bench`              | sign-off lock, design, testbench and mutants                                 |
-| `make xcheck`             | four-state simulation from reset                                             |
-| `make place timing`       | synthesis to detailed placement, slow-corner timing report                   |
-| `make signoff-flow`       | synthesis to routed DEF and GDS                                              |
-| `make signoff`            | rebuild to GDS, the whole sign-off command, and the project's own checks     |
-| `make scan-sim`           | shift simulation through every scan chain of the routed netlist              |
-| `make clock-report`       | insertion, skew, SRAM clock lead and inter-clock slack at each corner        |
-| `make equivalence`       | equivalence of the placed netlist against the RTL                            |
-| `make early`              | early sign-off of constraints on the placed DEF                              |
-| `make check-floorplan`    | floorplan and scan targets on the placed design                              |
+| Command                   | What it does                                                                  |
+|---------------------------|-------------------------------------------------------------------------------|
+| `make model`              | model self-checks, FFT schedule check, vectors equal to a fresh generation    |
+| `make bench`              | sign-off lock, design, testbench and mutants                                  |
+| `make xcheck`             | four-state simulation from reset                                              |
+| `make gate-check`         | every bench run with the check of the former's clock gate                     |
+| `make place timing`       | synthesis to detailed placement, slow-corner timing report                    |
+| `make signoff-flow`       | synthesis to routed DEF and GDS of the base revision                          |
+| `make eco1 eco2`          | each late change: patched copy, its synthesis, the ECO stage and its GDS      |
+| `make signoff`            | rebuild every revision to GDS, the whole sign-off command and the own checks  |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as a release is built            |
+| `make handoff`            | GDS, LEF, Liberty, SPEF, netlists, SDC and timing summaries of both revisions |
+| `make scan-sim`           | shift simulation through every scan chain of the routed netlist               |
+| `make clock-report`       | insertion, skew, SRAM clock lead and inter-clock slack at each corner         |
+| `make equivalence`        | equivalence of the placed netlist against the RTL                             |
+| `make early`              | early sign-off of constraints on the placed DEF                               |
+| `make check-floorplan`    | floorplan and scan targets on the routed design                               |
+| `make ir-sweep`           | static IR drop at sparser SoC strap pitches                                   |
+| `make drc-extra`          | the kit's extra DRC rules on the routed base GDS                              |
 
-`build/` holds every generated file. It may be a link to a cache folder.
+The own checks take a revision's flow folder (`CHECK_FLOW=build/eco2/flow`), as `make signoff` does. `build/` holds
+every generated file. It may be a link to a cache folder.
 
 ## Tools
 
@@ -77,7 +102,8 @@ an equivalence checker. It also uses Verilator, OpenROAD (pictures), KLayout, Py
 | `model/`       | bit-exact Python model, FFT schedule check, vector generator                |
 | `tests/cases/` | test vectors written by `model/gen_cases.py`                                 |
 | `constraints/` | timing constraints by mode                                                  |
-| `flow/`        | one Tcl script per layout stage, and the stage settings                      |
+| `flow/`        | one Tcl script per layout stage, the stage settings, and the hand-off views  |
+| `eco/`         | the late changes: patches, ECO stage scripts and their make rules            |
 | `tools/`       | tool commands, synthesis script, tool versions                               |
 | `scripts/`     | the project's own checks                                                    |
 | `signoff/`     | sign-off configuration, the specification's limits and the open items       |
