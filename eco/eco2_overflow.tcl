@@ -38,6 +38,20 @@ set ::eco_reference [dict create \
     u_regs.overflow_flag         u_regs.error_flag \
     u_regs.overflow_clear_strobe $strobe_reference]
 
+# Each new flop joins the shortest chain of its clock, after the flop of that chain nearest its reference,
+# so that the chains of one clock stay within one flop of each other
+set chains [read_chains $::env(ECO_START_CHAINS)]
+set ::eco_chain_reference [dict create]
+set taken {}
+foreach {name clock} {u_regs.overflow_seen clk u_regs.overflow_flag clk u_regs.overflow_clear_strobe axil_clk} {
+    lassign [[find_register [dict get $::eco_reference $name]] getLocation] x y
+    lassign [balanced_chain_place $chains $clock $x $y $taken] index length distance place
+    dict set ::eco_chain_reference $name $place
+    lappend taken $index
+    puts [format "eco: %s joins scan chain %d (%d flops) after %s, %.1f um away" $name $index $length \
+        [plain_name [$place getName]] [microns $distance]]
+}
+
 # ----------------------------------------------------------------------------
 # Cones of the patched synthesis
 # ----------------------------------------------------------------------------

@@ -338,6 +338,12 @@ proc fix_fanout {prefix limit master} {
 # A new scan flop on the clock leaf, reset and scan enable of a reference flop, and inserted into the scan
 # chain right after it
 proc eco_flop {name master_name reference data} {
+    # The chain place may come from another flop of the same clock, so that the chains stay balanced
+    set rtl_name [regsub {\$_.*} $name ""]
+    set chain_reference $reference
+    if {[info exists ::eco_chain_reference] && [dict exists $::eco_chain_reference $rtl_name]} {
+        set chain_reference [dict get $::eco_chain_reference $rtl_name]
+    }
     lassign [$reference getLocation] x y
     set limit $::env(ECO_LEAF_LIMIT)
     set flop [eco_cell $name $master_name [list \
@@ -348,9 +354,9 @@ proc eco_flop {name master_name reference data} {
     set out [eco_net [string map {$ _} [regsub {\$_.*} $name ""]]]
     connect_pin $flop Q $out
 
-    # The next flop of the chain reads the reference's output, through buffers if any
+    # The next flop of the chain reads the chain reference's output, through buffers if any
     set next {}
-    foreach {tree_net inverted} [concat {*}[dict values [polarity_tree [pin_net $reference Q]]]] {
+    foreach {tree_net inverted} [concat {*}[dict values [polarity_tree [pin_net $chain_reference Q]]]] {
         foreach iterm [$tree_net getITerms] {
             if {!$inverted && [[$iterm getMTerm] getName] eq "SCD"} {
                 lappend next $iterm $tree_net
@@ -358,12 +364,12 @@ proc eco_flop {name master_name reference data} {
         }
     }
     if {[llength $next] != 2} {
-        error "eco: [$reference getName] feeds [expr {[llength $next] / 2}] scan inputs"
+        error "eco: [$chain_reference getName] feeds [expr {[llength $next] / 2}] scan inputs"
     }
     lassign $next next_scan chain_net
     connect_pin $flop SCD $chain_net
     connect_pin [$next_scan getInst] SCD $out
-    lappend ::eco_chain_moves [$reference getName] [$flop getName]
+    lappend ::eco_chain_moves [$chain_reference getName] [$flop getName]
     lappend ::eco_new_flops [$flop getName]
     return $flop
 }
@@ -634,6 +640,69 @@ proc eco_finish {stage} {
 }
 
 # Chain report of the start, with each new flop counted in the chain of its reference
+# The flops of a scan chain in shift order, from its first flop
+proc walk_chain {first} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst $first]
+    if {$inst eq "NULL"} {
+        error "eco: no chain head $first"
+    }
+    set order {}
+    while {$inst ne "NULL"} {
+        lappend order $inst
+        set next NULL
+        foreach {tree_net inverted} [concat {*}[dict values [polarity_tree [pin_net $inst Q]]]] {
+            foreach iterm [$tree_net getITerms] {
+                if {!$inverted && [[$iterm getMTerm] getName] eq "SCD"} {
+                    set next [$iterm getInst]
+                }
+            }
+        }
+        set inst $next
+    }
+    return $order
+}
+
+# Chains of a chain report: index, clock and flops in shift order
+proc read_chains {report} {
+    set in [open $report]
+    set lines [split [string trimright [read $in]] \n]
+    close $in
+    set chains {}
+    foreach line [lrange $lines 1 end] {
+        if {![regexp {^(\d+)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> index clock flops first last]} {
+            error "eco: unreadable chain report line: $line"
+        }
+        set order [walk_chain $first]
+        if {[llength $order] != $flops} {
+            error "eco: chain $index walks through [llength $order] flops, the report gives $flops"
+        }
+        lappend chains [list $index $clock $order]
+    }
+    return $chains
+}
+
+# A flop of the shortest chain of a clock, nearest a point, after which a new flop keeps the chains of
+# that clock within one flop of each other; taken is a list of chains that new flops joined already
+proc balanced_chain_place {chains clock x y taken} {
+    set best {}
+    foreach chain $chains {
+        lassign $chain index chain_clock order
+        if {$chain_clock ne $clock} {
+            continue
+        }
+        set length [expr {[llength $order] + [llength [lsearch -all -exact $taken $index]]}]
+        foreach inst $order {
+            lassign [$inst getLocation] inst_x inst_y
+            lappend best [list $index $length [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $inst]
+        }
+    }
+    if {$best eq {}} {
+        error "eco: no scan chain on $clock"
+    }
+    lindex [lsort -integer -index 1 [lsort -integer -index 2 $best]] 0
+}
+
 proc write_chain_report {start_report} {
     global flow_dir
     set block [ord::get_db_block]
@@ -648,22 +717,9 @@ proc write_chain_report {start_report} {
             error "eco: unreadable chain report line: $line"
         }
         # Walk the chain from its first flop, output to scan input, counting flops
-        set inst  [$block findInst $first]
-        set count 0
-        set tail  $first
-        while {$inst ne "NULL"} {
-            incr count
-            set tail [$inst getName]
-            set next NULL
-            foreach {tree_net inverted} [concat {*}[dict values [polarity_tree [pin_net $inst Q]]]] {
-                foreach iterm [$tree_net getITerms] {
-                    if {!$inverted && [[$iterm getMTerm] getName] eq "SCD"} {
-                        set next [$iterm getInst]
-                    }
-                }
-            }
-            set inst $next
-        }
+        set order [walk_chain $first]
+        set count [llength $order]
+        set tail  [[lindex $order end] getName]
         if {[plain_name $tail] ne [plain_name $last] && [lsearch -exact $::eco_chain_moves $last] < 0} {
             error "eco: chain $index ends on $tail, the start report gives $last"
         }
