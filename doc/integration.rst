@@ -253,7 +253,7 @@ Section 6.2)
 ``STATUS`` bit 4                    reserved, reads 0                  ``OVERFLOW``, sticky, write 1 to clear
 ``ID``                              0x4146_0100                        0x4146_0101
 Scan chain 0 (``axil_clk``)         842 flops                          843 flops
-Scan chain 6 (``clk``)              1,157 flops                        1,159 flops
+Scan chains 6 and 7 (``clk``)       1,157 flops each                   1,158 flops each
 =================================== ================================== ==========================================
 
 ``OVERFLOW`` is set when either butterfly saturates while a frame is processed, and is cleared by ``rst_n`` but not by

@@ -57,8 +57,12 @@ Flop                                Clock leaf               Sinks
 ``u_regs.overflow_clear_strobe``    ``clknet_leaf_31_axil_clk`` 8
 =================================== ======================== =====
 
-The two ``clk`` flops follow ``done_flag`` and ``error_flag`` in scan chain 6 (1,159 flops), and the strobe follows
-its reference in chain 0 (843 flops). The timing of the stage's own extraction is given in the following table, in ns.
+The two ``clk`` flops first followed ``done_flag`` and ``error_flag`` in scan chain 6, which took it to 1,159 flops
+against 1,157 in the other chains, and the floorplan check of run 10's first attempt failed on that. Each new flop now
+joins the shortest chain of its clock after that chain's flop nearest its reference: ``overflow_seen`` follows
+``done_flag`` in chain 6 and ``overflow_flag`` a former flop 35 um from ``error_flag`` in chain 7 (1,158 flops each),
+and the strobe follows ``cfg_map[349]`` in chain 0 (843 flops). The figures below are those of the first placement of
+the chains; run 10 gives those of the final one. The timing of the stage's own extraction is given in the following table, in ns.
 
 ======== ============ =========== =========== ==========
 Corner   Setup before Setup after Hold before Hold after

@@ -27,7 +27,7 @@ as the base. Every target is met in both revisions.
 | Core clock 120 MHz at slow with 5% OCV, setup   | WNS +1.093 ns, TNS 0              | WNS +1.094 ns, TNS 0              | closed |
 | Hold at every corner, both modes                | worst +0.079 ns (fast)            | worst +0.079 ns (fast)            | closed |
 | AXI4-Lite clock 60 MHz, synchronous to clk      | inter-clock setup +5.22 ns, hold +0.47 ns (run 05, clock report) | clocks and crossings checks pass | closed |
-| Scan shift 25 MHz, eight chains                 | shift setup +2.758 ns; 8 chains shift | shift setup +2.757 ns; chains 0 and 6 one and two flops longer | closed |
+| Scan shift 25 MHz, eight chains                 | shift setup +2.758 ns; 8 chains shift | chains 0, 6 and 7 one flop longer; all shift | closed |
 | Port budgets 3.3 / 3.8 / 8.3 ns from mean arrival | sdc and slack checks pass; port skew 0.063 ns | pass; port skew 0.063 ns | closed |
 | Clock skew and slew                              | 0.146 ns, 55 ps                   | 0.146 ns, 55 ps                   | closed |
 | Outline 3:1 at 45% starting utilization, die 4,493,000 to 4,493,400 um2 | 3624.00 x 1239.84 um, 4,493,180 um2, 45.11% | same outline and pins (frozen check, LEF comparison) | closed |
