@@ -81,8 +81,9 @@ R16   low      The write data of a clear are valid only in    ECO 2 adds a clear
 2. Results
 ==========
 
-Every test and run named in the table exists and passes at commit ``8fc691c``, as the following table gives. Run
-numbers refer to the records of the run table.
+Every test and run named in the table exists and passes, R1 to R14 at commit ``8fc691c`` (run 05) and all of them again
+at commit ``2162107`` (run 10, R15 and R16 on the changed revision), as the following table gives. Run numbers refer to
+the records of the run table.
 
 ====== ===========================================================================================
 ID     Result

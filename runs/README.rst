@@ -25,12 +25,14 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 07   IR drop sweep      ``fc78616`` --               --       --      --       --       --    --            --
 08   ECO 1, PASS        ``ef56d88`` propagated       +1.093   0.000   +0.079   0        0     50,004        962,240
 09   ECO 2, PASS        ``ef56d88`` propagated       +1.094   0.000   +0.079   0        0     50,086        962,991
+10   make signoff, all  ``2162107`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 11   extra DRC rules    ``893dd3c`` --               --       --      --       --       0     49,992        962,131
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
 setup is the worst at the slow corner and hold the worst over the slow, typical and fast corners, from the sign-off
-command's extraction. The DRC column counts the router's violations, and in runs 04 and 05 also the kit's DRC markers.
+command's extraction. The DRC column counts the router's violations, and from run 04 on also the kit's DRC markers. Run
+10 lists the base revision; its ECO 1 and ECO 2 figures are in its record.
 
 2. Records
 ==========
@@ -44,6 +46,7 @@ command's extraction. The DRC column counts the router's violations, and in runs
 * ``07_supply_margin.rst``: static IR drop at SoC strap pitches of 100 to 1,600 um.
 * ``08_eco1_rounding.rst``: ECO 1, round half to even, on the routed base database.
 * ``09_eco2_overflow.rst``: ECO 2, the sticky overflow flag, on the routed ECO 1 database.
+* ``10_release_signoff.rst``: ``make signoff`` with the release bars on all three revisions from a clean checkout.
 * ``11_extra_drc.rst``: the kit's extra DRC rules on the routed base GDS.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of

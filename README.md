@@ -17,16 +17,16 @@ half to even in the stage shift, on the base's database; ECO 2, a sticky overflo
 Both lie in the same outline and pins. Each figure below names the commit and the run that made it; the records are in
 `runs/`, and the release section gives the state of the whole.
 
-The figures of the base revision come from run 06 (release bars, commit `893dd3c`, layout of run 05), those of the
-changed revision from run 09 (ECO 2, whole sign-off, commit `ef56d88`); ECO 1 alone (run 08) gives the same timing
-as the base. Every target is met in both revisions.
+The figures come from run 10, a clean `make signoff SIGNOFF_FLAGS=--release` at commit `2162107`, which gave SIGNOFF
+PASS on all three revisions; the changed revision's column is ECO 2, and ECO 1 alone gives the base's timing. Figures
+from other runs name them. Every target is met in both revisions, and nothing is open.
 
 | Target (specification)                          | Base revision                     | Changed revision (ECO 1 + 2)      | State  |
 |-------------------------------------------------|-----------------------------------|-----------------------------------|--------|
 | Sustained cell time at most 96 cycles           | 96 (`FIGURE cell_cycles 96`)      | 96                                | closed |
 | Core clock 120 MHz at slow with 5% OCV, setup   | WNS +1.093 ns, TNS 0              | WNS +1.094 ns, TNS 0              | closed |
 | Hold at every corner, both modes                | worst +0.079 ns (fast)            | worst +0.079 ns (fast)            | closed |
-| AXI4-Lite clock 60 MHz, synchronous to clk      | inter-clock setup +5.22 ns, hold +0.47 ns (run 05, clock report) | clocks and crossings checks pass | closed |
+| AXI4-Lite clock 60 MHz, synchronous to clk      | inter-clock setup +5.22 ns, hold +0.47 ns (clock report) | inter-clock setup +4.72 ns, hold +0.49 ns (clock report) | closed |
 | Scan shift 25 MHz, eight chains                 | shift setup +2.758 ns; 8 chains shift | chains 0, 6 and 7 one flop longer; all shift | closed |
 | Port budgets 3.3 / 3.8 / 8.3 ns from mean arrival | sdc and slack checks pass; port skew 0.063 ns | pass; port skew 0.063 ns | closed |
 | Clock skew and slew                              | 0.146 ns, 55 ps                   | 0.146 ns, 55 ps                   | closed |
@@ -49,10 +49,16 @@ mutant alive, which `make gate-check` catches (testbench notes, Section 6). Synt
 
 ## Release
 
-Release 1.0 is the commit at which a clean `make signoff SIGNOFF_FLAGS=--release` gives SIGNOFF PASS for the base
-revision and for both late changes. That run (run 10) is under way at commit `d54990f`; until it is recorded here, the
-base revision's release run (run 06) and each changed revision's whole sign-off (runs 08 and 09) are the figures above,
-and release 1.0 is not declared.
+Release 1.0 is commit `2162107` (tag `v1.0`). At that commit a clean `make signoff SIGNOFF_FLAGS=--release THREADS=8`,
+from a fresh clone with an empty `build/`, gave SIGNOFF PASS for the base revision (29 checks), ECO 1 (30) and ECO 2
+(30), each with the release bars and the record check within 2% of `runs/signoff.csv`, and every own check passed on
+each revision (run 10). Later commits change documents and run records only. The hand-off views of both revisions
+come from `make handoff`, and the integration notes (Sections 7 and 8) describe them.
+
+Limits that stay: the lock check is not applicable in a clone outside the project's folder (`signoff lock` passes in
+it); the kit's extra DRC rules ran on the base revision only (run 11); the hand-off SPEF carries the platform's single
+RC corner; the hand-off SDC sources the sign-off command's `at_mean_arrival` procedure; ECO 1's gate patch was derived
+by hand and rests on the sign-off's equivalence checks.
 
 ## Build and test
 
