@@ -49,13 +49,13 @@ Run time                        30 s
 The new flops' clock leaves are given in the following table. The ``clk`` leaves were kept at six sinks or fewer in
 the base revision for this change.
 
-=================================== ======================== =====
-Flop                                Clock leaf               Sinks
-=================================== ======================== =====
-``u_regs.overflow_seen``            ``clknet_leaf_105_clk``  6
-``u_regs.overflow_flag``            ``clknet_leaf_103_clk``  6
-``u_regs.overflow_clear_strobe``    ``clknet_leaf_31_axil_clk`` 8
-=================================== ======================== =====
+=================================== ============================ =====
+Flop                                Clock leaf                   Sinks
+=================================== ============================ =====
+``u_regs.overflow_seen``            ``clknet_leaf_105_clk``      6
+``u_regs.overflow_flag``            ``clknet_leaf_103_clk``      6
+``u_regs.overflow_clear_strobe``    ``clknet_leaf_31_axil_clk``  8
+=================================== ============================ =====
 
 The two ``clk`` flops first followed ``done_flag`` and ``error_flag`` in scan chain 6, which took it to 1,159 flops
 against 1,157 in the other chains, and the floorplan check of run 10's first attempt failed on that. Each new flop now
