@@ -95,18 +95,25 @@ signoff: signoff-flow eco-flow
 # ----------------------------------------------------------------------------
 
 # Routine runs leave the extra rules out; this run takes them, on the same routed GDS, with time-outs
-# long enough for the single-core groups on this die
-EXTRA_DRC_CONFIG := build/configs/afft_extra_drc.toml
+# long enough for the single-core groups on this die. EXTRA_DRC_REVISION names the revision's configuration
+# (afft, afft_eco2, afft_eco3); each revision has its own configuration copy and out folder.
+EXTRA_DRC_REVISION ?= afft
+EXTRA_DRC_CONFIG   := build/configs/$(EXTRA_DRC_REVISION)_extra_drc.toml
 EXTRA_DRC_PATIENCE ?= 12
+EXTRA_DRC_LAYOUT_afft      := signoff-flow
+EXTRA_DRC_LAYOUT_afft_eco1 := eco1
+EXTRA_DRC_LAYOUT_afft_eco2 := eco2
+EXTRA_DRC_LAYOUT_afft_eco3 := eco3
 
 .PHONY: drc-extra
-drc-extra: signoff-flow
+drc-extra: $(EXTRA_DRC_LAYOUT_$(EXTRA_DRC_REVISION))
+	@[ -n "$(EXTRA_DRC_LAYOUT_$(EXTRA_DRC_REVISION))" ] || { echo "drc-extra: no revision $(EXTRA_DRC_REVISION)"; exit 1; }
 	@mkdir -p $(dir $(EXTRA_DRC_CONFIG))
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
-	    -e 's/^design  = .*/&\npatience = $(EXTRA_DRC_PATIENCE)/' $(SIGNOFF_CONFIG) > $(EXTRA_DRC_CONFIG)
+	    -e 's/^design  = .*/&\npatience = $(EXTRA_DRC_PATIENCE)/' signoff/$(EXTRA_DRC_REVISION).toml > $(EXTRA_DRC_CONFIG)
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_CONFIG)
 	grep -q '^patience = ' $(EXTRA_DRC_CONFIG)
-	$(SIGNOFF) run $(EXTRA_DRC_CONFIG) --only drc --out build/signoff/extra_drc -j $(THREADS)
+	$(SIGNOFF) run $(EXTRA_DRC_CONFIG) --only drc --out build/signoff/extra_drc_$(EXTRA_DRC_REVISION) -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Supply margin against the parent's strap pitch
