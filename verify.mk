@@ -71,10 +71,11 @@ ci: model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the base revision and both late changes to GDS, and runs the sign-off command and the project's
+# Rebuilds the base revision and the three late changes to GDS, and runs the sign-off command and the project's
 # own checks on each revision, every one even after a failure; outside CI. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
-SIGNOFF_REVISIONS := afft:build/flow:. afft_eco1:build/eco1/flow:build/eco1/src afft_eco2:build/eco2/flow:build/eco2/src
+SIGNOFF_REVISIONS := afft:build/flow:. afft_eco1:build/eco1/flow:build/eco1/src afft_eco2:build/eco2/flow:build/eco2/src \
+                     afft_eco3:build/eco3/flow:build/eco3/src
 
 define signoff_revision
 	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1) -j $(THREADS) || status=1; \

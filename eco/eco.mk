@@ -16,8 +16,8 @@ export ECO_LEAF_LIMIT     = 8
 
 .PHONY: eco-src eco1 eco2 eco-flow
 
-# $(call eco_revision,NAME,PATCHES,STAGE,START,EXTRA)
-define eco_revision
+# $(call eco_sources,NAME,PATCHES): patched copy of the sources and its synthesis
+define eco_sources
 $(1)_SRC    := build/$(1)/src
 $(1)_FLOW   := build/$(1)/flow
 $(1)_STAMPS := build/$(1)/flow/stamps
@@ -39,6 +39,20 @@ $$($(1)_STAMPS)/synth.sha256: FORCE $$($(1)_RTL) tools/synth.tcl tools/tools.mk 
 	$$(STAMP)
 $$($(1)_FLOW)/1_synth.v: $$($(1)_STAMPS)/synth.sha256
 	$$(call synthesis_step,$$($(1)_RTL),$(FLOW_SDC),$$@,$$($(1)_FLOW)/reports/synth,$$($(1)_FLOW)/logs/synth.log)
+endef
+
+# $(call eco_stream,NAME): GDS of the revision's routed DEF
+define eco_stream
+$$($(1)_STAMPS)/gds.sha256: private STAMP_VALUES = $$(STREAMER_VERSION)
+$$($(1)_STAMPS)/gds.sha256: FORCE $$($(1)_FLOW)/6_final.def flow/gds.py flow/settings.mk tools/tools.mk
+	$$(STAMP)
+$$($(1)_FLOW)/6_final.gds: $$($(1)_STAMPS)/gds.sha256
+	$$(call stream_step,$$($(1)_FLOW)/6_final.def,$$@,$$($(1)_FLOW)/logs/gds.log)
+endef
+
+# $(call eco_revision,NAME,PATCHES,STAGE,START,EXTRA): a change that places new cells on the routed database
+define eco_revision
+$(call eco_sources,$(1),$(2))
 
 $$($(1)_STAMPS)/eco.sha256: FORCE $(4)/6_final.odb $(4)/reports/scan_chains.txt $$($(1)_FLOW)/1_synth.v $(3) \
                              eco/eco_lib.tcl eco/eco.mk $(5) $(CORNER_FILES)
@@ -54,11 +68,7 @@ $$($(1)_FLOW)/reports/eco_changes.txt: $$($(1)_FLOW)/6_final.odb ;
 signoff/afft_$(1)_except.toml: $$($(1)_FLOW)/reports/eco_changes.txt scripts/eco_except.py
 	python3 scripts/eco_except.py --changes $$< --name afft_$(1) --out $$@
 
-$$($(1)_STAMPS)/gds.sha256: private STAMP_VALUES = $$(STREAMER_VERSION)
-$$($(1)_STAMPS)/gds.sha256: FORCE $$($(1)_FLOW)/6_final.def flow/gds.py flow/settings.mk tools/tools.mk
-	$$(STAMP)
-$$($(1)_FLOW)/6_final.gds: $$($(1)_STAMPS)/gds.sha256
-	$$(call stream_step,$$($(1)_FLOW)/6_final.def,$$@,$$($(1)_FLOW)/logs/gds.log)
+$(call eco_stream,$(1))
 
 $(1): $$($(1)_FLOW)/1_synth.v $$($(1)_FLOW)/6_final.def $$($(1)_FLOW)/6_final.gds signoff/afft_$(1)_except.toml
 endef
@@ -77,10 +87,73 @@ $(ECO2_CONES): build/eco1/flow/6_final.v $(eco2_FLOW)/1_synth.v scripts/eco_cone
 	python3 scripts/eco_cones.py --base build/eco1/flow/6_final.v --patched $(eco2_FLOW)/1_synth.v \
 	    --scan-flops '$(SCAN_FLOPS)' --registers '$(ECO2_TARGETS)' --prefix eco2 --out $@
 
-eco-src: build/eco1/src/design.json build/eco2/src/design.json
-eco-flow: eco1 eco2
+eco-src: build/eco1/src/design.json build/eco2/src/design.json build/eco3/src/design.json
+eco-flow: eco1 eco2 eco3
 
-# The changed revision's patches must apply and its testbench pass, in CI
+# The last revision's patches must apply and its testbench pass, in CI
 .PHONY: eco-bench
-eco-bench: build/eco2/src/design.json
-	$(SIGNOFF) run signoff/afft_eco2.toml --only lock,design,bench --out $(VERIFY_DIR)/eco2 -j $(THREADS)
+eco-bench: build/eco3/src/design.json
+	$(SIGNOFF) run signoff/afft_eco3.toml --only lock,design,bench --out $(VERIFY_DIR)/eco3 -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# ECO 3: metal only, on ECO 2's routed database
+# ----------------------------------------------------------------------------
+
+# The stage rewires placed spare gates and tie cells, and the touched nets are routed on ECO3_LAYERS alone,
+# with every other wire held. No cell is added, removed, moved or resized.
+ECO3_PATCHES := eco/eco1_rounding.patch eco/eco2_overflow.patch eco/eco3_interrupt.patch
+ECO3_START   := build/eco2/flow
+ECO3_LAYERS  := Metal1 Metal2 Metal3
+ECO3_LEF     := $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(KIT_VIEWS)/lef/$(MACRO_MASTER).lef
+ECO3_WORK    := build/eco3/flow/metal
+empty        :=
+comma        := ,
+space        := $(empty) $(empty)
+
+$(eval $(call eco_sources,eco3,$(ECO3_PATCHES)))
+
+$(eco3_STAMPS)/edit.sha256: FORCE $(ECO3_START)/6_final.odb eco/eco3_interrupt.tcl eco/eco_lib.tcl $(CORNER_FILES)
+	$(STAMP)
+$(ECO3_WORK)/eco3_changes.txt: $(eco3_STAMPS)/edit.sha256
+	@mkdir -p $(@D)
+	$(call router_step,eco/eco3_interrupt.tcl,$(eco3_FLOW)/logs/eco_edit.log,FLOW_DIR=$(ECO3_WORK) ECO_PHASE=edit \
+	    ECO_START_DB=$(ECO3_START)/6_final.odb)
+	@grep '^eco:' $(eco3_FLOW)/logs/eco_edit.log
+$(ECO3_WORK)/eco3_edited.def $(ECO3_WORK)/eco3_before.txt: $(ECO3_WORK)/eco3_changes.txt ;
+
+$(eco3_STAMPS)/prepare.sha256: FORCE $(ECO3_WORK)/eco3_changes.txt $(ECO3_WORK)/eco3_edited.def scripts/eco_metal.py eco/eco.mk
+	$(STAMP)
+$(ECO3_WORK)/scratch.def: $(eco3_STAMPS)/prepare.sha256
+	@mkdir -p $(eco3_FLOW)/reports
+	python3 scripts/eco_metal.py prepare --edited $(ECO3_WORK)/eco3_edited.def --changes $(ECO3_WORK)/eco3_changes.txt \
+	    --lef $(ECO3_LEF) --layers $(subst $(space),$(comma),$(ECO3_LAYERS)) --cut $(ECO3_WORK)/cut.def \
+	    --scratch $@ --plan $(ECO3_WORK)/plan.txt --report $(eco3_FLOW)/reports/eco_metal_plan.txt
+$(ECO3_WORK)/cut.def $(ECO3_WORK)/plan.txt: $(ECO3_WORK)/scratch.def ;
+
+$(eco3_STAMPS)/route.sha256: FORCE $(ECO3_WORK)/scratch.def eco/eco_metal_route.tcl eco/eco.mk $(STAGE_FILES)
+	$(STAMP)
+$(ECO3_WORK)/scratch_routed.def: $(eco3_STAMPS)/route.sha256
+	$(call router_step,eco/eco_metal_route.tcl,$(eco3_FLOW)/logs/eco_route.log,FLOW_DIR=$(eco3_FLOW) \
+	    ECO_SCRATCH_DEF=$(ECO3_WORK)/scratch.def ECO_SCRATCH_ROUTED=$@ ECO_LAYERS="$(ECO3_LAYERS)")
+
+$(ECO3_WORK)/routed.def: $(ECO3_WORK)/scratch_routed.def $(ECO3_WORK)/cut.def $(ECO3_WORK)/plan.txt
+	python3 scripts/eco_metal.py splice --cut $(ECO3_WORK)/cut.def --routed $< --plan $(ECO3_WORK)/plan.txt --out $@
+
+$(eco3_STAMPS)/eco.sha256: FORCE $(ECO3_WORK)/routed.def $(ECO3_WORK)/eco3_before.txt $(ECO3_WORK)/eco3_changes.txt \
+                            $(ECO3_START)/reports/scan_chains.txt \
+                            eco/eco3_interrupt.tcl eco/eco_lib.tcl $(CORNER_FILES)
+	$(STAMP)
+$(eco3_FLOW)/6_final.odb: $(eco3_STAMPS)/eco.sha256
+	$(call router_step,eco/eco3_interrupt.tcl,$(eco3_FLOW)/logs/eco.log,FLOW_DIR=$(eco3_FLOW) ECO_PHASE=finish \
+	    ECO_ROUTED_DEF=$(ECO3_WORK)/routed.def ECO_START_CHAINS=$(ECO3_START)/reports/scan_chains.txt \
+	    ECO_BEFORE=$(ECO3_WORK)/eco3_before.txt ECO_CHANGES=$(ECO3_WORK)/eco3_changes.txt)
+$(eco3_FLOW)/6_final.def $(eco3_FLOW)/6_final.v $(eco3_FLOW)/reports/scan_chains.txt: $(eco3_FLOW)/6_final.odb ;
+
+# Layers whose wires or vias differ from the start, each a new mask
+$(eco3_FLOW)/reports/eco_layers.txt: $(eco3_FLOW)/6_final.def $(ECO3_START)/6_final.def scripts/eco_metal.py
+	python3 scripts/eco_metal.py layers --start $(ECO3_START)/6_final.def --final $< --lef $(ECO3_LEF) --report $@
+
+$(eval $(call eco_stream,eco3))
+
+.PHONY: eco3
+eco3: $(eco3_FLOW)/1_synth.v $(eco3_FLOW)/6_final.def $(eco3_FLOW)/6_final.gds $(eco3_FLOW)/reports/eco_layers.txt
