@@ -10,7 +10,8 @@ Delaine-AFFT Design Review
 ===========
 
 The plan of the block was reviewed by reading, against the customer's requirements, before the RTL was written. A
-second reading added the cases R11 to R14, and working the second late change through the plan added R15 and R16. Each finding that held is listed in the following table with the fix taken
+second reading added the cases R11 to R14, working the second late change through the plan added R15 and R16, and the
+third late change added R17 to R19. Each finding that held is listed in the following table with the fix taken
 into the datasheet and the testbench run or flow run that covers it. A run name is a testbench run of ``tb/afft_tb.sv``
 (``+test=NAME``) unless a flow or sign-off step is named.
 
@@ -76,6 +77,24 @@ R16   low      The write data of a clear are valid only in    ECO 2 adds a clear
                the ``axil_clk`` cycle of the handshake, so    ``axil_clk``, as DONE and ERROR have, beside (crossings, frozen clock tree with the
                the two ``clk`` flops alone cannot take a      the two ``clk`` flops of the plan. It joins  flop listed, clock leaf of 8 sinks)
                write-one-to-clear of bit 4.                   an ``axil_clk`` leaf that has room.
+R17   low      A write-one-to-clear of ``OVERFLOW`` meets a   The set is kept, as for every flag. The      ``interrupt`` of ECO 3 (the set in the
+               saturation in its second ``clk`` cycle. The    interface description (Section 5) states     clear's first ``clk`` cycle keeps
+               flag reads 0 for two ``clk`` cycles and        that ``irq`` falls for one ``axil_clk``      ``irq`` high, and in the second it
+               ``irq``, which follows the flags, falls for    cycle and rises again, so a level-sensitive  falls at the first ``axil_clk`` edge
+               one ``axil_clk`` cycle although the set is     interrupt input sees the event again.        after the handshake and rises at the
+               kept.                                                                                       next)
+R18   low      A reset of one domain with ``irq`` high:       None needed. ``axil_rst_n`` clears ``irq``   ``interrupt`` of ECO 3 (each reset
+               ``irq`` is a register on ``axil_clk`` and the  and the enables and keeps the flags, and     with ``irq`` high, its falling edge,
+               flags live on ``clk``, so either reset alone   ``rst_n`` clears the flags, so ``irq``       the flags and ``CTRL`` read after it,
+               could leave ``irq`` inconsistent with the      follows at the next ``axil_clk`` edge. The   and ``irq`` again once ``IE_ERROR`` is
+               registers.                                     interface description, Section 4.3, states   written)
+                                                              both.
+R19   medium   The spare gates of the status site stand at    The change uses the site's multiplexer and   ECO 3 stage report (routed length of
+               the centre of the status flags, while the      XOR gate and one of its tie cells, with      each touched net and the slack
+               ``irq`` gate and the read-data logic of bits   routes of up to 340 um on Metal1 to Metal3,  through each spare) and the ECO 3
+               0 and 1 lie up to 300 um west of it. A long    and every path through them keeps over       sign-off (slack, electrical, frozen
+               route from a 1x spare could break the slew     1 ns of setup slack. The site has an         layers)
+               limit or the timing of the read path.          inverter and a tie-high cell left.
 ===== ======== ============================================== ============================================ ====================================
 
 2. Results
@@ -104,6 +123,9 @@ R13    ``reset_core`` and ``reset_axil`` pass, and recovery and removal pass at 
 R14    ``reset_core`` and ``stream_error`` pass, with a beat in the first cycle after the reset.
 R15    ``overflow`` passes on the changed revision and fails on the revision before ECO 2.
 R16    ``overflow`` passes, and the ECO 2 sign-off passes crossings and the frozen clock tree.
+R17    ``interrupt`` passes on ECO 3 and fails on the ECO 2 RTL.
+R18    ``interrupt`` passes on ECO 3, both resets with ``irq`` high.
+R19    The ECO 3 sign-off passes slack, electrical and frozen with Metal4 and above unchanged.
 ====== ===========================================================================================
 
 3. Cases That Held

@@ -54,8 +54,9 @@ endef
 define eco_revision
 $(call eco_sources,$(1),$(2))
 
+$$($(1)_STAMPS)/eco.sha256: private STAMP_VALUES = $(ECO_FILL_WINDOW) $(ECO_INSTANCE_LIMIT) $(ECO_LEAF_LIMIT)
 $$($(1)_STAMPS)/eco.sha256: FORCE $(4)/6_final.odb $(4)/reports/scan_chains.txt $$($(1)_FLOW)/1_synth.v $(3) \
-                             eco/eco_lib.tcl eco/eco.mk $(5) $(CORNER_FILES)
+                             eco/eco_lib.tcl $(5) $(CORNER_FILES)
 	$$(STAMP)
 $$($(1)_FLOW)/6_final.odb: $$($(1)_STAMPS)/eco.sha256
 	$$(call router_step,$(3),$$($(1)_FLOW)/logs/eco.log,FLOW_DIR=$$($(1)_FLOW) ECO_START_DB=$(4)/6_final.odb \
@@ -121,7 +122,8 @@ $(ECO3_WORK)/eco3_changes.txt: $(eco3_STAMPS)/edit.sha256
 	@grep '^eco:' $(eco3_FLOW)/logs/eco_edit.log
 $(ECO3_WORK)/eco3_edited.def $(ECO3_WORK)/eco3_before.txt: $(ECO3_WORK)/eco3_changes.txt ;
 
-$(eco3_STAMPS)/prepare.sha256: FORCE $(ECO3_WORK)/eco3_changes.txt $(ECO3_WORK)/eco3_edited.def scripts/eco_metal.py eco/eco.mk
+$(eco3_STAMPS)/prepare.sha256: private STAMP_VALUES = $(ECO3_LAYERS) $(ECO3_LEF)
+$(eco3_STAMPS)/prepare.sha256: FORCE $(ECO3_WORK)/eco3_changes.txt $(ECO3_WORK)/eco3_edited.def scripts/eco_metal.py
 	$(STAMP)
 $(ECO3_WORK)/scratch.def: $(eco3_STAMPS)/prepare.sha256
 	@mkdir -p $(eco3_FLOW)/reports
@@ -130,7 +132,8 @@ $(ECO3_WORK)/scratch.def: $(eco3_STAMPS)/prepare.sha256
 	    --scratch $@ --plan $(ECO3_WORK)/plan.txt --report $(eco3_FLOW)/reports/eco_metal_plan.txt
 $(ECO3_WORK)/cut.def $(ECO3_WORK)/plan.txt: $(ECO3_WORK)/scratch.def ;
 
-$(eco3_STAMPS)/route.sha256: FORCE $(ECO3_WORK)/scratch.def eco/eco_metal_route.tcl eco/eco.mk $(STAGE_FILES)
+$(eco3_STAMPS)/route.sha256: private STAMP_VALUES = $(ECO3_LAYERS)
+$(eco3_STAMPS)/route.sha256: FORCE $(ECO3_WORK)/scratch.def eco/eco_metal_route.tcl $(STAGE_FILES)
 	$(STAMP)
 $(ECO3_WORK)/scratch_routed.def: $(eco3_STAMPS)/route.sha256
 	$(call router_step,eco/eco_metal_route.tcl,$(eco3_FLOW)/logs/eco_route.log,FLOW_DIR=$(eco3_FLOW) \
@@ -156,4 +159,22 @@ $(eco3_FLOW)/reports/eco_layers.txt: $(eco3_FLOW)/6_final.def $(ECO3_START)/6_fi
 $(eval $(call eco_stream,eco3))
 
 .PHONY: eco3
-eco3: $(eco3_FLOW)/1_synth.v $(eco3_FLOW)/6_final.def $(eco3_FLOW)/6_final.gds $(eco3_FLOW)/reports/eco_layers.txt
+eco3: $(eco3_FLOW)/1_synth.v $(eco3_FLOW)/6_final.def $(eco3_FLOW)/6_final.gds $(eco3_FLOW)/reports/eco_layers.txt \
+      eco-metal-selftest
+
+# The layer comparison must see a wire moved by one track on Metal4 and nothing on an unchanged copy
+ECO_METAL_SELFTEST := build/eco3/flow/metal/selftest
+
+.PHONY: eco-metal-selftest
+eco-metal-selftest: $(ECO3_START)/6_final.def scripts/eco_metal.py
+	@mkdir -p $(ECO_METAL_SELFTEST)
+	awk '!moved && $$1 == "NEW" && $$2 == "Metal4" && $$3 == "(" && $$7 == "(" && $$8 == "*" \
+	    { $$4 += 480; moved = 1; $$0 = "      " $$0 } { print }' $< > $(ECO_METAL_SELFTEST)/moved.def
+	! cmp -s $< $(ECO_METAL_SELFTEST)/moved.def
+	python3 scripts/eco_metal.py layers --start $< --final $(ECO_METAL_SELFTEST)/moved.def --lef $(ECO3_LEF) \
+	    --report $(ECO_METAL_SELFTEST)/moved.txt > /dev/null
+	grep -q '^signal wiring changed on: Metal4$$' $(ECO_METAL_SELFTEST)/moved.txt
+	python3 scripts/eco_metal.py layers --start $< --final $< --lef $(ECO3_LEF) \
+	    --report $(ECO_METAL_SELFTEST)/same.txt > /dev/null
+	grep -q '^signal wiring changed on: none$$' $(ECO_METAL_SELFTEST)/same.txt
+	@echo "eco-metal-selftest: a Metal4 wire moved by one track was found, and an unchanged copy showed none"
