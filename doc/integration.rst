@@ -240,22 +240,30 @@ Port budgets                Section 5, counted from the mean clock arrival at th
 8. Revisions
 ============
 
-Two revisions are delivered in the same outline and pins: the base revision and the changed revision, which holds
-two late functional changes made on the routed database (ECO 1 on the base's, ECO 2 on ECO 1's). The changes seen at
-the ports and registers are listed in the following table. Nothing else differs at the ports, and the constraints are
-the same files.
+Three revisions are delivered in the same outline and pins: the base revision, the changed revision, which holds two
+late functional changes made on the routed database (ECO 1 on the base's, ECO 2 on ECO 1's), and its stepping ECO 3,
+a metal-only change on ECO 2's routed database. The changes seen at the ports and registers are listed in the
+following table. Nothing else differs at the ports, and the constraints are the same files.
 
-=================================== ================================== ==========================================
-Item                                Base revision                      Changed revision
-=================================== ================================== ==========================================
-Stage shift rounding (datasheet     half up, ``(z + 1) >>> 1``         half to even, ``(z >>> 1) + (z[0] & z[1])``
-Section 6.2)
-``STATUS`` bit 4                    reserved, reads 0                  ``OVERFLOW``, sticky, write 1 to clear
-``ID``                              0x4146_0100                        0x4146_0101
-Scan chain 0 (``axil_clk``)         842 flops                          843 flops
-Scan chains 6 and 7 (``clk``)       1,157 flops each                   1,158 flops each
-=================================== ================================== ==========================================
+=============================== ========================== ================================== ==========================
+Item                            Base revision              Changed revision (ECO 1 + 2)       Stepping (ECO 1 + 2 + 3)
+=============================== ========================== ================================== ==========================
+Stage shift rounding (datasheet half up, ``(z + 1) >>> 1`` half to even,                      as the changed revision
+Section 6.2)                                               ``(z >>> 1) + (z[0] & z[1])``
+``STATUS`` bit 4                reserved, reads 0          ``OVERFLOW``, sticky, write 1 to   as the changed revision
+                                                           clear
+``irq``                         ``(DONE and IE_DONE) or    as the base revision               ``(DONE and IE_DONE) or
+                                (ERROR and IE_ERROR)``                                        ((ERROR or OVERFLOW) and
+                                                                                              IE_ERROR)``
+``ID``                          0x4146_0100                0x4146_0101                        0x4146_0102
+Scan chain 0 (``axil_clk``)     842 flops                  843 flops                          843 flops
+Scan chains 6 and 7 (``clk``)   1,157 flops each           1,158 flops each                   1,158 flops each
+=============================== ========================== ================================== ==========================
 
 ``OVERFLOW`` is set when either butterfly saturates while a frame is processed, and is cleared by ``rst_n`` but not by
 ``axil_rst_n`` alone, as ``DONE`` and ``ERROR`` are. The port and register description, Section 4.2, gives its full
-rule. Software can tell the revisions apart by ``ID``.
+rule, and from ECO 3 on the rule by which it raises ``irq``. Software can tell the revisions apart by ``ID``.
+
+ECO 3 changes only the wiring on Metal1 to Metal3 and the vias Via1 and Via2. Every cell, the fill included, and every
+shape on Via3 and above is that of the changed revision, so the stepping needs five new masks. Its pins and abstract
+equal the changed revision's, and its worst setup and hold slacks are unchanged (run 12).

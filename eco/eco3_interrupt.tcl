@@ -286,7 +286,8 @@ if {$phase eq "edit"} {
         puts $report [format "%-8s %12s %12s %12s %12s" $corner $setup_before $setup_after $hold_before $hold_after]
     }
     puts $report ""
-    puts $report "spares at the start, then after the change (1 = used)"
+    puts $report "spare gates used by this change: [join [lsort -unique $spares] { }]"
+    puts $report "spares left after the change, by site"
     set end_table [spare_table]
     foreach line [lrange $lines 1 end] {
         set site [lindex $line 1]
