@@ -6,7 +6,8 @@
 
 HANDOFF_BASE_FLOW ?= build/flow
 HANDOFF_ECO_FLOW  ?= build/eco2/flow
-HANDOFF_HOME      := build/handoff
+HANDOFF_ECO3_FLOW ?= build/eco3/flow
+HANDOFF_HOME      ?= build/handoff
 HANDOFF_WORK      := $(HANDOFF_HOME)/work
 HANDOFF_CORNERS   := slow typ fast
 HANDOFF_MODES     := func shift
@@ -15,53 +16,84 @@ HANDOFF_FILES     := flow/setup.tcl flow/corners.tcl flow/settings.mk tools/tool
 handoff_empty     :=
 handoff_space     := $(handoff_empty) $(handoff_empty)
 
-.PHONY: handoff handoff-lef-selftest
+# Sign-off times the slow corner at 1.12 and the fast corner at 0.88 times the extraction rules'
+# capacitance
+HANDOFF_CAP_SCALE := typ:1.00 slow:1.12 fast:0.88
 
-# ----------------------------------------------------------------------------
-# Constraints of the timing models
-# ----------------------------------------------------------------------------
+# Each corner's SPEF must hold its factor times the total capacitance of the typ SPEF
+# $(call handoff_cap_check,FOLDER,CORNER:FACTOR)
+handoff_cap_check = awk -v factor=$(lastword $(subst :, ,$(2))) \
+    'FNR == 1 { file++ } $$1 == "*D_NET" { total[file] += $$3 } \
+     END { ratio = total[2] / total[1]; printf "spef: $(firstword $(subst :, ,$(2))) %.3f pF, %.5f of typ\n", total[2], ratio; \
+           exit !(total[1] > 0 && ratio > factor - 1e-4 && ratio < factor + 1e-4) }' \
+    $(1)/$(DESIGN)_typ.spef $(1)/$(DESIGN)_$(firstword $(subst :, ,$(2))).spef
 
-# The models are written without input drivers, because the timer would count the driver into every
-# arc of the model and the parent times its own
-MODEL_SDC        := $(HANDOFF_WORK)/afft_func_model.sdc
-MODEL_COMMON_SDC := $(HANDOFF_WORK)/afft_common_model.sdc
+# Liberty of the cells and of the SRAM at one corner
+handoff_liberty = $(KIT_VIEWS)/lib/sg13g2_stdcell_$(patsubst $(1):%,%,$(filter $(1):%,$(CORNER_CELLS))).lib \
+                  $(MACRO_LIBERTY)/$(MACRO_MASTER)_$(patsubst $(1):%,%,$(filter $(1):%,$(CORNER_MACROS))).lib
 
-$(MODEL_COMMON_SDC): constraints/afft_common.sdc
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
-	! grep -q set_driving_cell $@
+# The stand-alone timer sees none of the folders in STANDALONE_HIDDEN, and reads the kit's LEF views
+# besides the copy of the hand-off
+STANDALONE_HIDDEN ?= $(realpath .) $(realpath build) /opt/signoff
+STANDALONE_COPY   ?= /tmp/$(DESIGN)-handoff-standalone
+STANDALONE_FILES  := flow/handoff_standalone.tcl flow/handoff_ports.tcl
+STANDALONE_LEF    := $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(KIT_VIEWS)/lef/$(MACRO_MASTER).lef
 
-$(MODEL_SDC): constraints/afft_func.sdc $(MODEL_COMMON_SDC)
-	sed 's|^source constraints/afft_common.sdc$$|source $(MODEL_COMMON_SDC)|' $< > $@
-	grep -q '^source $(MODEL_COMMON_SDC)$$' $@
-	! grep -q set_driving_cell $@
+# A command that runs the rest of its line in FOLDER, in a user and mount namespace where each folder of
+# STANDALONE_HIDDEN is an empty tmpfs
+# $(call standalone_wrapper,FOLDER)
+standalone_wrapper = unshare --user --map-root-user --mount --propagation private sh -c \
+    'for folder in $(STANDALONE_HIDDEN); do mount -t tmpfs none $$folder || exit 2; done; cd "$$0" && exec "$$@"' $(1)
+
+.PHONY: handoff handoff-lef-selftest handoff-standalone-selftest
 
 # ----------------------------------------------------------------------------
 # Views of one revision
 # ----------------------------------------------------------------------------
 
-# Liberty and SPEF at one corner, in a run that loads only that corner
-# $(call handoff_corner,REV,FLOW,CORNER)
-define handoff_corner
-$(HANDOFF_WORK)/$(1)/stamps/corner_$(3).sha256: FORCE $(2)/6_final.odb flow/handoff_views.tcl $(MODEL_SDC) \
-        $(MODEL_COMMON_SDC) $(HANDOFF_FILES)
+# Constraints of one mode at one corner, with the port delays as numbers
+# $(call handoff_sdc,REV,FLOW,MODE,CORNER)
+define handoff_sdc
+$(HANDOFF_WORK)/$(1)/stamps/sdc_$(3)_$(4).sha256: FORCE $(2)/6_final.odb $(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_$(4).spef \
+        flow/handoff_sdc.tcl $(HANDOFF_SDC) $(HANDOFF_FILES)
 	$$(STAMP)
-$(HANDOFF_HOME)/$(1)/lib/$(DESIGN)_$(3).lib: private HANDOFF_ENV = FLOW_DIR=$(2) HANDOFF_DIR=$(HANDOFF_HOME)/$(1) \
-        HANDOFF_CORNER=$(3) HANDOFF_SDC=$(MODEL_SDC)
-$(HANDOFF_HOME)/$(1)/lib/$(DESIGN)_$(3).lib: $(HANDOFF_WORK)/$(1)/stamps/corner_$(3).sha256
-	@mkdir -p $(HANDOFF_HOME)/$(1)/lib $(HANDOFF_HOME)/$(1)/spef
-	$$(call router_step,flow/handoff_views.tcl,$(HANDOFF_WORK)/$(1)/logs/corner_$(3).log,$$(HANDOFF_ENV))
-$(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_$(3).spef: $(HANDOFF_HOME)/$(1)/lib/$(DESIGN)_$(3).lib ;
+$(HANDOFF_HOME)/$(1)/constraints/$(DESIGN)_$(3)_$(4).sdc: private HANDOFF_ENV = FLOW_DIR=$(2) HANDOFF_REVISION=$(1) \
+        HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_SPEF=$(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_$(4).spef
+$(HANDOFF_HOME)/$(1)/constraints/$(DESIGN)_$(3)_$(4).sdc: $(HANDOFF_WORK)/$(1)/stamps/sdc_$(3)_$(4).sha256
+	@mkdir -p $$(@D)
+	$$(call router_step,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/logs/sdc_$(3)_$(4).log,$$(HANDOFF_ENV) HANDOFF_SDC_OUT=$$@)
+	! grep -n -e at_mean_arrival -e /opt/signoff -e '^ *source ' $$@
 endef
 
-# Timing of one mode at one corner, on the SPEF of the hand-off
+# Timing model at one corner, in a run that loads only that corner. The models are written without
+# input drivers, because the timer would count the driver into every arc of the model and the parent
+# times its own.
+# $(call handoff_corner,REV,FLOW,CORNER)
+define handoff_corner
+$(HANDOFF_WORK)/$(1)/$(DESIGN)_func_$(3)_model.sdc: $(HANDOFF_HOME)/$(1)/constraints/$(DESIGN)_func_$(3).sdc
+	sed '/set_driving_cell/d' $$< > $$@
+	! grep -q set_driving_cell $$@
+
+$(HANDOFF_WORK)/$(1)/stamps/corner_$(3).sha256: FORCE $(2)/6_final.odb flow/handoff_views.tcl \
+        $(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_$(3).spef $(HANDOFF_WORK)/$(1)/$(DESIGN)_func_$(3)_model.sdc $(HANDOFF_FILES)
+	$$(STAMP)
+$(HANDOFF_HOME)/$(1)/lib/$(DESIGN)_$(3).lib: private HANDOFF_ENV = FLOW_DIR=$(2) HANDOFF_DIR=$(HANDOFF_HOME)/$(1) \
+        HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF_WORK)/$(1)/$(DESIGN)_func_$(3)_model.sdc
+$(HANDOFF_HOME)/$(1)/lib/$(DESIGN)_$(3).lib: $(HANDOFF_WORK)/$(1)/stamps/corner_$(3).sha256
+	@mkdir -p $$(@D)
+	$$(call router_step,flow/handoff_views.tcl,$(HANDOFF_WORK)/$(1)/logs/corner_$(3).log,$$(HANDOFF_ENV))
+endef
+
+# Timing of one mode at one corner, on the SPEF and constraints of the hand-off
 # $(call handoff_timing,REV,FLOW,MODE,CORNER)
 define handoff_timing
 $(HANDOFF_WORK)/$(1)/stamps/timing_$(3)_$(4).sha256: FORCE $(2)/6_final.odb $(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_$(4).spef \
-        flow/handoff_timing.tcl $(HANDOFF_SDC) $(HANDOFF_FILES)
+        $(HANDOFF_HOME)/$(1)/constraints/$(DESIGN)_$(3)_$(4).sdc flow/handoff_timing.tcl flow/handoff_ports.tcl \
+        $(HANDOFF_FILES)
 	$$(STAMP)
 $(HANDOFF_HOME)/$(1)/timing/$(3)_$(4).txt: private HANDOFF_ENV = FLOW_DIR=$(2) HANDOFF_REVISION=$(1) HANDOFF_MODE=$(3) \
-        HANDOFF_CORNER=$(4) HANDOFF_SPEF=$(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_$(4).spef
+        HANDOFF_CORNER=$(4) HANDOFF_SPEF=$(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_$(4).spef \
+        HANDOFF_SDC=$(HANDOFF_HOME)/$(1)/constraints/$(DESIGN)_$(3)_$(4).sdc
 $(HANDOFF_HOME)/$(1)/timing/$(3)_$(4).txt: $(HANDOFF_WORK)/$(1)/stamps/timing_$(3)_$(4).sha256
 	@mkdir -p $$(@D)
 	$$(call router_step,flow/handoff_timing.tcl,$(HANDOFF_WORK)/$(1)/logs/timing_$(3)_$(4).log,$$(HANDOFF_ENV) HANDOFF_REPORT=$$@)
@@ -71,10 +103,12 @@ endef
 define handoff_revision
 HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF_HOME)/$(1)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pg.v \
         $(foreach corner,$(HANDOFF_CORNERS),lib/$(DESIGN)_$(corner).lib spef/$(DESIGN)_$(corner).spef) \
-        $(addprefix constraints/,$(notdir $(HANDOFF_SDC))) \
-        $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),timing/$(mode)_$(corner).txt)) \
+        $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),constraints/$(DESIGN)_$(mode)_$(corner).sdc \
+            timing/$(mode)_$(corner).txt)) \
         timing/summary.md)
-handoff: $$(HANDOFF_VIEWS_$(1))
+HANDOFF_STANDALONE_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+        $(HANDOFF_WORK)/$(1)/standalone/$(mode)_$(corner).txt))
+handoff: $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_STANDALONE_$(1))
 
 $(HANDOFF_WORK)/$(1)/stamps/gds.sha256: FORCE $(2)/6_final.gds
 	$$(STAMP)
@@ -82,49 +116,97 @@ $(HANDOFF_HOME)/$(1)/$(DESIGN).gds: $(HANDOFF_WORK)/$(1)/stamps/gds.sha256
 	@mkdir -p $$(@D)
 	cp $(2)/6_final.gds $$@
 
-$(HANDOFF_WORK)/$(1)/stamps/constraints.sha256: FORCE $(HANDOFF_SDC)
-	$$(STAMP)
-$(addprefix $(HANDOFF_HOME)/$(1)/constraints/,$(notdir $(HANDOFF_SDC))): $(HANDOFF_WORK)/$(1)/stamps/constraints.sha256
-	@mkdir -p $$(@D)
-	cp constraints/$$(@F) $$@
-
 $(HANDOFF_WORK)/$(1)/stamps/layout.sha256: FORCE $(2)/6_final.odb flow/handoff_views.tcl $(HANDOFF_FILES)
 	$$(STAMP)
 $(HANDOFF_HOME)/$(1)/$(DESIGN).lef: $(HANDOFF_WORK)/$(1)/stamps/layout.sha256
 	$$(call router_step,flow/handoff_views.tcl,$(HANDOFF_WORK)/$(1)/logs/layout.log,FLOW_DIR=$(2) HANDOFF_DIR=$(HANDOFF_HOME)/$(1))
 $(HANDOFF_HOME)/$(1)/$(DESIGN).v $(HANDOFF_HOME)/$(1)/$(DESIGN)_pg.v: $(HANDOFF_HOME)/$(1)/$(DESIGN).lef ;
 
+# Parasitics of every corner, from the routed DEF in one run
+$(HANDOFF_WORK)/$(1)/stamps/spef.sha256: private STAMP_VALUES = $(HANDOFF_CAP_SCALE)
+$(HANDOFF_WORK)/$(1)/stamps/spef.sha256: FORCE $(2)/6_final.def flow/handoff_extract.tcl flow/settings.mk tools/tools.mk
+	$$(STAMP)
+$(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_typ.spef: private export HANDOFF_DEF = $(2)/6_final.def
+$(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_typ.spef: private export HANDOFF_SPEF_DIR = $(HANDOFF_HOME)/$(1)/spef
+$(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_typ.spef: private export HANDOFF_CAP_SCALE := $(HANDOFF_CAP_SCALE)
+$(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_typ.spef: $(HANDOFF_WORK)/$(1)/stamps/spef.sha256
+	@mkdir -p $$(@D)
+	$$(call viewer_step,flow/handoff_extract.tcl,$(HANDOFF_WORK)/$(1)/logs/extract.log)
+	@grep '^handoff_extract:' $(HANDOFF_WORK)/$(1)/logs/extract.log
+	@$$(foreach scale,$(HANDOFF_CAP_SCALE),$$(call handoff_cap_check,$(HANDOFF_HOME)/$(1)/spef,$$(scale)) &&) true
+$(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_slow.spef $(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_fast.spef: \
+        $(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_typ.spef ;
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(2),$(mode),$(corner))
+))
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(1),$(2),$(corner))
 )
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(1),$(2),$(mode),$(corner))
 ))
 HANDOFF_TIMING_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_HOME)/$(1)/timing/$(mode)_$(corner).txt))
 
-$(HANDOFF_WORK)/$(1)/stamps/summary.sha256: FORCE $$(HANDOFF_TIMING_$(1)) flow/handoff_timing.tcl
+$(HANDOFF_WORK)/$(1)/stamps/summary.sha256: FORCE $$(HANDOFF_TIMING_$(1)) flow/handoff_timing.tcl flow/handoff_ports.tcl
 	$$(STAMP)
 $(HANDOFF_HOME)/$(1)/timing/summary.md: private HANDOFF_ENV = FLOW_DIR=$(2) HANDOFF_REVISION=$(1) HANDOFF_MODE=summary \
         HANDOFF_REPORTS=$$(subst $$(handoff_space),:,$$(HANDOFF_TIMING_$(1)))
 $(HANDOFF_HOME)/$(1)/timing/summary.md: $(HANDOFF_WORK)/$(1)/stamps/summary.sha256
 	$$(call router_step,flow/handoff_timing.tcl,$(HANDOFF_WORK)/$(1)/logs/summary.log,$$(HANDOFF_ENV) HANDOFF_REPORT=$$@)
 	@sed -n '/^No slack above/p; /^Misses:/,$$$$p' $$@
+
+$(HANDOFF_WORK)/$(1)/standalone/copy.txt: $$(HANDOFF_VIEWS_$(1)) $(STANDALONE_FILES)
+	@mkdir -p $$(@D)
+	$$(call handoff_copy,$(1),$(HANDOFF_HOME)/$(1))
+	cd $(STANDALONE_COPY)/$(1) && find views -type f | sort | xargs sha256sum > $$(abspath $$@)
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+$(call handoff_standalone,$(1),$(mode),$(corner),$(HANDOFF_WORK)/$(1)/standalone/copy.txt)
+))
+endef
+
+# A copy of a hand-off folder is timed by itself, in a mount namespace where the project and sign-off
+# folders are empty, and must give the slacks of its own timing reports. The script and the port
+# groups lie beside the copy.
+# $(call handoff_copy,NAME,FOLDER)
+define handoff_copy
+	rm -rf $(STANDALONE_COPY)/$(1) && mkdir -p $(STANDALONE_COPY)/$(1)
+	cp -r $(2) $(STANDALONE_COPY)/$(1)/views
+	cp $(STANDALONE_FILES) $(STANDALONE_COPY)/$(1)/
+endef
+
+# $(call handoff_standalone,NAME,MODE,CORNER,PREREQUISITES)
+define handoff_standalone
+$(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: private VIEWER := $$(call standalone_wrapper,$(STANDALONE_COPY)/$(1)/views) $$(VIEWER)
+$(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: private export STANDALONE_MODE := $(2)
+$(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: private export STANDALONE_CORNER := $(3)
+$(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: private export STANDALONE_LEF := $$(subst $$(handoff_space),:,$$(STANDALONE_LEF))
+$(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: private export STANDALONE_LIBERTY := \
+        $$(subst $$(handoff_space),:,$$(strip $$(call handoff_liberty,$(3))))
+$(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: $(4)
+	$$(call viewer_step,$(STANDALONE_COPY)/$(1)/handoff_standalone.tcl,$(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).log)
+	grep -v '^\[' $(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).log > $$@
+	@grep '^handoff_standalone:' $$@
 endef
 
 # ----------------------------------------------------------------------------
 # Revisions
 # ----------------------------------------------------------------------------
 
+# Every revision's abstract must agree with the base's in outline and pins. The third is built once a
+# later change has routed it.
+HANDOFF_REVISIONS := base eco $(if $(wildcard $(HANDOFF_ECO3_FLOW)/6_final.odb),eco3)
+
 $(eval $(call handoff_revision,base,$(HANDOFF_BASE_FLOW)))
-
-# The changed revision holds both late changes; its abstract must agree with the base's in outline and pins
 $(eval $(call handoff_revision,eco,$(HANDOFF_ECO_FLOW)))
+$(if $(filter eco3,$(HANDOFF_REVISIONS)),$(eval $(call handoff_revision,eco3,$(HANDOFF_ECO3_FLOW))))
 
-handoff: $(HANDOFF_HOME)/eco/lef_compare.txt
-$(HANDOFF_HOME)/eco/lef_compare.txt: $(HANDOFF_HOME)/base/$(DESIGN).lef $(HANDOFF_HOME)/eco/$(DESIGN).lef scripts/compare_lef.py
-	python3 scripts/compare_lef.py $(HANDOFF_HOME)/base/$(DESIGN).lef $(HANDOFF_HOME)/eco/$(DESIGN).lef | tee $@; \
-	 exit $${PIPESTATUS[0]}
+HANDOFF_LEFS := $(foreach rev,$(HANDOFF_REVISIONS),$(HANDOFF_HOME)/$(rev)/$(DESIGN).lef)
+
+handoff: $(HANDOFF_HOME)/lef_compare.txt
+$(HANDOFF_HOME)/lef_compare.txt: $(HANDOFF_LEFS) scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(HANDOFF_LEFS) | tee $@; exit $${PIPESTATUS[0]}
 
 handoff:
-	@cd $(HANDOFF_HOME) && ls -l $(patsubst $(HANDOFF_HOME)/%,%,$(sort $(foreach rev,base eco,$(HANDOFF_VIEWS_$(rev)))))
+	@cd $(HANDOFF_HOME) && ls -l $(patsubst $(HANDOFF_HOME)/%,%,$(sort $(foreach rev,$(HANDOFF_REVISIONS),$(HANDOFF_VIEWS_$(rev)))))
+	@echo "handoff: $(HANDOFF_REVISIONS)"
 
 # ----------------------------------------------------------------------------
 # Abstract comparison self-test
@@ -142,7 +224,23 @@ handoff-lef-selftest: $(HANDOFF_HOME)/base/$(DESIGN).lef
 	    inside && !moved && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; moved = 1; $$0 = "        " $$0 } \
 	    { print }' $< > $(LEF_SELFTEST)/moved.lef
 	! cmp -s $< $(LEF_SELFTEST)/moved.lef
-	python3 scripts/compare_lef.py $< $(LEF_SELFTEST)/moved.lef > $(LEF_SELFTEST)/moved.log; test $$? -eq 1
+	python3 scripts/compare_lef.py $< $< $(LEF_SELFTEST)/moved.lef > $(LEF_SELFTEST)/moved.log; test $$? -eq 1
 	@cat $(LEF_SELFTEST)/moved.log
 	grep -qF 'PIN $(LEF_SELFTEST_PIN): ' $(LEF_SELFTEST)/moved.log
 	@echo "handoff-lef-selftest: the moved pin shape of $(LEF_SELFTEST_PIN) was rejected"
+
+# ----------------------------------------------------------------------------
+# Stand-alone timing self-test
+# ----------------------------------------------------------------------------
+
+# A copy of the base hand-off whose slow functional constraints are the project's own, which source
+# the sign-off procedure, must fail in the stand-alone timer on the hidden sign-off folder
+$(eval $(call handoff_standalone,selftest,func,slow,FORCE))
+
+handoff-standalone-selftest: $(HANDOFF_WORK)/base/standalone/copy.txt
+	$(call handoff_copy,selftest,$(HANDOFF_HOME)/base)
+	cp constraints/afft_common.sdc $(STANDALONE_COPY)/selftest/views/constraints/
+	cp constraints/afft_func.sdc $(STANDALONE_COPY)/selftest/views/constraints/afft_func_slow.sdc
+	! $(MAKE) --no-print-directory $(HANDOFF_WORK)/selftest/standalone/func_slow.txt
+	grep -F '/opt/signoff/sdc.tcl' $(HANDOFF_WORK)/selftest/standalone/func_slow.log
+	@echo "handoff-standalone-selftest: the constraints that source the sign-off procedure were rejected"

@@ -2,8 +2,8 @@
 # handoff_timing.tcl    Hand-off timing by mode and corner
 # ----------------------------------------------------------------------------
 
-# Each run times one mode at one corner on the SPEF of the hand-off. With HANDOFF_MODE=summary it
-# loads no design and gathers the reports of every mode and corner into one table.
+# Each run times one mode at one corner on the SPEF and constraints of the hand-off. With
+# HANDOFF_MODE=summary it loads no design and gathers the reports of every mode and corner into one table.
 
 source flow/setup.tcl
 source flow/corners.tcl
@@ -13,17 +13,7 @@ set mode     $::env(HANDOFF_MODE)
 set output   $::env(HANDOFF_REPORT)
 set design   $::env(DESIGN)
 
-# Port groups and the specification's budget of each, in ns
-set port_groups {
-    s_axis      input   3.3  {s_axis_*}
-    s_axis      output  3.3  {s_axis_*}
-    m_axis      input   3.8  {m_axis_*}
-    m_axis      output  3.8  {m_axis_*}
-    s_axil      input   8.3  {s_axil_*}
-    s_axil/irq  output  8.3  {s_axil_* irq}
-    scan        input   3.3  {scan_*}
-    scan        output  3.3  {scan_*}
-}
+source flow/handoff_ports.tcl
 
 proc lines {file} {
     set in [open $file]
@@ -40,6 +30,7 @@ if {$mode ne "summary"} {
 
     set corner $::env(HANDOFF_CORNER)
     set spef   $::env(HANDOFF_SPEF)
+    set sdc    $::env(HANDOFF_SDC)
     set macro  $::env(MACRO_MASTER)
 
     read_lef $views/lef/sg13g2_tech.lef
@@ -51,14 +42,27 @@ if {$mode ne "summary"} {
     }
     read_db $flow_dir/6_final.odb
 
-    # The parasitics are read before the constraints, whose port budgets follow the tree, as in sign-off.
-    # They are read again after them, because the timer takes the constraints' output loads only from a
-    # later SPEF.
-    read_spef $spef
-    set ::clock_tree_built 1
-    read_sdc constraints/afft_$mode.sdc
+    # The timer takes the constraints' output loads only from a SPEF read after them
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
     read_spef $spef
+
+    # Recovery, removal and clock gating checks count, as in sign-off
+    set sta_recovery_removal_checks_enabled 1
+    set sta_gated_clock_checks_enabled 1
+
+    # Mean clock arrival of each clock, as the constraints state it
+    set arrival {}
+    foreach text [lines $sdc] {
+        if {[regexp {^#\s+mean clock arrival\s+(\S+)\s+(-?[0-9.]+) ns$} $text -> clock mean]} {
+            dict set arrival $clock $mean
+        }
+    }
+    foreach clock [all_clocks] {
+        if {![dict exists $arrival [get_name $clock]]} {
+            error "handoff_timing: [file tail $sdc] states no mean clock arrival of [get_name $clock]"
+        }
+    }
 
     set report [open $output w]
     proc line {args} {
@@ -109,19 +113,22 @@ if {$mode ne "summary"} {
         expr {$last - [get_property $clock_pin arrival_max_rise]}
     }
 
-    # The port's delay in the constraints, as the timer applied it on the path
-    proc applied_delay {path direction} {
+    # The port's delay in the constraints, as the timer applied it on the path, counted from the mean
+    # clock arrival
+    proc counted_delay {path direction clock} {
+        global arrival
         set start [get_property $path startpoint]
         set end   [get_property $path endpoint]
         if {$direction eq "input"} {
-            with_output_to_variable text { report_checks -path_delay max -from $start -to $end -digits 3 }
+            with_output_to_variable text { report_checks -path_delay max -from $start -to $end -digits 4 }
         } else {
-            with_output_to_variable text { report_checks -path_delay max -to $end -digits 3 }
+            with_output_to_variable text { report_checks -path_delay max -to $end -digits 4 }
         }
         if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+(?:[v^]\s+)?(?:input|output) external delay} $text -> delay]} {
             error "handoff_timing: no external delay on the path to [get_full_name $end]"
         }
-        expr {abs($delay)}
+        set mean [dict get $arrival $clock]
+        expr {$direction eq "input" ? $delay - $mean : -$delay + $mean}
     }
 
     proc port_row {group direction budget patterns} {
@@ -147,7 +154,7 @@ if {$mode ne "summary"} {
             set hold_slack [format %.3f [get_property [lindex $hold 0] slack]]
         }
         format "%-11s %-9s %-9s %7s %8.3f %9.3f %8.3f %8.3f %8s  %s" $group $direction $clock $budget \
-            [applied_delay $worst $direction] $internal $slack [expr {$budget + $slack}] $hold_slack \
+            [counted_delay $worst $direction $clock] $internal $slack [expr {$budget + $slack}] $hold_slack \
             [get_full_name $port]
     }
 
@@ -155,7 +162,7 @@ if {$mode ne "summary"} {
     # Report
     # ------------------------------------------------------------------------
 
-    line "$design, revision $revision, $mode mode (afft_$mode.sdc), $corner corner"
+    line "$design, revision $revision, $mode mode ([file tail $sdc]), $corner corner"
     line "Libraries [join [lmap file [corner_liberty $corner] { file tail $file }] {, }]"
     line "Clocks propagated, parasitics from [file tail $spef], times in ns"
     line ""
@@ -169,11 +176,11 @@ if {$mode ne "summary"} {
     line "Five worst hold paths"
     worst_paths min 5
     line ""
-    line "Ports against the specification's budgets, counted from the mean clock arrival at the registers. Applied"
-    line "is the port's delay in the constraints; where it equals the budget, the slack is the check. Outside is"
-    line "the budget plus the setup slack, the time that the SoC can take. Internal is the longest time inside"
-    line "the block over the group's paths."
-    line [format "%-11s %-9s %-9s %7s %8s %9s %8s %8s %8s  %s" group direction clock budget applied internal setup \
+    line "Ports against the specification's budgets, counted from the mean clock arrival at the registers. Counted"
+    line "is the port's delay in the constraints less that arrival for an input, and plus it for an output; where"
+    line "it equals the budget, the slack is the check. Outside is the budget plus the setup slack, the time that"
+    line "the SoC can take. Internal is the longest time inside the block over the group's paths."
+    line [format "%-11s %-9s %-9s %7s %8s %9s %8s %8s %8s  %s" group direction clock budget counted internal setup \
         outside hold "worst setup port"]
     foreach {group direction budget patterns} $port_groups {
         line [port_row $group $direction $budget $patterns]
@@ -203,10 +210,10 @@ if {$mode ne "summary"} {
             if {[llength $fields] != 10 || [lindex $fields 1] ni {input output} || [lindex $fields 0] eq "group"} {
                 continue
             }
-            lassign $fields group direction clock budget applied internal slack outside hold port
-            dict set found port $group,$direction [list $budget $applied $internal $slack $hold]
-            if {$applied ne "-" && abs($applied - $budget) > 0.0005} {
-                lappend negative "$group $direction applies $applied ns, not the budget of $budget ns, in $file_mode"
+            lassign $fields group direction clock budget counted internal slack outside hold port
+            dict set found port $group,$direction [list $budget $counted $internal $slack $hold]
+            if {$counted ne "-" && abs($counted - $budget) > 0.0005} {
+                lappend negative "$group $direction counts $counted ns, not the budget of $budget ns, in $file_mode"
             }
             foreach value [list $slack $hold] {
                 if {$value ne "-" && $value < 0} {
@@ -275,7 +282,7 @@ if {$mode ne "summary"} {
     puts $out "# $design hand-off timing, revision $revision"
     puts $out ""
     puts $out "Generated by flow/handoff_timing.tcl from the reports of each mode and corner beside this file."
-    puts $out "Clocks are propagated and the parasitics are those of the hand-off SPEF. Times are in ns."
+    puts $out "Clocks are propagated, and the parasitics and constraints are those of the hand-off. Times are in ns."
     puts $out ""
     puts $out "Worst slack and total negative slack of each mode and corner:"
     puts $out ""

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Without HANDOFF_CORNER the script writes the abstract and the netlists. With it, the script loads
-# that corner alone and writes its timing model and SPEF.
+# that corner alone and writes its timing model on the hand-off SPEF of that corner.
 
 source flow/setup.tcl
 source flow/corners.tcl
@@ -31,7 +31,7 @@ if {$corner eq ""} {
 } else {
 
     # ------------------------------------------------------------------------
-    # Timing model and SPEF
+    # Timing model
     # ------------------------------------------------------------------------
 
     set macro $::env(MACRO_MASTER)
@@ -44,16 +44,12 @@ if {$corner eq ""} {
     }
     read_db $flow_dir/6_final.odb
 
-    set spef $handoff/spef/${design}_$corner.spef
-    extract_parasitics -ext_model_file $views/rcx_patterns.rules -for_timing
-    write_spef $spef
-
-    # The port budgets follow the tree, so the constraints are read once the parasitics are known. The
-    # timer takes the output loads of the constraints only when the SPEF is read after them.
-    set ::clock_tree_built 1
+    # The timer takes the output loads of the constraints only when the SPEF is read after them
     read_sdc $::env(HANDOFF_SDC)
     set_propagated_clock [all_clocks]
-    read_spef $spef
+    read_spef $handoff/spef/${design}_$corner.spef
+    set sta_recovery_removal_checks_enabled 1
+    set sta_gated_clock_checks_enabled 1
 
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/lib/${design}_$corner.lib
 }

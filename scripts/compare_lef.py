@@ -2,11 +2,11 @@
 # ----------------------------------------------------------------------------
 # compare_lef.py    Pin and size agreement of two LEF abstracts
 # ----------------------------------------------------------------------------
-"""Holds a LEF abstract to a reference abstract of the same block.
+"""Holds LEF abstracts to a reference abstract of the same block.
 
 Every macro must have the same SIZE, and every pin the same name, direction, use, and shapes on each
-layer. Obstructions and antenna figures may differ. Exits 1 and lists each difference if the abstracts
-disagree, and 2 if either cannot be read.
+layer. Obstructions and antenna figures may differ. Exits 1 and lists each difference if an abstract
+disagrees with the reference, and 2 if any cannot be read.
 """
 
 import argparse
@@ -218,28 +218,35 @@ def compare(reference, other):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="LEF abstract held as right")
-    parser.add_argument("other", help="LEF abstract held to it")
+    parser.add_argument("others", nargs="+", metavar="other", help="LEF abstract held to it")
     arguments = parser.parse_args()
 
     try:
         reference = read_lef(arguments.reference)
-        other = read_lef(arguments.other)
+        others = [(path, read_lef(path)) for path in arguments.others]
     except (Unreadable, OSError) as error:
         print(f"compare_lef: cannot run: {error}")
         return 2
 
-    differences, notes = compare(reference, other)
-    for difference in differences:
-        print(f"FAIL {difference}")
-    for note in notes:
-        print(f"note: {note}")
-    if differences:
-        print(f"compare_lef: {len(differences)} differences")
-        return 1
     pins = sum(len(macro["pins"]) for macro in reference.values())
     shapes = sum(len(flat(pin["ports"])) for macro in reference.values() for pin in macro["pins"].values())
     sizes = ", ".join(f"{name} {macro['size']}" for name, macro in sorted(reference.items()))
-    print(f"compare_lef: the abstracts agree: {sizes}, {pins} pins, {shapes} pin shapes")
+    failed = 0
+    for path, other in others:
+        differences, notes = compare(reference, other)
+        for difference in differences:
+            print(f"FAIL {path}: {difference}")
+        for note in notes:
+            print(f"note: {path}: {note}")
+        if differences:
+            print(f"compare_lef: {path}: {len(differences)} differences from {arguments.reference}")
+            failed += 1
+        else:
+            print(f"compare_lef: {path} agrees with {arguments.reference}: {sizes}, {pins} pins, {shapes} pin shapes")
+    if failed:
+        print(f"compare_lef: {failed} of {len(others)} abstracts differ from the reference")
+        return 1
+    print(f"compare_lef: all {len(others) + 1} abstracts agree")
     return 0
 
 
