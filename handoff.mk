@@ -45,7 +45,7 @@ STANDALONE_LEF    := $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_st
 standalone_wrapper = unshare --user --map-root-user --mount --propagation private sh -c \
     'for folder in $(STANDALONE_HIDDEN); do mount -t tmpfs none $$folder || exit 2; done; cd "$$0" && exec "$$@"' $(1)
 
-.PHONY: handoff handoff-lef-selftest handoff-standalone-selftest
+.PHONY: handoff handoff-lef-selftest handoff-standalone-selftest handoff-density handoff-density-selftest
 
 # ----------------------------------------------------------------------------
 # Views of one revision
@@ -244,3 +244,35 @@ handoff-standalone-selftest: $(HANDOFF_WORK)/base/standalone/copy.txt
 	! $(MAKE) --no-print-directory $(HANDOFF_WORK)/selftest/standalone/func_slow.txt
 	grep -F '/opt/signoff/sdc.tcl' $(HANDOFF_WORK)/selftest/standalone/func_slow.log
 	@echo "handoff-standalone-selftest: the constraints that source the sign-off procedure were rejected"
+
+# ----------------------------------------------------------------------------
+# Layer density
+# ----------------------------------------------------------------------------
+
+# The block carries no fill, so the SoC fills it. The density of each revision's own layers is measured
+# against the kit's density rules, whose maxima the block must already meet, since fill only adds.
+handoff-density: $(foreach rev,$(HANDOFF_REVISIONS),$(HANDOFF_HOME)/$(rev)/density.txt)
+
+$(HANDOFF_HOME)/%/density.txt: $(HANDOFF_HOME)/%/$(DESIGN).gds $(HANDOFF_HOME)/%/$(DESIGN).lef scripts/layer_density.py
+	$(STREAMER) scripts/layer_density.py $< --die $$(awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(word 2,$^)) \
+	    --threads $(THREADS) --out $@.part > $(@D)/density.log 2>&1 || { cat $(@D)/density.log; exit 1; }
+	mv $@.part $@
+	@tail -1 $@
+
+# Known layouts: stripes at 50% on every layer drawn must read 50% everywhere and pass, a solid Metal2
+# window must fail (exit 1) on both Metal2 maxima, and a layout without Metal1 cannot be measured (exit 2)
+DENSITY_SELFTEST := $(HANDOFF_WORK)/density_selftest
+
+handoff-density-selftest: scripts/layer_density.py scripts/density_cases.py
+	@mkdir -p $(DENSITY_SELFTEST)
+	$(STREAMER) scripts/density_cases.py $(DENSITY_SELFTEST)
+	$(STREAMER) scripts/layer_density.py $(DENSITY_SELFTEST)/stripes.gds --die 1600 1200 > $(DENSITY_SELFTEST)/stripes.log
+	test $$(grep -cE '^(Activ|GatPoly|Metal[1-4]) +[0-9]+ +50\.0 +50\.0 .* 50\.0 ' $(DENSITY_SELFTEST)/stripes.log) -eq 6
+	$(STREAMER) scripts/layer_density.py $(DENSITY_SELFTEST)/dense.gds --die 1600 1200 > $(DENSITY_SELFTEST)/dense.log; \
+	    test $$? -eq 1
+	grep -F 'FAIL Metal2 is 66.7% over the die' $(DENSITY_SELFTEST)/dense.log
+	grep -F 'FAIL Metal2 is 100.0% in the window at (0, 0)' $(DENSITY_SELFTEST)/dense.log
+	$(STREAMER) scripts/layer_density.py $(DENSITY_SELFTEST)/bare.gds --die 1600 1200 > $(DENSITY_SELFTEST)/bare.log; \
+	    test $$? -eq 2
+	grep -F 'cannot run' $(DENSITY_SELFTEST)/bare.log
+	@echo "handoff-density-selftest: the stripes read 50%, the dense window and the missing Metal1 were rejected"
