@@ -88,34 +88,37 @@ synchronizers, so the tester holds ``rst_n`` and ``axil_rst_n`` high during shif
 =================
 
 The block is handed to the SoC as a set of views of one routed revision, each written from the same routed
-database. ``make handoff`` writes the views of the base revision under ``build/handoff/base`` and those of the changed
-revision, which holds both late changes (Section 8), under ``build/handoff/eco``. The changed revision's abstract
-must agree with the base's in its size and in every pin's name, direction, use, layer and shapes, so that the SoC's
-floorplan and routing stay valid for both. ``make handoff`` compares the two abstracts and fails if they differ.
+database. ``make handoff`` writes the views of every routed revision: the base revision under
+``build/handoff/base``, the changed revision, which holds both late changes (Section 8), under
+``build/handoff/eco``, and a third revision under ``build/handoff/eco3`` once a later change has routed it in
+``build/eco3/flow``. Every revision's abstract must agree with the base's in its size and in every pin's name,
+direction, use, layer and shapes, so that the SoC's floorplan and routing stay valid for all of them.
+``make handoff`` compares the abstracts and fails if one differs.
 
 7.1 Views
 ---------
 
 The hand-off of a revision holds the views in the following table, where CORNER is slow, typ or fast and MODE
-is func or shift.
+is func or shift. Each folder can be read without the project and without the sign-off installation.
 
-=================== ================================ ====================================================
-View                File                             Made from
-=================== ================================ ====================================================
-Layout              ``afft.gds``                     The routed DEF with the kit's cell and SRAM layouts,
-                                                     streamed by KLayout
-Abstract            ``afft.lef``                     The routed database, by the router
-Netlist             ``afft.v``                       The routed database, fill cells left out
-Netlist with supply ``afft_pg.v``                    As above, with the VDD and VSS connections
-Timing model        ``lib/afft_CORNER.lib``          One router run for each corner
-Parasitics          ``spef/afft_CORNER.spef``        The routed database, with the platform's extraction
-                                                     rules
-Constraints         ``constraints/afft_MODE.sdc``    Copies of the project's mode files
-Constraints         ``constraints/afft_common.sdc``  Copy of the common file that both modes source
-Timing summary      ``timing/MODE_CORNER.txt``       The router's timer on the hand-off SPEF, one run
-                                                     for each mode and corner
-Timing table        ``timing/summary.md``            The timing summaries of every mode and corner
-=================== ================================ ====================================================
+=================== ====================================== =====================================================
+View                File                                   Made from
+=================== ====================================== =====================================================
+Layout              ``afft.gds``                           The routed DEF with the kit's cell and SRAM layouts,
+                                                           streamed by KLayout
+Abstract            ``afft.lef``                           The routed database, by the router
+Netlist             ``afft.v``                             The routed database, fill cells left out
+Netlist with supply ``afft_pg.v``                          As above, with the VDD and VSS connections
+Timing model        ``lib/afft_CORNER.lib``                One router run for each corner
+Parasitics          ``spef/afft_CORNER.spef``              The routed DEF, extracted as sign-off extracts it and
+                                                           scaled to the corner's capacitance
+Constraints         ``constraints/afft_MODE_CORNER.sdc``   The project's mode file and common file, with every
+                                                           port delay written as a number
+Timing summary      ``timing/MODE_CORNER.txt``             The router's timer on the hand-off SPEF and
+                                                           constraints, one run for each mode and corner
+Timing table        ``timing/summary.md``                  The timing summaries of every mode and corner
+Layer density       ``density.txt``                        The layout, by ``make handoff-density``
+=================== ====================================== =====================================================
 
 The netlists hold 50,000 instances, the eight SRAMs among them. The 159,996 fill cells have no logic and are
 left out of both netlists, but they remain in the layout.
@@ -151,73 +154,150 @@ Note that the SRAMs' fast view is characterised at -55 C, while the cells' fast 
 written in a run that loads its corner alone. With several corners loaded, the timer gives the fast model
 the slow corner's clock-to-output times, which would hide hold misses at the SoC.
 
-The models are written in functional mode, with the clocks propagated through the routed clock tree and the
-parasitics of the SPEF of the same corner, so the arcs and the clock tree path timing contain the block's
-clock tree. The input drivers of the block's constraints are left out, because the timer would count the driver
-into every arc of the model, and the SoC times its own drivers. At the slow corner the model gives ``clk`` a
-minimum period of 7.176 ns.
+The models are written in functional mode, with the clocks propagated through the routed clock tree, the
+parasitics of the SPEF of the same corner and the hand-off constraints of that corner, so the arcs and the clock
+tree path timing contain the block's clock tree. Recovery, removal and clock gating checks are enabled, as in
+sign-off. The input drivers of the constraints are left out, because the timer would count the driver into every
+arc of the model, and the SoC times its own drivers. At the slow corner the model gives ``clk`` a minimum period
+of 7.240 ns, which is the period less the worst internal setup slack of sign-off (8.333 ns less 1.093 ns).
 
 7.4 Parasitics
 --------------
 
-The SPEF files are extracted from the routed database with the platform's extraction rules, which equal the
-kit's OpenRCX pattern rules. The rules describe one process corner, so the three files carry the same total
-capacitance (526.9 pF), and the split of a net's capacitance over its nodes differs between corners by parts per
-thousand only. The files hold grounded capacitance and no coupling capacitance.
+The SPEF files are extracted from the routed DEF with OpenROAD's extraction and the kit's OpenRCX pattern rules,
+in the same way as sign-off extracts them, so the typ file equals sign-off's. Couplings of 0.1 fF and more are
+kept as couplings. The rules describe one process corner, and sign-off scales its capacitance for the slow and
+fast corners. The hand-off SPEF carries the same scaling in its values, with the unit left at 1 pF, as given in
+the following table for the base revision.
 
-Note that sign-off times the slow corner with 12% more and the fast corner with 12% less capacitance than the
-rules give. The hand-off SPEF and the models built on it carry the rules' values at every corner, so a timer that
-reads them at the SoC must apply that scaling to match sign-off.
+======= ============ ==================
+Corner  Scale        Total capacitance
+======= ============ ==================
+slow    1.12         576.6 pF
+typ     1.00         514.9 pF
+fast    0.88         453.1 pF
+======= ============ ==================
+
+``make handoff`` checks the ratio of each file's total capacitance to the typ file's against its scale. Resistance
+is not scaled. The router's own extraction is not used for the hand-off, because it gives 2.3% more capacitance
+than the rules (526.9 pF at typ) and no couplings, which made the slow corner 75 ps pessimistic against sign-off
+once scaled.
 
 7.5 Constraints
 ---------------
 
-The functional and scan shift mode files are handed off unchanged, together with ``afft_common.sdc``, which both
-source. The port budgets of section 5 are set in the common file from the mean clock arrival at the block's
-registers, which the procedure ``at_mean_arrival`` finds once the clock tree is built. The common file sources
-that procedure from the sign-off installation, so a timer that reads these files needs it as well.
+One constraints file is handed off for each mode and corner. Each is generated by ``flow/handoff_sdc.tcl`` from
+the project's mode file and ``afft_common.sdc``, and holds plain SDC commands only, with no ``source`` and no
+procedure. The port budgets of section 5 count from the mean clock arrival at the block's registers. The
+project's constraints find that arrival with the sign-off procedure ``at_mean_arrival``. The generated file
+takes the mean that the procedure computes in the routed tree at that corner, adds it to every input delay and
+subtracts it from every output delay, and states it in its header. The means differ between corners but not
+between modes, and are given in the following table in ns.
+
+======= ============ ================= ============ =================
+Corner  ``clk``,     ``axil_clk``,     ``clk``,     ``axil_clk``,
+        base         base              eco          eco
+======= ============ ================= ============ =================
+slow    2.1851       2.2186            2.1858       2.2208
+typ     1.4221       1.4090            1.4225       1.4103
+fast    0.9941       0.9792            0.9943       0.9799
+======= ============ ================= ============ =================
+
+The project's own constraints give ``at_mean_arrival`` a reference pin, the register whose arrival lies nearest the
+mean, and the timer then counts each port delay from that register's derated arrival, the late one for setup and
+the early one for hold. The plain mean of the hand-off files does not carry that derate. Timed on the same SPEF at
+the slow corner, an input port has 0.109 ns more setup and hold slack with the hand-off files than with the
+project's constraints, and an output port up to 0.09 ns more or less. At typ and fast the input ports gain 0.071 ns
+and 0.050 ns, about 5% of the mean arrival.
 
 7.6 Timing at Hand-off
 ----------------------
 
 The base revision's worst slack at each mode and corner, as the hand-off views gave it in ``make handoff`` at
-commit ``d558129``, is listed in the following table. The figures are in ns, and no path fails. The changed
-revision's figures differ by 1 ps at most, and ``make handoff`` found its abstract equal to the base's (402 pins, 685
-pin shapes).
+commit ``5228bf2``, is listed in the following table beside sign-off's figures of the release run. The
+figures are in ns, and no path fails. The changed revision's worst slacks differ from the base's by 1 ps at most.
 
-===== ====== ========== ========
-Mode  Corner Setup      Hold
-===== ====== ========== ========
-func  slow   1.157      0.257
-func  typ    2.739      0.146
-func  fast   3.268      0.077
-shift slow   3.012      0.257
-shift typ    4.949      0.146
-shift fast   6.011      0.077
-===== ====== ========== ========
+===== ====== ========= ========= ========= =========
+Mode  Corner Setup     Setup     Hold      Hold
+             hand-off  sign-off  hand-off  sign-off
+===== ====== ========= ========= ========= =========
+func  slow   1.093     1.093     0.278     0.278
+func  typ    2.796     2.725     0.162     0.162
+func  fast   3.338     3.288     0.079     0.079
+shift slow   2.868     2.758     0.278     0.278
+shift typ    4.860     4.789     0.162     0.162
+shift fast   5.941     5.891     0.079     0.079
+===== ====== ========= ========= ========= =========
 
-Sign-off, with its own extraction and capacitance scaling, gives the base revision a setup slack of 1.093 ns at
-the slow corner and a hold slack of 0.079 ns at the fast corner.
+Setup at the slow corner in functional mode and hold everywhere agree with sign-off within 1 ps. Where the setup
+figures differ, sign-off's worst path starts at a port (``m_axis_tready`` in functional mode, ``rst_n`` in shift
+mode), and the difference is the one between the mean and the reference pin's derated arrival of section 7.5. Timed
+with the project's own constraints on the same SPEF, in a separate router session, every figure of the table agrees
+with sign-off within 1.1 ps. The reset paths are timed only because recovery checks are enabled, as in sign-off.
 
 The time that the SoC can take outside the block on each port group in functional mode is given in the following
-table. It is the budget of section 5 plus the group's least setup slack over the three corners, which falls at the
-slow corner for every group. The constraints apply exactly the budget to every port, so a positive slack means
-that the budget is met.
+table. It is the budget of section 5 plus the group's least setup slack over the three corners, which falls at
+the slow corner for every group. The hold slack is the least over the corners and falls at the fast corner.
 
-=================== ========= ======== ============ ========== ============
-Group               Direction Budget   Setup slack  Outside    Hold slack
-=================== ========= ======== ============ ========== ============
-``s_axis_*``        input     3.300    3.324        6.624      0.142
-``s_axis_tready``   output    3.300    2.666        5.966      0.636
-``m_axis_tready``   input     3.800    1.805        5.605      0.207
-``m_axis_*``        output    3.800    3.095        6.895      0.095
-``s_axil_*``        input     8.300    4.470        12.770     0.106
-``s_axil_*``, irq   output    8.300    7.049        15.349     0.146
-``scan_in``         input     3.300    2.936        6.236      0.103
-``scan_out``        output    3.300    3.290        6.590      0.132
-=================== ========= ======== ============ ========== ============
+=================== ========= ======== ============ ========== ============ ============
+Group               Direction Budget   Setup slack  Outside    Hold slack   Setup slack
+                                       base         base       base         eco
+=================== ========= ======== ============ ========== ============ ============
+``s_axis_*``        input     3.300    3.418        6.718      0.158        3.418
+``s_axis_tready``   output    3.300    2.607        5.907      0.639        2.607
+``m_axis_tready``   input     3.800    1.808        5.608      0.251        1.808
+``m_axis_*``        output    3.800    3.029        6.829      0.109        3.029
+``s_axil_*``        input     8.300    4.408        12.708     0.148        2.211
+``s_axil_*``, irq   output    8.300    6.921        15.221     0.114        6.605
+``scan_in``         input     3.300    2.973        6.273      0.130        2.973
+``scan_out``        output    3.300    3.259        6.559      0.136        3.260
+=================== ========= ======== ============ ========== ============ ============
 
-7.7 Basis of the Views
+The longest AXI4-Lite input path inside the block takes 5.417 ns in the changed revision against 3.201 ns in the
+base revision, which leaves that group 2.211 ns of setup slack.
+
+``make handoff`` then copies each revision's hand-off folder to ``/tmp`` and times the copy with OpenROAD's
+timer in a mount namespace in which the project's folders and the sign-off installation are empty. The timer
+reads the copy's netlist, SPEF and constraints with the kit's LEF and Liberty views. At every mode and corner of
+both revisions it reads the constraints without error and gives every port group's setup and hold slack, and
+the worst slacks, within 2.7 ps of the copy's own timing summaries, against a limit of 3 ps. The difference comes
+from the rounding of the summaries to 1 ps and from a few hold paths that the router's timer, on the routed
+database, times up to 2 ps apart. ``make handoff-standalone-selftest`` shows that a copy whose constraints still
+source the sign-off procedure fails in that timer.
+
+7.7 Layer Density
+-----------------
+
+The block's GDS carries no metal fill, so the kit's density rules are not met by the block alone. The SoC fills
+every layer over the block: Metal1 to Metal5, TopMetal1 and TopMetal2, and Activ and GatPoly. The block already
+meets every maximum of the rules, which fill cannot repair. The densities of the base revision's own layers, as
+``make handoff-density`` measured them with the script of commit ``b986c9f``, are given in the following table in
+percent. A window is 800 um by 800 um and steps by 400 um, as in the kit's rules, with the last window of each row
+and column on the die edge (27 windows). Material is drawing plus filler, less slits. The target fails if a layer
+of the block exceeds a maximum, and ``make handoff-density-selftest`` shows that on a layout with a solid Metal2
+window.
+
+=========== ====== ======== ======== ============== ==============
+Layer       Die    Window   Window   Die limits     Window limits
+                   least    most
+=========== ====== ======== ======== ============== ==============
+Activ       30.9   28.2     34.8     35 to 55       25 to 65
+GatPoly     24.1   22.0     30.3     at least 15    none
+Metal1      24.6   17.2     29.9     35 to 60       25 to 75
+Metal2      14.2   8.7      15.7     35 to 60       25 to 75
+Metal3      16.9   9.6      20.7     35 to 60       25 to 75
+Metal4      15.9   10.6     16.7     35 to 60       25 to 75
+Metal5      6.4    2.8      10.0     35 to 60       25 to 75
+TopMetal1   5.8    5.8      6.0      25 to 70       none
+TopMetal2   0.0    0.0      0.0      25 to 70       none
+=========== ====== ======== ======== ============== ==============
+
+Every layer lies below its minimum over the die, and Metal1 to Metal5 below theirs in some window, so the SoC's
+fill must bring each of them up to its limits over the block's outline. The least Metal1 to Metal5 windows lie at
+the east end of the die (from 2,824 um), and the most at its middle (from 1,600 um to 2,000 um). The changed
+revision's figures are the same but for Metal5, at 6.5% over the die.
+
+7.8 Basis of the Views
 ----------------------
 
 The views rest on the data and assumptions in the following table. A change to any of them requires the views to be
@@ -230,11 +310,13 @@ Cell timing                 The platform's Liberty views of ``sg13g2_stdcell`` a
 SRAM timing                 The kit's own Liberty views of ``RM_IHPSG13_1P_512x64_c2_bm_bist``, as sign-off reads
                             them, in place of the platform's copies, whose ``A_DOUT`` capacitance limit is
                             6.4e-14 pF
-Extraction                  The platform's extraction rules, one process corner, grounded capacitance
+Extraction                  The kit's OpenRCX pattern rules, one process corner, with couplings, scaled by 1.12
+                            at slow and 0.88 at fast as sign-off scales them
 Layout                      The kit's cell and SRAM layouts. The SRAM layout's placeholder cells have no shapes.
 Supply                      The feed points of section 4, with the SoC's TopMetal2 straps at 100 um for each rail
                             and a via stack at every crossing with a block strap of the same net
-Port budgets                Section 5, counted from the mean clock arrival at the block's registers
+Port budgets                Section 5, counted from the mean clock arrival at the block's registers at each corner
+Density                     The block holds no fill, and the SoC fills every layer over it
 =========================== ====================================================================================
 
 8. Revisions
