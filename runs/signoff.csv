@@ -41,3 +41,17 @@ afft_eco2,setup_slack_ns,1.09351
 afft_eco2,synth_cells,40200
 afft_eco2,timed_endpoints,41094
 afft_eco2,wire_length_um,3.59241e+06
+afft_eco3,bench_cell_cycles,96
+afft_eco3,cell_area_um2,962991
+afft_eco3,core_area_um2,4.28063e+06
+afft_eco3,die_area_um2,4.49318e+06
+afft_eco3,excepted_endpoints,2560
+afft_eco3,exceptions,8
+afft_eco3,hold_slack_ns,0.078953
+afft_eco3,max_delays_ns,24.999
+afft_eco3,period_ns,8.333
+afft_eco3,power_mw,56.3106
+afft_eco3,setup_slack_ns,1.09351
+afft_eco3,synth_cells,40314
+afft_eco3,timed_endpoints,41094
+afft_eco3,wire_length_um,3.59373e+06
