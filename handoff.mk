@@ -190,13 +190,13 @@ endef
 # Revisions
 # ----------------------------------------------------------------------------
 
-# Every revision's abstract must agree with the base's in outline and pins. The third is built once a
-# later change has routed it.
-HANDOFF_REVISIONS := base eco $(if $(wildcard $(HANDOFF_ECO3_FLOW)/6_final.odb),eco3)
+# Every revision's abstract must agree with the base's in outline and pins. Each routed database is made by
+# its own rules, so a clean checkout builds all three.
+HANDOFF_REVISIONS := base eco eco3
 
 $(eval $(call handoff_revision,base,$(HANDOFF_BASE_FLOW)))
 $(eval $(call handoff_revision,eco,$(HANDOFF_ECO_FLOW)))
-$(if $(filter eco3,$(HANDOFF_REVISIONS)),$(eval $(call handoff_revision,eco3,$(HANDOFF_ECO3_FLOW))))
+$(eval $(call handoff_revision,eco3,$(HANDOFF_ECO3_FLOW)))
 
 HANDOFF_LEFS := $(foreach rev,$(HANDOFF_REVISIONS),$(HANDOFF_HOME)/$(rev)/$(DESIGN).lef)
 
