@@ -51,11 +51,22 @@ if {$mode ne "summary"} {
     set sta_recovery_removal_checks_enabled 1
     set sta_gated_clock_checks_enabled 1
 
-    # Mean clock arrival of each clock, as the constraints state it
+    # Mean clock arrival of each clock and the derates of its two sides, as the constraints state them
     set arrival {}
+    set derate {}
     foreach text [lines $sdc] {
         if {[regexp {^#\s+mean clock arrival\s+(\S+)\s+(-?[0-9.]+) ns$} $text -> clock mean]} {
             dict set arrival $clock $mean
+        }
+        foreach side {late early} {
+            if {[regexp "$side \\((\[0-9.\]+)\\)" $text -> factor]} {
+                dict set derate $side $factor
+            }
+        }
+    }
+    foreach side {late early} {
+        if {![dict exists $derate $side]} {
+            error "handoff_timing: [file tail $sdc] states no $side derate of the arrival"
         }
     }
     foreach clock [all_clocks] {
@@ -116,7 +127,7 @@ if {$mode ne "summary"} {
     # The port's delay in the constraints, as the timer applied it on the path, counted from the mean
     # clock arrival
     proc counted_delay {path direction clock} {
-        global arrival
+        global arrival derate
         set start [get_property $path startpoint]
         set end   [get_property $path endpoint]
         if {$direction eq "input"} {
@@ -127,8 +138,9 @@ if {$mode ne "summary"} {
         if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+(?:[v^]\s+)?(?:input|output) external delay} $text -> delay]} {
             error "handoff_timing: no external delay on the path to [get_full_name $end]"
         }
-        set mean [dict get $arrival $clock]
-        expr {$direction eq "input" ? $delay - $mean : -$delay + $mean}
+        # A setup path counts its port delay from the late arrival
+        set reference [expr {[dict get $arrival $clock] * [dict get $derate late]}]
+        expr {$direction eq "input" ? $delay - $reference : -$delay + $reference}
     }
 
     proc port_row {group direction budget patterns} {
@@ -176,8 +188,8 @@ if {$mode ne "summary"} {
     line "Five worst hold paths"
     worst_paths min 5
     line ""
-    line "Ports against the specification's budgets, counted from the mean clock arrival at the registers. Counted"
-    line "is the port's delay in the constraints less that arrival for an input, and plus it for an output; where"
+    line "Ports against the specification's budgets, counted from the derated mean clock arrival at the registers."
+    line "Counted is the port's delay less that arrival for an input, and plus it for an output; where"
     line "it equals the budget, the slack is the check. Outside is the budget plus the setup slack, the time that"
     line "the SoC can take. Internal is the longest time inside the block over the group's paths."
     line [format "%-11s %-9s %-9s %7s %8s %9s %8s %8s %8s  %s" group direction clock budget counted internal setup \
