@@ -27,12 +27,17 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 09   ECO 2, PASS        ``ef56d88`` propagated       +1.094   0.000   +0.079   0        0     50,086        962,991
 10   make signoff, all  ``2162107`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 11   extra DRC rules    ``893dd3c`` --               --       --      --       --       0     49,992        962,131
+12   ECO 3, metal only  ``7b4fe70`` propagated       +1.094   0.000   +0.079   0        0     50,086        962,991
+13   extra DRC, ECOs    ``7b4fe70`` --               --       --      --       --       0     50,086        962,991
+14   hand-off views     ``4e5769f`` propagated       +1.093   0.000   +0.079   --       --    --            --
+15   make signoff, all  ``f83fc5c`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
 setup is the worst at the slow corner and hold the worst over the slow, typical and fast corners, from the sign-off
-command's extraction. The DRC column counts the router's violations, and from run 04 on also the kit's DRC markers. Run
-10 lists the base revision; its ECO 1 and ECO 2 figures are in its record.
+command's extraction. The DRC column counts the router's violations, and from run 04 on also the kit's DRC markers. Runs
+10 and 15 list the base revision, and their records give the figures of the other revisions. Run 14 gives the
+hand-off timing of the base revision.
 
 2. Records
 ==========
@@ -48,6 +53,10 @@ command's extraction. The DRC column counts the router's violations, and from ru
 * ``09_eco2_overflow.rst``: ECO 2, the sticky overflow flag, on the routed ECO 1 database.
 * ``10_release_signoff.rst``: ``make signoff`` with the release bars on all three revisions from a clean checkout.
 * ``11_extra_drc.rst``: the kit's extra DRC rules on the routed base GDS.
+* ``12_eco3_interrupt.rst``: ECO 3, the overflow interrupt and ``ID`` 0x4146_0102, in metal only on ECO 2's database.
+* ``13_extra_drc_changed.rst``: the kit's extra DRC rules on the GDS of ECO 2 and ECO 3.
+* ``14_handoff_views.rst``: hand-off views that stand alone and agree with sign-off.
+* ``15_release_1_1.rst``: ``make signoff`` with the release bars on all four revisions from a clean checkout.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of
 run 05.
