@@ -272,7 +272,7 @@ procedure fails in that timer.
 The block's GDS carries no metal fill, so the kit's density rules are not met by the block alone. The SoC fills
 every layer over the block: Metal1 to Metal5, TopMetal1 and TopMetal2, and Activ and GatPoly. The block already
 meets every maximum of the rules, which fill cannot repair. The densities of the base revision's own layers, as
-``make handoff-density`` measured them with the script of commit ``b986c9f``, are given in the following table in
+``make handoff-density`` measured them at commit ``eaf400f`` (run 14), are given in the following table in
 percent. A window is 800 um by 800 um and steps by 400 um, as in the kit's rules, with the last window of each row
 and column on the die edge (27 windows). Material is drawing plus filler, less slits. The target fails if a layer
 of the block exceeds a maximum, and ``make handoff-density-selftest`` shows that on a layout with a solid Metal2
@@ -293,10 +293,10 @@ TopMetal1   5.8    5.8      6.0      25 to 70       none
 TopMetal2   0.0    0.0      0.0      25 to 70       none
 =========== ====== ======== ======== ============== ==============
 
-Every layer lies below its minimum over the die, and Metal1 to Metal5 below theirs in some window, so the SoC's
-fill must bring each of them up to its limits over the block's outline. The least Metal1 to Metal5 windows lie at
-the east end of the die (from 2,824 um), and the most at its middle (from 1,600 um to 2,000 um). The changed
-revision's figures are the same but for Metal5, at 6.5% over the die.
+Every layer lies below its minimum over the die, and Metal1 to Metal5 below theirs in some window, so the SoC's fill
+must bring each of them up to its limits over the block's outline. The least Metal1 to Metal5 windows lie at the
+east end of the die (from 2,824 um), and the most at its middle (from 1,600 um to 2,000 um). The changed revision's
+and ECO 3's figures are the same but for Metal5, at 6.5% over the die.
 
 7.8 Basis of the Views
 ----------------------
