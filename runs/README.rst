@@ -28,16 +28,17 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 10   make signoff, all  ``2162107`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 11   extra DRC rules    ``893dd3c`` --               --       --      --       --       0     49,992        962,131
 12   ECO 3, metal only  ``7b4fe70`` propagated       +1.094   0.000   +0.079   0        0     50,086        962,991
-13   extra DRC, ECOs    ``7b4fe70`` --               --       --      --       --       0     50,086        962,991
+13   extra DRC, ECOs    ``c2da6ab`` --               --       --      --       --       0     50,086        962,991
 14   hand-off views     ``4e5769f`` propagated       +1.093   0.000   +0.079   --       --    --            --
-15   make signoff, all  ``f83fc5c`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
+15   make signoff, all  ``c2da6ab`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
 setup is the worst at the slow corner and hold the worst over the slow, typical and fast corners, from the sign-off
 command's extraction. The DRC column counts the router's violations, and from run 04 on also the kit's DRC markers. Runs
 10 and 15 list the base revision, and their records give the figures of the other revisions. Run 14 gives the
-hand-off timing of the base revision.
+hand-off timing of the base revision. Run 13 ran ECO 2 at commit ``5ac4d56`` and ECO 3 at ``c2da6ab``, and lists
+ECO 3's cells.
 
 2. Records
 ==========
