@@ -100,9 +100,10 @@ R19   medium   The spare gates of the status site stand at    The change uses th
 2. Results
 ==========
 
-Every test and run named in the table exists and passes, R1 to R14 at commit ``8fc691c`` (run 05) and all of them again
-at commit ``2162107`` (run 10, R15 and R16 on the changed revision), as the following table gives. Run numbers refer to
-the records of the run table.
+Every test and run named in the table exists and passes, R1 to R14 at commit ``8fc691c`` (run 05), all to R16 again
+at commit ``2162107`` (run 10, R15 and R16 on the changed revision), and all of them again at commit ``c2da6ab`` (run
+15, R15 and R16 on the changed revision, R17 to R19 on ECO 3), as the following table gives. Run numbers refer to the
+records of the run table.
 
 ====== ===========================================================================================
 ID     Result
@@ -121,11 +122,11 @@ R11    ``r4_events`` passes with a set in each of the two ``clk`` cycles of a cl
 R12    ``r1_frames`` and ``r2_commit`` pass with back-to-back one-gate frames.
 R13    ``reset_core`` and ``reset_axil`` pass, and recovery and removal pass at sign-off (run 05).
 R14    ``reset_core`` and ``stream_error`` pass, with a beat in the first cycle after the reset.
-R15    ``overflow`` passes on the changed revision and fails on the revision before ECO 2.
+R15    ``overflow`` passes on the changed revision, and fails on the revision before ECO 2 (run 09).
 R16    ``overflow`` passes, and the ECO 2 sign-off passes crossings and the frozen clock tree.
-R17    ``interrupt`` passes on ECO 3 and fails on the ECO 2 RTL.
+R17    ``interrupt`` passes on ECO 3, and fails on the ECO 2 RTL (run 12).
 R18    ``interrupt`` passes on ECO 3, both resets with ``irq`` high.
-R19    The ECO 3 sign-off passes slack, electrical and frozen with Metal4 and above unchanged.
+R19    The ECO 3 sign-off passes slack, electrical and frozen with Via3, Metal4 and above unchanged.
 ====== ===========================================================================================
 
 3. Cases That Held

@@ -11,60 +11,72 @@ hardened block in IHP SG13G2.
 
 ## Status
 
-Both revisions are built from this repository by `make signoff`: the base revision, with the RTL frozen at commit
-`6b5781d`, and the changed revision, which adds two late functional changes made on the routed database (ECO 1, round
-half to even in the stage shift, on the base's database; ECO 2, a sticky overflow flag in `STATUS` bit 4, on ECO 1's).
-Both lie in the same outline and pins. Each figure below names the commit and the run that made it; the records are in
-`runs/`, and the release section gives the state of the whole.
+Four revisions are built from this repository by `make signoff`, all in the same outline and pins: the base revision,
+with the RTL frozen at commit `6b5781d`; ECO 1 (round half to even in the stage shift) on the base's routed database;
+ECO 2 (a sticky overflow flag in `STATUS` bit 4) on ECO 1's, which together form the changed revision; and ECO 3 (the
+overflow flag raises `irq`, `ID` 0x4146_0102), a metal-only stepping of the changed revision on ECO 2's routed
+database. Each figure below names the commit and the run that made it; the records are in `runs/`, and the release
+section gives the state of the whole.
 
-The figures come from run 10, a clean `make signoff SIGNOFF_FLAGS=--release` at commit `2162107`, which gave SIGNOFF
-PASS on all three revisions; the changed revision's column is ECO 2, and ECO 1 alone gives the base's timing. Figures
-from other runs name them. Every target is met in both revisions, and nothing is open.
+The figures come from run 15, a clean `make signoff SIGNOFF_FLAGS=--release` at commit `c2da6ab`, which gave
+SIGNOFF PASS on all four revisions. The changed revision's column is ECO 2; ECO 1 alone gives the base's timing.
+Figures from other runs name them. Every target is met in every revision, and nothing is open.
 
-| Target (specification)                          | Base revision                     | Changed revision (ECO 1 + 2)      | State  |
-|-------------------------------------------------|-----------------------------------|-----------------------------------|--------|
-| Sustained cell time at most 96 cycles           | 96 (`FIGURE cell_cycles 96`)      | 96                                | closed |
-| Core clock 120 MHz at slow with 5% OCV, setup   | WNS +1.093 ns, TNS 0              | WNS +1.094 ns, TNS 0              | closed |
-| Hold at every corner, both modes                | worst +0.079 ns (fast)            | worst +0.079 ns (fast)            | closed |
-| AXI4-Lite clock 60 MHz, synchronous to clk      | inter-clock setup +5.22 ns, hold +0.47 ns (clock report) | inter-clock setup +4.72 ns, hold +0.49 ns (clock report) | closed |
-| Scan shift 25 MHz, eight chains                 | shift setup +2.758 ns; 8 chains shift | chains 0, 6 and 7 one flop longer; all shift | closed |
-| Port budgets 3.3 / 3.8 / 8.3 ns from mean arrival | sdc and slack checks pass; port skew 0.063 ns | pass; port skew 0.063 ns | closed |
-| Clock skew and slew                              | 0.146 ns, 55 ps                   | 0.146 ns, 55 ps                   | closed |
-| Outline 3:1 at 45% starting utilization, die 4,493,000 to 4,493,400 um2 | 3624.00 x 1239.84 um, 4,493,180 um2, 45.11% | same outline and pins (frozen check, LEF comparison) | closed |
-| Signals on Metal1 to Metal5, nothing on TopMetal2 | routing check passes             | routing check passes              | closed |
-| Static IR drop at most 3% per rail              | 0.092% at the assumed feed points; 0.75% at one SoC strap a rail (run 07) | 0.092% | closed |
-| DRC and LVS clean                               | 0 markers (main rules), LVS pass  | 0 markers (main rules), LVS pass  | closed |
-| Cells at most 1.5 x 66,000                      | 40,319 synthesized, 49,992 placed | 40,200 synthesized, 50,086 placed | closed |
-| Testbench, coverage, mutants, gate simulation   | 12 of 12 runs; lines 99.6%, branches 99.3%; 29 of 30 and 20 of 20 | 12 of 12 runs; 99.6%, 99.3%; 29 of 30 and 20 of 20 | closed |
-| No unknown control output after reset           | passes (`make xcheck`)            | passes                            | closed |
-| Late change within 200 added or moved instances, SRAMs and clock tree frozen | | ECO 1: 12 added (7 spares used); ECO 2: 114 added (3 flops, 6 spares used), 32 removed; 0 moved; frozen checks pass | closed |
-| Each late change equivalent to its patched RTL  |                                   | equiv and rtl checks pass for ECO 1 and ECO 2 | closed |
-| Power (workload, typical)                       | 56.4 mW                           | 56.3 mW                           | -      |
+| Target (specification)                          | Base revision                     | Changed revision (ECO 1 + 2)      | Stepping (ECO 3)                  | State  |
+|-------------------------------------------------|-----------------------------------|-----------------------------------|-----------------------------------|--------|
+| Sustained cell time at most 96 cycles           | 96 (`FIGURE cell_cycles 96`)      | 96                                | 96                                | closed |
+| Core clock 120 MHz at slow with 5% OCV, setup   | WNS +1.093 ns, TNS 0              | WNS +1.094 ns, TNS 0              | WNS +1.094 ns, TNS 0              | closed |
+| Hold at every corner, both modes                | worst +0.079 ns (fast)            | worst +0.079 ns (fast)            | worst +0.079 ns (fast)            | closed |
+| AXI4-Lite clock 60 MHz, synchronous to clk      | inter-clock setup +5.22 ns, hold +0.47 ns (clock report) | inter-clock setup +4.72 ns, hold +0.49 ns | inter-clock setup +4.69 ns, hold +0.49 ns | closed |
+| Scan shift 25 MHz, eight chains                 | shift setup +2.758 ns; 8 chains shift | chains 0, 6 and 7 one flop longer; all shift | as ECO 2; all shift   | closed |
+| Port budgets 3.3 / 3.8 / 8.3 ns from mean arrival | sdc and slack checks pass; port skew 0.063 ns | pass; port skew 0.063 ns | pass; port skew 0.063 ns | closed |
+| Clock skew and slew                              | 0.146 ns, 55 ps                   | 0.146 ns, 55 ps                   | 0.146 ns, 55 ps                   | closed |
+| Outline 3:1 at 45% starting utilization, die 4,493,000 to 4,493,400 um2 | 3624.00 x 1239.84 um, 4,493,180 um2, 45.11% | same outline and pins (frozen check, LEF comparison) | same | closed |
+| Signals on Metal1 to Metal5, nothing on TopMetal2 | routing check passes             | routing check passes              | routing check passes              | closed |
+| Static IR drop at most 3% per rail              | 0.092% at the assumed feed points; 0.75% at one SoC strap a rail (run 07) | 0.092% | 0.092% | closed |
+| DRC and LVS clean                               | 0 markers (main rules; extra rules in run 11), LVS pass | 0 markers (main; extra rules in run 13), LVS pass | 0 markers (main; extra rules in run 13), LVS pass | closed |
+| Cells at most 1.5 x 66,000                      | 40,319 synthesized, 49,992 placed | 40,200 synthesized, 50,086 placed | 40,314 synthesized, 50,086 placed | closed |
+| Testbench, coverage, mutants, gate simulation   | 12 of 12 runs; lines 99.6%, branches 99.3%; 29 of 30 and 20 of 20 | 12 of 12 runs; 99.6%, 99.3%; 29 of 30 and 20 of 20 | 12 of 12 runs; 99.6%, 99.3%; 29 of 30 and 20 of 20 | closed |
+| No unknown control output after reset           | passes (`make xcheck`)            | passes                            | passes                            | closed |
+| Late change within 200 added or moved instances, SRAMs and clock tree frozen | | ECO 1: 12 added (7 spares used); ECO 2: 114 added (3 flops, 6 spares used), 32 removed; 0 moved; frozen checks pass | 0 added, removed, resized or moved (goals of 0); 2 spares and a tie cell rewired, 9 nets rerouted; only Metal1 to Metal3, Via1 and Via2 changed | closed |
+| Each late change equivalent to its patched RTL  |                                   | equiv and rtl checks pass for ECO 1 and ECO 2 | equiv and rtl checks pass | closed |
+| Power (workload, typical)                       | 56.4 mW                           | 56.3 mW                           | 56.3 mW                           | -      |
 
-Known limits of these figures: the kit's extra DRC rules are left out of the routine and release runs at this size, and
-run 11 runs them once; the SRAMs are black boxes in LVS; the IR drop rests on the feed points that the integration
-notes (Section 4) assume, and run 07 gives it at sparser SoC straps; the sign-off command's mutant check leaves one
-mutant alive, which `make gate-check` catches (testbench notes, Section 6). Synthesized cell area at the freeze is
-729,620 um2 (1,930,440 um2 with the SRAMs), and 45% in a 3:1 outline gives a die of 3624.00 x 1239.84 um.
+Known limits of these figures: the kit's extra DRC rules are left out of the routine and release runs at this size,
+and runs 11 and 13 run them once on each delivered layout; the SRAMs are black boxes in LVS; the IR drop rests on the
+feed points that the integration notes (Section 4) assume, and run 07 gives it at sparser SoC straps; the sign-off
+command's mutant check leaves one mutant alive, which `make gate-check` catches (testbench notes, Section 6); the rtl
+check proves all but 348 of about 29,300 compare points in each revision, and those (the butterflies' product
+registers) rest on 20,000 random cycles. Synthesized cell area at the freeze is 729,620 um2 (1,930,440 um2 with the
+SRAMs), and 45% in a 3:1 outline gives a die of 3624.00 x 1239.84 um.
 
 ## Release
 
-Release 1.0 is commit `2162107` (tag `v1.0`). At that commit a clean `make signoff SIGNOFF_FLAGS=--release THREADS=8`,
-from a fresh clone with an empty `build/`, gave SIGNOFF PASS for the base revision (29 checks), ECO 1 (30) and ECO 2
-(30), each with the release bars and the record check within 2% of `runs/signoff.csv`, and every own check passed on
-each revision (run 10). Later commits change documents and run records only. The hand-off views of both revisions
-come from `make handoff`, and the integration notes (Sections 7 and 8) describe them.
+| Release | Commit       | Revisions                              | Run    |
+|---------|--------------|----------------------------------------|--------|
+| 1.0     | `2162107`    | base, ECO 1, ECO 2                     | run 10 |
+| 1.1     | `c2da6ab`    | base, ECO 1, ECO 2, ECO 3              | run 15 |
 
-Limits that stay: the lock check is not applicable in a clone outside the project's folder (`signoff lock` passes in
-it); the kit's extra DRC rules ran on the base revision only (run 11); the hand-off SPEF carries the platform's single
-RC corner; the hand-off SDC sources the sign-off command's `at_mean_arrival` procedure; ECO 1's gate patch was derived
-by hand and rests on the sign-off's equivalence checks.
+Release 1.1 is commit `c2da6ab`. At that commit a clean `make signoff SIGNOFF_FLAGS=--release THREADS=8`, from a fresh
+clone with an empty `build/`, gave SIGNOFF PASS for the base revision, ECO 1, ECO 2 and ECO 3, each with the release
+bars and the record check within 2% of `runs/signoff.csv`, and every own check passed on each revision (run 15); the
+clone lay beside the specification's lock, so the lock check ran and passed on each. Release 1.0 is commit `2162107`
+(run 10), with the base revision and the changed revision. The hand-off views of the base revision, the changed
+revision and ECO 3 come from `make handoff` (run 14), and the integration notes (Sections 7 and 8) describe them; at
+commit `c2da6ab` the same command gave run 14's figures again (run 15, Section 4). Commits after `c2da6ab` change
+documents and run records only.
+
+Limits that stay: the SRAMs are black boxes in LVS and DRC; the hand-off timing models describe functional mode only;
+ECO 1's gate patch was derived by hand and rests on the sign-off's equivalence checks; the status site has only an
+inverter and a tie-high cell left, so a further change there needs a base stepping with more spares; a timer given
+only the hand-off folder gives the port slacks within 3.4 ps of the hand-off reports against a limit of 5 ps, and the
+cause of up to 3 ps on a few hold paths at slow was not found (integration notes, Section 7.6).
 
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model checks, the sign-off command on the lock,
-design, testbench, coverage and mutants, the same on the changed revision's lock, design and testbench with both
-patches applied, the four-state reset check, the former's clock-gate check, the flow with its own checks, the
+design, testbench, coverage and mutants, the same on ECO 3's lock, design and testbench with the three patches
+applied, the four-state reset check, the former's clock-gate check, the flow with its own checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off on the placed DEF, and the floorplan,
 scan-chain and scan shift checks on the routed layout. It takes about 13 minutes.
 
@@ -76,17 +88,17 @@ scan-chain and scan shift checks on the routed layout. It takes about 13 minutes
 | `make gate-check`         | every bench run with the check of the former's clock gate                     |
 | `make place timing`       | synthesis to detailed placement, slow-corner timing report                    |
 | `make signoff-flow`       | synthesis to routed DEF and GDS of the base revision                          |
-| `make eco1 eco2`          | each late change: patched copy, its synthesis, the ECO stage and its GDS      |
+| `make eco1 eco2 eco3`     | each late change: patched copy, its synthesis, the ECO stage and its GDS      |
 | `make signoff`            | rebuild every revision to GDS, the whole sign-off command and the own checks  |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as a release is built            |
-| `make handoff`            | GDS, LEF, Liberty, SPEF, netlists, SDC and timing summaries of both revisions |
+| `make handoff`            | GDS, LEF, Liberty, SPEF, netlists, SDC and timing of the base, ECO 2 and ECO 3 |
 | `make scan-sim`           | shift simulation through every scan chain of the routed netlist               |
 | `make clock-report`       | insertion, skew, SRAM clock lead and inter-clock slack at each corner         |
 | `make equivalence`        | equivalence of the placed netlist against the RTL                             |
 | `make early`              | early sign-off of constraints on the placed DEF                               |
 | `make check-floorplan`    | floorplan and scan targets on the routed design                               |
 | `make ir-sweep`           | static IR drop at sparser SoC strap pitches                                   |
-| `make drc-extra`          | the kit's extra DRC rules on the routed base GDS                              |
+| `make drc-extra`          | the kit's extra DRC rules on a routed GDS (`EXTRA_DRC_REVISION=afft_eco3`)    |
 
 The own checks take a revision's flow folder (`CHECK_FLOW=build/eco2/flow`), as `make signoff` does. `build/` holds
 every generated file. It may be a link to a cache folder.
