@@ -7,6 +7,11 @@ SHELL := /bin/bash
 .PHONY: FORCE
 
 include flow/settings.mk
+# A speed grade's own settings, read after the base's (grade/grade.mk sets it for the grade's flow)
+GRADE_SETTINGS ?=
+ifneq ($(GRADE_SETTINGS),)
+include $(GRADE_SETTINGS)
+endif
 include tools/tools.mk
 include tools/simulator.mk
 include verify.mk
@@ -32,10 +37,11 @@ export FLOW_DIR FLOW_SDC TIMING_SDC PICTURE PICTURE_DEF PICTURE_RESOLUTION
 
 STAMPS      := $(FLOW_DIR)/stamps
 LOGS        := $(FLOW_DIR)/logs
-STAGE_FILES := flow/setup.tcl flow/settings.mk tools/tools.mk $(SDC_FILES) $(STAMPS)/versions.txt
+STAGE_FILES := flow/setup.tcl flow/settings.mk $(GRADE_SETTINGS) tools/tools.mk $(SDC_FILES) $(STAMPS)/versions.txt
 CORNER_FILES := flow/corners.tcl $(STAGE_FILES)
 
 .PHONY: synth synth-units floorplan place timing picture flow-ci equivalence early check-floorplan check-floorplan-selftest
+.PHONY: check-spares-selftest
 .PHONY: scan cts route gds routed-picture feeds signoff-flow scan-sim scan-sim-selftest clock-report equivalence-final
 
 synth:     $(FLOW_DIR)/1_synth.v
@@ -183,7 +189,7 @@ $(ROUTED_PICTURE): $(STAMPS)/routed_picture.sha256
 # floorplan
 CHECK_FLOW ?= $(FLOW_DIR)
 
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.mk \
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.mk $(GRADE_SETTINGS) \
                   --floorplan $(FLOW_DIR)/2_1_floorplan.def
 
 # The routed design, with its scan chains and clock tree
@@ -208,6 +214,30 @@ check-floorplan-selftest: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def 
 	$(FLOORPLAN_CHECK) --placed $(FLOW_DIR)/3_3_scan_stitch.def > $(SELFTEST_DIR)/no_tree.log; test $$? -eq 1
 	grep -q 'FAIL flop .* is clocked by .*, which no clock buffer drives' $(SELFTEST_DIR)/no_tree.log
 	@echo "check-floorplan-selftest: the flipped macro, the cut chain and the missing clock leaves were rejected"
+
+# With spare sites across the band and a two-cycle read capture (a grade's settings), the check must also reject
+# the routed design with the cells of one site cut out, with one site's flop taken off its clock leaf, with one cut
+# out of its scan chain, and with the data input of one read capture flop cut
+check-spares-selftest: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
+	@mkdir -p $(SELFTEST_DIR)
+	sed '/^ *- spare_band_4_0_/d' $(FLOW_DIR)/6_final.def > $(SELFTEST_DIR)/no_site.def
+	! cmp -s $(FLOW_DIR)/6_final.def $(SELFTEST_DIR)/no_site.def
+	$(FLOORPLAN_CHECK) --placed $(SELFTEST_DIR)/no_site.def > $(SELFTEST_DIR)/no_site.log; test $$? -eq 1
+	grep -q 'FAIL spare site band_4_0 at .* has no placed cells' $(SELFTEST_DIR)/no_site.log
+	grep -q 'FAIL cell .* um from the nearest spare site, more than' $(SELFTEST_DIR)/no_site.log
+	sed 's/ ( spare_band_4_1_flop CLK )//' $(FLOW_DIR)/6_final.def > $(SELFTEST_DIR)/no_leaf.def
+	! cmp -s $(FLOW_DIR)/6_final.def $(SELFTEST_DIR)/no_leaf.def
+	$(FLOORPLAN_CHECK) --placed $(SELFTEST_DIR)/no_leaf.def > $(SELFTEST_DIR)/no_leaf.log; test $$? -eq 1
+	grep -q 'FAIL spare flop spare_band_4_1_flop is clocked by .*, which is no clock leaf of clk' $(SELFTEST_DIR)/no_leaf.log
+	sed 's/ ( spare_band_4_1_flop SCD )//' $(FLOW_DIR)/6_final.def > $(SELFTEST_DIR)/no_chain.def
+	! cmp -s $(FLOW_DIR)/6_final.def $(SELFTEST_DIR)/no_chain.def
+	$(FLOORPLAN_CHECK) --placed $(SELFTEST_DIR)/no_chain.def > $(SELFTEST_DIR)/no_chain.log; test $$? -eq 1
+	grep -q 'FAIL spare flop spare_band_4_1_flop is on no scan chain' $(SELFTEST_DIR)/no_chain.log
+	sed 's/ ( u_corner_turn.capture_data\\\[0\\\]\\\[0\\\]$$_DFFE_PP_ D )//' $(FLOW_DIR)/6_final.def > $(SELFTEST_DIR)/no_capture.def
+	! cmp -s $(FLOW_DIR)/6_final.def $(SELFTEST_DIR)/no_capture.def
+	$(FLOORPLAN_CHECK) --placed $(SELFTEST_DIR)/no_capture.def > $(SELFTEST_DIR)/no_capture.log; test $$? -eq 1
+	grep -q 'FAIL read data u_corner_turn.u_sram_h0_c0.u_macro/A_DOUT.* reaches no flop' $(SELFTEST_DIR)/no_capture.log
+	@echo "check-spares-selftest: the missing site, the flop off its leaf, the flop off its chain and the cut read capture were rejected"
 
 # ----------------------------------------------------------------------------
 # Scan shift and clock reports
@@ -253,9 +283,11 @@ equivalence: $(FLOW_DIR)/3_1_place_global.odb
 equivalence-final: $(FLOW_DIR)/6_final.v
 	$(call equivalence_step,$(RTL_FILES),$(FLOW_DIR)/6_final.v,$(FLOW_DIR)/reports/synth/stages,$(FLOW_DIR)/equivalence_final)
 
+EARLY_OUT ?= build/signoff-early
 early: $(FLOW_DIR)/3_2_place_detail.def
-	$(call early_step,$(SIGNOFF_CONFIG),$<,build/signoff-early)
+	$(call early_step,$(SIGNOFF_CONFIG),$<,$(EARLY_OUT))
 
 # Late changes and hand-off views, after the base flow whose files they start from
 include eco/eco.mk
 include handoff.mk
+include grade/grade.mk

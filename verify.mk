@@ -64,29 +64,33 @@ xcheck-broken: $(XCHECK_DIR)/xcheck.f
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-check-selftest flow-ci equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest
+ci: model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-check-selftest flow-ci equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest grade-ci
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the base revision and the three late changes to GDS, and runs the sign-off command and the project's
-# own checks on each revision, every one even after a failure; outside CI. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
+# Rebuilds the base revision, the three late changes and the speed grade to GDS, and runs the sign-off command
+# and the project's own checks on each revision, every one even after a failure; outside CI. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars. The speed grade's checks run in
+# its own flow setting, with the macro access check besides.
 SIGNOFF_REVISIONS := afft:build/flow:. afft_eco1:build/eco1/flow:build/eco1/src afft_eco2:build/eco2/flow:build/eco2/src \
-                     afft_eco3:build/eco3/flow:build/eco3/src
+                     afft_eco3:build/eco3/flow:build/eco3/src afft_150:build/afft_150/flow:build/afft_150/src
+SIGNOFF_SETTING_afft_150 = $(GRADE_VARS)
+SIGNOFF_CHECKS_afft_150  = sram-cycle-check
 
 define signoff_revision
 	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1) -j $(THREADS) || status=1; \
-	 $(MAKE) --no-print-directory xcheck gate-check scan-sim clock-report check-floorplan CHECK_FLOW=$(2) \
+	 $(MAKE) --no-print-directory $(SIGNOFF_SETTING_$(1)) xcheck gate-check scan-sim clock-report check-floorplan \
+	     $(SIGNOFF_CHECKS_$(1)) CHECK_FLOW=$(2) \
 	     XCHECK_DESIGN=$(3)/design.json XCHECK_BENCH=$(3)/tb/afft_xcheck_tb.sv XCHECK_DIR=build/verify/$(1) \
 	     GATE_CHECK_DESIGN=$(3)/design.json GATE_CHECK_TB=$(3)/tb/afft_tb.sv \
 	     GATE_CHECK_DIR=build/verify/$(1)/gate_check || status=1; \
 	 echo "signoff: $(1) done, status so far $$status";
 endef
 
-signoff: signoff-flow eco-flow
+signoff: signoff-flow eco-flow grade
 	@status=0; \
 	 $(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_revision,$(word 1,$(subst :, ,$(revision))),$(word 2,$(subst :, ,$(revision))),$(word 3,$(subst :, ,$(revision))))) \
 	 exit $$status

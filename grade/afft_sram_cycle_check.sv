@@ -1,0 +1,68 @@
+// ----------------------------------------------------------------------------
+// afft_sram_cycle_check.sv    Macro access spacing check bound into the corner turn
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module afft_sram_cycle_check (
+    input logic       clk,
+    input logic       rst_n,
+    input logic       engine_run,
+    input logic [7:0] macro_enable,
+    input logic [7:0] macro_read,
+    input logic [7:0] capture_enable
+);
+
+    localparam int FAR = 1000;
+
+    // Per macro: enabled at the last edge, edges since the last access, and whether that was a read
+    logic [7:0] enabled_before = '0;
+    logic [7:0] read_before    = '0;
+    int         since [8];
+    int         accesses       = 0;
+    int         captures       = 0;
+    int         faults         = 0;
+
+    initial begin
+        for (int m = 0; m < 8; m++)
+            since[m] = FAR;
+    end
+
+    // Signals are read before the edge's updates, as the macros and flops see them
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            enabled_before = '0;
+            read_before    = '0;
+            for (int m = 0; m < 8; m++)
+                since[m] = FAR;
+        end else begin
+            for (int m = 0; m < 8; m++) begin
+                if (macro_enable[m] === 1'b1 && enabled_before[m]) begin
+                    faults++;
+                    $error("sram cycle check: macro %0d accessed on two consecutive clk cycles at %t", m, $time);
+                end
+                if (capture_enable[m] === 1'b1 && engine_run === 1'b1) begin
+                    captures++;
+                    if (!read_before[m] || since[m] < 2) begin
+                        faults++;
+                        $error("sram cycle check: read data of macro %0d taken %0d cycles after its last access (%s) at %t",
+                               m, since[m], read_before[m] ? "a read" : "not a read", $time);
+                    end
+                end
+                enabled_before[m] = (macro_enable[m] === 1'b1);
+                if (macro_enable[m] === 1'b1) begin
+                    accesses++;
+                    since[m]       = 1;
+                    read_before[m] = (macro_read[m] === 1'b1);
+                end else if (since[m] < FAR) begin
+                    since[m]++;
+                end
+            end
+        end
+    end
+
+    final begin
+        $display("sram cycle check on: %0d accesses, %0d captures, %0d faults", accesses, captures, faults);
+    end
+
+endmodule
