@@ -39,6 +39,97 @@ proc port_y {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+
+# With a spare grid set, every grid point that lies in a row gets a scan flop, before the chains and the
+# tree, so that both take it. The flop and its two tie cells are held FIRM once legal, so that the
+# placement below leaves them at their site, where spares.tcl later gathers the gates.
+if {[info exists ::env(SPARE_PITCH_X)] && $::env(SPARE_PITCH_X) ne ""} {
+    set db          [ord::get_db]
+    set flop_master [$db findMaster $::env(SPARE_FLOP)]
+    set low_master  [$db findMaster $::env(SPARE_TIE)]
+    set high_master [$db findMaster $::env(SPARE_TIE_HIGH)]
+    set clock_net   [port_net $::env(SPARE_FLOP_CLOCK)]
+
+    set core     [$block getCoreArea]
+    set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set pitch_x  [dbu $::env(SPARE_PITCH_X)]
+    set pitch_y  [dbu $::env(SPARE_PITCH_Y)]
+    set columns  [expr {([$core xMax] - $centre_x) / $pitch_x}]
+    set rows     [expr {([$core yMax] - $centre_y) / $pitch_y}]
+
+    # Scan enable comes from the scan_en net of the nearest scan flop
+    set enable_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $scan_masters && ![excluded [$inst getName]]} {
+            lappend enable_pins [concat [$inst findITerm SCE] [centre $inst]]
+        }
+    }
+
+    set spare_cells {}
+    for {set row 0} {$row <= 2 * $rows} {incr row} {
+        for {set column 0} {$column <= 2 * $columns} {incr column} {
+            set x [expr {$centre_x + ($column - $columns) * $pitch_x}]
+            set y [expr {$centre_y + ($row - $rows) * $pitch_y}]
+            set in_row 0
+            foreach site_row [$block getRows] {
+                set box [$site_row getBBox]
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set in_row 1
+                    break
+                }
+            }
+            if {!$in_row} {
+                continue
+            }
+
+            set nearest Inf
+            foreach entry $enable_pins {
+                lassign $entry pin pin_x pin_y
+                set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set enable  [$pin getNet]
+                }
+            }
+
+            set name  spare_band_${column}_${row}
+            set flop  [odb::dbInst_create $block $flop_master ${name}_flop]
+            set low   [odb::dbInst_create $block $low_master ${name}_flop_low]
+            set high  [odb::dbInst_create $block $high_master ${name}_flop_high]
+            set data  [odb::dbNet_create $block ${name}_flop_d]
+            set reset [odb::dbNet_create $block ${name}_flop_reset]
+            set q     [odb::dbNet_create $block ${name}_flop_q]
+            [$low findITerm L_LO]     connect $data
+            [$high findITerm L_HI]    connect $reset
+            [$flop findITerm D]       connect $data
+            [$flop findITerm RESET_B] connect $reset
+            [$flop findITerm CLK]     connect $clock_net
+            [$flop findITerm SCE]     connect $enable
+            [$flop findITerm Q]       connect $q
+            [$flop findITerm SCD]     connect $q
+            $data setDoNotTouch 1
+            $reset setDoNotTouch 1
+            foreach inst [list $flop $low $high] {
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+            }
+            lappend spare_cells $flop $low $high
+            puts [format "spare flops: %-15s at %7.1f %7.1f um" $name [microns $x] [microns $y]]
+        }
+    }
+    puts "spare flops: [expr {[llength $spare_cells] / 3}] sites"
+
+    global_connect
+    detailed_placement
+    foreach inst $spare_cells {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Scan flops by clock
 # ----------------------------------------------------------------------------
 

@@ -9,6 +9,7 @@ Exits 1 and lists the faults if any target is missed, and 2 if an input cannot b
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -25,22 +26,29 @@ class Unreadable(Exception):
 # Readers
 # ----------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(paths):
+    """The settings of the base, and of a grade read after them, in that order."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^export\s+(\w+)\s*=\s*(.*?)\s*$", line)
-            if match:
-                value = re.sub(r"\$\((\w+)\)", lambda name: os.environ.get(name.group(1), ""), match.group(2))
-                settings[match.group(1)] = value
+    for path in paths:
+        if not os.path.exists(path):
+            raise Unreadable(f"no settings {path}")
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^export\s+(\w+)\s*=\s*(.*?)\s*$", line)
+                if match:
+                    value = re.sub(r"\$\((\w+)\)", lambda name: os.environ.get(name.group(1), ""), match.group(2))
+                    settings[match.group(1)] = value
     needed = ["KIT_VIEWS", "CORE_WIDTH", "CORE_HEIGHT", "CORE_MARGIN_X", "CORE_MARGIN_Y", "TARGET_UTILIZATION",
               "UTILIZATION_BAND", "MACRO_MASTER", "MACRO_PATTERN", "MACRO_NORTH_ORIENT", "MACRO_SOUTH_ORIENT",
               "MACRO_GAP", "MACRO_HALO_PIN", "MACRO_HALO_SIDE", "CAPTURE_DEPTH", "PINS_NORTH", "PINS_SOUTH",
               "PINS_WEST", "SIGNAL_LAYER_MIN", "SIGNAL_LAYER_MAX", "SUPPLY_LAYER_TOP", "FORBIDDEN_LAYERS",
-              "SCAN_FLOPS", "SCAN_EXCLUDE", "SCAN_ENABLE", "SCAN_CHAIN_CLOCKS", "ECO_LEAF_FLOPS", "ECO_LEAF_SINKS"]
+              "SCAN_FLOPS", "SCAN_EXCLUDE", "SCAN_ENABLE", "SCAN_CHAIN_CLOCKS", "ECO_LEAF_FLOPS", "ECO_LEAF_SINKS",
+              "SITE", "FILL_CELLS"]
+    if settings.get("SPARE_PITCH_X"):
+        needed += ["SPARE_PITCH_Y", "SPARE_REACH", "SPARE_CELLS", "SPARE_FLOP", "SPARE_FLOP_CLOCK"]
     missing = [name for name in needed if name not in settings]
     if missing:
-        raise Unreadable(f"{path}: no setting {', '.join(missing)}")
+        raise Unreadable(f"{' '.join(paths)}: no setting {', '.join(missing)}")
     return settings
 
 
@@ -50,7 +58,8 @@ def read_sizes(paths):
         if not os.path.exists(path):
             raise Unreadable(f"no LEF {path}")
         text = open(path).read()
-        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M | re.S):
+        for name, width, height in re.findall(r"^(?:MACRO|SITE)\s+(\S+).*?^\s*SIZE\s+([\d.]+) BY ([\d.]+) ;",
+                                              text, re.M | re.S):
             sizes[name] = (float(width), float(height))
     return sizes
 
@@ -320,8 +329,11 @@ def check_capture(settings, design, sizes, boxes, faults):
     for pins in design["connections"].values():
         for instance, pin in pins:
             loads.setdefault(instance, {}).setdefault(pin, pins)
-    halo, depth = float(settings["MACRO_HALO_PIN"]), float(settings["CAPTURE_DEPTH"])
     macros = {component["name"]: key for key, component in macro_places(settings, design, sizes, []).items()}
+    if settings.get("CAPTURE_CYCLES", "1") == "2":
+        check_two_cycle_capture(settings, places, loads, macros, faults)
+        return
+    halo, depth = float(settings["MACRO_HALO_PIN"]), float(settings["CAPTURE_DEPTH"])
     outside, found = 0, 0
     for macro, (half, column) in macros.items():
         box = boxes[(half, column)]
@@ -350,6 +362,44 @@ def check_capture(settings, design, sizes, boxes, faults):
         faults.append("no macro read data reaches a flop")
     if outside > 5:
         faults.append(f"{outside} read capture flops in all are outside their strips")
+
+
+def check_two_cycle_capture(settings, places, loads, macros, faults):
+    """With a two-cycle read path, every read data bit reaches flops through its load-enable logic, which
+    may lie anywhere; only the depth of that logic is bounded."""
+    limit = int(settings.get("CAPTURE_LOGIC_DEPTH", "2"))
+    flop_masters = {master for pair in settings["SCAN_FLOPS"].split() for master in pair.split(":")}
+    flops, deepest, bits = set(), 0, 0
+    for macro in macros:
+        for pin, pins in loads.get(macro, {}).items():
+            if not pin.startswith("A_DOUT"):
+                continue
+            bits += 1
+            found = False
+            # Each entry is an instance and the logic levels before it; buffers add none
+            reached = [(instance, 0) for instance, _ in pins if instance != macro]
+            while reached:
+                instance, level = reached.pop()
+                cell = places.get(instance)
+                if cell is None:
+                    faults.append(f"read data of macro {macro} reaches {instance}, which the DEF does not place")
+                    continue
+                if cell["master"] in flop_masters:
+                    flops.add(instance)
+                    deepest = max(deepest, level)
+                    found = True
+                    continue
+                level += 0 if cell["master"].startswith("sg13g2_buf_") else 1
+                if level > limit:
+                    continue
+                for out_pin in ("X", "Y"):
+                    reached += [(load, level) for load, _ in loads[instance].get(out_pin, []) if load != instance]
+            if not found:
+                faults.append(f"read data {macro}/{pin} reaches no flop within {limit} logic levels")
+    print(f"read capture flops {len(flops)} on {bits} read data bits, two-cycle path, "
+          f"up to {deepest} logic levels before them")
+    if not flops:
+        faults.append("no macro read data reaches a flop")
 
 
 def check_scan(settings, design, faults):
@@ -524,6 +574,141 @@ def check_eco_leaves(settings, design, faults):
     print(f"clock leaves of the late changes: {len(leaves)}, the widest with {widest} sinks")
 
 
+# ----------------------------------------------------------------------------
+# Spare sites across the band
+# ----------------------------------------------------------------------------
+
+def spare_grid(settings, floorplan, sizes):
+    """The band sites by name: the points of the spare grid, centred on the core, that lie in a row."""
+    core = core_box(settings)
+    centre_x, centre_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
+    pitch_x, pitch_y = float(settings["SPARE_PITCH_X"]), float(settings["SPARE_PITCH_Y"])
+    columns, rows = int((core[2] - centre_x) // pitch_x), int((core[3] - centre_y) // pitch_y)
+    height = sizes[settings["SITE"]][1]
+    sites = {}
+    for row in range(2 * rows + 1):
+        for column in range(2 * columns + 1):
+            x, y = centre_x + (column - columns) * pitch_x, centre_y + (row - rows) * pitch_y
+            if any(box[0] <= x <= box[2] and box[1] <= y <= box[1] + height for box in floorplan["rows"]):
+                sites[f"band_{column}_{row}"] = (x, y)
+    return sites
+
+
+def cell_centre(component, sizes):
+    box = placed_box(component, sizes)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def check_spares(settings, floorplan, design, sizes, faults):
+    """Each band site holds its gates and a tied scan flop on a chain and a clock leaf, and every other
+    standard cell lies within reach of a site."""
+    masters, drivers, loads, pins = netlist(design)
+    places = {component["name"]: component for component in design["components"]}
+    clocks = settings["SCAN_CHAIN_CLOCKS"].split()
+    clock = settings["SPARE_FLOP_CLOCK"]
+    reach = float(settings["SPARE_REACH"])
+    gates = settings["SPARE_CELLS"].split()
+
+    chain_of = {}
+    for index in range(len(clocks)):
+        for instance in trace_chain(index, masters, loads, pins)[0]:
+            chain_of[instance] = index
+
+    # Leaves of the spare flops' clock, ungated: clock buffers that reach the port through buffers alone
+    def tree_top(net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = drivers.get(net)
+            if driver is None or not REPEATER.match(masters.get(driver[0], "")):
+                return net
+            net = pins[driver[0]].get("A")
+        return None
+
+    leaves = {}
+    for net, connections in design["connections"].items():
+        driver = drivers.get(net)
+        if driver and REPEATER.match(masters.get(driver[0], "")) and driver[0] in places:
+            if any(pin == "CLK" for _, pin in connections) and tree_top(net) == clock:
+                leaves[net] = cell_centre(places[driver[0]], sizes)
+
+    members = {}
+    for component in design["components"]:
+        match = re.match(r"spare_(band_\d+_\d+)_", component["name"])
+        if match:
+            members.setdefault(match.group(1), []).append(component)
+
+    expected = spare_grid(settings, floorplan, sizes)
+    for name in sorted(set(members) - set(expected)):
+        faults.append(f"spare cells of site {name}, which is no point of the spare grid")
+
+    centres = {}
+    print(f"{'spare site':<12} {'x um':>7} {'y um':>7} {'cells':>5}  {'chain':>5}  clock leaf")
+    for name, (grid_x, grid_y) in sorted(expected.items(), key=lambda item: (item[1][1], item[1][0])):
+        cells = [component for component in members.get(name, []) if component["status"]]
+        if not cells:
+            faults.append(f"spare site {name} at {grid_x:.1f} {grid_y:.1f} um has no placed cells")
+            continue
+        points = [cell_centre(component, sizes) for component in cells]
+        centre = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        centres[name] = centre
+
+        held = [component["master"] for component in cells if re.match(rf"spare_{name}_\d+_", component["name"])]
+        lacking = [gate for gate in set(gates) if held.count(gate) < gates.count(gate)]
+        if lacking:
+            faults.append(f"spare site {name} lacks {', '.join(sorted(lacking))}")
+
+        flop = f"spare_{name}_flop"
+        flop_pins = pins.get(flop, {})
+        if masters.get(flop) != settings["SPARE_FLOP"]:
+            faults.append(f"spare site {name} has no flop {flop} of {settings['SPARE_FLOP']}")
+            continue
+        for pin, ties, state in (("D", ("L_LO", "L_HI"), "tied"), ("RESET_B", ("L_HI",), "tied high")):
+            driver = drivers.get(flop_pins.get(pin))
+            if driver is None or driver[1] not in ties:
+                faults.append(f"spare flop {flop} has {pin} on {flop_pins.get(pin)}, which is not {state}")
+
+        chain = chain_of.get(flop)
+        if chain is None:
+            faults.append(f"spare flop {flop} is on no scan chain")
+        elif clocks[chain] != clock:
+            faults.append(f"spare flop {flop} is on scan chain {chain} of {clocks[chain]}, expected one of {clock}")
+
+        leaf = flop_pins.get("CLK")
+        if leaf not in leaves:
+            faults.append(f"spare flop {flop} is clocked by {leaf}, which is no clock leaf of {clock}")
+            described = f"{leaf} (no leaf)"
+        else:
+            flop_at = cell_centre(places[flop], sizes)
+            own = math.dist(flop_at, leaves[leaf])
+            nearest = min(math.dist(flop_at, point) for point in leaves.values())
+            described = f"{leaf}, {own:.1f} um to its buffer, {nearest:.1f} um to the nearest"
+        print(f"{name:<12} {centre[0]:7.1f} {centre[1]:7.1f} {len(cells):5d}  "
+              f"{'-' if chain is None else chain:>5}  {described}")
+
+    fill = set(settings["FILL_CELLS"].split())
+    spares = [component for component in design["components"] if component["name"].startswith("spare_")]
+    cells = [component for component in design["components"]
+             if component["status"] and component["master"] != settings["MACRO_MASTER"]
+             and component["master"] not in fill and not component["name"].startswith("spare_")]
+    if not centres:
+        faults.append("no spare site holds cells")
+        return
+    farthest, farthest_cell, farthest_site = -1.0, None, None
+    for component in cells:
+        point = cell_centre(component, sizes)
+        distance, site = min((math.dist(point, centre), name) for name, centre in centres.items())
+        if distance > farthest:
+            farthest, farthest_cell, farthest_site = distance, component["name"], site
+    total = len(cells) + len(spares)
+    print(f"spare sites {len(centres)} of {len(expected)}, spare cells {len(spares)} of {total} standard cells "
+          f"({100.0 * len(spares) / total:.2f} %)")
+    print(f"farthest cell from a spare site: {farthest_cell}, {farthest:.1f} um from {farthest_site} "
+          f"(reach {reach:g} um)")
+    if farthest > reach:
+        faults.append(f"cell {farthest_cell} is {farthest:.1f} um from the nearest spare site, more than {reach:g}")
+
+
 # Checks of the placed design, from the scan chains on, and of the clock leaves once the tree exists
 PLACED_CHECKS = [check_pins, check_layers, check_scan, check_chains, check_eco_leaves]
 
@@ -534,7 +719,7 @@ PLACED_CHECKS = [check_pins, check_layers, check_scan, check_chains, check_eco_l
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="flow/settings.mk, then a grade's own")
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     arguments = parser.parse_args()
@@ -561,6 +746,8 @@ def main():
             check(settings, placed, boxes, faults)
         else:
             check(settings, placed, faults)
+    if settings.get("SPARE_PITCH_X"):
+        check_spares(settings, floorplan, placed, sizes, faults)
 
     faults = list(dict.fromkeys(faults))
     for fault in faults[:40]:
