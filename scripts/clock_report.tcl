@@ -145,6 +145,29 @@ foreach {from to} {clk axil_clk axil_clk clk} {
     line [format "%-22s %10s %10s   %s" "$from to $to" $setup $hold $setup_end]
 }
 
+# ----------------------------------------------------------------------------
+# Macro read data
+# ----------------------------------------------------------------------------
+
+# The paths from the macros to the flops that take their read data, as the constraints time them (one
+# cycle, or two where the read schedule allows it)
+set macro_cells [get_cells [lsort -unique [lmap pin $macro_pins { get_full_name [$pin instance] }]]]
+
+proc worst_read {side cells} {
+    set paths [find_timing_paths -path_delay $side -from $cells -group_path_count 1]
+    if {![llength $paths]} {
+        error "clock_report: no path from the macros"
+    }
+    set path [lindex $paths 0]
+    list [format %.3f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
+}
+
+lassign [worst_read max $macro_cells] setup setup_end
+lassign [worst_read min $macro_cells] hold
+line ""
+line [format "%-22s %10s %10s   %s" "macro read data" setup hold "worst setup end"]
+line [format "%-22s %10s %10s   %s" "all macros" $setup $hold $setup_end]
+
 close $report
 
 set in [open $output]
