@@ -10,10 +10,11 @@ Delaine-AFFT Design Review
 ===========
 
 The plan of the block was reviewed by reading, against the customer's requirements, before the RTL was written. A
-second reading added the cases R11 to R14, working the second late change through the plan added R15 and R16, and the
-third late change added R17 to R19. Each finding that held is listed in the following table with the fix taken
-into the datasheet and the testbench run or flow run that covers it. A run name is a testbench run of ``tb/afft_tb.sv``
-(``+test=NAME``) unless a flow or sign-off step is named.
+second reading added the cases R11 to R14, working the second late change through the plan added R15 and R16, the
+third late change added R17 to R19, and the review of the 150 MHz speed grade's budgets added G1 to G4. Each finding
+that held is listed in the following table with the fix taken into the datasheet and the testbench run or flow run
+that covers it. A run name is a testbench run of ``tb/afft_tb.sv`` (``+test=NAME``) unless a flow or sign-off step
+is named.
 
 ===== ======== ============================================== ============================================ ====================================
 ID    Severity Failing case                                   Fix                                          Covered by
@@ -95,6 +96,25 @@ R19   medium   The spare gates of the status site stand at    The change uses th
                0 and 1 lie up to 300 um west of it. A long    and every path through them keeps 2.4 ns of  sign-off (slack, electrical, frozen
                route from a 1x spare could break the slew     setup and 0.66 ns of hold slack. The site    layers)
                limit or the timing of the read path.          has an inverter and a tie-high cell left.
+G1    high     The macro's read access takes 6.37 to 6.48 ns  No macro is accessed on two consecutive       ``make sram-cycle-check`` on every
+               at slow (about 6.9 ns in its Liberty view with ``clk`` cycles. A cell is read over eight    bench run of the grade, which fails
+               the derate), longer than the 6.416 ns of a     cycles with each macro read every second     on ECO 3's one-cycle schedule
+               150 MHz cycle less the uncertainty, and the    cycle, and the read data are taken two       (``make sram-cycle-check-selftest``);
+               corner turn read each macro on four            cycles after the access, a two-cycle path    the bench of ECO 3 on the grade's
+               consecutive cycles. A larger clock lead does   with its hold at the launching edge. The     RTL; the grade's sign-off times the
+               not lengthen the macro's own cycle.            lead stays as released (datasheet 17.2).     two-cycle paths at every corner
+G2    medium   At 75 MHz the AXI4-Lite logic has about 4.2 ns The read-data logic of the late changes is   Port slack of the ``s_axil_*``
+               inside the block, and the late changes' read   synthesized with the register file in the    inputs at slow in the grade's
+               data logic, built from spares far from the     grade's own layout, beside its pins at the   sign-off and the integration notes
+               register file, took 5.42 and 5.57 ns.          west edge.
+G3    medium   ``m_axis_tready`` took 2.83 ns inside at       The output register loads through a clock    Port slack of ``m_axis_tready`` at
+               120 MHz against the 2.87 ns that its 3.8 ns    gate, so that ``m_axis_tready`` drives only  slow in the grade's sign-off,
+               budget leaves at 150 MHz.                      the gate and a few control flops (datasheet  target at least 0.3 ns
+                                                              17.3).
+G4    low      The worst path of the 120 MHz layout takes     The grade is synthesized, placed and         First placed and routed timing of
+               7.24 ns with the uncertainty, so about 0.57 ns repaired at the new period. RTL retiming is  the grade, worst paths read and
+               must come off the binding paths before any     left for a reason from the grade's placed    recorded in the run record
+               fill margin.                                   timing.
 ===== ======== ============================================== ============================================ ====================================
 
 2. Results

@@ -476,3 +476,109 @@ um2 with the eight macros, and 45% utilization in a 3:1 outline gives a core of 
 
 The block is flat, with no hardened partition inside it, so the whole-block timing of the sign-off run is its flat
 timing and no timing across a hierarchy has to be joined.
+
+17. Speed Grade afft_150
+========================
+
+The speed grade ``afft_150`` is a second layout of the stepping's function (the base RTL with the three late
+changes, ``ID`` 0x4146_0102) with ``clk`` at 150 MHz and ``axil_clk`` at 75 MHz. It has the outline, pins, pin order,
+macro places, supply grid and layers of the 120 MHz revisions, so it drops into their slot. Its RTL is the stepping's
+with the grade's own patch, which changes the corner-turn read schedule of Section 17.2 and the output register of
+Section 17.3. The interfaces, registers, orders and cell time of Sections 2 to 9 are unchanged.
+
+17.1 Clocks and Budget
+----------------------
+
+The clocks of the grade are given in the following table. ``axil_clk`` is still a synchronous divide-by-two of the
+``clk`` source, and the crossings are timed with one ``clk`` period in each direction.
+
+=============== ========== ========= ===========================
+Clock           Frequency  Period    Used in
+=============== ========== ========= ===========================
+``clk``         150 MHz    6.666 ns  functional mode
+``axil_clk``    75 MHz     13.332 ns functional mode
+both            25 MHz     40 ns     scan shift
+=============== ========== ========= ===========================
+
+Uncertainty, derate and corners are those of Section 14. A register-to-register path at the slow corner has 6.416 ns
+after the uncertainty, less the 5% derate on its cells and wires. The logic of the 120 MHz layout took 7.24 ns with
+the uncertainty on its worst path, through the butterflies' and the phase corrector's product stages, the former's
+selection and the transport from the macro columns. The grade is synthesized, placed and repaired for the new period
+with the same RTL there. A cell still takes 96 cycles, 640 ns.
+
+The port budgets outside the block stay 3.3, 3.8 and 8.3 ns from the mean clock arrival, because the neighbours'
+share of a port path does not shrink with the clock. The time left inside the block is given in the following table.
+
+=============================== ================= ===========================
+Ports                           Inside, less 0.25 Note
+=============================== ================= ===========================
+``s_axis_*``                    3.12 ns           registered at the pins
+``m_axis_*``                    2.62 ns           ``m_axis_tready`` as in 17.3
+``s_axil_*`` and ``irq``        4.78 ns           about 4.2 ns after setup and clock derate
+=============================== ================= ===========================
+
+17.2 SRAM Read Schedule
+-----------------------
+
+The macro's datasheet gives a one-cycle data access of 6.37 to 6.48 ns at the slow corner, and its Liberty view 6.42
+to 6.56 ns, about 6.9 ns with the derate. That is longer than the 6.416 ns of a cycle, so no macro is accessed on two
+consecutive ``clk`` cycles, and its read data are taken two cycles after the access.
+
+A read of cell d takes eight issue cycles. On issue cycle 2j (j = 0 to 3) the four macros of the half being read are
+read at the words of Section 4.1, and on the odd issue cycles no macro of that half is enabled. The read pipeline is
+given in the following table, with the macro access at ``clk`` edge k.
+
+====== ===========================================================================
+Edge   Step
+====== ===========================================================================
+k - 1  issue registers, address and ``A_MEN``
+k      macro access
+k + 1  settle stage, the macro's outputs are still changing
+k + 2  capture flops of the half that was read take the word
+k + 3  half select and column un-rotation
+k + 4  transport to the former
+====== ===========================================================================
+
+The capture flops load only from the settle stage, so the path from a macro to its capture flops is a two-cycle
+path. Its hold is checked at the launching edge, because the next access of the macro can start at the edge that
+takes the word. With two cycles the capture flops no longer need to stand at the pin edge, and their load enable
+may lie in front of them.
+
+The former takes the four words of a cell on every second cycle, so its staging fill takes eight cycles in place of
+four, which the 96-cycle cell time covers. The writer stores one sample a cycle in column (d + v/2) mod 4 with d
+running fastest, so consecutive samples go to different macros, and a gate end moves the writer to the other half.
+The macro clock lead of Section 14.2 is unchanged and serves the input hold.
+
+17.3 Output Handshake
+---------------------
+
+At 150 MHz the 3.8 ns budget of ``m_axis_tready`` leaves 2.87 ns inside the block, which a net to the load enables
+of the 138 output flops along the south edge would take. The output register is therefore loaded through a clock
+gate, whose enable is the load condition, so that ``m_axis_tready`` reaches only that gate and the few control flops
+of the output buffer beside its pin. The target is a slack of at least 0.3 ns at the slow corner.
+
+17.4 Spares
+-----------
+
+Spare sites are spread over the whole logic band, so that a metal-only change anywhere in the band finds spare
+gates within 300 um. The sites lie on a grid of 430 um by 330 um centred on the core, 9 columns by 3 rows, with
+one column in the gap between the macro columns and one at each end of the band. A grid point's farthest row point
+is then 280 um away. Each site holds the cells in the following table, 20 in all, about 1% of the cells over the
+27 sites.
+
+=============================================== =====
+Cells                                           Count
+=============================================== =====
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``           2 each
+``sg13g2_and2_1``, ``sg13g2_or2_1``             1 each
+``sg13g2_inv_1``                                2
+``sg13g2_inv_2``                                1
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``            1 each
+``sg13g2_a21o_1`` (AND-OR)                      1
+``sg13g2_tiehi`` spare                          1
+``sg13g2_sdfrbpq_1`` scan flop                  1
+tie cells of the gates' and the flop's inputs   6
+=============================================== =====
+
+The flop is clocked from the nearest leaf of the ``clk`` tree, its data input is tied low and its reset high, and
+it is stitched into a ``clk`` scan chain. The gates' inputs are tied low. The integration notes list the sites.
