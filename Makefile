@@ -99,7 +99,7 @@ $(STAMPS)/pdn.sha256: FORCE $(FLOW_DIR)/2_2_scan.odb flow/pdn.tcl $(STAGE_FILES)
 $(FLOW_DIR)/2_3_pdn.odb: $(STAMPS)/pdn.sha256
 	$(call router_step,flow/pdn.tcl,$(LOGS)/pdn.log)
 
-$(STAMPS)/place_global.sha256: FORCE $(FLOW_DIR)/2_3_pdn.odb flow/place_global.tcl $(STAGE_FILES)
+$(STAMPS)/place_global.sha256: FORCE $(FLOW_DIR)/2_3_pdn.odb flow/place_global.tcl $(PIN_PLACES) $(STAGE_FILES)
 	$(STAMP)
 $(FLOW_DIR)/3_1_place_global.odb: $(STAMPS)/place_global.sha256
 	$(call router_step,flow/place_global.tcl,$(LOGS)/place_global.log)

@@ -78,7 +78,7 @@ ci: model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-
 SIGNOFF_REVISIONS := afft:build/flow:. afft_eco1:build/eco1/flow:build/eco1/src afft_eco2:build/eco2/flow:build/eco2/src \
                      afft_eco3:build/eco3/flow:build/eco3/src afft_150:build/afft_150/flow:build/afft_150/src
 SIGNOFF_SETTING_afft_150 = $(GRADE_VARS)
-SIGNOFF_CHECKS_afft_150  = sram-cycle-check
+SIGNOFF_CHECKS_afft_150  = sram-cycle-check check-spares-selftest
 
 define signoff_revision
 	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1) -j $(THREADS) || status=1; \
@@ -101,7 +101,7 @@ signoff: signoff-flow eco-flow grade
 
 # Routine runs leave the extra rules out; this run takes them, on the same routed GDS, with time-outs
 # long enough for the single-core groups on this die. EXTRA_DRC_REVISION names the revision's configuration
-# (afft, afft_eco2, afft_eco3); each revision has its own configuration copy and out folder.
+# (afft, afft_eco2, afft_eco3, afft_150); each revision has its own configuration copy and out folder.
 EXTRA_DRC_REVISION ?= afft
 EXTRA_DRC_CONFIG   := build/configs/$(EXTRA_DRC_REVISION)_extra_drc.toml
 EXTRA_DRC_PATIENCE ?= 12
@@ -109,6 +109,7 @@ EXTRA_DRC_LAYOUT_afft      := signoff-flow
 EXTRA_DRC_LAYOUT_afft_eco1 := eco1
 EXTRA_DRC_LAYOUT_afft_eco2 := eco2
 EXTRA_DRC_LAYOUT_afft_eco3 := eco3
+EXTRA_DRC_LAYOUT_afft_150  := grade
 
 .PHONY: drc-extra
 drc-extra: $(EXTRA_DRC_LAYOUT_$(EXTRA_DRC_REVISION))

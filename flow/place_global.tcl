@@ -98,7 +98,38 @@ puts "read capture: $grouped flops held next to their macros"
 # A first pass without pins gives the pin placer the cells' places
 global_placement -skip_io -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
+    # A layout that drops into a released slot takes every signal pin's shape from its table
+    set tech   [[ord::get_db] getTech]
+    set in     [open $::env(PIN_PLACES)]
+    set placed 0
+    foreach line [split [read $in] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line name layer_name x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} {
+            error "pin table: no port $name or layer $layer_name"
+        }
+        foreach pin [$bterm getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
+        $pin setPlacementStatus PLACED
+        incr placed
+    }
+    close $in
+    set signal_ports [llength [lsearch -all -not [lmap bterm [$block getBTerms] { $bterm getSigType }] {[PG]*}]]
+    if {$placed != $signal_ports} {
+        error "pin table: $placed pins placed for $signal_ports signal ports"
+    }
+    puts "pins: $placed placed from [file tail $::env(PIN_PLACES)]"
+} else {
+    place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+}
 
 global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)

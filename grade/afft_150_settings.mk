@@ -40,3 +40,11 @@ export SETUP_MARGIN     = 0.4
 # flops need not stand in a strip at the pin edge. The enable and the repair's inverters take up to four levels.
 export CAPTURE_CYCLES      = 2
 export CAPTURE_LOGIC_DEPTH = 4
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Every signal pin takes its released shape, so that the grade's abstract equals the released revisions'.
+# make grade-pins writes the table again from ECO 3's routed DEF.
+export PIN_PLACES = grade/afft_150_pins.txt

@@ -122,3 +122,13 @@ sram-cycle-check-selftest: $(SRAM_CHECK_SELFTEST)/obj/afft_tb
 	 if [ $$status -ne 0 ] && grep -q 'sram cycle check: macro [0-7] accessed on two consecutive clk cycles' $(SRAM_CHECK_SELFTEST)/smoke.log; \
 	 then echo "sram-cycle-check-selftest: the one-cycle read schedule of ECO 3 fails the check"; \
 	 else echo "sram-cycle-check-selftest: the one-cycle read schedule was not caught (exit $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The grade's pin table is committed. It is written again from ECO 3's routed DEF on request only, so that
+# the grade's flow does not wait for the late changes.
+.PHONY: grade-pins
+grade-pins: $(eco3_FLOW)/6_final.def scripts/pin_places.py
+	python3 scripts/pin_places.py --def $< --source "the routed DEF of ECO 3" --out grade/afft_150_pins.txt
