@@ -4,17 +4,20 @@
 
 # Included after the layout flow, whose stamps, stage files and router step it uses
 
-HANDOFF_BASE_FLOW ?= build/flow
-HANDOFF_ECO_FLOW  ?= build/eco2/flow
-HANDOFF_ECO3_FLOW ?= build/eco3/flow
-HANDOFF_HOME      ?= build/handoff
-HANDOFF_WORK      := $(HANDOFF_HOME)/work
-HANDOFF_CORNERS   := slow typ fast
-HANDOFF_MODES     := func shift
-HANDOFF_SDC       := constraints/afft_func.sdc constraints/afft_shift.sdc constraints/afft_common.sdc
-HANDOFF_FILES     := flow/setup.tcl flow/corners.tcl flow/settings.mk tools/tools.mk $(STAMPS)/versions.txt
-handoff_empty     :=
-handoff_space     := $(handoff_empty) $(handoff_empty)
+HANDOFF_BASE_FLOW  ?= build/flow
+HANDOFF_ECO_FLOW   ?= build/eco2/flow
+HANDOFF_ECO3_FLOW  ?= build/eco3/flow
+HANDOFF_GRADE_FLOW ?= build/afft_150/flow
+HANDOFF_HOME       ?= build/handoff
+HANDOFF_WORK       := $(HANDOFF_HOME)/work
+HANDOFF_CORNERS    := slow typ fast
+HANDOFF_MODES      := func shift
+HANDOFF_SDC        := constraints/afft_func.sdc constraints/afft_shift.sdc constraints/afft_common.sdc
+HANDOFF_GRADE_SDC  := constraints/afft_150_func.sdc constraints/afft_150_shift.sdc constraints/afft_150_common.sdc \
+                      constraints/afft_150_exceptions.sdc constraints/afft_150_clocks.sdc
+HANDOFF_FILES      := flow/setup.tcl flow/corners.tcl flow/settings.mk tools/tools.mk $(STAMPS)/versions.txt
+handoff_empty      :=
+handoff_space      := $(handoff_empty) $(handoff_empty)
 
 # Sign-off times the slow corner at 1.12 and the fast corner at 0.88 times the extraction rules'
 # capacitance
@@ -27,6 +30,16 @@ handoff_cap_check = awk -v factor=$(lastword $(subst :, ,$(2))) \
      END { ratio = total[2] / total[1]; printf "spef: $(firstword $(subst :, ,$(2))) %.3f pF, %.5f of typ\n", total[2], ratio; \
            exit !(total[1] > 0 && ratio > factor - 1e-4 && ratio < factor + 1e-4) }' \
     $(1)/$(DESIGN)_typ.spef $(1)/$(DESIGN)_$(firstword $(subst :, ,$(2))).spef
+
+# The hand-off constraints hold numbers: no expression and no variable but the port collections that
+# the file itself sets
+# $(call handoff_sdc_check,FILE)
+handoff_sdc_check = awk '$$1 == "set" && $$3 ~ /^\[get_ports/ { collections[$$2] = 1 } \
+    /expr/ { print FILENAME ":" FNR ": " $$0; failed = 1 } \
+    { rest = $$0; while (match(rest, /\$$[{]?[A-Za-z_][A-Za-z_0-9]*/)) { \
+          name = substr(rest, RSTART + 1, RLENGTH - 1); sub(/^[{]/, "", name); rest = substr(rest, RSTART + RLENGTH); \
+          if (!(name in collections)) { print FILENAME ":" FNR ": " $$0; failed = 1 } } } \
+    END { exit failed }' $(1)
 
 # Liberty of the cells and of the SRAM at one corner
 handoff_liberty = $(KIT_VIEWS)/lib/sg13g2_stdcell_$(patsubst $(1):%,%,$(filter $(1):%,$(CORNER_CELLS))).lib \
@@ -45,24 +58,26 @@ STANDALONE_LEF    := $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_st
 standalone_wrapper = unshare --user --map-root-user --mount --propagation private sh -c \
     'for folder in $(STANDALONE_HIDDEN); do mount -t tmpfs none $$folder || exit 2; done; cd "$$0" && exec "$$@"' $(1)
 
-.PHONY: handoff handoff-lef-selftest handoff-standalone-selftest handoff-density handoff-density-selftest
+.PHONY: handoff handoff-lef-selftest handoff-standalone-selftest handoff-sdc-selftest handoff-density
+.PHONY: handoff-density-selftest
 
 # ----------------------------------------------------------------------------
 # Views of one revision
 # ----------------------------------------------------------------------------
 
 # Constraints of one mode at one corner, with the port delays as numbers
-# $(call handoff_sdc,REV,FLOW,MODE,CORNER)
+# $(call handoff_sdc,REV,FLOW,MODE,CORNER,MODE_SDC,SDC_FILES)
 define handoff_sdc
 $(HANDOFF_WORK)/$(1)/stamps/sdc_$(3)_$(4).sha256: FORCE $(2)/6_final.odb $(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_$(4).spef \
-        flow/handoff_sdc.tcl $(HANDOFF_SDC) $(HANDOFF_FILES)
+        flow/handoff_sdc.tcl $(6) $(HANDOFF_FILES)
 	$$(STAMP)
 $(HANDOFF_HOME)/$(1)/constraints/$(DESIGN)_$(3)_$(4).sdc: private HANDOFF_ENV = FLOW_DIR=$(2) HANDOFF_REVISION=$(1) \
-        HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_SPEF=$(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_$(4).spef
+        HANDOFF_MODE=$(3) HANDOFF_MODE_SDC=$(5) HANDOFF_CORNER=$(4) HANDOFF_SPEF=$(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_$(4).spef
 $(HANDOFF_HOME)/$(1)/constraints/$(DESIGN)_$(3)_$(4).sdc: $(HANDOFF_WORK)/$(1)/stamps/sdc_$(3)_$(4).sha256
 	@mkdir -p $$(@D)
 	$$(call router_step,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/logs/sdc_$(3)_$(4).log,$$(HANDOFF_ENV) HANDOFF_SDC_OUT=$$@)
 	! grep -n -e at_mean_arrival -e /opt/signoff -e '^ *source ' $$@
+	$$(call handoff_sdc_check,$$@)
 endef
 
 # Timing model at one corner, in a run that loads only that corner. The models are written without
@@ -99,7 +114,8 @@ $(HANDOFF_HOME)/$(1)/timing/$(3)_$(4).txt: $(HANDOFF_WORK)/$(1)/stamps/timing_$(
 	$$(call router_step,flow/handoff_timing.tcl,$(HANDOFF_WORK)/$(1)/logs/timing_$(3)_$(4).log,$$(HANDOFF_ENV) HANDOFF_REPORT=$$@)
 endef
 
-# $(call handoff_revision,REV,FLOW)
+# The mode files of a revision are named SDC_PREFIX followed by the mode
+# $(call handoff_revision,REV,FLOW,SDC_PREFIX,SDC_FILES)
 define handoff_revision
 HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF_HOME)/$(1)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pg.v \
         $(foreach corner,$(HANDOFF_CORNERS),lib/$(DESIGN)_$(corner).lib spef/$(DESIGN)_$(corner).spef) \
@@ -119,6 +135,7 @@ $(HANDOFF_HOME)/$(1)/$(DESIGN).gds: $(HANDOFF_WORK)/$(1)/stamps/gds.sha256
 $(HANDOFF_WORK)/$(1)/stamps/layout.sha256: FORCE $(2)/6_final.odb flow/handoff_views.tcl $(HANDOFF_FILES)
 	$$(STAMP)
 $(HANDOFF_HOME)/$(1)/$(DESIGN).lef: $(HANDOFF_WORK)/$(1)/stamps/layout.sha256
+	@mkdir -p $$(@D)
 	$$(call router_step,flow/handoff_views.tcl,$(HANDOFF_WORK)/$(1)/logs/layout.log,FLOW_DIR=$(2) HANDOFF_DIR=$(HANDOFF_HOME)/$(1))
 $(HANDOFF_HOME)/$(1)/$(DESIGN).v $(HANDOFF_HOME)/$(1)/$(DESIGN)_pg.v: $(HANDOFF_HOME)/$(1)/$(DESIGN).lef ;
 
@@ -137,7 +154,7 @@ $(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_typ.spef: $(HANDOFF_WORK)/$(1)/stamps/spef.s
 $(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_slow.spef $(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_fast.spef: \
         $(HANDOFF_HOME)/$(1)/spef/$(DESIGN)_typ.spef ;
 
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(2),$(mode),$(corner))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(2),$(mode),$(corner),$(3)$(mode).sdc,$(4))
 ))
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(1),$(2),$(corner))
 )
@@ -190,19 +207,38 @@ endef
 # Revisions
 # ----------------------------------------------------------------------------
 
-# Every revision's abstract must agree with the base's in outline and pins. Each routed database is made by
-# its own rules, so a clean checkout builds all three.
-HANDOFF_REVISIONS := base eco eco3
+# Every released revision's abstract must agree with the base's in outline and pins, and the speed grade's
+# with ECO 3's, whose slot it takes, and with the base's. Each routed database is made by its own rules, so
+# a clean checkout builds them all.
+HANDOFF_RELEASED  := base eco eco3
+HANDOFF_REVISIONS := $(HANDOFF_RELEASED) afft_150
 
-$(eval $(call handoff_revision,base,$(HANDOFF_BASE_FLOW)))
-$(eval $(call handoff_revision,eco,$(HANDOFF_ECO_FLOW)))
-$(eval $(call handoff_revision,eco3,$(HANDOFF_ECO3_FLOW)))
+$(eval $(call handoff_revision,base,$(HANDOFF_BASE_FLOW),constraints/afft_,$(HANDOFF_SDC)))
+$(eval $(call handoff_revision,eco,$(HANDOFF_ECO_FLOW),constraints/afft_,$(HANDOFF_SDC)))
+$(eval $(call handoff_revision,eco3,$(HANDOFF_ECO3_FLOW),constraints/afft_,$(HANDOFF_SDC)))
+$(eval $(call handoff_revision,afft_150,$(HANDOFF_GRADE_FLOW),constraints/afft_150_,$(HANDOFF_GRADE_SDC)))
 
-HANDOFF_LEFS := $(foreach rev,$(HANDOFF_REVISIONS),$(HANDOFF_HOME)/$(rev)/$(DESIGN).lef)
+# The grade's layout is made by a make of its own on the grade's flow folder. That make reads this file
+# too, and there these rules would replace the flow's own, so they are left out.
+ifneq ($(FLOW_DIR),$(HANDOFF_GRADE_FLOW))
+.PHONY: handoff-grade-layout
+$(addprefix $(HANDOFF_GRADE_FLOW)/,6_final.odb 6_final.def 6_final.gds): handoff-grade-layout ;
+handoff-grade-layout:
+	+$(MAKE) --no-print-directory grade-gds
+endif
 
-handoff: $(HANDOFF_HOME)/lef_compare.txt
+HANDOFF_LEFS      := $(foreach rev,$(HANDOFF_RELEASED),$(HANDOFF_HOME)/$(rev)/$(DESIGN).lef)
+HANDOFF_GRADE_LEF := $(HANDOFF_HOME)/afft_150/$(DESIGN).lef
+
+handoff: $(HANDOFF_HOME)/lef_compare.txt $(HANDOFF_HOME)/lef_compare_afft_150.txt
 $(HANDOFF_HOME)/lef_compare.txt: $(HANDOFF_LEFS) scripts/compare_lef.py
 	python3 scripts/compare_lef.py $(HANDOFF_LEFS) | tee $@; exit $${PIPESTATUS[0]}
+
+$(HANDOFF_HOME)/lef_compare_afft_150.txt: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_HOME)/base/$(DESIGN).lef \
+        $(HANDOFF_GRADE_LEF) scripts/compare_lef.py
+	{ python3 scripts/compare_lef.py $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_GRADE_LEF); eco3=$$?; \
+	  python3 scripts/compare_lef.py $(HANDOFF_HOME)/base/$(DESIGN).lef $(HANDOFF_GRADE_LEF); base=$$?; \
+	  exit $$(( eco3 > base ? eco3 : base )); } | tee $@; exit $${PIPESTATUS[0]}
 
 handoff:
 	@cd $(HANDOFF_HOME) && ls -l $(patsubst $(HANDOFF_HOME)/%,%,$(sort $(foreach rev,$(HANDOFF_REVISIONS),$(HANDOFF_VIEWS_$(rev)))))
@@ -228,6 +264,41 @@ handoff-lef-selftest: $(HANDOFF_HOME)/base/$(DESIGN).lef
 	@cat $(LEF_SELFTEST)/moved.log
 	grep -qF 'PIN $(LEF_SELFTEST_PIN): ' $(LEF_SELFTEST)/moved.log
 	@echo "handoff-lef-selftest: the moved pin shape of $(LEF_SELFTEST_PIN) was rejected"
+
+# ----------------------------------------------------------------------------
+# Constraints self-test
+# ----------------------------------------------------------------------------
+
+# The base's slow functional constraints must pass the check, and copies that take a period from a
+# variable or an expression must fail it. Mode constraints with an expression that no rule turns into a
+# number must stop the script that writes the hand-off constraints.
+SDC_SELFTEST     := $(HANDOFF_WORK)/sdc_selftest
+SDC_SELFTEST_OUT := $(SDC_SELFTEST)/$(DESIGN)_func_slow.sdc
+
+handoff-sdc-selftest: $(HANDOFF_HOME)/base/constraints/$(DESIGN)_func_slow.sdc
+	@mkdir -p $(SDC_SELFTEST)
+	$(call handoff_sdc_check,$<)
+	sed 's/^set_max_delay 8.333 /set_max_delay $$clk_period /' $< > $(SDC_SELFTEST)/variable.sdc
+	! cmp -s $< $(SDC_SELFTEST)/variable.sdc
+	$(call handoff_sdc_check,$(SDC_SELFTEST)/variable.sdc) > $(SDC_SELFTEST)/variable.log; test $$? -eq 1
+	grep -F 'set_max_delay $$clk_period' $(SDC_SELFTEST)/variable.log
+	sed 's/-waveform {0 4.1665}/-waveform [list 0 [expr {8.333 \/ 2}]]/' $< > $(SDC_SELFTEST)/expression.sdc
+	! cmp -s $< $(SDC_SELFTEST)/expression.sdc
+	$(call handoff_sdc_check,$(SDC_SELFTEST)/expression.sdc) > $(SDC_SELFTEST)/expression.log; test $$? -eq 1
+	grep -F 'create_clock -name clk ' $(SDC_SELFTEST)/expression.log
+	{ cat constraints/afft_func.sdc; echo 'set_max_delay [expr {2 * 8.333}] -from [get_ports rst_n]'; } \
+	    > $(SDC_SELFTEST)/afft_func.sdc
+	rm -f $(SDC_SELFTEST_OUT)
+	! $(MAKE) --no-print-directory $(SDC_SELFTEST_OUT)
+	grep -F "no rule for the line 'set_max_delay [expr" $(SDC_SELFTEST)/script.log
+	test ! -e $(SDC_SELFTEST_OUT)
+	@echo "handoff-sdc-selftest: the variable, the expression and the unconverted mode line were rejected"
+
+# Made only by the self-test, after the base's constraints
+$(SDC_SELFTEST_OUT):
+	$(call router_step,flow/handoff_sdc.tcl,$(SDC_SELFTEST)/script.log,FLOW_DIR=$(HANDOFF_BASE_FLOW) \
+	    HANDOFF_REVISION=selftest HANDOFF_MODE=func HANDOFF_MODE_SDC=$(SDC_SELFTEST)/afft_func.sdc HANDOFF_CORNER=slow \
+	    HANDOFF_SPEF=$(HANDOFF_HOME)/base/spef/$(DESIGN)_slow.spef HANDOFF_SDC_OUT=$@)
 
 # ----------------------------------------------------------------------------
 # Stand-alone timing self-test
