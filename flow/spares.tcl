@@ -94,6 +94,72 @@ foreach name [lsort -dictionary $band_flops] {
     puts [format "spares: %-15s at %7.1f %7.1f um" $site_name [microns $centre_x] [microns $centre_y]]
 }
 
+# Each band flop moves to the nearest free-running leaf of its clock with room under the fanout limit, since
+# the tree builder clustered it by the other flops' needs, sometimes far from the site. The tree has buffers
+# and inverters.
+proc tree_top {net} {
+    set seen {}
+    while {[lsearch -exact $seen $net] < 0} {
+        lappend seen $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+if {[llength $band_flops]} {
+    set clock_port [[$block findBTerm $::env(SPARE_FLOP_CLOCK)] getNet]
+    set leaves {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set sinks [llength [lsearch -all [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }] CLK]]
+        if {$sinks && [tree_top $net] eq $clock_port} {
+            set box [[$driver getInst] getBBox]
+            dict set leaves [$net getName] [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    foreach name $band_flops {
+        set flop  [$block findInst $name]
+        set clock [$flop findITerm CLK]
+        set box   [$flop getBBox]
+        set x     [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y     [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best  ""
+        set least Inf
+        dict for {leaf entry} $leaves {
+            lassign $entry net leaf_x leaf_y
+            set sinks [llength [$net getITerms]]
+            if {$net ne [$clock getNet] && $sinks > $::env(CTS_CLUSTER_SIZE)} {
+                continue
+            }
+            set distance [expr {hypot($leaf_x - $x, $leaf_y - $y)}]
+            if {$distance < $least} {
+                set least $distance
+                set best  $net
+            }
+        }
+        if {$best eq ""} {
+            error "spare flop $name: no clock leaf with room"
+        }
+        if {$best ne [$clock getNet]} {
+            puts [format "spares: %s moves from %s to %s, %.1f um away" $name [[$clock getNet] getName] \
+                [$best getName] [microns $least]]
+            $clock disconnect
+            $clock connect $best
+        }
+    }
+}
+
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
         $inst setDoNotTouch 1

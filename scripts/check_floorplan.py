@@ -45,7 +45,7 @@ def read_settings(paths):
               "SCAN_FLOPS", "SCAN_EXCLUDE", "SCAN_ENABLE", "SCAN_CHAIN_CLOCKS", "ECO_LEAF_FLOPS", "ECO_LEAF_SINKS",
               "SITE", "FILL_CELLS"]
     if settings.get("SPARE_PITCH_X"):
-        needed += ["SPARE_PITCH_Y", "SPARE_REACH", "SPARE_CELLS", "SPARE_FLOP", "SPARE_FLOP_CLOCK"]
+        needed += ["SPARE_PITCH_Y", "SPARE_REACH", "SPARE_CELLS", "SPARE_FLOP", "SPARE_FLOP_CLOCK", "CTS_CLUSTER_SIZE"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise Unreadable(f"{' '.join(paths)}: no setting {', '.join(missing)}")
@@ -681,8 +681,13 @@ def check_spares(settings, floorplan, design, sizes, faults):
         else:
             flop_at = cell_centre(places[flop], sizes)
             own = math.dist(flop_at, leaves[leaf])
-            nearest = min(math.dist(flop_at, point) for point in leaves.values())
-            described = f"{leaf}, {own:.1f} um to its buffer, {nearest:.1f} um to the nearest"
+            with_room = [math.dist(flop_at, point) for net, point in leaves.items()
+                         if net == leaf or len(loads.get(net, [])) < int(settings["CTS_CLUSTER_SIZE"])]
+            nearest = min(with_room)
+            described = f"{leaf}, {own:.1f} um to its buffer, {nearest:.1f} um to the nearest with room"
+            if own > nearest + 0.5:
+                faults.append(f"spare flop {flop} is on {leaf}, {own:.1f} um away, while a leaf with room lies "
+                              f"{nearest:.1f} um away")
         print(f"{name:<12} {centre[0]:7.1f} {centre[1]:7.1f} {len(cells):5d}  "
               f"{'-' if chain is None else chain:>5}  {described}")
 
