@@ -52,8 +52,9 @@ GRADE_MAKE   = $(MAKE) --no-print-directory $(GRADE_VARS)
 .PHONY: grade grade-lock grade-ci
 grade: grade-signoff-flow
 
-grade-lock:
-	$(SIGNOFF) run signoff/$(GRADE).toml --only lock --out $(GRADE_HOME)/signoff-lock -j $(THREADS)
+# The lock check, with the design description's check so that a run without the lock beside it still judges
+grade-lock: $(GRADE_SRC)/design.json
+	$(SIGNOFF) run signoff/$(GRADE).toml --only lock,design --out $(GRADE_HOME)/signoff-lock -j $(THREADS)
 
 # In CI: the lock, the grade's flow through placement with the early sign-off, and the macro access check
 grade-ci: grade-lock grade-flow-ci grade-early sram-cycle-check sram-cycle-check-selftest
