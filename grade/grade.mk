@@ -44,10 +44,12 @@ $(GRADE_RTL): $(GRADE_SRC)/design.json ;
 GRADE_PERIOD = $(shell sed -n 's/^set clk_period *//p' $(GRADE_CLOCKS))
 GRADE_VARS   = FLOW_DIR=$(GRADE_FLOW) RTL_FILES="$(GRADE_RTL)" \
                FLOW_SDC=$(GRADE_FLOW_SDC) TIMING_SDC=$(GRADE_FUNC_SDC) SDC_FILES="$(GRADE_SDC_FILES)" \
-               GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) SIGNOFF_CONFIG=signoff/$(GRADE).toml \
-               PICTURE=runs/$(GRADE)_placed.png ROUTED_PICTURE=runs/$(GRADE)_routed.png FEEDS=signoff/$(GRADE)_feeds.toml \
+               GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) SIGNOFF_CONFIG=signoff/$(GRADE).toml FEEDS=signoff/$(GRADE)_feeds.toml \
                GATE_CHECK_PERIOD=+period_ns=$(GRADE_PERIOD) EARLY_OUT=$(GRADE_HOME)/signoff-early
-GRADE_MAKE   = $(MAKE) --no-print-directory $(GRADE_VARS)
+# The pictures' names go in the environment, since the routed picture's rule sets its own
+GRADE_MAKE   = PICTURE=runs/$(GRADE)_placed.png PICTURE_DEF=$(GRADE_FLOW)/3_2_place_detail.def \
+               ROUTED_PICTURE=runs/$(GRADE)_routed.png \
+               $(MAKE) --no-print-directory $(GRADE_VARS)
 
 .PHONY: grade grade-lock grade-ci
 grade: grade-signoff-flow
