@@ -291,3 +291,4 @@ early: $(FLOW_DIR)/3_2_place_detail.def
 include eco/eco.mk
 include handoff.mk
 include grade/grade.mk
+include fill.mk

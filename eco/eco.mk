@@ -74,7 +74,8 @@ $(call eco_stream,$(1))
 $(1): $$($(1)_FLOW)/1_synth.v $$($(1)_FLOW)/6_final.def $$($(1)_FLOW)/6_final.gds signoff/afft_$(1)_except.toml
 endef
 
-RTL_BASE_FILES = $(RTL_FILES)
+# The base's sources, from its design description, also in a make of a revision's own flow folder
+RTL_BASE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # ECO 2's new and changed registers take their logic cones from the patched synthesis
 ECO2_CONES := build/eco2/flow/eco_cones.tcl
