@@ -151,7 +151,8 @@ $(FILL_HOME)/report.txt: $(FILL_INPUTS) scripts/fill_report.py
 	mv $(FILL_HOME)/report.part $@
 
 # The copy whose fill stays the database's own fill, which the extraction ignores, must fail as fill not seen
-# (exit 1) at both corners, and on nothing else
+# (exit 1) at both corners, and on nothing else, and filled timing with a negative setup slack must fail as a
+# margin that does not cover the fill
 fill-cost-selftest: $(FILL_HOME)/report.txt $(FILL_HOME)/bare/$(DESIGN)_slow.spef
 	grep -E '^FILLS [1-9][0-9]* ;' $(FILL_HOME)/bare.def
 	@mkdir -p $(FILL_HOME)/selftest
@@ -160,4 +161,13 @@ fill-cost-selftest: $(FILL_HOME)/report.txt $(FILL_HOME)/bare/$(DESIGN)_slow.spe
 	grep -q '^FAIL fill not seen: the slow capacitance rises by 0.00%' $(FILL_HOME)/selftest/report.txt
 	grep -q '^FAIL fill not seen: the fast capacitance rises by 0.00%' $(FILL_HOME)/selftest/report.txt
 	test $$(grep -c '^FAIL' $(FILL_HOME)/selftest/report.txt) -eq 2
-	@echo "fill-cost-selftest: the fill that the extraction ignores was rejected as not seen"
+	rm -rf $(FILL_HOME)/selftest/short && cp -r $(FILL_HOME)/filled $(FILL_HOME)/selftest/short
+	sed -i 's/^setup  *[0-9.]* /setup     -0.0100 /' $(FILL_HOME)/selftest/short/timing_slow.txt
+	grep -q '^setup     -0.0100 ' $(FILL_HOME)/selftest/short/timing_slow.txt
+	python3 scripts/fill_report.py --revision $(FILL_REVISION) --design $(DESIGN) \
+	    --layout $(FILL_LAYOUT) --layout-sum $(FILL_HOME)/stamps/layout.sha256 --fill $(FILL_HOME)/fill.txt \
+	    --density-plain $(FILL_HOME)/density_plain.txt --density-filled $(FILL_HOME)/density_filled.txt \
+	    --spef-plain $(FILL_HOME)/plain --spef-filled $(FILL_HOME)/filled --timing-plain $(FILL_HOME)/plain \
+	    --timing-filled $(FILL_HOME)/selftest/short --out $(FILL_HOME)/selftest/short.txt > /dev/null; test $$? -eq 1
+	grep -q '^FAIL the margin does not cover the fill: setup slack at slow is -0.0100 ns' $(FILL_HOME)/selftest/short.txt
+	@echo "fill-cost-selftest: the fill that the extraction ignores was rejected as not seen, and a negative slack with fill as not covered"

@@ -74,11 +74,11 @@ ci: model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-
 # Rebuilds the base revision, the three late changes and the speed grade to GDS, and runs the sign-off command
 # and the project's own checks on each revision, every one even after a failure; outside CI. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars. The speed grade's checks run in
-# its own flow setting, with the macro access check besides.
+# its own flow setting, with the macro access check and the cost of the SoC's fill besides.
 SIGNOFF_REVISIONS := afft:build/flow:. afft_eco1:build/eco1/flow:build/eco1/src afft_eco2:build/eco2/flow:build/eco2/src \
                      afft_eco3:build/eco3/flow:build/eco3/src afft_150:build/afft_150/flow:build/afft_150/src
-SIGNOFF_SETTING_afft_150 = $(GRADE_VARS)
-SIGNOFF_CHECKS_afft_150  = sram-cycle-check check-spares-selftest
+SIGNOFF_SETTING_afft_150 = $(GRADE_VARS) FILL_REVISION=afft_150
+SIGNOFF_CHECKS_afft_150  = sram-cycle-check check-spares-selftest fill-cost
 
 define signoff_revision
 	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1) -j $(THREADS) || status=1; \

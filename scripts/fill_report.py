@@ -207,6 +207,8 @@ def main():
         before, _ = slacks[("plain", corner)][0][check]
         after, endpoint = slacks[("filled", corner)][0][check]
         lines.append(f"{check:<6} {corner:<7} {before:>9.4f} {after:>9.4f} {change(before, after):>9}  {endpoint}")
+        if after < 0:
+            misses.append(f"the margin does not cover the fill: {check} slack at {corner} is {after:.4f} ns with fill")
 
     lines += ["", "Worst slack of the paths from each input group and to each output group:", "",
               f"{'group':<11} {'direction':<9} {'setup':>9} {'fill':>9} {'change':>9} {'hold':>9} {'fill':>9} {'change':>9}"]
@@ -222,6 +224,9 @@ def main():
             before, after = groups_before[key][check], groups_after[key][check]
             if (before is None) != (after is None):
                 misses.append(f"the {key[0]} {key[1]} ports have a {check} path in one copy only")
+            elif after is not None and after < 0:
+                misses.append(f"the margin does not cover the fill: the {key[0]} {key[1]} ports' {check} slack "
+                              f"is {after:.4f} ns with fill")
             row += [before, after]
         lines.append(f"{key[0]:<11} {key[1]:<9} {number(row[0], 4):>9} {number(row[1], 4):>9} {change(row[0], row[1]):>9}"
                      f" {number(row[2], 4):>9} {number(row[3], 4):>9} {change(row[2], row[3]):>9}")
@@ -231,7 +236,8 @@ def main():
         lines += [f"FAIL {miss}" for miss in misses]
         lines.append(f"fill_report: {len(misses)} checks failed")
     else:
-        lines.append("fill_report: the fill is seen by the extraction and meets the kit's density limits")
+        lines.append("fill_report: the fill is seen by the extraction, meets the kit's density limits and leaves "
+                     "every slack positive")
 
     text = "\n".join(lines) + "\n"
     print(text, end="")
