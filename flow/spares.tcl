@@ -95,22 +95,24 @@ foreach name [lsort -dictionary $band_flops] {
 }
 
 # Each band flop moves to the nearest free-running leaf of its clock with room under the fanout limit, since
-# the tree builder clustered it by the other flops' needs, sometimes far from the site. The tree has buffers
-# and inverters.
+# the tree builder clustered it by the other flops' needs, sometimes far from the site. Only leaves as deep in
+# the tree as its own are taken, because the shallower ones feed the macros' early clock. The tree has
+# buffers and inverters.
+# The net at the top of a leaf's buffers and inverters, and the number of them on the way
 proc tree_top {net} {
     set seen {}
     while {[lsearch -exact $seen $net] < 0} {
         lappend seen $net
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-            return $net
+            return [list $net [expr {[llength $seen] - 1}]]
         }
         set net [[[$driver getInst] findITerm A] getNet]
         if {$net eq "NULL"} {
-            return ""
+            return {"" 0}
         }
     }
-    return ""
+    return {"" 0}
 }
 
 if {[llength $band_flops]} {
@@ -122,10 +124,11 @@ if {[llength $band_flops]} {
             continue
         }
         set sinks [llength [lsearch -all [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }] CLK]]
-        if {$sinks && [tree_top $net] eq $clock_port} {
+        lassign [tree_top $net] top depth
+        if {$sinks && $top eq $clock_port} {
             set box [[$driver getInst] getBBox]
             dict set leaves [$net getName] [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
-                [expr {([$box yMin] + [$box yMax]) / 2}]]
+                [expr {([$box yMin] + [$box yMax]) / 2}] $depth]
         }
     }
     foreach name $band_flops {
@@ -136,10 +139,11 @@ if {[llength $band_flops]} {
         set y     [expr {([$box yMin] + [$box yMax]) / 2}]
         set best  ""
         set least Inf
+        set level [lindex [dict get $leaves [[$clock getNet] getName]] 3]
         dict for {leaf entry} $leaves {
-            lassign $entry net leaf_x leaf_y
+            lassign $entry net leaf_x leaf_y depth
             set sinks [llength [$net getITerms]]
-            if {$net ne [$clock getNet] && $sinks > $::env(CTS_CLUSTER_SIZE)} {
+            if {$net ne [$clock getNet] && ($sinks > $::env(CTS_CLUSTER_SIZE) || $depth != $level)} {
                 continue
             }
             set distance [expr {hypot($leaf_x - $x, $leaf_y - $y)}]

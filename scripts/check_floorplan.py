@@ -614,23 +614,26 @@ def check_spares(settings, floorplan, design, sizes, faults):
         for instance in trace_chain(index, masters, loads, pins)[0]:
             chain_of[instance] = index
 
-    # Leaves of the spare flops' clock, ungated: clock buffers that reach the port through buffers alone
+    # Leaves of the spare flops' clock, ungated: clock buffers that reach the port through buffers alone, with
+    # their depth in the tree
     def tree_top(net):
-        seen = set()
+        seen = []
         while net not in seen:
-            seen.add(net)
+            seen.append(net)
             driver = drivers.get(net)
             if driver is None or not REPEATER.match(masters.get(driver[0], "")):
-                return net
+                return net, len(seen) - 1
             net = pins[driver[0]].get("A")
-        return None
+        return None, 0
 
-    leaves = {}
+    leaves, depths = {}, {}
     for net, connections in design["connections"].items():
         driver = drivers.get(net)
         if driver and REPEATER.match(masters.get(driver[0], "")) and driver[0] in places:
-            if any(pin == "CLK" for _, pin in connections) and tree_top(net) == clock:
+            top, depth = tree_top(net)
+            if any(pin == "CLK" for _, pin in connections) and top == clock:
                 leaves[net] = cell_centre(places[driver[0]], sizes)
+                depths[net] = depth
 
     members = {}
     for component in design["components"]:
@@ -682,12 +685,13 @@ def check_spares(settings, floorplan, design, sizes, faults):
             flop_at = cell_centre(places[flop], sizes)
             own = math.dist(flop_at, leaves[leaf])
             with_room = [math.dist(flop_at, point) for net, point in leaves.items()
-                         if net == leaf or len(loads.get(net, [])) < int(settings["CTS_CLUSTER_SIZE"])]
+                         if net == leaf or (len(loads.get(net, [])) < int(settings["CTS_CLUSTER_SIZE"])
+                                            and depths[net] == depths[leaf])]
             nearest = min(with_room)
             described = f"{leaf}, {own:.1f} um to its buffer, {nearest:.1f} um to the nearest with room"
             if own > nearest + 0.5:
-                faults.append(f"spare flop {flop} is on {leaf}, {own:.1f} um away, while a leaf with room lies "
-                              f"{nearest:.1f} um away")
+                faults.append(f"spare flop {flop} is on {leaf}, {own:.1f} um away, while a leaf as deep with room "
+                              f"lies {nearest:.1f} um away")
         print(f"{name:<12} {centre[0]:7.1f} {centre[1]:7.1f} {len(cells):5d}  "
               f"{'-' if chain is None else chain:>5}  {described}")
 
