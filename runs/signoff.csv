@@ -14,20 +14,20 @@ afft,synth_cells,40319
 afft,timed_endpoints,41076
 afft,wire_length_um,3.56325e+06
 afft_150,bench_cell_cycles,96
-afft_150,cell_area_um2,1.00395e+06
+afft_150,cell_area_um2,1.00073e+06
 afft_150,core_area_um2,4.28063e+06
 afft_150,die_area_um2,4.49318e+06
 afft_150,excepted_endpoints,3608
 afft_150,exceptions,10
-afft_150,hold_slack_ns,0.069742
+afft_150,hold_slack_ns,0.058395
 afft_150,max_delays_ns,19.998
 afft_150,multicycles,3
 afft_150,period_ns,6.666
-afft_150,power_mw,68.0651
-afft_150,setup_slack_ns,0.354973
+afft_150,power_mw,68.1502
+afft_150,setup_slack_ns,0.648844
 afft_150,synth_cells,41460
 afft_150,timed_endpoints,41222
-afft_150,wire_length_um,3.84838e+06
+afft_150,wire_length_um,3.84921e+06
 afft_eco1,bench_cell_cycles,96
 afft_eco1,cell_area_um2,962240
 afft_eco1,core_area_um2,4.28063e+06
