@@ -96,7 +96,7 @@ R19   medium   The spare gates of the status site stand at    The change uses th
                0 and 1 lie up to 300 um west of it. A long    and every path through them keeps 2.4 ns of  sign-off (slack, electrical, frozen
                route from a 1x spare could break the slew     setup and 0.66 ns of hold slack. The site    layers)
                limit or the timing of the read path.          has an inverter and a tie-high cell left.
-G1    high     The macro's read access takes 6.37 to 6.48 ns  No macro is accessed on two consecutive       ``make sram-cycle-check`` on every
+G1    high     The macro's read access takes 6.37 to 6.48 ns  No macro is accessed on two consecutive      ``make sram-cycle-check`` on every
                at slow (about 6.9 ns in its Liberty view with ``clk`` cycles. A cell is read over eight    bench run of the grade, which fails
                the derate), longer than the 6.416 ns of a     cycles with each macro read every second     on ECO 3's one-cycle schedule
                150 MHz cycle less the uncertainty, and the    cycle, and the read data are taken two       (``make sram-cycle-check-selftest``);
@@ -121,9 +121,9 @@ G4    low      The worst path of the 120 MHz layout takes     The grade is synth
 ==========
 
 Every test and run named in the table exists and passes, R1 to R14 at commit ``8fc691c`` (run 05), all to R16 again
-at commit ``2162107`` (run 10, R15 and R16 on the changed revision), and all of them again at commit ``c2da6ab`` (run
-15, R15 and R16 on the changed revision, R17 to R19 on ECO 3), as the following table gives. Run numbers refer to the
-records of the run table.
+at commit ``2162107`` (run 10, R15 and R16 on the changed revision), all to R19 again at commit ``c2da6ab`` (run 15,
+R15 and R16 on the changed revision, R17 to R19 on ECO 3), and G1 to G4 on the speed grade at commit ``7b0d967``
+(runs 16 to 18), as the following table gives. Run numbers refer to the records of the run table.
 
 ====== ===========================================================================================
 ID     Result
@@ -147,6 +147,11 @@ R16    ``overflow`` passes, and the ECO 2 sign-off passes crossings and the froz
 R17    ``interrupt`` passes on ECO 3, and fails on the ECO 2 RTL (run 12).
 R18    ``interrupt`` passes on ECO 3, both resets with ``irq`` high.
 R19    The ECO 3 sign-off passes slack, electrical and frozen with Via3, Metal4 and above unchanged.
+G1     ``make sram-cycle-check`` passes 12 of 12 runs of the grade with 170,112 captures checked, and fails on
+       ECO 3's schedule; the two-cycle paths keep +5.077 ns of setup at slow and +1.705 ns of hold at fast.
+G2     The grade's ``s_axil_*`` inputs keep +1.666 ns of setup slack at slow (+1.557 ns with fill).
+G3     ``m_axis_tready`` keeps +0.649 ns at slow (+0.423 ns with fill), against the target of 0.3 ns.
+G4     The first placed grade met 150 MHz by +0.270 ns and the first routed one by +0.190 ns, with no RTL change.
 ====== ===========================================================================================
 
 3. Cases That Held

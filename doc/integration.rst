@@ -18,8 +18,8 @@ block Metal1 to Metal4 and the grid takes TopMetal1.
 2. Clocks
 =========
 
-``clk`` (120 MHz) and ``axil_clk`` (60 MHz) come from one source, and ``axil_clk`` is its synchronous divide-by-two,
-with rising edges aligned to every second rising edge of ``clk``. The block times the paths between them as
+``clk`` (120 MHz, 150 MHz in the speed grade of Section 9) and ``axil_clk`` (60 MHz, 75 MHz) come from one source,
+and ``axil_clk`` is its synchronous divide-by-two, with rising edges aligned to every second rising edge of ``clk``. The block times the paths between them as
 synchronous paths. The SoC must hold the skew between the two clock pins within 100 ps at every corner, and the
 constraints carry that figure as extra inter-clock uncertainty. No asynchronous clock enters the block.
 
@@ -90,9 +90,10 @@ synchronizers, so the tester holds ``rst_n`` and ``axil_rst_n`` high during shif
 The block is handed to the SoC as a set of views of one routed revision, each written from the same routed database.
 ``make handoff`` writes the views of the three delivered revisions (Section 8): the base revision under
 ``build/handoff/base``, the changed revision, which holds ECO 1 and ECO 2, under ``build/handoff/eco``, and its
-stepping ECO 3 under ``build/handoff/eco3``. Every revision's abstract must agree with the base's in its size and in
-every pin's name, direction, use, layer and shapes, so that the SoC's floorplan and routing stay valid for all of
-them. ``make handoff`` compares the abstracts and fails if one differs.
+stepping ECO 3 under ``build/handoff/eco3``, and those of the speed grade (Section 9) under
+``build/handoff/afft_150``. Every revision's abstract must agree with the base's in its size and in every pin's name,
+direction, use, layer and shapes, and the grade's with ECO 3's as well, so that the SoC's floorplan and routing stay
+valid for all of them. ``make handoff`` compares the abstracts and fails if one differs.
 
 7.1 Views
 ---------
@@ -352,3 +353,97 @@ rule, and from ECO 3 on the rule by which it raises ``irq``. Software can tell t
 ECO 3 changes only the wiring on Metal1 to Metal3 and the vias Via1 and Via2. Every cell, the fill included, and every
 shape on Via3 and above is that of the changed revision, so the stepping needs five new masks. Its pins and abstract
 equal the changed revision's, and its worst setup and hold slacks are unchanged (run 12).
+
+9. Speed Grade afft_150
+=======================
+
+The speed grade ``afft_150`` is a second layout of ECO 3's function with ``clk`` at 150 MHz and ``axil_clk`` at
+75 MHz (datasheet, Section 17). It takes the slot of the 120 MHz revisions: its abstract equals ECO 3's and the
+base revision's in outline and in every pin's name, direction, use, layer and shapes (``make handoff``, 402 pins and
+685 pin shapes), its eight SRAMs stand in the same places and orientations, and its supply grid is the same, so the
+feed points of Section 4 hold. ``ID`` reads 0x4146_0102, as on ECO 3, and the ports and registers behave as on ECO 3.
+Only the corner turn's read schedule and the output register's clock gate differ inside.
+
+9.1 Clocks and Ports
+--------------------
+
+The two clocks keep their relation of Section 2, at 6.666 ns and 13.332 ns, and the paths between them are timed
+with one ``clk`` period. Scan shift stays at 25 MHz. The port budgets of Section 5 are unchanged. The time that the
+SoC can take outside the block on each port group in functional mode, from the grade's hand-off at commit
+``7b0d967``, is given in the following table in ns, with the setup slack after the SoC's metal fill (Section 9.4).
+The setup slack falls at the slow corner and the hold slack at the fast corner for every group.
+
+=================== ========= ======== ============ ========== ============ ==============
+Group               Direction Budget   Setup slack  Outside    Hold slack   Setup slack
+                                                                            with fill
+=================== ========= ======== ============ ========== ============ ==============
+``s_axis_*``        input     3.300    1.358        4.658      0.121        0.963
+``s_axis_tready``   output    3.300    1.492        4.792      0.477        0.984
+``m_axis_tready``   input     3.800    0.650        4.450      0.125        0.423
+``m_axis_*``        output    3.800    1.647        5.447      0.145        1.345
+``s_axil_*``        input     8.300    1.666        9.966      0.086        1.557
+``s_axil_*``, irq   output    8.300    3.064        11.364     0.168        2.840
+``scan_in``         input     3.300    1.202        4.502      0.092        --
+``scan_out``        output    3.300    1.632        4.932      0.194        --
+=================== ========= ======== ============ ========== ============ ==============
+
+The mean clock arrivals at the registers, which the hand-off constraints state, are 2.3749 ns (``clk``) and
+2.5242 ns (``axil_clk``) at slow, 1.5368 and 1.6154 ns at typ, and 1.0538 and 1.1324 ns at fast. They are later than
+the 120 MHz revisions' by up to 0.31 ns, so a parent that balances its own tree to the block uses the grade's
+figures with the grade's views.
+
+9.2 Views
+---------
+
+``make handoff`` writes the grade's views under ``build/handoff/afft_150``, with the same files as Section 7.1, from
+the grade's own constraints (``constraints/afft_150_func.sdc`` and ``afft_150_shift.sdc``, whose periods come from
+``constraints/afft_150_clocks.sdc``). The hand-off constraints hold the periods and the clock waveforms as numbers
+and inline the two-cycle exception of the SRAM read data. The worst slack of each mode and corner at hand-off equals
+sign-off's within 1 ps, and is given in the following table in ns.
+
+===== ====== ========= =========
+Mode  Corner Setup     Hold
+===== ====== ========= =========
+func  slow   0.650     0.251
+func  typ    1.407     0.141
+func  fast   1.843     0.059
+shift slow   1.911     0.252
+shift typ    3.648     0.141
+shift fast   4.625     0.059
+===== ====== ========= =========
+
+A timer given only a copy of the grade's hand-off folder, as in Section 7.6, gives every figure within 1.8 ps of
+the copy's timing summaries. The netlists hold 55,246 standard cells besides the eight SRAMs, and the layout 159,047
+fill cells. Power in the typical workload is 68.2 mW, and the static IR drop 0.099% at the feed points of Section 4.
+
+9.3 Spare Sites
+---------------
+
+The grade places 27 spare sites across the logic band, on a grid of 430 um by 330 um centred on the core, for metal
+changes anywhere in the band. Each site holds 20 cells (datasheet, Section 17.4), among them a scan flop clocked from
+the nearest ``clk`` leaf as deep in the tree as its own, with its data input tied low, stitched into chain 1, 3 or 5.
+The sites are given in the following table by their names in the layout (``spare_band_C_R_*``), with their
+centres in um. Every standard cell lies within 283.3 um of a site, and the 540 spare cells are 0.98% of the cells.
+
+========== ========== ========== ======= ==========
+Row        y          Sites      Chain   x of the sites
+========== ========== ========== ======= ==========
+0          about 295  9          5       100, 530, 960, 1390, 1820, 2250, 2680, 3110, 3540
+1          about 623  9          3       100, 530, 960, 1390, 1820, 2255, 2680, 3110, 3540
+2          about 952  9          1       100, 530, 960, 1400, 1820, 2250, 2680, 3110, 3540
+========== ========== ========== ======= ==========
+
+``make check-floorplan`` with the grade's settings lists each site's cells, chain and clock leaf, and fails if a
+cell lies farther than 300 um from every site or a spare flop is off its chain or off the nearest leaf. A flop's
+scan data follow the chain's order, so a change that uses it must keep or bypass its scan path.
+
+9.4 Metal Fill
+--------------
+
+The SoC's fill over the block (Section 7.7) was modelled on copies of the grade's and ECO 3's routed layouts by
+``make fill-cost`` (run 18): the kit's fill shapes at the least spacing its rules allow, 41 to 54% on Metal1 to
+Metal5 and about 41 and 46% on TopMetal1 and TopMetal2, taken as grounded wires, which the extraction sees and which
+bound the cost of floating fill from above. Wire capacitance rose by 17.5%. The worst setup slack at slow fell from
++0.650 to +0.373 ns on the grade and from +1.093 to +0.985 ns on ECO 3, the worst hold slack at fast stayed above
++0.048 ns, and every port group kept a positive slack, as the table of Section 9.1 gives for the grade. The grade's
+sign-off margin therefore covers the fill, with ``m_axis_tready`` at +0.423 ns.
