@@ -412,8 +412,10 @@ shift typ    3.648     0.141
 shift fast   4.625     0.059
 ===== ====== ========= =========
 
-A timer given only a copy of the grade's hand-off folder, as in Section 7.6, gives every figure within 1.8 ps of
-the copy's timing summaries. The netlists hold 55,246 standard cells besides the eight SRAMs, and the layout 159,047
+The timing models are written as in Section 7.3, one run for each corner. At the slow corner the grade's model
+gives ``clk`` a minimum period of 5.989 ns, the period less the worst internal setup slack (0.678 ns, a butterfly
+product stage); the port path of ``m_axis_tready`` at +0.650 ns lies outside it. A timer given only a copy of the
+grade's hand-off folder, as in Section 7.6, gives every figure within 1.8 ps of the copy's timing summaries. The netlists hold 55,246 standard cells besides the eight SRAMs, and the layout 159,047
 fill cells. Power in the typical workload is 68.2 mW, and the static IR drop 0.099% at the feed points of Section 4.
 
 9.3 Spare Sites
