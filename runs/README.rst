@@ -31,6 +31,11 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 13   extra DRC, ECOs    ``c2da6ab`` --               --       --      --       --       0     50,086        962,991
 14   hand-off views     ``4e5769f`` propagated       +1.093   0.000   +0.079   --       --    --            --
 15   make signoff, all  ``c2da6ab`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
+16   grade schedule     ``ea7a28f`` --               --       --      --       --       --    --            --
+17   grade, PASS        ``7b0d967`` propagated       +0.649   0.000   +0.058   0        0     55,246        1,000,730
+18   fill cost          ``7b0d967`` propagated       +0.373   0.000   +0.074   --       --    55,246        1,000,730
+19   extra DRC, grade   ``7b0d967`` --               --       --      --       --       0     55,246        1,000,730
+20   make signoff, all  ``7b0d967`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
@@ -38,7 +43,8 @@ setup is the worst at the slow corner and hold the worst over the slow, typical 
 command's extraction. The DRC column counts the router's violations, and from run 04 on also the kit's DRC markers. Runs
 10 and 15 list the base revision, and their records give the figures of the other revisions. Run 14 gives the
 hand-off timing of the base revision. Run 13 ran ECO 2 at commit ``5ac4d56`` and ECO 3 at ``c2da6ab``, and lists
-ECO 3's cells.
+ECO 3's cells. Runs 16 to 19 are the 150 MHz speed grade's, whose slack is at a 6.666 ns period; run 18 gives the
+grade with the SoC's metal fill, and run 20 lists the base revision of the release of all five revisions.
 
 2. Records
 ==========
@@ -58,6 +64,11 @@ ECO 3's cells.
 * ``13_extra_drc_changed.rst``: the kit's extra DRC rules on the GDS of ECO 2 and ECO 3.
 * ``14_handoff_views.rst``: hand-off views that stand alone and agree with sign-off.
 * ``15_release_1_1.rst``: ``make signoff`` with the release bars on all four revisions from a clean checkout.
+* ``16_grade_read_schedule.rst``: the speed grade's corner-turn read schedule, output clock gate and access check.
+* ``17_grade_timing.rst``: the speed grade's timing closure at 150 MHz, attempts and final sign-off.
+* ``18_fill_cost.rst``: timing of the grade and of ECO 3 with the kit's metal fill.
+* ``19_extra_drc_grade.rst``: the kit's extra DRC rules on the speed grade's GDS.
+* ``20_release_1_2.rst``: ``make signoff`` with the release bars on all five revisions from a clean checkout.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of
 run 05.
