@@ -58,7 +58,15 @@ if {[info exists ::env(SPARE_PITCH_X)] && $::env(SPARE_PITCH_X) ne ""} {
     set pitch_x  [dbu $::env(SPARE_PITCH_X)]
     set pitch_y  [dbu $::env(SPARE_PITCH_Y)]
     set columns  [expr {([$core xMax] - $centre_x) / $pitch_x}]
-    set rows     [expr {([$core yMax] - $centre_y) / $pitch_y}]
+    # The grid's rows may be moved north of the centre (SPARE_OFFSET_Y), so that they fall in the band and not
+    # on the macro rows; rows are counted from the lowest one in the core
+    set offset_y 0
+    if {[info exists ::env(SPARE_OFFSET_Y)] && $::env(SPARE_OFFSET_Y) ne ""} {
+        set offset_y [dbu $::env(SPARE_OFFSET_Y)]
+    }
+    set origin_y   [expr {$centre_y + $offset_y}]
+    set rows_below [expr {($origin_y - [$core yMin]) / $pitch_y}]
+    set rows_above [expr {([$core yMax] - $origin_y) / $pitch_y}]
 
     # Scan enable comes from the scan_en net of the nearest scan flop
     set enable_pins {}
@@ -69,10 +77,10 @@ if {[info exists ::env(SPARE_PITCH_X)] && $::env(SPARE_PITCH_X) ne ""} {
     }
 
     set spare_cells {}
-    for {set row 0} {$row <= 2 * $rows} {incr row} {
+    for {set row 0} {$row <= $rows_below + $rows_above} {incr row} {
         for {set column 0} {$column <= 2 * $columns} {incr column} {
             set x [expr {$centre_x + ($column - $columns) * $pitch_x}]
-            set y [expr {$centre_y + ($row - $rows) * $pitch_y}]
+            set y [expr {$origin_y + ($row - $rows_below) * $pitch_y}]
             set in_row 0
             foreach site_row [$block getRows] {
                 set box [$site_row getBBox]

@@ -289,6 +289,11 @@ def check_pins(settings, design, boxes, faults):
             if len(rows[half]) == 4}
     low, high = SIGNAL_LAYERS.index(settings["SIGNAL_LAYER_MIN"]), SIGNAL_LAYERS.index(settings["SIGNAL_LAYER_MAX"])
     allowed = SIGNAL_LAYERS[low:high + 1]
+    # The west pins lie along the band between the macro rows' pin-edge keep-outs
+    band = None
+    if rows[0] and rows[1]:
+        halo = float(settings["MACRO_HALO_PIN"])
+        band = (max(box[3] for box in rows[1]) + halo, min(box[1] for box in rows[0]) - halo)
 
     for pin in design["pins"]:
         if pin["use"] in ("POWER", "GROUND"):
@@ -306,6 +311,8 @@ def check_pins(settings, design, boxes, faults):
             faults.append(f"pin {name} is on the {edge} edge, expected {side[0]}")
         elif side[0] in gaps and not gaps[side[0]][0] <= pin["at"][0] <= gaps[side[0]][1]:
             faults.append(f"pin {name} is not over the {side[0]} gap")
+        elif side[0] == "west" and band and not band[0] <= pin["at"][1] <= band[1]:
+            faults.append(f"pin {name} at y {pin['at'][1]:.2f} um is outside the band from {band[0]:.2f} to {band[1]:.2f} um")
         if pin["layer"] not in allowed:
             faults.append(f"pin {name} is on {pin['layer']}, outside {allowed[0]} to {allowed[-1]}")
 
@@ -341,22 +348,28 @@ def check_capture(settings, design, sizes, boxes, faults):
             strip = (box[0], box[1] - halo - depth, box[2], box[1] - halo)
         else:
             strip = (box[0], box[3] + halo, box[2], box[3] + halo + depth)
-        reached = [instance for pin, pins in loads.get(macro, {}).items()
-                   if pin.startswith("A_DOUT") for instance, _ in pins if instance != macro]
-        while reached:
-            instance = reached.pop()
-            cell = places.get(instance)
-            if cell is None:
-                faults.append(f"read data of macro {macro} reaches {instance}, which the DEF does not place")
+        for pin, pins in loads.get(macro, {}).items():
+            if not pin.startswith("A_DOUT"):
                 continue
-            if cell["master"].startswith("sg13g2_buf_"):
-                reached += [load for load, _ in loads[instance]["X"] if load != instance]
-                continue
-            found += 1
-            if not overlaps(placed_box(cell, sizes), strip):
-                outside += 1
-                if outside <= 5:
-                    faults.append(f"read capture flop {cell['name']} of macro ({half}, {column}) is outside its strip")
+            reached = [instance for instance, _ in pins if instance != macro]
+            captured = 0
+            while reached:
+                instance = reached.pop()
+                cell = places.get(instance)
+                if cell is None:
+                    faults.append(f"read data of macro {macro} reaches {instance}, which the DEF does not place")
+                    continue
+                if cell["master"].startswith("sg13g2_buf_"):
+                    reached += [load for load, _ in loads[instance]["X"] if load != instance]
+                    continue
+                found += 1
+                captured += 1
+                if not overlaps(placed_box(cell, sizes), strip):
+                    outside += 1
+                    if outside <= 5:
+                        faults.append(f"read capture flop {cell['name']} of macro ({half}, {column}) is outside its strip")
+            if not captured:
+                faults.append(f"read data {macro}/{pin} reaches no flop through buffers alone")
     print(f"read capture flops {found}, outside their strips {outside}")
     if not found:
         faults.append("no macro read data reaches a flop")
@@ -579,16 +592,19 @@ def check_eco_leaves(settings, design, faults):
 # ----------------------------------------------------------------------------
 
 def spare_grid(settings, floorplan, sizes):
-    """The band sites by name: the points of the spare grid, centred on the core, that lie in a row."""
+    """The band sites by name: the points of the spare grid, centred on the core and moved north by
+    SPARE_OFFSET_Y, that lie in a row. Rows are counted from the lowest one in the core."""
     core = core_box(settings)
-    centre_x, centre_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
+    centre_x = (core[0] + core[2]) / 2
+    origin_y = (core[1] + core[3]) / 2 + float(settings.get("SPARE_OFFSET_Y") or 0)
     pitch_x, pitch_y = float(settings["SPARE_PITCH_X"]), float(settings["SPARE_PITCH_Y"])
-    columns, rows = int((core[2] - centre_x) // pitch_x), int((core[3] - centre_y) // pitch_y)
+    columns = int((core[2] - centre_x) // pitch_x)
+    below, above = int((origin_y - core[1]) // pitch_y), int((core[3] - origin_y) // pitch_y)
     height = sizes[settings["SITE"]][1]
     sites = {}
-    for row in range(2 * rows + 1):
+    for row in range(below + above + 1):
         for column in range(2 * columns + 1):
-            x, y = centre_x + (column - columns) * pitch_x, centre_y + (row - rows) * pitch_y
+            x, y = centre_x + (column - columns) * pitch_x, origin_y + (row - below) * pitch_y
             if any(box[0] <= x <= box[2] and box[1] <= y <= box[1] + height for box in floorplan["rows"]):
                 sites[f"band_{column}_{row}"] = (x, y)
     return sites
