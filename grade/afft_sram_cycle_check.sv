@@ -13,7 +13,8 @@ module afft_sram_cycle_check (
     input logic [7:0] capture_enable
 );
 
-    localparam int FAR = 1000;
+    localparam int FAR   = 1000;
+    localparam int SHOWN = 20;
 
     // Per macro: enabled at the last edge, edges since the last access, and whether that was a read
     logic [7:0] enabled_before = '0;
@@ -22,11 +23,20 @@ module afft_sram_cycle_check (
     int         accesses       = 0;
     int         captures       = 0;
     int         faults         = 0;
+    int         unknowns       = 0;
 
     initial begin
         for (int m = 0; m < 8; m++)
             since[m] = FAR;
     end
+
+    // An enable that stays unknown prints on every edge, so only the first few are shown and all are counted
+    task automatic unknown_fault(input string what);
+        faults++;
+        unknowns++;
+        if (unknowns <= SHOWN)
+            $error("sram cycle check: %s after reset at %t", what, $time);
+    endtask
 
     // Signals are read before the edge's updates, as the macros and flops see them
     always @(posedge clk) begin
@@ -36,6 +46,19 @@ module afft_sram_cycle_check (
             for (int m = 0; m < 8; m++)
                 since[m] = FAR;
         end else begin
+            // Unknown or floating enables
+            for (int m = 0; m < 8; m++) begin
+                if ($isunknown(macro_enable[m]))
+                    unknown_fault($sformatf("macro %0d enable is unknown (%b)", m, macro_enable[m]));
+                else if (macro_enable[m] === 1'b1 && $isunknown(macro_read[m]))
+                    unknown_fault($sformatf("macro %0d read is unknown (%b) while enabled", m, macro_read[m]));
+                if ($isunknown(capture_enable[m]))
+                    unknown_fault($sformatf("capture %0d enable is unknown (%b)", m, capture_enable[m]));
+            end
+            if ($isunknown(engine_run))
+                unknown_fault($sformatf("read clock enable is unknown (%b)", engine_run));
+
+            // Spacing of accesses and captures
             for (int m = 0; m < 8; m++) begin
                 if (macro_enable[m] === 1'b1 && enabled_before[m]) begin
                     faults++;
@@ -62,6 +85,8 @@ module afft_sram_cycle_check (
     end
 
     final begin
+        if (unknowns > SHOWN)
+            $display("sram cycle check: %0d unknown enables after reset, the first %0d shown", unknowns, SHOWN);
         $display("sram cycle check on: %0d accesses, %0d captures, %0d faults", accesses, captures, faults);
     end
 

@@ -58,8 +58,10 @@ grade: grade-signoff-flow
 grade-lock: $(GRADE_SRC)/design.json
 	$(SIGNOFF) run signoff/$(GRADE).toml --only lock,design --out $(GRADE_HOME)/signoff-lock -j $(THREADS)
 
-# In CI: the lock, the grade's flow through placement with the early sign-off, and the macro access check
-grade-ci: grade-lock grade-flow-ci grade-early sram-cycle-check sram-cycle-check-selftest
+# In CI: the lock, the grade's flow through placement with the early sign-off, and the macro access check in
+# both simulators
+grade-ci: grade-lock grade-flow-ci grade-early sram-cycle-check sram-cycle-check-selftest sram-cycle-xcheck \
+          sram-cycle-xcheck-selftest
 
 grade-%: $(GRADE_SRC)/design.json
 	+$(GRADE_MAKE) $*
@@ -125,6 +127,85 @@ sram-cycle-check-selftest: $(SRAM_CHECK_SELFTEST)/obj/afft_tb
 	 if [ $$status -ne 0 ] && grep -q 'sram cycle check: macro [0-7] accessed on two consecutive clk cycles' $(SRAM_CHECK_SELFTEST)/smoke.log; \
 	 then echo "sram-cycle-check-selftest: the one-cycle read schedule of ECO 3 fails the check"; \
 	 else echo "sram-cycle-check-selftest: the one-cycle read schedule was not caught (exit $$status)"; exit 1; fi
+
+# The same runs in the four-state simulator with the kit's macro and clock gate models, where an unknown or
+# floating enable after reset is also a fault. Together they take under a minute.
+SRAM_XCHECK_DIR      := $(GRADE_HOME)/sram_cycle_xcheck
+SRAM_XCHECK_SELFTEST := $(GRADE_HOME)/sram_cycle_xcheck_selftest
+
+.PHONY: sram-cycle-xcheck sram-cycle-xcheck-selftest
+
+# $(call sram_xcheck_list,BIND,LIST)
+define sram_xcheck_list
+	@mkdir -p $(dir $(2))
+	@{ python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_SRC)/design.json; \
+	   echo $(GRADE_SRC)/tb/afft_tb.sv; \
+	   echo grade/afft_sram_cycle_check.sv; \
+	   echo $(1); \
+	   echo $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	   echo $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v; \
+	   echo $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v; \
+	   echo "-v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; } > $(2)
+endef
+
+$(SRAM_XCHECK_DIR)/bench.f: $(GRADE_SRC)/design.json grade/grade.mk
+	$(call sram_xcheck_list,grade/afft_sram_cycle_bind.sv,$@)
+
+# One target a bench run, named in runs.txt. The marker is written only when the simulator exits 0.
+$(SRAM_XCHECK_DIR)/%.pass:
+	$(call four_state_step,$(SRAM_XCHECK_DIR)/bench.f,afft_tb,$$(sed -n 's/^$* //p' $(SRAM_XCHECK_DIR)/runs.txt) $(SRAM_CHECK_PERIOD),$(SRAM_XCHECK_DIR)/$*.log)
+	@touch $@
+
+# The runs go through one inner make, since each parse of the makefiles costs about two seconds. The
+# simulator may read its standard input, so it gets none.
+sram-cycle-xcheck: $(SRAM_XCHECK_DIR)/bench.f grade/afft_sram_cycle_check.sv grade/afft_sram_cycle_bind.sv
+	@python3 -c 'import json, re, sys; [print(re.sub("[ =/]", "_", run.split(" +cases=")[0].replace("+", "")), run) \
+	    for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(GRADE_SRC)/design.json > $(SRAM_XCHECK_DIR)/runs.txt
+	@test -s $(SRAM_XCHECK_DIR)/runs.txt
+	@rm -f $(SRAM_XCHECK_DIR)/*.log $(SRAM_XCHECK_DIR)/*.pass; \
+	 timeout $$(($$(wc -l < $(SRAM_XCHECK_DIR)/runs.txt) * $(SRAM_CHECK_LIMIT))) $(MAKE) --no-print-directory -k \
+	     $$(sed 's|^\([^ ]*\) .*|$(SRAM_XCHECK_DIR)/\1.pass|' $(SRAM_XCHECK_DIR)/runs.txt) \
+	     < /dev/null > $(SRAM_XCHECK_DIR)/runs.log 2>&1; \
+	 runs=0; passed=0; accesses=0; captures=0; \
+	 while read -r name plusargs; do \
+	     log=$(SRAM_XCHECK_DIR)/$$name.log; \
+	     runs=$$((runs + 1)); \
+	     last=$$(grep -v '^sram cycle check' $$log 2> /dev/null | tail -n 1); \
+	     check=$$(grep '^sram cycle check on' $$log 2> /dev/null); \
+	     case "$$check" in *" 0 faults") ;; *) last="$${last:-no output}, check: $${check:-not on}";; esac; \
+	     [ -f $(SRAM_XCHECK_DIR)/$$name.pass ] || last="$${last:-no output}, simulator failed"; \
+	     count=$$(echo "$$check" | sed -n 's/.* \([0-9]*\) accesses.*/\1/p'); \
+	     accesses=$$((accesses + $${count:-0})); \
+	     count=$$(echo "$$check" | sed -n 's/.* \([0-9]*\) captures.*/\1/p'); \
+	     captures=$$((captures + $${count:-0})); \
+	     if [ "$$last" = "BENCH PASS" ]; then passed=$$((passed + 1)); echo "sram-cycle-xcheck: $${plusargs%% +cases=*}: $$check"; \
+	     else echo "sram-cycle-xcheck: $${plusargs%% +cases=*}: $${last:-no output}"; fi; \
+	 done < $(SRAM_XCHECK_DIR)/runs.txt; \
+	 echo "sram-cycle-xcheck: $$passed of $$runs runs pass in four states, $$accesses accesses and $$captures captures checked"; \
+	 [ $$runs -gt 0 ] && [ $$passed -eq $$runs ] && [ $$accesses -gt 0 ] && [ $$captures -gt 0 ]
+
+# Macro 1's enable floats whenever the macro is accessed, in the check's view only, so the bench itself passes
+# and the smoke run must fail on the check alone
+$(SRAM_XCHECK_SELFTEST)/bench.f: $(GRADE_SRC)/design.json grade/afft_sram_cycle_bind.sv grade/grade.mk
+	@mkdir -p $(@D)
+	sed 's/(macro_enable)/({macro_enable[7:2], macro_enable[1] ? 1'"'"'bz : 1'"'"'b0, macro_enable[0]})/' \
+	    grade/afft_sram_cycle_bind.sv > $(@D)/bind.sv
+	grep -q "1'bz" $(@D)/bind.sv
+	$(call sram_xcheck_list,$(@D)/bind.sv,$@)
+
+$(SRAM_XCHECK_SELFTEST)/smoke.pass:
+	$(call four_state_step,$(SRAM_XCHECK_SELFTEST)/bench.f,afft_tb,+test=smoke +cases=$(GRADE_SRC)/tests/cases $(SRAM_CHECK_PERIOD),$(SRAM_XCHECK_SELFTEST)/smoke.log)
+	@touch $@
+
+sram-cycle-xcheck-selftest: $(SRAM_XCHECK_SELFTEST)/bench.f grade/afft_sram_cycle_check.sv
+	@rm -f $(SRAM_XCHECK_SELFTEST)/smoke.log $(SRAM_XCHECK_SELFTEST)/smoke.pass; \
+	 timeout $(SRAM_CHECK_LIMIT) $(MAKE) --no-print-directory $(SRAM_XCHECK_SELFTEST)/smoke.pass \
+	     < /dev/null > $(SRAM_XCHECK_SELFTEST)/run.log 2>&1; \
+	 status=$$?; grep -m 1 'sram cycle check:' $(SRAM_XCHECK_SELFTEST)/smoke.log; \
+	 if [ $$status -ne 0 ] && grep -q '^BENCH PASS' $(SRAM_XCHECK_SELFTEST)/smoke.log \
+	     && grep -q 'sram cycle check: macro 1 enable is unknown (z) after reset' $(SRAM_XCHECK_SELFTEST)/smoke.log; \
+	 then echo "sram-cycle-xcheck-selftest: a floating enable of macro 1 fails the check"; \
+	 else echo "sram-cycle-xcheck-selftest: the floating enable was not caught (exit $$status)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Pins
