@@ -7,10 +7,10 @@ SHELL := /bin/bash
 .PHONY: FORCE
 
 include flow/settings.mk
-# A speed grade's own settings, read after the base's (grade/grade.mk sets it for the grade's flow)
-GRADE_SETTINGS ?=
-ifneq ($(GRADE_SETTINGS),)
-include $(GRADE_SETTINGS)
+# A layout's own settings, read after the base's (the speed grade's and the derivative's flows set it)
+LAYOUT_SETTINGS ?=
+ifneq ($(LAYOUT_SETTINGS),)
+include $(LAYOUT_SETTINGS)
 endif
 include tools/tools.mk
 include tools/simulator.mk
@@ -37,11 +37,11 @@ export FLOW_DIR FLOW_SDC TIMING_SDC PICTURE PICTURE_DEF PICTURE_RESOLUTION
 
 STAMPS      := $(FLOW_DIR)/stamps
 LOGS        := $(FLOW_DIR)/logs
-STAGE_FILES := flow/setup.tcl flow/settings.mk $(GRADE_SETTINGS) tools/tools.mk $(SDC_FILES) $(STAMPS)/versions.txt
+STAGE_FILES := flow/setup.tcl flow/settings.mk $(LAYOUT_SETTINGS) tools/tools.mk $(SDC_FILES) $(STAMPS)/versions.txt
 CORNER_FILES := flow/corners.tcl $(STAGE_FILES)
 
 .PHONY: synth synth-units floorplan place timing picture flow-ci equivalence early check-floorplan check-floorplan-selftest
-.PHONY: check-spares-selftest
+.PHONY: check-spares-selftest congestion-map
 .PHONY: scan cts route gds routed-picture feeds signoff-flow scan-sim scan-sim-selftest clock-report equivalence-final
 
 synth:     $(FLOW_DIR)/1_synth.v
@@ -181,6 +181,20 @@ $(ROUTED_PICTURE): $(STAMPS)/routed_picture.sha256
 	$(call viewer_step,flow/picture.tcl,$(LOGS)/routed_picture.log)
 	@test $$(stat -c %s $@) -lt 300000 || { echo "picture: $@ is 300 kB or more"; exit 1; }
 
+# Global routes' demand against the adjusted track capacity, with the router's overflowing gcell edges; the
+# map of each attempt at a new outline is committed with its run record
+CONGESTION_MAP ?= $(FLOW_DIR)/reports/congestion_map.png
+congestion-map: $(CONGESTION_MAP)
+$(STAMPS)/route_guides.sha256: FORCE $(FLOW_DIR)/5_1_global_route.odb flow/route_guides.tcl $(STAGE_FILES)
+	$(STAMP)
+$(FLOW_DIR)/reports/route_guides.txt: $(STAMPS)/route_guides.sha256
+	$(call router_step,flow/route_guides.tcl,$(LOGS)/route_guides.log)
+$(FLOW_DIR)/5_1_global_route.def: $(FLOW_DIR)/reports/route_guides.txt ;
+$(CONGESTION_MAP): $(FLOW_DIR)/reports/route_guides.txt $(FLOW_DIR)/5_1_global_route.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --guides $< --def $(FLOW_DIR)/5_1_global_route.def \
+	    --overflow $(FLOW_DIR)/reports/congestion_repair.rpt --adjustments "$(ROUTE_ADJUSTMENTS)" --pitch 0.48 0.42 \
+	    --macro-lef $(KIT_VIEWS)/lef/$(MACRO_MASTER).lef --out $@ | tee $(FLOW_DIR)/reports/congestion_map.txt
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -189,7 +203,7 @@ $(ROUTED_PICTURE): $(STAMPS)/routed_picture.sha256
 # floorplan
 CHECK_FLOW ?= $(FLOW_DIR)
 
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.mk $(GRADE_SETTINGS) \
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.mk $(LAYOUT_SETTINGS) \
                   --floorplan $(FLOW_DIR)/2_1_floorplan.def
 
 # The routed design, with its scan chains and clock tree
@@ -215,7 +229,7 @@ check-floorplan-selftest: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def 
 	grep -q 'FAIL flop .* is clocked by .*, which no clock buffer drives' $(SELFTEST_DIR)/no_tree.log
 	@echo "check-floorplan-selftest: the flipped macro, the cut chain and the missing clock leaves were rejected"
 
-# With spare sites across the band and a two-cycle read capture (a grade's settings), the check must also reject
+# With spare sites across the band (the speed grade's and the derivative's settings), the check must also reject
 # the routed design with the cells of one site cut out, with one site's flop taken off its clock leaf, with one cut
 # out of its scan chain, and with the data input of one read capture flop cut
 check-spares-selftest: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
@@ -233,7 +247,7 @@ check-spares-selftest: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
 	! cmp -s $(FLOW_DIR)/6_final.def $(SELFTEST_DIR)/no_chain.def
 	$(FLOORPLAN_CHECK) --placed $(SELFTEST_DIR)/no_chain.def > $(SELFTEST_DIR)/no_chain.log; test $$? -eq 1
 	grep -q 'FAIL spare flop spare_band_4_1_flop is on no scan chain' $(SELFTEST_DIR)/no_chain.log
-	sed 's/ ( u_corner_turn.capture_data\\\[0\\\]\\\[0\\\]$$_DFFE_PP_ D )//' $(FLOW_DIR)/6_final.def > $(SELFTEST_DIR)/no_capture.def
+	sed 's/ ( u_corner_turn.capture_data\\\[0\\\]\\\[0\\\]$$_DFF[A-Z_]* D )//' $(FLOW_DIR)/6_final.def > $(SELFTEST_DIR)/no_capture.def
 	! cmp -s $(FLOW_DIR)/6_final.def $(SELFTEST_DIR)/no_capture.def
 	$(FLOORPLAN_CHECK) --placed $(SELFTEST_DIR)/no_capture.def > $(SELFTEST_DIR)/no_capture.log; test $$? -eq 1
 	grep -q 'FAIL read data u_corner_turn.u_sram_h0_c0.u_macro/A_DOUT.* reaches no flop' $(SELFTEST_DIR)/no_capture.log

@@ -20,8 +20,8 @@ foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
 # Routes
 # ----------------------------------------------------------------------------
 
-# The stage stops here if any overflow remains
-global_route -congestion_report_file $flow_dir/reports/congestion_global.rpt
+# The stage stops here if any overflow remains. The log gives the resources and congestion of each layer.
+global_route -verbose -congestion_report_file $flow_dir/reports/congestion_global.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -37,7 +37,7 @@ global_route -start_incremental
 repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+global_route -end_incremental -verbose -congestion_report_file $flow_dir/reports/congestion_repair.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas

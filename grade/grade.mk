@@ -16,7 +16,7 @@ GRADE_FLOW_SDC  := constraints/afft_150_flow.sdc
 GRADE_FUNC_SDC  := constraints/afft_150_func.sdc
 GRADE_SDC_FILES := $(GRADE_FLOW_SDC) constraints/afft_150_common.sdc constraints/afft_150_exceptions.sdc $(GRADE_CLOCKS)
 GRADE_MODE_SDC  := $(GRADE_FUNC_SDC) constraints/afft_150_shift.sdc
-GRADE_SETTINGS_FILE := grade/afft_150_settings.mk
+GRADE_SETTINGS_MK := grade/afft_150_settings.mk
 GRADE_RTL        = $(addprefix $(GRADE_SRC)/,$(RTL_BASE_FILES))
 
 # ----------------------------------------------------------------------------
@@ -44,7 +44,7 @@ $(GRADE_RTL): $(GRADE_SRC)/design.json ;
 GRADE_PERIOD = $(shell sed -n 's/^set clk_period *//p' $(GRADE_CLOCKS))
 GRADE_VARS   = FLOW_DIR=$(GRADE_FLOW) RTL_FILES="$(GRADE_RTL)" \
                FLOW_SDC=$(GRADE_FLOW_SDC) TIMING_SDC=$(GRADE_FUNC_SDC) SDC_FILES="$(GRADE_SDC_FILES)" \
-               GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) SIGNOFF_CONFIG=signoff/$(GRADE).toml FEEDS=signoff/$(GRADE)_feeds.toml \
+               LAYOUT_SETTINGS=$(GRADE_SETTINGS_MK) SIGNOFF_CONFIG=signoff/$(GRADE).toml FEEDS=signoff/$(GRADE)_feeds.toml \
                GATE_CHECK_PERIOD=+period_ns=$(GRADE_PERIOD) EARLY_OUT=$(GRADE_HOME)/signoff-early
 # The pictures' names go in the environment, since the routed picture's rule sets its own
 GRADE_MAKE   = PICTURE=runs/$(GRADE)_placed.png PICTURE_DEF=$(GRADE_FLOW)/3_2_place_detail.def \
