@@ -305,4 +305,5 @@ early: $(FLOW_DIR)/3_2_place_detail.def
 include eco/eco.mk
 include handoff.mk
 include grade/grade.mk
+include narrow/narrow.mk
 include fill.mk
