@@ -4,20 +4,21 @@
 
 # Included after the layout flow, whose stamps, stage files and router step it uses
 
-HANDOFF_BASE_FLOW  ?= build/flow
-HANDOFF_ECO_FLOW   ?= build/eco2/flow
-HANDOFF_ECO3_FLOW  ?= build/eco3/flow
-HANDOFF_GRADE_FLOW ?= build/afft_150/flow
-HANDOFF_HOME       ?= build/handoff
-HANDOFF_WORK       := $(HANDOFF_HOME)/work
-HANDOFF_CORNERS    := slow typ fast
-HANDOFF_MODES      := func shift
-HANDOFF_SDC        := constraints/afft_func.sdc constraints/afft_shift.sdc constraints/afft_common.sdc
-HANDOFF_GRADE_SDC  := constraints/afft_150_func.sdc constraints/afft_150_shift.sdc constraints/afft_150_common.sdc \
-                      constraints/afft_150_exceptions.sdc constraints/afft_150_clocks.sdc
-HANDOFF_FILES      := flow/setup.tcl flow/corners.tcl flow/settings.mk tools/tools.mk $(STAMPS)/versions.txt
-handoff_empty      :=
-handoff_space      := $(handoff_empty) $(handoff_empty)
+HANDOFF_BASE_FLOW   ?= build/flow
+HANDOFF_ECO_FLOW    ?= build/eco2/flow
+HANDOFF_ECO3_FLOW   ?= build/eco3/flow
+HANDOFF_GRADE_FLOW  ?= build/afft_150/flow
+HANDOFF_NARROW_FLOW ?= build/afft_narrow/flow
+HANDOFF_HOME        ?= build/handoff
+HANDOFF_WORK        := $(HANDOFF_HOME)/work
+HANDOFF_CORNERS     := slow typ fast
+HANDOFF_MODES       := func shift
+HANDOFF_SDC         := constraints/afft_func.sdc constraints/afft_shift.sdc constraints/afft_common.sdc
+HANDOFF_GRADE_SDC   := constraints/afft_150_func.sdc constraints/afft_150_shift.sdc constraints/afft_150_common.sdc \
+                       constraints/afft_150_exceptions.sdc constraints/afft_150_clocks.sdc
+HANDOFF_FILES       := flow/setup.tcl flow/corners.tcl flow/settings.mk tools/tools.mk $(STAMPS)/versions.txt
+handoff_empty       :=
+handoff_space       := $(handoff_empty) $(handoff_empty)
 
 # Sign-off times the slow corner at 1.12 and the fast corner at 0.88 times the extraction rules'
 # capacitance
@@ -59,7 +60,7 @@ standalone_wrapper = unshare --user --map-root-user --mount --propagation privat
     'for folder in $(STANDALONE_HIDDEN); do mount -t tmpfs none $$folder || exit 2; done; cd "$$0" && exec "$$@"' $(1)
 
 .PHONY: handoff handoff-lef-selftest handoff-standalone-selftest handoff-sdc-selftest handoff-density
-.PHONY: handoff-density-selftest
+.PHONY: handoff-density-selftest handoff-outline-selftest
 
 # ----------------------------------------------------------------------------
 # Views of one revision
@@ -208,15 +209,17 @@ endef
 # ----------------------------------------------------------------------------
 
 # Every released revision's abstract must agree with the base's in outline and pins, and the speed grade's
-# with ECO 3's, whose slot it takes, and with the base's. Each routed database is made by its own rules, so
-# a clean checkout builds them all.
+# with ECO 3's, whose slot it takes, and with the base's. The narrow-slot derivative's abstract is held to
+# ECO 3's across the change of outline. Each routed database is made by its own rules, so a clean checkout
+# builds them all.
 HANDOFF_RELEASED  := base eco eco3
-HANDOFF_REVISIONS := $(HANDOFF_RELEASED) afft_150
+HANDOFF_REVISIONS := $(HANDOFF_RELEASED) afft_150 afft_narrow
 
 $(eval $(call handoff_revision,base,$(HANDOFF_BASE_FLOW),constraints/afft_,$(HANDOFF_SDC)))
 $(eval $(call handoff_revision,eco,$(HANDOFF_ECO_FLOW),constraints/afft_,$(HANDOFF_SDC)))
 $(eval $(call handoff_revision,eco3,$(HANDOFF_ECO3_FLOW),constraints/afft_,$(HANDOFF_SDC)))
 $(eval $(call handoff_revision,afft_150,$(HANDOFF_GRADE_FLOW),constraints/afft_150_,$(HANDOFF_GRADE_SDC)))
+$(eval $(call handoff_revision,afft_narrow,$(HANDOFF_NARROW_FLOW),constraints/afft_,$(HANDOFF_SDC)))
 
 # The grade's layout is made by a make of its own on the grade's flow folder. That make reads this file
 # too, and there these rules would replace the flow's own, so they are left out.
@@ -227,10 +230,20 @@ handoff-grade-layout:
 	+$(MAKE) --no-print-directory grade-gds
 endif
 
-HANDOFF_LEFS      := $(foreach rev,$(HANDOFF_RELEASED),$(HANDOFF_HOME)/$(rev)/$(DESIGN).lef)
-HANDOFF_GRADE_LEF := $(HANDOFF_HOME)/afft_150/$(DESIGN).lef
+# The derivative's layout likewise
+ifneq ($(FLOW_DIR),$(HANDOFF_NARROW_FLOW))
+.PHONY: handoff-narrow-layout
+$(addprefix $(HANDOFF_NARROW_FLOW)/,6_final.odb 6_final.def 6_final.gds): handoff-narrow-layout ;
+handoff-narrow-layout:
+	+$(MAKE) --no-print-directory narrow-gds
+endif
 
-handoff: $(HANDOFF_HOME)/lef_compare.txt $(HANDOFF_HOME)/lef_compare_afft_150.txt
+HANDOFF_LEFS       := $(foreach rev,$(HANDOFF_RELEASED),$(HANDOFF_HOME)/$(rev)/$(DESIGN).lef)
+HANDOFF_GRADE_LEF  := $(HANDOFF_HOME)/afft_150/$(DESIGN).lef
+HANDOFF_NARROW_LEF := $(HANDOFF_HOME)/afft_narrow/$(DESIGN).lef
+
+handoff: $(HANDOFF_HOME)/lef_compare.txt $(HANDOFF_HOME)/lef_compare_afft_150.txt \
+        $(HANDOFF_HOME)/lef_compare_afft_narrow.txt
 $(HANDOFF_HOME)/lef_compare.txt: $(HANDOFF_LEFS) scripts/compare_lef.py
 	python3 scripts/compare_lef.py $(HANDOFF_LEFS) | tee $@; exit $${PIPESTATUS[0]}
 
@@ -239,6 +252,10 @@ $(HANDOFF_HOME)/lef_compare_afft_150.txt: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(H
 	{ python3 scripts/compare_lef.py $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_GRADE_LEF); eco3=$$?; \
 	  python3 scripts/compare_lef.py $(HANDOFF_HOME)/base/$(DESIGN).lef $(HANDOFF_GRADE_LEF); base=$$?; \
 	  exit $$(( eco3 > base ? eco3 : base )); } | tee $@; exit $${PIPESTATUS[0]}
+
+$(HANDOFF_HOME)/lef_compare_afft_narrow.txt: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_NARROW_LEF) scripts/compare_lef.py
+	python3 scripts/compare_lef.py --other-outline $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_NARROW_LEF) \
+	    | tee $@; exit $${PIPESTATUS[0]}
 
 handoff:
 	@cd $(HANDOFF_HOME) && ls -l $(patsubst $(HANDOFF_HOME)/%,%,$(sort $(foreach rev,$(HANDOFF_REVISIONS),$(HANDOFF_VIEWS_$(rev)))))
@@ -264,6 +281,48 @@ handoff-lef-selftest: $(HANDOFF_HOME)/base/$(DESIGN).lef
 	@cat $(LEF_SELFTEST)/moved.log
 	grep -qF 'PIN $(LEF_SELFTEST_PIN): ' $(LEF_SELFTEST)/moved.log
 	@echo "handoff-lef-selftest: the moved pin shape of $(LEF_SELFTEST_PIN) was rejected"
+
+# ----------------------------------------------------------------------------
+# Outline comparison self-test
+# ----------------------------------------------------------------------------
+
+# The derivative's abstract must agree with ECO 3's across the change of outline. A copy with two
+# neighbouring west pins swapped must fail (exit 1) on exactly those two pins, a copy with one north pin
+# shape moved by 0.48 um on exactly that pin, and a copy cut off after 100 lines cannot be read (exit 2).
+OUTLINE_SELFTEST      := $(HANDOFF_WORK)/afft_narrow/outline_selftest
+OUTLINE_SELFTEST_SWAP := s_axil_wdata[9] s_axil_wdata[26]
+
+handoff-outline-selftest: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_NARROW_LEF)
+	@mkdir -p $(OUTLINE_SELFTEST)
+	python3 scripts/compare_lef.py --other-outline $^ > $(OUTLINE_SELFTEST)/same.log
+
+	awk -v first='$(word 1,$(OUTLINE_SELFTEST_SWAP))' -v second='$(word 2,$(OUTLINE_SELFTEST_SWAP))' \
+	    '$$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin { pin = "" } \
+	     NR == FNR { if ($$1 == "RECT" && (pin == first || pin == second)) rect[pin] = $$0; next } \
+	     $$1 == "RECT" && pin == first { $$0 = rect[second] } \
+	     $$1 == "RECT" && pin == second { $$0 = rect[first] } \
+	     { print }' $(HANDOFF_NARROW_LEF) $(HANDOFF_NARROW_LEF) > $(OUTLINE_SELFTEST)/swapped.lef
+	! cmp -s $(HANDOFF_NARROW_LEF) $(OUTLINE_SELFTEST)/swapped.lef
+	python3 scripts/compare_lef.py --other-outline $< $(OUTLINE_SELFTEST)/swapped.lef > $(OUTLINE_SELFTEST)/swapped.log; \
+	    test $$? -eq 1
+	@grep '^FAIL' $(OUTLINE_SELFTEST)/swapped.log
+	$(foreach pin,$(OUTLINE_SELFTEST_SWAP),grep -qF 'PIN $(pin): west pin ' $(OUTLINE_SELFTEST)/swapped.log &&) \
+	    test $$(grep -c '^FAIL' $(OUTLINE_SELFTEST)/swapped.log) -eq 2
+
+	awk -v pin='$(LEF_SELFTEST_PIN)' '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	    inside && !moved && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; moved = 1; $$0 = "        " $$0 } \
+	    { print }' $(HANDOFF_NARROW_LEF) > $(OUTLINE_SELFTEST)/moved.lef
+	! cmp -s $(HANDOFF_NARROW_LEF) $(OUTLINE_SELFTEST)/moved.lef
+	python3 scripts/compare_lef.py --other-outline $< $(OUTLINE_SELFTEST)/moved.lef > $(OUTLINE_SELFTEST)/moved.log; \
+	    test $$? -eq 1
+	@grep '^FAIL' $(OUTLINE_SELFTEST)/moved.log
+	grep -qF 'PIN $(LEF_SELFTEST_PIN): ' $(OUTLINE_SELFTEST)/moved.log
+	test $$(grep -c '^FAIL' $(OUTLINE_SELFTEST)/moved.log) -eq 1
+
+	head -100 $(HANDOFF_NARROW_LEF) > $(OUTLINE_SELFTEST)/cut.lef
+	python3 scripts/compare_lef.py --other-outline $< $(OUTLINE_SELFTEST)/cut.lef > $(OUTLINE_SELFTEST)/cut.log; test $$? -eq 2
+	grep -F 'cannot run' $(OUTLINE_SELFTEST)/cut.log
+	@echo "handoff-outline-selftest: the swapped west pins, the moved north pin and the cut abstract were rejected"
 
 # ----------------------------------------------------------------------------
 # Constraints self-test
