@@ -307,3 +307,4 @@ include handoff.mk
 include grade/grade.mk
 include narrow/narrow.mk
 include fill.mk
+include supply.mk

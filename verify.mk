@@ -122,37 +122,6 @@ drc-extra: $(EXTRA_DRC_LAYOUT_$(EXTRA_DRC_REVISION))
 	$(SIGNOFF) run $(EXTRA_DRC_CONFIG) --only drc --out build/signoff/extra_drc_$(EXTRA_DRC_REVISION) -j $(THREADS)
 
 # ----------------------------------------------------------------------------
-# Supply margin against the parent's strap pitch
-# ----------------------------------------------------------------------------
-
-# Static IR drop of the routed base revision with the parent's straps at each pitch, for the integration notes.
-# A pitch whose drop exceeds the limit fails its check, which is the figure sought, so the sweep fails
-# only where a report or its drop figure is missing.
-IR_PITCHES ?= 100 200 400 600 800 1200 1600
-IR_DIR     := build/signoff/ir_sweep
-
-.PHONY: ir-sweep
-ir-sweep: $(foreach pitch,$(IR_PITCHES),$(IR_DIR)/pitch_$(pitch).txt)
-	@cat $^
-
-build/configs/afft_feeds_%.toml: build/flow/6_final.def scripts/power_feeds.py
-	@mkdir -p $(@D)
-	python3 scripts/power_feeds.py --def $< --layer $(SUPPLY_LAYER_TOP) --pitch $* --out $@
-
-build/configs/afft_ir_%.toml: signoff/afft.toml build/configs/afft_feeds_%.toml
-	sed 's|"signoff/afft_feeds.toml"|"build/configs/afft_feeds_$*.toml"|' $< > $@
-	grep -q '"build/configs/afft_feeds_$*.toml"' $@
-
-$(IR_DIR)/pitch_%.txt: build/configs/afft_ir_%.toml build/flow/6_final.def build/flow/6_final.gds | signoff-flow
-	@mkdir -p $(@D)
-	-$(SIGNOFF) run $< --only ir --out $(IR_DIR)/run_$* -j $(THREADS) > $(IR_DIR)/run_$*.log 2>&1
-	python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["ir"]; \
-	    drops = {item["name"]: item["text"] for item in check["items"] if item["name"].startswith("drop/")}; \
-	    assert len(drops) == 2, drops; \
-	    print(f"pitch $* um: " + "; ".join(f"{name} {text}" for name, text in sorted(drops.items())))' \
-	    $(IR_DIR)/run_$*/report.json > $@
-
-# ----------------------------------------------------------------------------
 # Former clock gate check
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# supply.mk    Supply margin against the parent's strap pitch
+# ----------------------------------------------------------------------------
+
+# Static IR drop of a routed revision with the parent's straps at each pitch, for the integration notes:
+# make ir-sweep for the base, make ir-sweep IR_REVISION=afft_narrow for the narrow-slot derivative. Included
+# after narrow/narrow.mk, whose flow folder it uses. A pitch whose drop exceeds the limit fails its check,
+# which is the figure sought, so the sweep fails only where a report or its drop figure is missing.
+
+IR_REVISION ?= afft
+
+# Layout, pitches and out folder of each revision
+ir_flow_afft           := build/flow
+ir_build_afft          := make signoff-flow
+ir_pitches_afft        := 100 200 400 600 800 1200 1600
+ir_no_feed_afft        := 1700
+ir_dir_afft            := build/signoff/ir_sweep
+
+# The derivative's sweep ends at 940 um, the widest pitch that its integration notes accept. Below the die's
+# height of 945 um a strap of each rail crosses the die at any offset.
+ir_flow_afft_narrow    := $(NARROW_FLOW)
+ir_build_afft_narrow   := make narrow-signoff-flow
+ir_pitches_afft_narrow := 100 200 400 600 800 940
+ir_no_feed_afft_narrow := 1600
+ir_dir_afft_narrow     := build/signoff/ir_sweep_afft_narrow
+
+IR_FLOW := $(ir_flow_$(IR_REVISION))
+ifeq ($(IR_FLOW),)
+$(error ir-sweep: no layout is known for IR_REVISION=$(IR_REVISION); use afft or afft_narrow)
+endif
+
+IR_PITCHES ?= $(ir_pitches_$(IR_REVISION))
+IR_DIR     := $(ir_dir_$(IR_REVISION))
+IR_CONFIG  := signoff/$(IR_REVISION).toml
+IR_FEEDS   := signoff/$(IR_REVISION)_feeds.toml
+
+# The routed layout is taken as it stands, by the sum of its files, so that the sweep never starts a rebuild
+# of a revision whose flow may be running in a make of its own
+IR_LAYOUT := $(IR_FLOW)/1_synth.v $(IR_FLOW)/6_final.def $(IR_FLOW)/6_final.gds
+
+.PHONY: ir-sweep ir-sweep-selftest
+
+# One sign-off run at a time, even under make -j
+.NOTPARALLEL: ir-sweep
+
+ir-sweep: $(foreach pitch,$(IR_PITCHES),$(IR_DIR)/pitch_$(pitch).txt)
+	@cat $^
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+$(IR_DIR)/stamps/layout.sha256: FORCE
+	@mkdir -p $(@D)
+	@for file in $(IR_LAYOUT); do \
+	     [ -f $$file ] || { echo "ir-sweep: no $$file, so $(IR_REVISION) must be built first ($(ir_build_$(IR_REVISION)))"; \
+	                        exit 1; }; done
+	@sum=$$(sha256sum $(IR_LAYOUT) | sha256sum | cut -c1-64); \
+	 [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo "$$sum" > $@
+
+# ----------------------------------------------------------------------------
+# Feed points and configuration of each pitch
+# ----------------------------------------------------------------------------
+
+# Both are kept beside the runs that read them
+.SECONDARY: $(foreach pitch,$(IR_PITCHES),build/configs/$(IR_REVISION)_feeds_$(pitch).toml \
+                                           build/configs/$(IR_REVISION)_ir_$(pitch).toml)
+
+build/configs/$(IR_REVISION)_feeds_%.toml: $(IR_DIR)/stamps/layout.sha256 scripts/power_feeds.py
+	@mkdir -p $(@D)
+	python3 scripts/power_feeds.py --def $(IR_FLOW)/6_final.def --layer $(SUPPLY_LAYER_TOP) --pitch $* --out $@
+
+build/configs/$(IR_REVISION)_ir_%.toml: $(IR_CONFIG) build/configs/$(IR_REVISION)_feeds_%.toml
+	@mkdir -p $(@D)
+	sed 's|"$(IR_FEEDS)"|"build/configs/$(IR_REVISION)_feeds_$*.toml"|' $< > $@
+	grep -q '"build/configs/$(IR_REVISION)_feeds_$*.toml"' $@
+
+# ----------------------------------------------------------------------------
+# Drop at each pitch
+# ----------------------------------------------------------------------------
+
+# The report of an earlier run is removed first, since a run that stops before emptying its folder would
+# leave it to be read as this one's
+$(IR_DIR)/pitch_%.txt: build/configs/$(IR_REVISION)_ir_%.toml $(IR_DIR)/stamps/layout.sha256
+	@mkdir -p $(@D)
+	rm -f $(IR_DIR)/run_$*/report.json
+	-$(SIGNOFF) run $< --only ir --out $(IR_DIR)/run_$* -j $(THREADS) > $(IR_DIR)/run_$*.log 2>&1
+	python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["ir"]; \
+	    drops = {item["name"]: item["text"] for item in check["items"] if item["name"].startswith("drop/")}; \
+	    assert len(drops) == 2, drops; \
+	    print(f"pitch $* um: " + "; ".join(f"{name} {text}" for name, text in sorted(drops.items())) \
+	          + "".join(f" [{note}]" for note in check.get("notes", [])))' \
+	    $(IR_DIR)/run_$*/report.json > $@.part
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Selftest
+# ----------------------------------------------------------------------------
+
+# At a pitch that puts the second rail's first strap beyond the die, the feed points must be refused with
+# exit 1 and no file written
+IR_SELFTEST_FEEDS := build/configs/$(IR_REVISION)_feeds_selftest.toml
+
+ir-sweep-selftest: $(IR_DIR)/stamps/layout.sha256 scripts/power_feeds.py
+	@mkdir -p $(IR_DIR)/selftest
+	rm -f $(IR_SELFTEST_FEEDS)
+	python3 scripts/power_feeds.py --def $(IR_FLOW)/6_final.def --layer $(SUPPLY_LAYER_TOP) \
+	    --pitch $(ir_no_feed_$(IR_REVISION)) --out $(IR_SELFTEST_FEEDS) > $(IR_DIR)/selftest/no_feed.log; test $$? -eq 1
+	@cat $(IR_DIR)/selftest/no_feed.log
+	grep -q '^power_feeds: no parent strap of VSS on the die' $(IR_DIR)/selftest/no_feed.log
+	test ! -e $(IR_SELFTEST_FEEDS)
+	@echo "ir-sweep-selftest: at $(ir_no_feed_$(IR_REVISION)) um the feed points of $(IR_REVISION) were refused, since VSS has no strap on the die"
