@@ -64,21 +64,25 @@ xcheck-broken: $(XCHECK_DIR)/xcheck.f
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-check-selftest flow-ci equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest grade-ci
+ci: model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-check-selftest flow-ci equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest grade-ci narrow-ci
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the base revision, the three late changes and the speed grade to GDS, and runs the sign-off command
-# and the project's own checks on each revision, every one even after a failure; outside CI. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars. The speed grade's checks run in
-# its own flow setting, with the macro access check and the cost of the SoC's fill besides.
+# Rebuilds the base revision, the three late changes, the speed grade and the narrow-slot derivative to GDS, and
+# runs the sign-off command and the project's own checks on each revision, every one even after a failure; outside
+# CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars. The
+# speed grade's and the derivative's checks run in their own flow settings, with the spare sites' self-test and
+# the cost of the SoC's fill besides, and the speed grade's macro access check.
 SIGNOFF_REVISIONS := afft:build/flow:. afft_eco1:build/eco1/flow:build/eco1/src afft_eco2:build/eco2/flow:build/eco2/src \
-                     afft_eco3:build/eco3/flow:build/eco3/src afft_150:build/afft_150/flow:build/afft_150/src
-SIGNOFF_SETTING_afft_150 = $(GRADE_VARS) FILL_REVISION=afft_150
-SIGNOFF_CHECKS_afft_150  = sram-cycle-check check-spares-selftest fill-cost
+                     afft_eco3:build/eco3/flow:build/eco3/src afft_150:build/afft_150/flow:build/afft_150/src \
+                     afft_narrow:build/afft_narrow/flow:build/eco3/src
+SIGNOFF_SETTING_afft_150    = $(GRADE_VARS) FILL_REVISION=afft_150
+SIGNOFF_CHECKS_afft_150     = sram-cycle-check sram-cycle-xcheck sram-cycle-xcheck-selftest check-spares-selftest fill-cost
+SIGNOFF_SETTING_afft_narrow = $(NARROW_VARS) FILL_REVISION=afft_narrow
+SIGNOFF_CHECKS_afft_narrow  = check-spares-selftest fill-cost
 
 define signoff_revision
 	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1) -j $(THREADS) || status=1; \
@@ -90,7 +94,7 @@ define signoff_revision
 	 echo "signoff: $(1) done, status so far $$status";
 endef
 
-signoff: signoff-flow eco-flow grade
+signoff: signoff-flow eco-flow grade narrow
 	@status=0; \
 	 $(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_revision,$(word 1,$(subst :, ,$(revision))),$(word 2,$(subst :, ,$(revision))),$(word 3,$(subst :, ,$(revision))))) \
 	 exit $$status
@@ -101,7 +105,7 @@ signoff: signoff-flow eco-flow grade
 
 # Routine runs leave the extra rules out; this run takes them, on the same routed GDS, with time-outs
 # long enough for the single-core groups on this die. EXTRA_DRC_REVISION names the revision's configuration
-# (afft, afft_eco2, afft_eco3, afft_150); each revision has its own configuration copy and out folder.
+# (afft, afft_eco2, afft_eco3, afft_150, afft_narrow); each revision has its own configuration copy and out folder.
 EXTRA_DRC_REVISION ?= afft
 EXTRA_DRC_CONFIG   := build/configs/$(EXTRA_DRC_REVISION)_extra_drc.toml
 EXTRA_DRC_PATIENCE ?= 12
@@ -110,6 +114,7 @@ EXTRA_DRC_LAYOUT_afft_eco1 := eco1
 EXTRA_DRC_LAYOUT_afft_eco2 := eco2
 EXTRA_DRC_LAYOUT_afft_eco3 := eco3
 EXTRA_DRC_LAYOUT_afft_150  := grade
+EXTRA_DRC_LAYOUT_afft_narrow := narrow
 
 .PHONY: drc-extra
 drc-extra: $(EXTRA_DRC_LAYOUT_$(EXTRA_DRC_REVISION))

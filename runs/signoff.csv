@@ -70,3 +70,17 @@ afft_eco3,setup_slack_ns,1.09351
 afft_eco3,synth_cells,40314
 afft_eco3,timed_endpoints,41094
 afft_eco3,wire_length_um,3.59373e+06
+afft_narrow,bench_cell_cycles,96
+afft_narrow,cell_area_um2,975688
+afft_narrow,core_area_um2,3.22402e+06
+afft_narrow,die_area_um2,3.42468e+06
+afft_narrow,excepted_endpoints,2560
+afft_narrow,exceptions,8
+afft_narrow,hold_slack_ns,0.056472
+afft_narrow,max_delays_ns,24.999
+afft_narrow,period_ns,8.333
+afft_narrow,power_mw,57.0516
+afft_narrow,setup_slack_ns,1.25118
+afft_narrow,synth_cells,40314
+afft_narrow,timed_endpoints,41142
+afft_narrow,wire_length_um,3.71862e+06
