@@ -64,8 +64,15 @@ xcheck-broken: $(XCHECK_DIR)/xcheck.f
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-check-selftest flow-ci equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest grade-ci narrow-ci
-	@echo "ci: $(words $^) passed, 0 failed"
+CI_CHECKS := model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-check-selftest flow-ci \
+             equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest grade-ci narrow-ci
+CI_JOBS   ?= 3
+
+# The checks write folders of their own, so up to CI_JOBS of them run side by side to keep CI within 20 minutes
+.PHONY: ci
+ci:
+	+$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_CHECKS)
+	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
