@@ -36,6 +36,9 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 18   fill cost          ``7b0d967`` propagated       +0.373   0.000   +0.074   --       --    55,246        1,000,730
 19   extra DRC, grade   ``7b0d967`` --               --       --      --       --       0     55,246        1,000,730
 20   make signoff, all  ``7b0d967`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
+21   derivative routed  ``db33ac7`` propagated       +1.251   0.000   +0.056   0        0     51,532        975,688
+22   derivative IR      ``db33ac7`` --               --       --      --       --       --    --            --
+23   derivative fill    ``db33ac7`` propagated       +1.100   0.000   +0.047   --       --    51,532        975,688
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
@@ -44,7 +47,9 @@ command's extraction. The DRC column counts the router's violations, and from ru
 10 and 15 list the base revision, and their records give the figures of the other revisions. Run 14 gives the
 hand-off timing of the base revision. Run 13 ran ECO 2 at commit ``5ac4d56`` and ECO 3 at ``c2da6ab``, and lists
 ECO 3's cells. Runs 16 to 19 are the 150 MHz speed grade's, whose slack is at a 6.666 ns period; run 18 gives the
-grade with the SoC's metal fill, and run 20 lists the base revision of the release of all five revisions.
+grade with the SoC's metal fill, and run 20 lists the base revision of the release of all five revisions. Runs 21
+to 24 are the narrow-slot derivative's in its 3624.00 x 945.00 um outline, and run 23 gives it with the SoC's fill.
+Run 21's overflow column counts gcell edges short of tracks; 18 edges were over the adjusted capacity after repair.
 
 2. Records
 ==========
@@ -69,6 +74,12 @@ grade with the SoC's metal fill, and run 20 lists the base revision of the relea
 * ``18_fill_cost.rst``: timing of the grade and of ECO 3 with the kit's metal fill.
 * ``19_extra_drc_grade.rst``: the kit's extra DRC rules on the speed grade's GDS.
 * ``20_release_1_2.rst``: ``make signoff`` with the release bars on all five revisions from a clean checkout.
+* ``21_narrow_layout.rst``: the narrow-slot derivative's placement, congestion, routing and sign-off.
+* ``22_narrow_ir_sweep.rst``: the derivative's static IR drop at SoC strap pitches up to 940 um.
+* ``23_narrow_fill.rst``: timing of the derivative with the kit's metal fill.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of
-run 05.
+run 05, and ``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``
+from run 21's. The congestion maps ``afft_congestion.png`` (the base revision) and
+``afft_narrow_congestion_1.png`` (run 21's attempt) are made by ``make congestion-map`` and
+``make narrow-congestion-map``.
