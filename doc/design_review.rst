@@ -11,10 +11,10 @@ Delaine-AFFT Design Review
 
 The plan of the block was reviewed by reading, against the customer's requirements, before the RTL was written. A
 second reading added the cases R11 to R14, working the second late change through the plan added R15 and R16, the
-third late change added R17 to R19, and the review of the 150 MHz speed grade's budgets added G1 to G4. Each finding
-that held is listed in the following table with the fix taken into the datasheet and the testbench run or flow run
-that covers it. A run name is a testbench run of ``tb/afft_tb.sv`` (``+test=NAME``) unless a flow or sign-off step
-is named.
+third late change added R17 to R19, the review of the 150 MHz speed grade's budgets added G1 to G4, and that of
+the narrow-slot derivative's budgets added N1 to N4. Each finding that held is listed in the following table with the
+fix taken into the datasheet and the testbench run or flow run that covers it. A run name is a testbench run of
+``tb/afft_tb.sv`` (``+test=NAME``) unless a flow or sign-off step is named.
 
 ===== ======== ============================================== ============================================ ====================================
 ID    Severity Failing case                                   Fix                                          Covered by
@@ -115,6 +115,32 @@ G4    low      The worst path of the 120 MHz layout takes     The grade is synth
                7.24 ns with the uncertainty, so about 0.57 ns repaired at the new period. RTL retiming is  the grade, worst paths read and
                must come off the binding paths before any     left for a reason from the grade's placed    recorded in the run record
                fill margin.                                   timing.
+N1    medium   The derivative's outline was given as a core   238 rows, 59.88% starting utilization, a die The floorplan check and the sign-off
+               of 899.25 um and a die of 944.96 um high. The  of 3624.00 x 945.00 um (3,424,680 um2), the  outline goal on the derivative
+               released frozen area at 60% in the released    derivative's outline goal (datasheet 18.1).
+               width needs 897.79 um, 237.5 rows, so the core
+               takes 238 rows (899.64 um), and with the
+               released margins the die is 945.00 um; 944.96
+               um fails the core-plus-margins rule.
+N2    medium   The band's load was planned from 0.85 mm2 of   The plan takes the measured areas, and any   Overflow by layer and the congestion
+               cells. The released layout carries 0.962 mm2   padding or region density for the knot stays map of the first placement, with the
+               and the narrow rows 1.847 mm2, so the band is  within those bounds (datasheet 18.2).        region settings used (run 21)
+               at 52% and the core about 67% after routing;
+               at a density of 0.62 only about 0.18 mm2 is
+               left for padding, a knot density of about
+               0.45.
+N3    medium   The integration notes accepted a TopMetal2     The derivative's integration notes accept a  The IR sweep on the derivative from
+               pitch of up to 1,600 um with the VSS strap     pitch of at most 940 um, and its IR sweep    100 to 940 um, and its sign-off IR
+               three quarters of a pitch up. On a 945 um die  runs up to that pitch (integration notes     check at the assumed feeds
+               VSS then has no feed, and at an arbitrary      10.3).
+               offset a pitch above 945 um can miss a rail.
+               The Metal1 rails keep their length and carry
+               about 1.6 times the current per length.
+N4    medium   The speed grade's spare grid of 430 x 330 um   A grid for the band: rows every 235 um moved The floorplan check on the
+               centred on the core puts its outer rows on the half a pitch north, 24 sites, about 1% of    derivative: sites named, farthest
+               macro rows of a 945 um die: 15 sites, 0.6% of  the cells and the farthest cell about 244 um cell within 300 um, spare flops on
+               the cells, and a band cell 317 um from the     away (datasheet 18.5).                       chains and leaves
+               nearest site.
 ===== ======== ============================================== ============================================ ====================================
 
 2. Results
@@ -122,8 +148,9 @@ G4    low      The worst path of the 120 MHz layout takes     The grade is synth
 
 Every test and run named in the table exists and passes, R1 to R14 at commit ``8fc691c`` (run 05), all to R16 again
 at commit ``2162107`` (run 10, R15 and R16 on the changed revision), all to R19 again at commit ``c2da6ab`` (run 15,
-R15 and R16 on the changed revision, R17 to R19 on ECO 3), and G1 to G4 on the speed grade at commit ``7b0d967``
-(runs 16 to 18), as the following table gives. Run numbers refer to the records of the run table.
+R15 and R16 on the changed revision, R17 to R19 on ECO 3), G1 to G4 on the speed grade at commit ``7b0d967``
+(runs 16 to 18), and N1 to N4 on the narrow-slot derivative at commit ``db33ac7`` (runs 21 to 23), as the following
+table gives. Run numbers refer to the records of the run table.
 
 ====== ===========================================================================================
 ID     Result
@@ -152,6 +179,16 @@ G1     ``make sram-cycle-check`` passes 12 of 12 runs of the grade with 170,112 
 G2     The grade's ``s_axil_*`` inputs keep +1.666 ns of setup slack at slow (+1.557 ns with fill).
 G3     ``m_axis_tready`` keeps +0.649 ns at slow (+0.423 ns with fill), against the target of 0.3 ns.
 G4     The first placed grade met 150 MHz by +0.270 ns and the first routed one by +0.190 ns, with no RTL change.
+N1     The floorplan check passes at 59.88% in the 3624.00 x 945.00 um die, and the sign-off outline goal passes
+       at 3,424,680 um2.
+N2     The first placement, with no region or padding, left no gcell edge short of tracks, 31 edges over the
+       adjusted capacity (18 after repair, most on Metal3) and a tightest area at 104%; it routed with no
+       violation, and its congestion map is committed (run 21).
+N3     The IR sweep from 100 to 940 um stays at or below 0.383% per rail, the sign-off drop at the assumed feeds
+       is 0.076%, and the feed script refuses 1,600 um (run 22).
+N4     The floorplan check names 24 sites with 480 cells (0.93%), the farthest cell 246.1 um from a site, every
+       spare flop on a ``clk`` chain and leaf, and its selftest rejects a missing site and a flop off its leaf or
+       chain.
 ====== ===========================================================================================
 
 3. Cases That Held

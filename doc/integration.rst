@@ -449,3 +449,121 @@ bound the cost of floating fill from above. Wire capacitance rose by 17.5%. The 
 +0.650 to +0.373 ns on the grade and from +1.093 to +0.985 ns on ECO 3, the worst hold slack at fast stayed above
 +0.048 ns, and every port group kept a positive slack, as the table of Section 9.1 gives for the grade. The grade's
 sign-off margin therefore covers the fill, with ``m_axis_tready`` at +0.423 ns.
+
+10. Narrow-Slot Derivative afft_narrow
+======================================
+
+The derivative ``afft_narrow`` is ECO 3's function at 120 MHz in a die of 3624.00 x 945.00 um, for the narrower slot
+of the next SoC (datasheet, Section 18). ``ID`` reads 0x4146_0102, and the ports, registers, clocks, resets, test
+ports and hand-off constraints behave and read as on ECO 3. The eight SRAMs keep their columns, orientations and gaps
+on the north and south edges of the core, 294.84 um closer than released. The block's supply pins are its TopMetal1
+straps, as in Section 4.
+
+10.1 Pins and Ports
+-------------------
+
+The north and south pins keep ECO 3's shapes, layers and order, the north ones 294.84 um lower on the derivative's
+north edge, so the neighbours' wiring to them keeps its x positions. The 129 west pins keep ECO 3's order from south
+to north at a pitch of 3.36 um from 255.36 to 685.44 um. ``make handoff`` compares the derivative's abstract with
+ECO 3's across the change of outline: 132 north, 139 south and 129 west pins agree, the north ones after the change
+of height and the west ones in order. The time that the SoC can take outside the block on each port group in
+functional mode, from the derivative's hand-off, is given in the following table in ns, with the change of the setup
+slack under the SoC's metal fill (Section 10.5). The setup slack is at the slow corner and the hold slack at the fast
+one.
+
+=================== ========= ======== ============ ========== ============ ==============
+Group               Direction Budget   Setup slack  Outside    Hold slack   Setup change
+                                                                            with fill
+=================== ========= ======== ============ ========== ============ ==============
+``s_axis_*``        input     3.300    2.546        5.846      0.119        -0.131
+``s_axis_tready``   output    3.300    2.095        5.395      0.785        -0.229
+``m_axis_tready``   input     3.800    1.570        5.370      0.200        -0.133
+``m_axis_*``        output    3.800    2.896        6.696      0.172        -0.108
+``s_axil_*``        input     8.300    4.285        12.585     0.081        -0.168
+``s_axil_*``, irq   output    8.300    5.737        14.037     0.157        -0.081
+``scan_in``         input     3.300    3.433        6.733      0.092        --
+``scan_out``        output    3.300    3.863        7.163      0.190        --
+=================== ========= ======== ============ ========== ============ ==============
+
+The mean clock arrivals at the registers, which the hand-off constraints state, are 2.2379 ns (``clk``) and 2.1937 ns
+(``axil_clk``) at slow, 1.4423 and 1.3923 ns at typ, and 0.9874 and 0.9670 ns at fast. The derivative's scan
+chains are longer than ECO 3's by its spare flops: chain 0 on ``axil_clk`` has 843 flops and chains 1 to 7 on ``clk``
+1,161 flops each.
+
+10.2 Views
+----------
+
+``make handoff`` writes the derivative's views under ``build/handoff/afft_narrow``, with the files of Section 7.1, from
+the released constraints. The worst slack of each mode and corner at hand-off equals sign-off's within 1 ps, and is
+given in the following table in ns.
+
+===== ====== ========= =========
+Mode  Corner Setup     Hold
+===== ====== ========= =========
+func  slow   1.251     0.265
+func  typ    2.671     0.145
+func  fast   3.258     0.056
+shift slow   2.812     0.265
+shift typ    4.837     0.145
+shift fast   5.966     0.056
+===== ====== ========= =========
+
+A timer given only a copy of the derivative's hand-off folder, as in Section 7.6, gives every figure within 2.9 ps of
+the copy's timing summaries. The netlists hold 51,532 standard cells besides the eight SRAMs. Power in the typical
+workload is 57.1 mW.
+
+10.3 Power
+----------
+
+The derivative's supply pins are its TopMetal1 straps, which run the whole height of the die at the released pitch
+of 75.6 um. Its sign-off takes the feed points of Section 4, a SoC TopMetal2 strap of each rail every 100 um, and
+gives a static drop of 0.076% on VDD and 0.067% on VSS. The SoC's straps must cross the block at least once for each
+rail. On a die 945 um high a pitch above 945 um can leave a rail with no strap over the block at some offsets, and at
+the offsets of Section 4 the second rail has none above about 1,260 um, so the derivative accepts a SoC strap pitch
+of at most 940 um for each rail, at any offset. The static drop at sparser straps, from ``make ir-sweep
+IR_REVISION=afft_narrow`` with the first rail a quarter pitch and the second three quarters of a pitch from the south
+edge (run 22), is given in the following table.
+
+========= ============== ============== ============
+Pitch um  Feed points    VDD drop %     VSS drop %
+========= ============== ============== ============
+100       470, 432       0.076          0.067
+200       235, 192       0.085          0.086
+400       141, 96        0.095          0.129
+600       94, 48         0.159          0.214
+800       47, 48         0.325          0.308
+940       47, 48         0.295          0.383
+========= ============== ============== ============
+
+At 940 um one strap of each rail crosses the block, VDD at 235 um and VSS at 705 um, and the drop stays far inside
+the 3% per rail. The denser band draws more current along each rail, so at 800 um the drop is higher than the
+released revisions' (0.325% and 0.308% against 0.258% and 0.290%), although it is lower at 100 um. The figures hold
+for the positions given, and other offsets at 940 um were not run.
+
+10.4 Spare Sites
+----------------
+
+The derivative places 24 spare sites on a grid laid out for its band (datasheet, Section 18.5), with the 20 cells of
+the speed grade's sites each. The sites are given in the following table by their names in the layout
+(``spare_band_C_R_*``), with their centres in um. Every standard cell lies within 246.1 um of a site, and the 480
+spare cells are 0.93% of the cells.
+
+===== ========== ====== ======= ===============================================================
+Row   y          Sites  Chain   x of the sites
+===== ========== ====== ======= ===============================================================
+0     about 125  3      5       101, 1815, 3541 (band ends and the south gap)
+1     about 358  9      4       102, 531, 964, 1392, 1821, 2255, 2675, 3111, 3541
+2     about 593  9      6       99, 534, 962, 1392, 1821, 2249, 2680, 3112, 3542
+3     about 829  3      1       101, 1821, 3541 (band ends and the north gap)
+===== ========== ====== ======= ===============================================================
+
+``make narrow-check-floorplan`` lists each site's cells, chain and clock leaf, and fails if a cell lies farther than
+300 um from every site or a spare flop is off its chain or off the nearest leaf as deep in the tree as its own.
+
+10.5 Metal Fill
+---------------
+
+``make narrow-fill-cost FILL_REVISION=afft_narrow`` (run 23) filled a copy of the derivative's routed layout with the
+kit's fill shapes at their least spacing, taken as grounded wires. Wire capacitance rose by 13.5%. The worst setup
+slack at slow fell from +1.251 to +1.100 ns and the worst hold slack at fast from +0.056 to +0.047 ns, and every port
+group kept a positive slack, as the table of Section 10.1 gives. The derivative's margin therefore covers the fill.

@@ -582,3 +582,70 @@ tie cells of the gates' and the flop's inputs   6
 
 The flop is clocked from the nearest leaf of the ``clk`` tree, its data input is tied low and its reset high, and
 it is stitched into a ``clk`` scan chain. The gates' inputs are tied low. The integration notes list the sites.
+
+18. Narrow-Slot Derivative afft_narrow
+======================================
+
+The derivative ``afft_narrow`` is a third layout of the stepping's function (the base RTL with the three late
+changes, ``ID`` 0x4146_0102) at 120 MHz, for the narrower strip between the Doppler processor and the detection
+block in the next SoC's die plan. It keeps the released width, macro columns, north and south pins, supply grid and
+constraints, and takes 23.8% less area. It is built from synthesis with ECO 3's sources and the base's flow, so its
+interfaces, registers, clocks, budgets and cell time are those of Sections 2 to 14.
+
+18.1 Outline
+------------
+
+The released frozen area, 1,930,440 um2 of cells and macros, at 60% starting utilization in a core of the released
+width of 3583.68 um needs 897.79 um of height, 237.5 rows of 3.78 um. The core therefore takes 238 rows, 899.64 um,
+and starts at 59.88%. With the released margins of 42 sites and 6 rows the die is 3624.00 x 945.00 um, or
+3,424,680 um2 against 4,493,180 um2 released. The core is 3.98:1 and the die 3.83:1. The derivative's synthesized
+area is 1,930,054 um2 with the macros, 59.88% of the core.
+
+18.2 Macros and Band
+--------------------
+
+The two macro rows keep their order, orientations, 9.6 um spacing, the 200.16 um gap at the centre of each row,
+their keep-outs and their read capture strips, and stand on the core's north and south edges, so they come 294.84 um
+closer. The band between the rows' pin edges is 516.96 um high, and 438.72 um between the capture strips.
+
+The released layout carries 0.962 mm2 of standard cells after scan, tree and repair. The narrow core has 1.847 mm2 of
+rows outside the macros and keep-outs (1.680 mm2 in the band's 124 rows, 0.167 mm2 in the gaps and ends), so the
+band is filled to about 52% against 33% released, and the core to about 67% after routing. The routed derivative
+carries 0.976 mm2 of standard cells, 52.8% of its rows, and its core is at 67.5% with the macros. At the placement density
+of 0.62 the cells need 84% of the rows, which leaves about 0.18 mm2, so a region around the densest logic could be
+spread to a density of no less than about 0.45 before the rest of the band went past 0.62. The densest logic is the
+former's staging with the shuffle into both butterflies and the working store's crossbars, which must spread east
+to west in the narrow band. The first layout needed no padding or region there: its global routes left no edge
+short of tracks, and detailed routing ended with no violation.
+
+Over the macros only Metal5 is free for signals, between the macros' straps, so every signal of the band routes in
+the band. The north-south leg from the capture strips to each column's half select shrinks from about 367 um to
+219 um.
+
+18.3 Pins
+---------
+
+The north and south pins keep their released shapes and order in x, the north ones on the lower north edge, so the
+neighbours' routing is unchanged. The 129 west pins keep their released order from south to north, every 3.36 um
+(eight Metal3 tracks) from 255.36 to 685.44 um, within the band between the macro keep-outs at 238.02 and 706.98 um.
+
+18.4 Supply Grid
+----------------
+
+The grid keeps its layers, strap widths and pitches, and the macros their Metal5 straps. The Metal1 rails keep their
+length and their 75.6 um between TopMetal1 straps, but carry about 1.6 times the current per length, because the
+band is denser. Only the TopMetal1 straps are shorter. The SoC's TopMetal2 straps must meet both rails' TopMetal1
+straps on a die 945 um high, so the derivative accepts a SoC strap pitch of at most 940 um (integration notes,
+Section 10.3).
+
+18.5 Spares
+-----------
+
+The speed grade's grid of 430 x 330 um would put its outer rows on the macro rows of this die, so the derivative's
+grid is laid out for the band. Columns lie every 430 um from the core's centre, as in the speed grade, one in the
+column gap and one at each end of the band. Rows lie every 235 um, moved half a pitch north of the centre, at about
+120, 355, 590 and 825 um: the middle two cross the band, and the outer two fall only in the gap and the band ends,
+between the macros. That gives 24 sites of the 20 cells of Section 17.4, 480 cells or 0.93% of the placed cells, and
+every standard cell lies within 246.1 um of a site. Each site's flop is clocked from the nearest ``clk`` leaf as
+deep in the tree as its own, has its data input tied low and its reset high, and is stitched into a ``clk`` scan
+chain.
