@@ -34,7 +34,7 @@ $(GRADE_SRC)/design.json: $(GRADE_HOME)/stamps/src.sha256
 	@python3 $(GRADE_SRC)/model/gen_cases.py --out $(GRADE_SRC)/tests/cases > $(GRADE_HOME)/gen_cases.log
 	@python3 scripts/eco_design.py $(GRADE_SRC) --periods $(GRADE_CLOCKS) --sdc $(GRADE_FUNC_SDC)
 
-$(GRADE_RTL): $(GRADE_SRC)/design.json ;
+$(GRADE_RTL) $(GRADE_SRC)/tb/afft_cell_models.sv $(GRADE_SRC)/tb/afft_tb.sv: $(GRADE_SRC)/design.json ;
 
 # ----------------------------------------------------------------------------
 # Layout flow
