@@ -175,7 +175,9 @@ R17    ``interrupt`` passes on ECO 3, and fails on the ECO 2 RTL (run 12).
 R18    ``interrupt`` passes on ECO 3, both resets with ``irq`` high.
 R19    The ECO 3 sign-off passes slack, electrical and frozen with Via3, Metal4 and above unchanged.
 G1     ``make sram-cycle-check`` passes 12 of 12 runs of the grade with 170,112 captures checked, and fails on
-       ECO 3's schedule; the two-cycle paths keep +5.077 ns of setup at slow and +1.705 ns of hold at fast.
+       ECO 3's schedule; the two-cycle paths keep +5.077 ns of setup at slow and +1.705 ns of hold at fast. From
+       commit ``07f9a45`` ``make sram-cycle-xcheck`` runs the same 12 runs in four states, where an unknown or
+       floating enable after reset is also a fault, and passes; a floating enable of macro 1 fails it.
 G2     The grade's ``s_axil_*`` inputs keep +1.666 ns of setup slack at slow (+1.557 ns with fill).
 G3     ``m_axis_tready`` keeps +0.649 ns at slow (+0.423 ns with fill), against the target of 0.3 ns.
 G4     The first placed grade met 150 MHz by +0.270 ns and the first routed one by +0.190 ns, with no RTL change.

@@ -39,6 +39,7 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 21   derivative routed  ``db33ac7`` propagated       +1.251   0.000   +0.056   0        0     51,532        975,688
 22   derivative IR      ``db33ac7`` --               --       --      --       --       --    --            --
 23   derivative fill    ``db33ac7`` propagated       +1.100   0.000   +0.047   --       --    51,532        975,688
+24   extra DRC, deriv.  ``db33ac7`` --               --       --      --       --       0     51,532        975,688
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
@@ -77,6 +78,7 @@ Run 21's overflow column counts gcell edges short of tracks; 18 edges were over 
 * ``21_narrow_layout.rst``: the narrow-slot derivative's placement, congestion, routing and sign-off.
 * ``22_narrow_ir_sweep.rst``: the derivative's static IR drop at SoC strap pitches up to 940 um.
 * ``23_narrow_fill.rst``: timing of the derivative with the kit's metal fill.
+* ``24_extra_drc_narrow.rst``: the kit's extra DRC rules on the derivative's GDS.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of
 run 05, and ``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``
