@@ -101,7 +101,10 @@ edge lacked physical tracks and timing was met by over 1 ns.
 Detailed routing found 23,330 violations after its first pass (released 22,130) and none after the second,
 with 3.72 m of wire (released 3.56 m). The layout passed every check of the sign-off command but the record on
 its first whole run, with figures given in the following table. The record row was written by a second run of the
-same layout with ``--record``.
+same layout with ``--record``, which gave the same figures. In that run the bench and coverage checks failed with
+missing vector files, because a make of the derivative's own checks beside it rebuilt ECO 3's source copy, which the
+derivative's design description points into, after a document had changed. A run of those two checks alone then
+passed (16 of 16 and 3 of 3 items), and the release run (run 25) passed every check on the same layout.
 
 =============================== ================ ================
 Figure                          ECO 3 (run 20)   Derivative

@@ -40,6 +40,7 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 22   derivative IR      ``db33ac7`` --               --       --      --       --       --    --            --
 23   derivative fill    ``db33ac7`` propagated       +1.100   0.000   +0.047   --       --    51,532        975,688
 24   extra DRC, deriv.  ``db33ac7`` --               --       --      --       --       0     51,532        975,688
+25   make signoff, all  ``b8c8478`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
@@ -51,6 +52,7 @@ ECO 3's cells. Runs 16 to 19 are the 150 MHz speed grade's, whose slack is at a 
 grade with the SoC's metal fill, and run 20 lists the base revision of the release of all five revisions. Runs 21
 to 24 are the narrow-slot derivative's in its 3624.00 x 945.00 um outline, and run 23 gives it with the SoC's fill.
 Run 21's overflow column counts gcell edges short of tracks; 18 edges were over the adjusted capacity after repair.
+Run 25 lists the base revision of the release of all six revisions.
 
 2. Records
 ==========
@@ -79,6 +81,7 @@ Run 21's overflow column counts gcell edges short of tracks; 18 edges were over 
 * ``22_narrow_ir_sweep.rst``: the derivative's static IR drop at SoC strap pitches up to 940 um.
 * ``23_narrow_fill.rst``: timing of the derivative with the kit's metal fill.
 * ``24_extra_drc_narrow.rst``: the kit's extra DRC rules on the derivative's GDS.
+* ``25_release_1_3.rst``: ``make signoff`` with the release bars on all six revisions from a clean checkout.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of
 run 05, and ``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``
