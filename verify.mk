@@ -85,7 +85,7 @@ ci:
 # the cost of the SoC's fill besides, and the speed grade's macro access check.
 SIGNOFF_REVISIONS := afft:build/flow:. afft_eco1:build/eco1/flow:build/eco1/src afft_eco2:build/eco2/flow:build/eco2/src \
                      afft_eco3:build/eco3/flow:build/eco3/src afft_150:build/afft_150/flow:build/afft_150/src \
-                     afft_narrow:build/afft_narrow/flow:build/eco3/src
+                     afft_narrow:build/afft_narrow/flow:build/afft_narrow/src
 SIGNOFF_SETTING_afft_150    = $(GRADE_VARS) FILL_REVISION=afft_150
 SIGNOFF_CHECKS_afft_150     = sram-cycle-check sram-cycle-xcheck sram-cycle-xcheck-selftest check-spares-selftest fill-cost
 SIGNOFF_SETTING_afft_narrow = $(NARROW_VARS) FILL_REVISION=afft_narrow

@@ -16,6 +16,23 @@ export ECO_LEAF_LIMIT     = 8
 
 .PHONY: eco-src eco1 eco2 eco-flow
 
+# $(call patched_copy,FOLDER,PATCHES,LOG[,DESIGN OPTIONS]): a revision's copy of the sources with its patches
+# and its own vectors. The copy is written beside the folder and replaces it only when its content differs, so
+# that a rebuild that changes nothing never rewrites files that a running sign-off reads.
+define patched_copy
+	@echo "sources: $(1) with $(2)"
+	@rm -rf $(1).new && mkdir -p $(1).new/tests
+	@cp -r $(ECO_SOURCES) $(1).new/
+	@for patch in $(2); do patch -d $(1).new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	@python3 $(1).new/model/gen_cases.py --out $(1).new/tests/cases > $(3)
+	@python3 scripts/eco_design.py $(1).new --final $(1) $(4)
+	@if [ -d $(1) ] && diff -r -q $(1) $(1).new > /dev/null; then \
+	     rm -rf $(1).new; touch $(1)/design.json; echo "sources: $(1) unchanged"; \
+	 else \
+	     rm -rf $(1).old; if [ -d $(1) ]; then mv $(1) $(1).old; fi; mv $(1).new $(1); rm -rf $(1).old; \
+	 fi
+endef
+
 # $(call eco_sources,NAME,PATCHES): patched copy of the sources and its synthesis
 define eco_sources
 $(1)_SRC    := build/$(1)/src
@@ -26,12 +43,7 @@ $(1)_RTL     = $$(addprefix build/$(1)/src/,$$(RTL_BASE_FILES))
 $$($(1)_STAMPS)/src.sha256: FORCE $(ECO_SOURCE_FILES) $(2)
 	$$(STAMP)
 $$($(1)_SRC)/design.json: $$($(1)_STAMPS)/src.sha256
-	@echo "eco: $(1) sources with $(2)"
-	@rm -rf $$($(1)_SRC) && mkdir -p $$($(1)_SRC)/tests
-	@cp -r $(ECO_SOURCES) $$($(1)_SRC)/
-	@for patch in $(2); do patch -d $$($(1)_SRC) -p1 -s --no-backup-if-mismatch < $$$$patch || exit 1; done
-	@python3 $$($(1)_SRC)/model/gen_cases.py --out $$($(1)_SRC)/tests/cases > build/$(1)/gen_cases.log
-	@python3 scripts/eco_design.py $$($(1)_SRC)
+	$$(call patched_copy,$$($(1)_SRC),$(2),build/$(1)/gen_cases.log)
 
 $$($(1)_RTL): $$($(1)_SRC)/design.json ;
 

@@ -27,12 +27,7 @@ GRADE_RTL        = $(addprefix $(GRADE_SRC)/,$(RTL_BASE_FILES))
 $(GRADE_HOME)/stamps/src.sha256: FORCE $(ECO_SOURCE_FILES) $(GRADE_PATCHES) $(GRADE_CLOCKS) $(GRADE_MODE_SDC)
 	$(STAMP)
 $(GRADE_SRC)/design.json: $(GRADE_HOME)/stamps/src.sha256
-	@echo "grade: $(GRADE) sources with $(GRADE_PATCHES)"
-	@rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)/tests
-	@cp -r $(ECO_SOURCES) $(GRADE_SRC)/
-	@for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	@python3 $(GRADE_SRC)/model/gen_cases.py --out $(GRADE_SRC)/tests/cases > $(GRADE_HOME)/gen_cases.log
-	@python3 scripts/eco_design.py $(GRADE_SRC) --periods $(GRADE_CLOCKS) --sdc $(GRADE_FUNC_SDC)
+	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES),$(GRADE_HOME)/gen_cases.log,--periods $(GRADE_CLOCKS) --sdc $(GRADE_FUNC_SDC))
 
 $(GRADE_RTL) $(GRADE_SRC)/tb/afft_cell_models.sv $(GRADE_SRC)/tb/afft_tb.sv: $(GRADE_SRC)/design.json ;
 

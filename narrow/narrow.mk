@@ -11,6 +11,18 @@ NARROW             := afft_narrow
 NARROW_HOME        := build/$(NARROW)
 NARROW_FLOW        := $(NARROW_HOME)/flow
 NARROW_SETTINGS_MK := narrow/afft_narrow_settings.mk
+NARROW_SRC         := $(NARROW_HOME)/src
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# The layout is synthesized from ECO 3's copy of the sources, but sign-off reads a copy of the derivative's own,
+# equal in content, so that no rule of another revision rewrites its sources while it runs
+$(NARROW_HOME)/stamps/src.sha256: FORCE $(ECO_SOURCE_FILES) $(ECO3_PATCHES)
+	$(STAMP)
+$(NARROW_SRC)/design.json: $(NARROW_HOME)/stamps/src.sha256
+	$(call patched_copy,$(NARROW_SRC),$(ECO3_PATCHES),$(NARROW_HOME)/gen_cases.log)
 
 # ----------------------------------------------------------------------------
 # Layout flow
@@ -28,13 +40,13 @@ NARROW_MAKE = PICTURE=runs/$(NARROW)_placed.png PICTURE_DEF=$(NARROW_FLOW)/3_2_p
 narrow: narrow-signoff-flow
 
 # The lock check, with the design description's check so that a run without the lock beside it still judges
-narrow-lock: $(eco3_SRC)/design.json
+narrow-lock: $(NARROW_SRC)/design.json
 	$(SIGNOFF) run signoff/$(NARROW).toml --only lock,design --out $(NARROW_HOME)/signoff-lock -j $(THREADS)
 
 # In CI: the lock, and the derivative's flow through placement with the early sign-off
 narrow-ci: narrow-lock narrow-flow-ci narrow-early
 
-narrow-%: $(eco3_SRC)/design.json
+narrow-%: $(eco3_SRC)/design.json $(NARROW_SRC)/design.json
 	+$(NARROW_MAKE) $*
 
 # ----------------------------------------------------------------------------

@@ -33,6 +33,7 @@ def read_periods(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("copy", help="folder of the copy, relative to the project's root")
+    parser.add_argument("--final", help="folder that the copy is moved to once written, if not the copy's own")
     parser.add_argument("--periods", help="a speed grade's clock file, whose periods replace the clocks' periods")
     parser.add_argument("--sdc", nargs="+", help="a speed grade's constraint files, in place of the layout's")
     arguments = parser.parse_args()
@@ -46,7 +47,7 @@ def main():
         if not os.path.exists(moved):
             print(f"eco_design: {moved} does not exist", file=sys.stderr)
             sys.exit(1)
-        return moved
+        return os.path.join(arguments.final or arguments.copy, name)
 
     design["files"] = [inside(name) for name in design["files"]]
     design["inc"] = [inside(name) for name in design["inc"]]

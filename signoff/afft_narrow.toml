@@ -5,7 +5,7 @@
 # The derivative is ECO 3's function, sources and bench in a 3624.00 x 945.00 um outline, with the base's
 # clocks, modes, constraints and port budgets; its limits are the base's with the narrower outline's area.
 include = ["signoff/afft_narrow.limits.toml", "signoff/afft_narrow_feeds.toml", "signoff/afft_block.toml"]
-design  = "build/eco3/src/design.json"
+design  = "build/afft_narrow/src/design.json"
 
 [files]
 synth = "build/afft_narrow/flow/1_synth.v"
