@@ -306,5 +306,6 @@ include eco/eco.mk
 include handoff.mk
 include grade/grade.mk
 include narrow/narrow.mk
+include lp/lp.mk
 include fill.mk
 include supply.mk

@@ -4,7 +4,7 @@
 
 # Included after handoff.mk and grade/grade.mk, whose corner factors and constraints it uses. A copy of a
 # revision's routed layout takes the kit's metal fill and is extracted and timed as the layout without it:
-# make fill-cost FILL_REVISION=afft_eco3 (or afft_150, afft_narrow).
+# make fill-cost FILL_REVISION=afft_eco3 (or afft_150, afft_narrow, afft_lp).
 
 FILL_REVISION ?= afft_eco3
 FILL_HOME     := build/fill/$(FILL_REVISION)
@@ -21,11 +21,14 @@ fill_sdcs_afft_150  := $(GRADE_FUNC_SDC) $(GRADE_SDC_FILES)
 fill_flow_afft_narrow := $(NARROW_FLOW)
 fill_sdc_afft_narrow  := constraints/afft_func.sdc
 fill_sdcs_afft_narrow := constraints/afft_func.sdc constraints/afft_common.sdc
+fill_flow_afft_lp     := $(LP_FLOW)
+fill_sdc_afft_lp      := constraints/afft_func.sdc
+fill_sdcs_afft_lp     := constraints/afft_func.sdc constraints/afft_common.sdc
 
 FILL_FLOW := $(fill_flow_$(FILL_REVISION))
 FILL_SDC  := $(fill_sdc_$(FILL_REVISION))
 ifeq ($(FILL_FLOW),)
-$(error fill: no layout is known for FILL_REVISION=$(FILL_REVISION); use afft_eco3, afft_150 or afft_narrow)
+$(error fill: no layout is known for FILL_REVISION=$(FILL_REVISION); use afft_eco3, afft_150, afft_narrow or afft_lp)
 endif
 
 # Setup is timed at the slow corner and hold at the fast one, each with sign-off's capacitance factor

@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------------
+# lp.mk    The low-power stepping afft_lp
+# ----------------------------------------------------------------------------
+
+# The low-power stepping is a fourth layout of the stepping's function: the base sources with the patches of
+# ECO 1, 2 and 3 and the stepping's power patch, built from synthesis with the released constraints and the
+# base's flow scripts in a flow folder of its own, in the released outline and pins. The released revisions,
+# the speed grade and the derivative stay as they are.
+
+LP             := afft_lp
+LP_HOME        := build/$(LP)
+LP_SRC         := $(LP_HOME)/src
+LP_FLOW        := $(LP_HOME)/flow
+LP_PATCHES     := $(ECO3_PATCHES) lp/afft_lp.patch
+LP_SETTINGS_MK := lp/afft_lp_settings.mk
+LP_RTL          = $(addprefix $(LP_SRC)/,$(RTL_BASE_FILES))
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# A patched copy of the sources. It is written to a new folder and put in place only when its content differs
+# from the copy in place, so that a sign-off reading the copy is never disturbed by a rebuild that changes
+# nothing in it.
+$(LP_HOME)/stamps/src.sha256: FORCE $(ECO_SOURCE_FILES) $(LP_PATCHES)
+	$(STAMP)
+$(LP_SRC)/design.json: $(LP_HOME)/stamps/src.sha256
+	$(call patched_copy,$(LP_SRC),$(LP_PATCHES),$(LP_HOME)/gen_cases.log)
+
+$(LP_RTL) $(LP_SRC)/tb/afft_cell_models.sv $(LP_SRC)/tb/afft_tb.sv $(LP_SRC)/tb/afft_xcheck_tb.sv: $(LP_SRC)/design.json ;
+
+# ----------------------------------------------------------------------------
+# Layout flow
+# ----------------------------------------------------------------------------
+
+# The base's flow targets, run on the stepping's folder: make lp-place, lp-signoff-flow, lp-timing. The feed
+# points that sign-off reads are ECO 3's; the flow writes the stepping's own beside them, and lp-feeds-check
+# holds the two equal, so that ECO 3's points lie on the stepping's straps.
+LP_VARS = FLOW_DIR=$(LP_FLOW) RTL_FILES="$(LP_RTL)" LAYOUT_SETTINGS=$(LP_SETTINGS_MK) \
+          SIGNOFF_CONFIG=signoff/$(LP).toml FEEDS=$(LP_HOME)/feeds.toml EARLY_OUT=$(LP_HOME)/signoff-early
+# The pictures' names go in the environment, since the routed picture's rule sets its own
+LP_MAKE = PICTURE=runs/$(LP)_placed.png PICTURE_DEF=$(LP_FLOW)/3_2_place_detail.def \
+          ROUTED_PICTURE=runs/$(LP)_routed.png \
+          $(MAKE) --no-print-directory $(LP_VARS)
+
+.PHONY: lp lp-lock lp-ci lp-feeds-check lp-power lp-pins
+lp: lp-signoff-flow lp-feeds-check
+
+# The lock check, with the design description's check so that a run without the lock beside it still judges
+lp-lock: $(LP_SRC)/design.json
+	$(SIGNOFF) run signoff/$(LP).toml --only lock,design --out $(LP_HOME)/signoff-lock -j $(THREADS)
+
+# In CI: the lock, the stepping's flow through placement with the early sign-off, and its gate check
+lp-ci: lp-lock lp-flow-ci lp-early lp-gate-check lp-gate-check-selftest
+
+lp-%: $(LP_SRC)/design.json
+	+$(LP_MAKE) $*
+
+lp-feeds-check: lp-signoff-flow
+	diff <(sed -n '/^\[power\]/,$$p' signoff/afft_feeds.toml) <(sed -n '/^\[power\]/,$$p' $(LP_HOME)/feeds.toml) > /dev/null \
+	    || { echo "lp-feeds-check: the stepping's feed points differ from ECO 3's"; exit 1; }
+	@echo "lp-feeds-check: ECO 3's feed points lie on the stepping's straps"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The sign-off power check alone on the routed layout, and its table summed by kind and register group against
+# ECO 3's of the same check (make lp-power after make lp and make eco3)
+LP_POWER_DIR := $(LP_HOME)/signoff-power
+ECO3_POWER_DIR := build/signoff/eco3_power
+
+$(ECO3_POWER_DIR)/power/instances.tsv: $(eco3_FLOW)/6_final.def $(eco3_SRC)/design.json
+	$(SIGNOFF) run signoff/afft_eco3.toml --only power --out $(ECO3_POWER_DIR) -j $(THREADS)
+
+lp-power: lp $(ECO3_POWER_DIR)/power/instances.tsv
+	$(SIGNOFF) run signoff/$(LP).toml --only power --out $(LP_POWER_DIR) -j $(THREADS)
+	python3 scripts/power_groups.py $(LP_POWER_DIR)/power/instances.tsv --before $(ECO3_POWER_DIR)/power/instances.tsv \
+	    | tee $(LP_POWER_DIR)/groups.txt
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The stepping's pin table is committed. It is written again from ECO 3's routed DEF on request only, so that
+# the stepping's flow does not wait for the late changes.
+lp-pins: $(eco3_FLOW)/6_final.def scripts/pin_places.py
+	python3 scripts/pin_places.py --def $< --source "the routed DEF of ECO 3" --out lp/afft_lp_pins.txt
+
+# ----------------------------------------------------------------------------
+# Load rates
+# ----------------------------------------------------------------------------
+
+# The cycles of the workload in which each register group takes a new value, by a probe written from a sign-off
+# power table's registers, for the breakdown's rates (make eco3-load-rates, lp-load-rates). ECO 3's run also counts
+# the cycles in which some of its load enables are true.
+ECO3_LOAD_ENABLES := u_input.copy_open u_input.s_axis_tready u_out_fmt.push u_out_fmt.load u_fft.fft_in_valid
+
+# $(call load_rates_run,SOURCES,TABLE,FOLDER,ENABLES)
+define load_rates_run
+	@rm -rf $(3) && mkdir -p $(3)
+	python3 scripts/load_rates.py $(2) --out $(3)/afft_tb_load_rates.sv $(addprefix --enable ,$(4))
+	@echo "verilator: afft_tb with the load-rate probe in $(3)"
+	@verilator --binary --timing -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module afft_tb --Mdir $(3)/obj -o afft_tb -j $(THREADS) -MAKEFLAGS "$(GATE_CHECK_OPT)" $(GATE_CHECK_SRAM) \
+	    $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json) \
+	    $(1)/tb/afft_cell_models.sv $(1)/tb/afft_tb.sv $(3)/afft_tb_load_rates.sv > $(3)/build.log 2>&1 \
+	    || { tail -20 $(3)/build.log; exit 1; }
+	timeout $(GATE_CHECK_LIMIT) $(3)/obj/afft_tb +test=workload +cases=$(1)/tests/cases $(GATE_CHECK_PERIOD) \
+	    +verilator+quiet > $(3)/workload.log 2>&1; status=$$?; grep -q '^BENCH PASS' $(3)/workload.log \
+	    || { tail -5 $(3)/workload.log; echo "load rates: the workload run did not pass (exit $$status)"; exit 1; }
+	@grep '^load rates' $(3)/workload.log | tee $(3)/rates.txt
+endef
+
+.PHONY: eco3-load-rates lp-load-rates
+eco3-load-rates: $(ECO3_POWER_DIR)/power/instances.tsv $(eco3_SRC)/design.json scripts/load_rates.py
+	$(call load_rates_run,$(eco3_SRC),$<,$(LP_HOME)/load_rates_eco3,$(ECO3_LOAD_ENABLES))
+
+lp-load-rates: $(LP_SRC)/design.json scripts/load_rates.py
+	@test -f $(LP_POWER_DIR)/power/instances.tsv || { echo "lp-load-rates: no power table; make lp-power first"; exit 1; }
+	$(call load_rates_run,$(LP_SRC),$(LP_POWER_DIR)/power/instances.tsv,$(LP_HOME)/load_rates)
+
+# ----------------------------------------------------------------------------
+# Equivalence with ECO 3
+# ----------------------------------------------------------------------------
+
+# The stepping's placed netlist against ECO 3's RTL, to see whether the equivalence checker takes the new clock
+# gates as load enables. The stepping's own proof (its netlist against its patched RTL) is the sign-off's.
+.PHONY: lp-equivalence-eco3
+lp-equivalence-eco3: $(eco3_SRC)/design.json
+	+$(LP_MAKE) lp-equivalence-eco3-step
+
+.PHONY: lp-equivalence-eco3-step
+lp-equivalence-eco3-step: $(LP_FLOW)/3_1_place_global.odb
+	$(call equivalence_step,$(eco3_RTL),$(LP_FLOW)/3_1_place_global.v,$(LP_FLOW)/reports/synth/stages,$(LP_HOME)/equivalence_eco3)
