@@ -81,17 +81,61 @@ build/configs/$(IR_REVISION)_ir_%.toml: $(IR_CONFIG) build/configs/$(IR_REVISION
 
 # The report of an earlier run is removed first, since a run that stops before emptying its folder would
 # leave it to be read as this one's
-$(IR_DIR)/pitch_%.txt: build/configs/$(IR_REVISION)_ir_%.toml $(IR_DIR)/stamps/layout.sha256
-	@mkdir -p $(@D)
-	rm -f $(IR_DIR)/run_$*/report.json
-	-$(SIGNOFF) run $< --only ir --out $(IR_DIR)/run_$* -j $(THREADS) > $(IR_DIR)/run_$*.log 2>&1
+# $(call ir_run,CONFIG,NAME,LABEL,TARGET)
+define ir_run
+	@mkdir -p $(IR_DIR)
+	rm -f $(IR_DIR)/run_$(2)/report.json
+	-$(SIGNOFF) run $(1) --only ir --out $(IR_DIR)/run_$(2) -j $(THREADS) > $(IR_DIR)/run_$(2).log 2>&1
 	python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["ir"]; \
 	    drops = {item["name"]: item["text"] for item in check["items"] if item["name"].startswith("drop/")}; \
 	    assert len(drops) == 2, drops; \
-	    print(f"pitch $* um: " + "; ".join(f"{name} {text}" for name, text in sorted(drops.items())) \
+	    print(f"$(3): " + "; ".join(f"{name} {text}" for name, text in sorted(drops.items())) \
 	          + "".join(f" [{note}]" for note in check.get("notes", [])))' \
-	    $(IR_DIR)/run_$*/report.json > $@.part
-	mv $@.part $@
+	    $(IR_DIR)/run_$(2)/report.json > $(4).part
+	mv $(4).part $(4)
+endef
+
+$(IR_DIR)/pitch_%.txt: build/configs/$(IR_REVISION)_ir_%.toml $(IR_DIR)/stamps/layout.sha256
+	$(call ir_run,$<,$*,pitch $* um,$@)
+
+# ----------------------------------------------------------------------------
+# Offsets of the parent's straps
+# ----------------------------------------------------------------------------
+
+# At the widest accepted pitch the drop depends on where the parent's straps fall on the die, so the sweep
+# also moves them across one pitch: VDD's first strap at each eighth of the pitch, VSS's half a pitch later.
+# make ir-offset-sweep IR_REVISION=afft_narrow gives each offset's drop and the worst of them.
+ir_offset_pitch_afft        := 1600
+ir_offset_pitch_afft_narrow := 940
+IR_OFFSET_PITCH ?= $(ir_offset_pitch_$(IR_REVISION))
+IR_OFFSETS      ?= 0 0.125 0.25 0.375 0.5 0.625 0.75 0.875
+
+.PHONY: ir-offset-sweep
+.NOTPARALLEL: ir-offset-sweep
+.SECONDARY: $(foreach offset,$(IR_OFFSETS),build/configs/$(IR_REVISION)_feeds_offset_$(offset).toml \
+                                            build/configs/$(IR_REVISION)_ir_offset_$(offset).toml)
+
+ir-offset-sweep: $(foreach offset,$(IR_OFFSETS),$(IR_DIR)/offset_$(offset).txt)
+	@cat $^
+	@python3 -c 'import re, sys; \
+	    drops = [(float(value), rail, name) for name in sys.argv[1:] \
+	             for rail, value in re.findall(r"drop/(\w+) ([0-9.]+) %", open(name).read())]; \
+	    assert len(drops) == 2 * (len(sys.argv) - 1), drops; \
+	    value, rail, name = max(drops); \
+	    print(f"ir-offset-sweep: worst drop at $(IR_OFFSET_PITCH) um over {len(sys.argv) - 1} offsets: {rail} {value:.3f} % ({name})")' $^
+
+build/configs/$(IR_REVISION)_feeds_offset_%.toml: $(IR_DIR)/stamps/layout.sha256 scripts/power_feeds.py
+	@mkdir -p $(@D)
+	python3 scripts/power_feeds.py --def $(IR_FLOW)/6_final.def --layer $(SUPPLY_LAYER_TOP) --pitch $(IR_OFFSET_PITCH) \
+	    --offsets $* $$(python3 -c 'print(($* + 0.5) % 1)') --out $@
+
+build/configs/$(IR_REVISION)_ir_offset_%.toml: $(IR_CONFIG) build/configs/$(IR_REVISION)_feeds_offset_%.toml
+	@mkdir -p $(@D)
+	sed 's|"$(IR_FEEDS)"|"build/configs/$(IR_REVISION)_feeds_offset_$*.toml"|' $< > $@
+	grep -q '"build/configs/$(IR_REVISION)_feeds_offset_$*.toml"' $@
+
+$(IR_DIR)/offset_%.txt: build/configs/$(IR_REVISION)_ir_offset_%.toml $(IR_DIR)/stamps/layout.sha256
+	$(call ir_run,$<,offset_$*,pitch $(IR_OFFSET_PITCH) um offset $*,$@)
 
 # ----------------------------------------------------------------------------
 # Selftest
