@@ -50,8 +50,9 @@ lp: lp-signoff-flow lp-feeds-check
 lp-lock: $(LP_SRC)/design.json
 	$(SIGNOFF) run signoff/$(LP).toml --only lock,design --out $(LP_HOME)/signoff-lock -j $(THREADS)
 
-# In CI: the lock, the stepping's flow through placement with the early sign-off, and its gate check
-lp-ci: lp-lock lp-flow-ci lp-early lp-gate-check lp-gate-check-selftest
+# In CI: the lock, the stepping's flow through placement with the early sign-off, its gate check and the input
+# slice's compare with ECO 3's
+lp-ci: lp-lock lp-flow-ci lp-early lp-gate-check lp-gate-check-selftest lp-input-compare lp-input-compare-selftest
 
 lp-%: $(LP_SRC)/design.json
 	+$(LP_MAKE) $*
@@ -75,8 +76,8 @@ $(ECO3_POWER_DIR)/power/instances.tsv: $(eco3_FLOW)/6_final.def $(eco3_SRC)/desi
 
 lp-power: lp $(ECO3_POWER_DIR)/power/instances.tsv
 	$(SIGNOFF) run signoff/$(LP).toml --only power --out $(LP_POWER_DIR) -j $(THREADS)
-	python3 scripts/power_groups.py $(LP_POWER_DIR)/power/instances.tsv --before $(ECO3_POWER_DIR)/power/instances.tsv \
-	    | tee $(LP_POWER_DIR)/groups.txt
+	python3 scripts/power_groups.py $(LP_POWER_DIR)/power/instances.tsv --netlist $(LP_FLOW)/6_final.v \
+	    --before $(ECO3_POWER_DIR)/power/instances.tsv --before-netlist $(eco3_FLOW)/6_final.v | tee $(LP_POWER_DIR)/groups.txt
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -133,3 +134,55 @@ lp-equivalence-eco3: $(eco3_SRC)/design.json
 .PHONY: lp-equivalence-eco3-step
 lp-equivalence-eco3-step: $(LP_FLOW)/3_1_place_global.odb
 	$(call equivalence_step,$(eco3_RTL),$(LP_FLOW)/3_1_place_global.v,$(LP_FLOW)/reports/synth/stages,$(LP_HOME)/equivalence_eco3)
+
+# ----------------------------------------------------------------------------
+# Input slice against ECO 3's
+# ----------------------------------------------------------------------------
+
+# The configuration copy's new load condition must give ECO 3's copy in every cycle. The locked bench's register
+# reset always falls while a set is pending, so it cannot see the reset's term; this bench runs the stepping's
+# input slice beside ECO 3's on random streams, commits and register resets, and compares every output in every
+# cycle, over four seeds. Its selftest drops the reset's term, which must fail it.
+LP_COMPARE_DIR   := $(LP_HOME)/input_compare
+LP_COMPARE_SEEDS := 1 2 3 4
+LP_COMPARE_TERM  := (config_stale | commit_seen | ~cfg_enable)
+
+.PHONY: lp-input-compare lp-input-compare-selftest
+
+# $(call input_compare_build,STEPPING_INPUT,FOLDER)
+define input_compare_build
+	@rm -rf $(2) && mkdir -p $(2)
+	sed 's/^module afft_input (/module afft_input_released (/' $(eco3_SRC)/rtl/afft_input.sv > $(2)/afft_input_released.sv
+	grep -q '^module afft_input_released (' $(2)/afft_input_released.sv
+	@echo "verilator: afft_lp_input_compare_tb in $(2)"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module afft_lp_input_compare_tb --Mdir $(2)/obj -o compare -j $(THREADS) \
+	    $(LP_SRC)/tb/afft_cell_models.sv $(LP_SRC)/rtl/afft_clock_gate.sv $(1) $(2)/afft_input_released.sv \
+	    lp/afft_lp_input_compare_tb.sv > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+$(LP_COMPARE_DIR)/obj/compare: $(LP_SRC)/design.json $(eco3_SRC)/design.json lp/afft_lp_input_compare_tb.sv
+	$(call input_compare_build,$(LP_SRC)/rtl/afft_input.sv,$(LP_COMPARE_DIR))
+
+lp-input-compare: $(LP_COMPARE_DIR)/obj/compare
+	@passed=0; \
+	 for seed in $(LP_COMPARE_SEEDS); do \
+	     timeout 300 $< +seed=$$seed > $(LP_COMPARE_DIR)/seed_$$seed.log 2>&1; \
+	     grep '^input compare' $(LP_COMPARE_DIR)/seed_$$seed.log | tail -n 1; \
+	     grep -q '^input compare PASS' $(LP_COMPARE_DIR)/seed_$$seed.log && passed=$$((passed + 1)); \
+	 done; \
+	 echo "lp-input-compare: $$passed of $(words $(LP_COMPARE_SEEDS)) seeds pass"; [ $$passed -eq $(words $(LP_COMPARE_SEEDS)) ]
+
+$(LP_COMPARE_DIR)_selftest/obj/compare: $(LP_SRC)/design.json $(eco3_SRC)/design.json lp/afft_lp_input_compare_tb.sv lp/lp.mk
+	@mkdir -p $(LP_COMPARE_DIR)_selftest
+	sed '/assign copy_load /s/copy_open & $(LP_COMPARE_TERM)/copy_open \& (config_stale | commit_seen)/' $(LP_SRC)/rtl/afft_input.sv \
+	    > $(LP_COMPARE_DIR)_selftest.sv
+	! cmp -s $(LP_SRC)/rtl/afft_input.sv $(LP_COMPARE_DIR)_selftest.sv
+	$(call input_compare_build,$(LP_COMPARE_DIR)_selftest.sv,$(LP_COMPARE_DIR)_selftest)
+
+lp-input-compare-selftest: $(LP_COMPARE_DIR)_selftest/obj/compare
+	@timeout 300 $< +seed=1 > $(LP_COMPARE_DIR)_selftest/seed_1.log 2>&1; \
+	 grep '^input compare' $(LP_COMPARE_DIR)_selftest/seed_1.log | tail -n 1; \
+	 if grep -q '^input compare FAIL' $(LP_COMPARE_DIR)_selftest/seed_1.log; \
+	 then echo "lp-input-compare-selftest: the copy without the register reset's term fails the compare"; \
+	 else echo "lp-input-compare-selftest: the copy without the register reset's term was not caught"; exit 1; fi

@@ -37,11 +37,27 @@ MACRO_CELL    = re.compile(r"^RM_")
 FILL_CELL     = re.compile(r"sg13g2_(fill|decap|antenna)")
 
 
-def clock_family(name):
+def read_gate_nets(path):
+    """The clock gates of a netlist by the net that each one drives, as the tree builder names those nets."""
+    if not path:
+        return {}
+    gate_nets = {}
+    text = open(path).read()
+    for instance, net in re.findall(r"sg13g2_s?lgcp_\w+\s+\\?(\S+)\s*\((?:[^;]*?)\.GCLK\(([^)]+)\)", text):
+        gate_nets[net.strip().strip("\\").strip("_")] = re.sub(r"\.u_gate$", "", instance)
+    if not gate_nets:
+        sys.exit(f"power_groups: {path}: no clock gate found")
+    return gate_nets
+
+
+def clock_family(name, gate_nets):
     """The clock net whose tree holds a buffer, with bank, entry and slot numbers dropped."""
     net = re.sub(r"^clkbuf_(leaf_)?", "", name)
     net = re.sub(r"^([0-9]+_)*(_?f_)?", "", net)
     if re.fullmatch(r"_*[0-9]+_*", net):
+        gate = gate_nets.get(net.strip("_"))
+        if gate:
+            return "below " + re.sub(r"\[[0-9]+\]", "[N]", gate)
         return "unnamed net " + net.strip("_")
     return re.sub(r"_[0-9]+_", "_N_", net)
 
@@ -82,7 +98,7 @@ def kind_of(row):
     return "other logic"
 
 
-def summarize(rows):
+def summarize(rows, gate_nets):
     kinds, groups, trees = {}, {}, {}
     leakage = 0.0
     patterns = [(label, re.compile(pattern)) for label, pattern in GROUPS]
@@ -92,7 +108,7 @@ def summarize(rows):
         count, power = kinds.get(kind, (0, 0.0))
         kinds[kind] = (count + 1, power + row["total"])
         if kind.startswith("clock tree"):
-            family = clock_family(row["instance"])
+            family = clock_family(row["instance"], gate_nets)
             count, power = trees.get(family, (0, 0.0))
             trees[family] = (count + 1, power + row["total"])
         if kind != "registers":
@@ -110,10 +126,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("table", help="instance table of the sign-off power check")
     parser.add_argument("--before", help="an earlier instance table to compare with")
+    parser.add_argument("--netlist", help="the layout's netlist, to name the trees below unnamed gate outputs")
+    parser.add_argument("--before-netlist", help="the earlier layout's netlist")
     arguments = parser.parse_args()
 
-    after = summarize(read_table(arguments.table))
-    before = summarize(read_table(arguments.before)) if arguments.before else None
+    after = summarize(read_table(arguments.table), read_gate_nets(arguments.netlist))
+    before = summarize(read_table(arguments.before), read_gate_nets(arguments.before_netlist)) if arguments.before else None
     kind_order = ["registers", "clock tree, leaf buffers", "clock tree, upper levels", "clock gates", "other logic",
                   "SRAMs", "fill"]
     group_order = [label for label, _ in GROUPS]
