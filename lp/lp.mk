@@ -15,6 +15,8 @@ LP_PATCHES     := $(ECO3_PATCHES) lp/afft_lp.patch
 LP_SETTINGS_MK := lp/afft_lp_settings.mk
 LP_RTL          = $(addprefix $(LP_SRC)/,$(RTL_BASE_FILES))
 
+include lp/gate_check.mk
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -52,7 +54,8 @@ lp-lock: $(LP_SRC)/design.json
 
 # In CI: the lock, the stepping's flow through placement with the early sign-off, its gate check and the input
 # slice's compare with ECO 3's
-lp-ci: lp-lock lp-flow-ci lp-early lp-gate-check lp-gate-check-selftest lp-input-compare lp-input-compare-selftest
+lp-ci: lp-lock lp-flow-ci lp-early lp-gate-check lp-gate-check-selftest lp-input-compare lp-input-compare-selftest \
+       lp-mux-check lp-mux-check-selftest
 
 lp-%: $(LP_SRC)/design.json
 	+$(LP_MAKE) $*
@@ -186,3 +189,56 @@ lp-input-compare-selftest: $(LP_COMPARE_DIR)_selftest/obj/compare
 	 if grep -q '^input compare FAIL' $(LP_COMPARE_DIR)_selftest/seed_1.log; \
 	 then echo "lp-input-compare-selftest: the copy without the register reset's term fails the compare"; \
 	 else echo "lp-input-compare-selftest: the copy without the register reset's term was not caught"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Multiplexers kept behind the gates
+# ----------------------------------------------------------------------------
+
+# Where a gated register's data input is a live bus, its load enable is kept beside the gate, so that the data
+# input holds while the gate is shut. The function does not need it, because the gate opens on the same
+# condition, so no bench sees it go: the sign-off's mutant check leaves alive the register file's read data with
+# read_ready stuck at 1 as its load condition. This check holds every such register to a load enable in the
+# synthesized netlist, and its selftest synthesizes that mutant, which must fail it.
+LP_MUX_KEPT    := u_out_fmt.buffer u_out_fmt.m_axis_tdata u_out_fmt.m_axis_tlast u_out_fmt.m_axis_tuser \
+                  u_out_fmt.head_done u_input.beat_data u_input.beat_last u_input.beat_user u_input.copy_map \
+                  u_input.copy_scale u_regs.s_axil_rdata
+LP_SURVIVOR_DIR := $(LP_HOME)/mux_check_selftest
+
+# $(call mux_check,NETLIST)
+define mux_check
+	@status=0; \
+	 for name in $(LP_MUX_KEPT); do \
+	     pattern="^ *sg13g2_[a-z0-9_]* \\\\$$(echo $$name | sed 's/\./\\./g')[[\$$]"; \
+	     flops=$$(grep -c "$$pattern" $(1)); \
+	     enabled=$$(grep "$$pattern" $(1) | grep -c '\$$_[A-Z]*DFFE_'); \
+	     echo "lp-mux-check: $$name: $$enabled of $$flops flops with a load enable"; \
+	     [ $$flops -gt 0 ] && [ $$enabled -eq $$flops ] || status=1; \
+	 done; exit $$status
+endef
+
+.PHONY: lp-mux-check lp-mux-check-selftest
+lp-mux-check: $(LP_SRC)/design.json
+	+$(LP_MAKE) lp-mux-check-step
+
+.PHONY: lp-mux-check-step
+lp-mux-check-step: $(LP_FLOW)/1_synth.v
+	$(call mux_check,$<)
+
+$(LP_SURVIVOR_DIR)/1_synth.v: $(LP_SRC)/design.json lp/lp.mk
+	@rm -rf $(LP_SURVIVOR_DIR) && mkdir -p $(LP_SURVIVOR_DIR)/rtl
+	cp $(LP_RTL) $(LP_SURVIVOR_DIR)/rtl/
+	sed -i '/always_ff @(posedge read_clock/,/^    end$$/s/end else if (read_ready) begin/end else if (1'"'"'b1) begin/' \
+	    $(LP_SURVIVOR_DIR)/rtl/afft_regs.sv
+	! cmp -s $(LP_SRC)/rtl/afft_regs.sv $(LP_SURVIVOR_DIR)/rtl/afft_regs.sv
+	$(call synthesis_step,$(addprefix $(LP_SURVIVOR_DIR)/rtl/,$(notdir $(LP_RTL))),$(FLOW_SDC),$@,$(LP_SURVIVOR_DIR)/reports,$(LP_SURVIVOR_DIR)/synth.log)
+
+lp-mux-check-selftest: $(LP_SURVIVOR_DIR)/1_synth.v
+	@if $(MAKE) --no-print-directory lp-mux-check-selftest-step > $(LP_SURVIVOR_DIR)/check.log 2>&1; \
+	 then cat $(LP_SURVIVOR_DIR)/check.log; echo "lp-mux-check-selftest: the mutant was not caught"; exit 1; fi
+	@grep 'u_regs.s_axil_rdata' $(LP_SURVIVOR_DIR)/check.log
+	@grep -q '^lp-mux-check: u_regs.s_axil_rdata: 0 of 32 flops with a load enable' $(LP_SURVIVOR_DIR)/check.log
+	@echo "lp-mux-check-selftest: the read data without their load enable fail the check"
+
+.PHONY: lp-mux-check-selftest-step
+lp-mux-check-selftest-step:
+	$(call mux_check,$(LP_SURVIVOR_DIR)/1_synth.v)
