@@ -168,6 +168,43 @@ line ""
 line [format "%-22s %10s %10s   %s" "macro read data" setup hold "worst setup end"]
 line [format "%-22s %10s %10s   %s" "all macros" $setup $hold $setup_end]
 
+# ----------------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------------
+
+# The worst setup and hold of each group of clock gates at their enable pins, with the index of a gate in its
+# group dropped
+proc worst_to {side pin} {
+    set paths [find_timing_paths -path_delay $side -to $pin -group_path_count 1]
+    if {![llength $paths]} {
+        return ""
+    }
+    get_property [lindex $paths 0] slack
+}
+
+set gate_groups [dict create]
+foreach pin [get_pins -hierarchical */GATE -filter "direction == input"] {
+    set instance [get_full_name [$pin instance]]
+    set group [regsub -all {\[[0-9]+\]} [regsub {\.u_gate$} $instance ""] {[N]}]
+    foreach side {max min} {
+        set slack [worst_to $side $pin]
+        if {$slack eq ""} {
+            error "clock_report: no timed path to $instance/GATE"
+        }
+        dict lappend gate_groups $group $side $slack
+    }
+}
+line ""
+line [format "%-58s %6s %10s %10s" "clock gates" count setup hold]
+dict for {group slacks} $gate_groups {
+    set setups {}
+    set holds {}
+    foreach {side slack} $slacks {
+        if {$side eq "max"} { lappend setups $slack } else { lappend holds $slack }
+    }
+    line [format "%-58s %6d %10.3f %10.3f" $group [llength $setups] [tcl::mathfunc::min {*}$setups] [tcl::mathfunc::min {*}$holds]]
+}
+
 close $report
 
 set in [open $output]
