@@ -65,7 +65,8 @@ xcheck-broken: $(XCHECK_DIR)/xcheck.f
 # ----------------------------------------------------------------------------
 
 CI_CHECKS := model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-check-selftest flow-ci \
-             equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest grade-ci narrow-ci
+             equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest grade-ci narrow-ci \
+             lp-ci
 CI_JOBS   ?= 3
 
 # The checks write folders of their own, so up to CI_JOBS of them run side by side to keep CI within 20 minutes
@@ -78,33 +79,54 @@ ci:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the base revision, the three late changes, the speed grade and the narrow-slot derivative to GDS, and
-# runs the sign-off command and the project's own checks on each revision, every one even after a failure; outside
-# CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars. The
-# speed grade's and the derivative's checks run in their own flow settings, with the spare sites' self-test and
-# the cost of the SoC's fill besides, and the speed grade's macro access check.
+# Rebuilds the base revision, the three late changes, the speed grade, the narrow-slot derivative and the
+# low-power stepping to GDS, then runs the sign-off command and the project's own checks on each revision, every
+# one even after a failure; outside CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release applies the release bars. The newer layouts' checks run in their own flow settings,
+# with the spare sites' self-test and the cost of the SoC's fill besides, the speed grade's macro access check
+# and the low-power stepping's clock gate check.
+#
+# Every layout and source copy is built before the first sign-off starts, and each revision's sign-off reads
+# only its own copy, so SIGNOFF_JOBS revisions can be signed off side by side, each with SIGNOFF_THREADS. The
+# layouts themselves are built with THREADS, whose pinned value makes them repeat exactly.
 SIGNOFF_REVISIONS := afft:build/flow:. afft_eco1:build/eco1/flow:build/eco1/src afft_eco2:build/eco2/flow:build/eco2/src \
                      afft_eco3:build/eco3/flow:build/eco3/src afft_150:build/afft_150/flow:build/afft_150/src \
-                     afft_narrow:build/afft_narrow/flow:build/afft_narrow/src
+                     afft_narrow:build/afft_narrow/flow:build/afft_narrow/src afft_lp:build/afft_lp/flow:build/afft_lp/src
+SIGNOFF_JOBS      ?= 1
+SIGNOFF_THREADS   ?= $(THREADS)
+SIGNOFF_NAMES     := $(foreach revision,$(SIGNOFF_REVISIONS),$(word 1,$(subst :, ,$(revision))))
+$(foreach revision,$(SIGNOFF_REVISIONS),$(eval SIGNOFF_FLOW_$(word 1,$(subst :, ,$(revision))) := $(word 2,$(subst :, ,$(revision)))))
+$(foreach revision,$(SIGNOFF_REVISIONS),$(eval SIGNOFF_SRC_$(word 1,$(subst :, ,$(revision))) := $(word 3,$(subst :, ,$(revision)))))
+
 SIGNOFF_SETTING_afft_150    = $(GRADE_VARS) FILL_REVISION=afft_150
 SIGNOFF_CHECKS_afft_150     = sram-cycle-check sram-cycle-xcheck sram-cycle-xcheck-selftest check-spares-selftest fill-cost
 SIGNOFF_SETTING_afft_narrow = $(NARROW_VARS) FILL_REVISION=afft_narrow
 SIGNOFF_CHECKS_afft_narrow  = check-spares-selftest fill-cost
+SIGNOFF_SETTING_afft_lp     = $(LP_VARS) FILL_REVISION=afft_lp
+SIGNOFF_CHECKS_afft_lp      = lp-gate-check lp-gate-check-selftest lp-input-compare lp-input-compare-selftest \
+                              lp-mux-check lp-mux-check-selftest check-spares-selftest fill-cost
 
-define signoff_revision
-	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1) -j $(THREADS) || status=1; \
-	 $(MAKE) --no-print-directory $(SIGNOFF_SETTING_$(1)) xcheck gate-check scan-sim clock-report check-floorplan \
-	     $(SIGNOFF_CHECKS_$(1)) CHECK_FLOW=$(2) \
-	     XCHECK_DESIGN=$(3)/design.json XCHECK_BENCH=$(3)/tb/afft_xcheck_tb.sv XCHECK_DIR=build/verify/$(1) \
-	     GATE_CHECK_DESIGN=$(3)/design.json GATE_CHECK_TB=$(3)/tb/afft_tb.sv \
-	     GATE_CHECK_DIR=build/verify/$(1)/gate_check || status=1; \
-	 echo "signoff: $(1) done, status so far $$status";
-endef
 
-signoff: signoff-flow eco-flow grade narrow
+# One revision's sign-off and own checks; its status goes to a file, which the whole sign-off reads
+signoff-revision-%:
+	@mkdir -p build/signoff; rm -f build/signoff/status_$*.txt; status=0; \
+	 $(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$* -j $(SIGNOFF_THREADS) || status=1; \
+	 $(MAKE) --no-print-directory $(SIGNOFF_SETTING_$*) xcheck gate-check scan-sim clock-report check-floorplan \
+	     $(SIGNOFF_CHECKS_$*) CHECK_FLOW=$(SIGNOFF_FLOW_$*) \
+	     XCHECK_DESIGN=$(SIGNOFF_SRC_$*)/design.json XCHECK_BENCH=$(SIGNOFF_SRC_$*)/tb/afft_xcheck_tb.sv \
+	     XCHECK_DIR=build/verify/$* GATE_CHECK_DESIGN=$(SIGNOFF_SRC_$*)/design.json \
+	     GATE_CHECK_TB=$(SIGNOFF_SRC_$*)/tb/afft_tb.sv GATE_CHECK_DIR=build/verify/$*/gate_check || status=1; \
+	 echo "signoff: $* done, status $$status"; echo $$status > build/signoff/status_$*.txt
+
+signoff: signoff-flow eco-flow grade narrow lp
+	@rm -f $(foreach name,$(SIGNOFF_NAMES),build/signoff/status_$(name).txt)
+	-+$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-revision-,$(SIGNOFF_NAMES))
 	@status=0; \
-	 $(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_revision,$(word 1,$(subst :, ,$(revision))),$(word 2,$(subst :, ,$(revision))),$(word 3,$(subst :, ,$(revision))))) \
-	 exit $$status
+	 for name in $(SIGNOFF_NAMES); do \
+	     result=$$(cat build/signoff/status_$$name.txt 2> /dev/null || echo "no status"); \
+	     echo "signoff: $$name: $$([ "$$result" = 0 ] && echo passed || echo "failed ($$result)")"; \
+	     [ "$$result" = 0 ] || status=1; \
+	 done; exit $$status
 
 # ----------------------------------------------------------------------------
 # The kit's extra DRC rules
@@ -112,7 +134,7 @@ signoff: signoff-flow eco-flow grade narrow
 
 # Routine runs leave the extra rules out; this run takes them, on the same routed GDS, with time-outs
 # long enough for the single-core groups on this die. EXTRA_DRC_REVISION names the revision's configuration
-# (afft, afft_eco2, afft_eco3, afft_150, afft_narrow); each revision has its own configuration copy and out folder.
+# (afft, afft_eco2, afft_eco3, afft_150, afft_narrow, afft_lp); each revision has its own configuration copy and out folder.
 EXTRA_DRC_REVISION ?= afft
 EXTRA_DRC_CONFIG   := build/configs/$(EXTRA_DRC_REVISION)_extra_drc.toml
 EXTRA_DRC_PATIENCE ?= 12
@@ -122,6 +144,7 @@ EXTRA_DRC_LAYOUT_afft_eco2 := eco2
 EXTRA_DRC_LAYOUT_afft_eco3 := eco3
 EXTRA_DRC_LAYOUT_afft_150  := grade
 EXTRA_DRC_LAYOUT_afft_narrow := narrow
+EXTRA_DRC_LAYOUT_afft_lp     := lp
 
 .PHONY: drc-extra
 drc-extra: $(EXTRA_DRC_LAYOUT_$(EXTRA_DRC_REVISION))
