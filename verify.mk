@@ -107,11 +107,12 @@ SIGNOFF_CHECKS_afft_lp      = lp-gate-check lp-gate-check-selftest lp-input-comp
                               lp-mux-check lp-mux-check-selftest check-spares-selftest fill-cost
 
 
-# One revision's sign-off and own checks; its status goes to a file, which the whole sign-off reads
+# One revision's sign-off and own checks, which run one at a time; its status goes to a file, which the whole
+# sign-off reads
 signoff-revision-%:
 	@mkdir -p build/signoff; rm -f build/signoff/status_$*.txt; status=0; \
 	 $(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$* -j $(SIGNOFF_THREADS) || status=1; \
-	 $(MAKE) --no-print-directory $(SIGNOFF_SETTING_$*) xcheck gate-check scan-sim clock-report check-floorplan \
+	 $(MAKE) --no-print-directory -j 1 $(SIGNOFF_SETTING_$*) xcheck gate-check scan-sim clock-report check-floorplan \
 	     $(SIGNOFF_CHECKS_$*) CHECK_FLOW=$(SIGNOFF_FLOW_$*) \
 	     XCHECK_DESIGN=$(SIGNOFF_SRC_$*)/design.json XCHECK_BENCH=$(SIGNOFF_SRC_$*)/tb/afft_xcheck_tb.sv \
 	     XCHECK_DIR=build/verify/$* GATE_CHECK_DESIGN=$(SIGNOFF_SRC_$*)/design.json \

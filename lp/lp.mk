@@ -60,6 +60,9 @@ lp-ci: lp-lock lp-flow-ci lp-early lp-gate-check lp-gate-check-selftest lp-input
 lp-%: $(LP_SRC)/design.json
 	+$(LP_MAKE) $*
 
+# Under make -j the steps that build in the stepping's flow folder wait for its flow
+lp-early lp-mux-check: lp-flow-ci
+
 lp-feeds-check: lp-signoff-flow
 	diff <(sed -n '/^\[power\]/,$$p' signoff/afft_feeds.toml) <(sed -n '/^\[power\]/,$$p' $(LP_HOME)/feeds.toml) > /dev/null \
 	    || { echo "lp-feeds-check: the stepping's feed points differ from ECO 3's"; exit 1; }
