@@ -537,8 +537,13 @@ Pitch um  Feed points    VDD drop %     VSS drop %
 
 At 940 um one strap of each rail crosses the block, VDD at 235 um and VSS at 705 um, and the drop stays far inside
 the 3% per rail. The denser band draws more current along each rail, so at 800 um the drop is higher than the
-released revisions' (0.325% and 0.308% against 0.258% and 0.290%), although it is lower at 100 um. The figures hold
-for the positions given, and other offsets at 940 um were not run.
+released revisions' (0.325% and 0.308% against 0.258% and 0.290%), although it is lower at 100 um.
+
+At 940 um the drop depends on where the SoC's straps fall. ``make ir-offset-sweep IR_REVISION=afft_narrow`` moved
+VDD's strap across one pitch in eighths, with VSS's half a pitch later (run 28). The drop of either rail stayed
+between 0.174% and 0.474%, and the worst case is 0.474% on VSS, with its strap 122.5 um from the north edge and the
+worst point in the south column gap. That is the figure to use for the accepted pitch of 940 um. Offsets between the
+eighths were not run.
 
 10.4 Spare Sites
 ----------------
