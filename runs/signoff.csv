@@ -70,6 +70,20 @@ afft_eco3,setup_slack_ns,1.09351
 afft_eco3,synth_cells,40314
 afft_eco3,timed_endpoints,41094
 afft_eco3,wire_length_um,3.59373e+06
+afft_lp,bench_cell_cycles,96
+afft_lp,cell_area_um2,975590
+afft_lp,core_area_um2,4.28063e+06
+afft_lp,die_area_um2,4.49318e+06
+afft_lp,excepted_endpoints,2572
+afft_lp,exceptions,8
+afft_lp,hold_slack_ns,0.077317
+afft_lp,max_delays_ns,24.999
+afft_lp,period_ns,8.333
+afft_lp,power_mw,37.5123
+afft_lp,setup_slack_ns,0.911315
+afft_lp,synth_cells,40095
+afft_lp,timed_endpoints,41210
+afft_lp,wire_length_um,3.66748e+06
 afft_narrow,bench_cell_cycles,96
 afft_narrow,cell_area_um2,975688
 afft_narrow,core_area_um2,3.22402e+06
