@@ -8,8 +8,7 @@ LP_SRC       ?= build/afft_lp/src
 LP_CHECK_DIR ?= build/afft_lp/gate_check
 
 LP_CHECK_FILE  := lp/afft_lp_gate_check.sv
-LP_CHECK_FILES  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP_SRC)/design.json)
-LP_CHECK_RTL    = $(addprefix $(LP_SRC)/rtl/,$(notdir $(LP_CHECK_FILES)))
+LP_CHECK_RTL    = $(addprefix $(LP_SRC)/,$(RTL_BASE_FILES))
 LP_CHECK_BENCH  = $(addprefix $(LP_SRC)/tb/,afft_cell_models.sv afft_tb.sv afft_tb_gate_check.sv) $(LP_CHECK_FILE)
 LP_CHECK_LIMIT := 120
 
@@ -69,7 +68,7 @@ lp-gate-check: $(LP_CHECK_DIR)/obj/afft_tb
 LP_MUTANT_DIR   = $(LP_CHECK_DIR)/mutant
 LP_MUTANT_FILE := afft_corner_turn.sv
 LP_MUTANT_GATE := u_transport_clock_gate
-LP_MUTANT_RTL   = $(addprefix $(LP_MUTANT_DIR)/rtl/,$(notdir $(LP_CHECK_FILES)))
+LP_MUTANT_RTL   = $(addprefix $(LP_MUTANT_DIR)/,$(RTL_BASE_FILES))
 LP_MUTANT_TEXT := lp gate check: u_corner_turn.u_transport_clock_gate passed a clock edge while
 
 $(LP_MUTANT_DIR)/obj/afft_tb: $(LP_SRC)/design.json $(LP_CHECK_RTL) $(LP_CHECK_BENCH) lp/gate_check.mk
