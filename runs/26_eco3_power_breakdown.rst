@@ -2,9 +2,9 @@
 .. 26_eco3_power_breakdown.rst    Where ECO 3's power goes
 .. ----------------------------------------------------------------------------
 
-====================================================
+======================================================
 Run 26: Power of ECO 3 by Cell Kind and Register Group
-====================================================
+======================================================
 
 1. Method
 =========
