@@ -12,7 +12,8 @@ Delaine-AFFT Design Review
 The plan of the block was reviewed by reading, against the customer's requirements, before the RTL was written. A
 second reading added the cases R11 to R14, working the second late change through the plan added R15 and R16, the
 third late change added R17 to R19, the review of the 150 MHz speed grade's budgets added G1 to G4, and that of
-the narrow-slot derivative's budgets added N1 to N4. Each finding that held is listed in the following table with the
+the narrow-slot derivative's budgets added N1 to N4, the release of the derivative added N5, and that of the
+low-power stepping's budgets added P1 to P5. Each finding that held is listed in the following table with the
 fix taken into the datasheet and the testbench run or flow run that covers it. A run name is a testbench run of
 ``tb/afft_tb.sv`` (``+test=NAME``) unless a flow or sign-off step is named.
 
@@ -141,6 +142,38 @@ N4    medium   The speed grade's spare grid of 430 x 330 um   A grid for the ban
                macro rows of a 945 um die: 15 sites, 0.6% of  the cells and the farthest cell about 244 um cell within 300 um, spare flops on
                the cells, and a band cell 317 um from the     away (datasheet 18.5).                       chains and leaves
                nearest site.
+N5    medium   The derivative's design description pointed    Every revision's sign-off reads a source     Run 31, which signs off the
+               into ECO 3's source copy, which a document     copy of its own, which a rebuild replaces    revisions side by side, and make
+               change rebuilds, so a rebuild beside a         only when its content changes. The 940 um    ir-offset-sweep on the derivative
+               sign-off of the derivative broke its bench and pitch is measured at eight offsets           (run 28)
+               coverage checks (run 21). Its IR drop at 940   (integration notes 10.3).
+               um was measured at one offset of the SoC's
+               straps.
+P1    high     The plan removed the feedback multiplexer of   A load enable is removed only where the data Power by register group of each
+               every newly gated register. The beat buffer    input holds while the gate is shut. The beat attempt (run 27), and make
+               takes the FFT's output data, which change in   buffer, output and input beat registers,     lp-mux-check on the netlist
+               nearly every engine cycle, so 512 data inputs  configuration copy and read data keep theirs
+               would toggle behind shut gates at 1.1 to 2.1   (datasheet 19.3).
+               uW each, as the working store's entries show
+               (2.5 uW a register).
+P2    medium   The configuration copy was priced as loading   The copy loads only when the committed set   r2_commit and reset_axil, make
+               once a frame, but its load condition is true   has changed, from a flag set by a commit and lp-input-compare against ECO 3's
+               in every cycle in which a frame may start and  by a disabled block after the register       input slice, the copy's gate in make
+               no copy is pending, 21,513 of the workload's   reset, cleared by the copy (datasheet 19.4). lp-gate-check, power by group
+               54,134 cycles.
+P3    low      The enables of the output register, the input  No gate takes a port: those gates open on    Gate enable slack in the clock
+               beat register and the register file need       the buffer holding a beat, s_axis_tready and report and the sign-off's slack and
+               m_axis_tready, s_axis_tvalid and the AXI4-Lite the registered handshakes, with their load   port checks at every corner in both
+               address, strobes and write data in the same    enables kept (datasheet 19.5).               modes
+               cycle.
+P4    low      The plan counted on operand isolation in the   No operand isolation. The corrector's six    Power of the phase corrector group
+               phase corrector, whose inputs hold between     pipeline stages are gated on their input     (run 27)
+               beats, so it stops nothing.                    valids (datasheet 19.2).
+P5    low      The engine clock runs in every cycle of the    The engine gate takes the busy state,        Power by group (run 27), and the
+               workload, also while the first gate is written prepared from the former's output-valid      engine gate in make lp-gate-check
+               and in the tail, with 1,258 registers outside  register (datasheet 19.2).
+               the working store and the store's gates
+               clocking data that hold.
 ===== ======== ============================================== ============================================ ====================================
 
 2. Results

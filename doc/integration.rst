@@ -572,3 +572,95 @@ Row   y          Sites  Chain   x of the sites
 kit's fill shapes at their least spacing, taken as grounded wires. Wire capacitance rose by 13.5%. The worst setup
 slack at slow fell from +1.251 to +1.100 ns and the worst hold slack at fast from +0.056 to +0.047 ns, and every port
 group kept a positive slack, as the table of Section 10.1 gives. The derivative's margin therefore covers the fill.
+
+11. Low-Power Stepping afft_lp
+==============================
+
+The low-power stepping ``afft_lp`` is ECO 3's function with clock gates added, laid out from synthesis in the
+released slot (datasheet, Section 19). ``ID`` reads 0x4146_0102, and the ports, registers, clocks, resets, test
+ports, outline, pins, macro places and supply pins behave and read as on ECO 3, so it replaces ECO 3 with no change
+at the SoC. ``make handoff`` compares its abstract with ECO 3's and the base's: the outline of 3624.00 x 1239.84 um,
+the 402 pins and their 685 shapes agree.
+
+11.1 Power and Supply
+---------------------
+
+Power in the typical workload is 37.51 mW, against 56.31 mW for ECO 3, with ECO 3's feed points of Section 4, which
+lie on the stepping's own TopMetal1 straps (``make lp-feeds-check``). The static drop at those points is 0.084% on
+VDD and 0.080% on VSS. The stepping draws a third less current than ECO 3 through the same grid, so its drop at the
+sparser SoC strap pitches of Section 4 is expected to stay below ECO 3's. The sweep was not run on the stepping.
+The clock gates shut most of the block's registers in most cycles, so the block's current follows the data: it
+rises while a frame's cells are computed and falls between frames, and the SoC's supply must take those steps.
+
+11.2 Ports and Views
+--------------------
+
+``make handoff`` writes the stepping's views under ``build/handoff/afft_lp`` from the released constraints. The time
+that the SoC can take outside the block on each port group in functional mode is given in the following table in ns,
+with the setup slack at the slow corner and the hold slack at the fast one.
+
+=================== ========= ======== ============ ========== ============ ==============
+Group               Direction Budget   Setup slack  Outside    Hold slack   Setup change
+                                                                            with fill
+=================== ========= ======== ============ ========== ============ ==============
+``s_axis_*``        input     3.300    3.304        6.604      0.092        -0.172
+``s_axis_tready``   output    3.300    2.068        5.368      0.880        -0.291
+``m_axis_tready``   input     3.800    1.269        5.069      0.128        -0.261
+``m_axis_*``        output    3.800    2.964        6.764      0.232        -0.182
+``s_axil_*``        input     8.300    3.644        11.944     0.105        -0.229
+``s_axil_*``, irq   output    8.300    7.125        15.425     0.155        -0.022
+``scan_in``         input     3.300    3.322        6.622      0.093        --
+``scan_out``        output    3.300    2.926        6.226      0.199        --
+=================== ========= ======== ============ ========== ============ ==============
+
+The mean clock arrivals at the registers, which the hand-off constraints state, are 2.2575 ns (``clk``) and 2.2400 ns
+(``axil_clk``) at slow, 1.4743 and 1.4136 ns at typ, and 1.0333 and 0.9712 ns at fast. The worst slack of each mode
+and corner at hand-off equals sign-off's within 1 ps, and is given in the following table in ns.
+
+===== ====== ========= =========
+Mode  Corner Setup     Hold
+===== ====== ========= =========
+func  slow   0.911     0.227
+func  typ    2.448     0.138
+func  fast   3.111     0.077
+shift slow   2.094     0.227
+shift typ    4.421     0.138
+shift fast   5.694     0.077
+===== ====== ========= =========
+
+A timer given only a copy of the stepping's hand-off folder, as in Section 7.6, gives every figure within 4.7 ps of
+the copy's timing summaries at typ and 1.5 ps at fast, but at slow the ``s_axis_*`` input hold slack reads 0.3915
+ns against the summaries' 0.386 ns, 5.5 ps apart, beyond the limit of 5 ps, so ``make handoff`` fails on it. The
+path is the beat register's data bit through its kept load-enable multiplexer (an ``sg13g2_a22oi_1``): at the
+multiplexer's output the timer on the netlist carries a slew of 0.120 ns and the router's timer on the routed
+database 0.104 ns, for the same load and delay, and the inverter after it then takes 4.2 ps longer. The two timers
+merge the slews of a multi-input cell's arcs differently on the early path, which is also the likely cause of the
+released revisions' gap of up to 3.4 ps. Both figures are met with more than 0.38 ns to spare.
+
+11.3 Spare Sites
+----------------
+
+The stepping places 27 spare sites on the speed grade's grid of 430 um by 330 um centred on the core (datasheet,
+Section 17.4), with 20 cells each, among them a scan flop clocked from the nearest ``clk`` leaf as deep in the tree
+as its own, with its data input tied low. The sites are given in the following table by their names in the layout
+(``spare_band_C_R_*``), with their centres in um. Every standard cell lies within 287.7 um of a site, and the 540
+spare cells are 1.05% of the cells.
+
+========== ========== ========== ======= ===============================================================
+Row        y          Sites      Chain   x of the sites
+========== ========== ========== ======= ===============================================================
+0          about 295  9          5       100, 530, 960, 1391, 1820, 2251, 2684, 3111, 3540
+1          about 624  9          3       101, 532, 961, 1391, 1822, 2251, 2677, 3111, 3540
+2          about 953  9          1       101, 530, 961, 1391, 1819, 2250, 2681, 3111, 3541
+========== ========== ========== ======= ===============================================================
+
+``make lp-check-floorplan`` lists each site's cells, chain and clock leaf, and fails if a cell lies farther than 300
+um from every site or a spare flop is off its chain or off the nearest leaf as deep in the tree as its own.
+
+11.4 Metal Fill
+---------------
+
+``make fill-cost FILL_REVISION=afft_lp`` (run 29) filled a copy of the stepping's routed layout with the kit's fill
+shapes at their least spacing, taken as grounded wires. Wire capacitance rose by 17.4%. The worst setup slack at
+slow fell from +0.911 to +0.751 ns and the worst hold slack at fast from +0.077 to +0.071 ns, and every port group
+kept a positive slack, as the table of Section 11.2 gives. The stepping's margin therefore covers the fill.

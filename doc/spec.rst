@@ -649,3 +649,150 @@ between the macros. That gives 24 sites of the 20 cells of Section 17.4, 480 cel
 every standard cell lies within 246.1 um of a site. Each site's flop is clocked from the nearest ``clk`` leaf as
 deep in the tree as its own, has its data input tied low and its reset high, and is stitched into a ``clk`` scan
 chain.
+
+19. Low-Power Stepping afft_lp
+==============================
+
+The low-power stepping ``afft_lp`` is a fourth layout of the stepping's function (the base RTL with the three late
+changes, ``ID`` 0x4146_0102) at 120 MHz, with a power patch applied after ECO 3's. It drops into the released slot
+with the released outline, pins and pin order, macro places and orientations, supply grid, layers, clocks,
+constraints, port budgets and corners. The patch adds clock gates and changes the configuration copy's load
+condition, and nothing else, so the interfaces, registers, orders and cell time of Sections 2 to 14 are unchanged:
+the stepping's bench passes unchanged, the FFT loop stays at 8 cycles and a cell at 96.
+
+19.1 Target and Breakdown
+-------------------------
+
+The target is at most 45.0 mW in the sign-off power check, at the typical corner on the bench's sustained workload
+(four range gates, about 54,000 cycles from the first input beat), against 56.3 mW for ECO 3. The check takes its
+activity from a run without cell delays, so glitch power is not counted. The power by cell kind before and after
+the patch (runs 26 and 27) is given in the following table.
+
+========================== ======== ======== ========
+Kind                       ECO 3    afft_lp  Change
+========================== ======== ======== ========
+Registers                  32.20    19.38    -12.82
+Clock tree, leaf buffers   7.67     4.08     -3.59
+Clock tree, upper levels   5.41     3.02     -2.39
+Clock gates                0.18     0.23     +0.05
+Other logic                9.02     8.97     -0.05
+SRAMs                      1.83     1.83     0.00
+Total, mW                  56.31    37.51    -18.80
+========================== ======== ======== ========
+
+In ECO 3 a register whose clock runs but whose data hold costs about 4 to 5 uW, almost all of it at its clock pin,
+and one behind a shut gate about 0.2 uW. The groups that are clocked in every cycle and load rarely are gated in
+the stepping, each by a gate at the root of its own tree, so that a shut group's leaf buffers stop as well.
+
+19.2 Clock Gates
+----------------
+
+Every new gate is an ``afft_clock_gate`` with ``scan_en`` on its test enable, so every register stays a scan flop
+on its chain and every gate is open in shift. The gates are given in the following table with the workload's open
+rate, measured by the gate check (``make lp-gate-check``) as the share of the gate's own clock cycles in which it
+passes an edge.
+
+================================================== ============================= ============================================ =========
+Gate                                               Group and registers            Enable, from flops                           Open
+================================================== ============================= ============================================ =========
+``u_out_fmt.g_slot[0..3].u_slot_clock_gate``       beat buffer slot, 138 each    a beat is written into the slot              3.77%
+``u_out_fmt.u_output_clock_gate``                  output register, 138          the buffer holds a beat                      15.10%
+``u_input.u_beat_clock_gate``                      input beat register, 130      ``s_axis_tready``                            32.10%
+``u_input.u_copy_clock_gate``                      configuration copy, 400       copy open and the committed set changed      0.23%
+``u_regs.u_write_clock_gate`` (``axil_clk``)       register file, 802            registered write handshake                   0.08%
+``u_regs.u_read_clock_gate`` (``axil_clk``)        read data, 32                 registered read handshake                    0.80%
+``u_corner_turn.g_capture[0..7]``                  capture strip of a macro, 64  the access a cycle ahead read its half       1.89%
+``u_corner_turn.u_select_clock_gate``              half select, 256              a capture is valid                           3.77%
+``u_corner_turn.u_transport_clock_gate``           transport, 256                a half select is valid                       3.77%
+``u_phase_corr.g_stage[0..5].u_stage_clock_gate``  pipeline stage, 44 to 208     the stage's input valid                      30.20%
+``u_fft.u_engine_gate`` (released gate)            engine, 1,258 and store gates a beat at the former's output, or busy       90.62%
+================================================== ============================= ============================================ =========
+
+The engine gate is the released gate on ``engine_run`` with the busy state added to its enable, so the working
+store's 64 entry gates hang below a gate that now shuts while no cell is computed. It opens at the edge that takes a
+cell's first beat, prepared by the former's output-valid register, and stays open through the last write-back and
+the 16 output beats. The corner turn's ``u_read_clock_gate`` stays on ``engine_run`` and now clocks only the read
+control. The capture's enable is set at the access edge, a full cycle ahead of the edge that takes the word, and a
+capture while the engine is frozen waits for the first running edge as before.
+
+In a simulation whose reset is low from time zero there is no falling reset edge, and the simulator applies the
+reset at clock edges only. The gates of registers with a reset value therefore also open while their reset is
+asserted (the input beat, configuration copy, register write and read data gates). In silicon the term has no
+effect.
+
+19.3 Data Inputs Behind a Shut Gate
+-----------------------------------
+
+A gated register whose data input keeps changing still costs 1.1 to 2.1 uW, so a register's load enable is removed
+only where its data input holds while its gate is shut. The beat buffer takes the FFT's output data, which change
+in nearly every engine cycle, and the output register, input beat register, configuration copy and read data take
+buses that also change while they hold, so these keep their load enables beside their gates (``make lp-mux-check``
+holds them in the netlist). The corner turn's capture takes the macro's outputs, which change only on a read of
+that macro, the half select and transport take the stage before them, and the phase corrector's stages take the
+stage before them, so those registers have no load enable, as in ECO 3.
+
+19.4 Configuration Copy
+-----------------------
+
+In ECO 3 the input's copy of the committed configuration loads in every cycle in which a frame may start and no copy
+is pending, 21,513 of the workload's 54,134 cycles, although the committed set changes only on a commit and on the
+register reset. The stepping loads the copy only in such a cycle when the set has changed since the last one. A flag
+``config_stale`` is set in any cycle that sees a commit (``cfg_generation`` toggles) or a disabled block
+(``cfg_enable`` is low, as it is from the register reset until software enables the block), and is cleared by
+every cycle in which the copy is open. The copy then equals ECO 3's in every cycle. While the block is disabled the
+copy loads as in ECO 3.
+
+19.5 Enables and Ports
+----------------------
+
+No gate's enable comes from a port. The output register's exact load needs ``m_axis_tready`` in the same cycle, and
+the register file's the AXI4-Lite address, strobes and write data, so their gates take register-based enables that
+open more often (the buffer holds a beat, the registered write and read handshakes), and their load enables stay.
+The input beat register's load is already the ``s_axis_tready`` flop. A gate's enable must arrive before the gate's
+own clock, which leads its registers' by the tree below it. At the slow corner the worst enable has 3.409 ns of
+setup (the configuration copy's, from ``axil_clk`` flops) and the worst 0.951 ns of hold (run 27).
+
+19.6 Layout and Spares
+----------------------
+
+The stepping is laid out by the base's flow with the released settings, the pin table written from ECO 3's routed
+DEF and the speed grade's spare grid of Section 17.4, 27 sites across the band, every standard cell within 300 um
+of a site. No cell was sized down for power: the goal was met with 7.5 mW to spare, and the setup slack of 0.911 ns
+keeps the margin for the SoC's fill.
+
+19.7 Own Checks
+---------------
+
+The stepping is judged by the stepping's testbench unchanged. The bench shows that every new clock gate opens when its
+group must load, since the function stays bit-exact, but it cannot show that a gate shuts. Three own checks of the
+stepping cover what it cannot see, and run in ``make ci`` and ``make signoff``.
+
+``make lp-gate-check`` builds the bench with ``lp/afft_lp_gate_check.sv`` bound in beside the former's check, from the
+stepping's patched copy. A probe on every ``sg13g2_slgcp_1`` finds the 26 new gates by instance path, samples each
+enable at the falling edge of the gate's clock and watches its output. The check fails a run when a gate passes an
+edge in a cycle in which the table of Section 19.2 says its group holds, when a gate stays shut while its group loads,
+when a gate of the table is missing or a gate cell is unknown, and when the configuration copy loads more than once
+for a commit. The hold conditions use ECO 3's signal names, except for the copy's flag, which exists only in the
+stepping. The check prints each group's open rate at the end of a run, and Section 19.2 quotes the workload's. All
+twelve runs pass with no fault. ``make lp-gate-check-selftest`` ties the transport gate's enable high in a copy of the
+RTL. The smoke run then passes with the check reporting only, so the bench alone does not see it, and fails on the
+check's own message with the check on.
+
+``make lp-input-compare`` runs the stepping's input slice beside ECO 3's on a random stream with legal framing and
+rare wrong first beats, random commits, register resets that clear the enable and the generation, and a former that
+takes each copy after a random delay, and compares every output in every cycle, for 400,000 cycles and four seeds. It
+covers the configuration copy's new load condition, whose register reset term the bench cannot see: the bench's
+register reset always falls while a set is pending, so a copy without that term passes all twelve runs. ``make
+lp-input-compare-selftest`` drops the term, which fails the compare.
+
+The sign-off command's mutant check on the stepping leaves two mutants alive in its draw. One is the former's mutant
+that the released revisions' gate check catches (testbench notes, Section 6). The other is the register file's read
+data with ``read_ready`` stuck at 1 as their load condition. Their gate opens only on ``read_ready``, so the mutant
+keeps the function and no bench can kill it, and the equivalence checker cannot prove it equal either, because it does
+not take a gated clock as a load enable. Its cost is power: without the load enable the read value toggles the flops'
+data inputs behind the shut gate. ``make lp-mux-check`` therefore holds every register whose load enable is kept
+beside its gate (Section 19.3) to a load enable in the synthesized netlist, and ``make lp-mux-check-selftest``
+synthesizes the mutant, whose 32 read data flops fail it.
+
+The gate check runs on the RTL in two states, so an unknown enable is left to the four-state reset check, and it
+checks the gates' names and enables, not which registers stand behind each gate.
