@@ -21,7 +21,9 @@ model:
 
 # A broken schedule must fail the check
 model-selftest:
+	@mkdir -p $(VERIFY_DIR)
 	! python3 model/schedule_check.py --loop 9 > $(VERIFY_DIR)/schedule_broken.log 2>&1
+	grep -q '^schedule check: FAIL ([0-9]* violations)' $(VERIFY_DIR)/schedule_broken.log
 	@echo "model-selftest: a 9-cycle loop fails the schedule check"
 
 # ----------------------------------------------------------------------------
