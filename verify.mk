@@ -57,6 +57,7 @@ xcheck: $(XCHECK_DIR)/xcheck.f
 # Without a reset the flops stay unknown, and the check must say so
 xcheck-selftest: $(XCHECK_DIR)/xcheck.f
 	! $(MAKE) --no-print-directory xcheck-broken
+	grep -q 'XCHECK FAIL: [0-9]* checks saw an unknown control output' $(XCHECK_DIR)/xcheck_broken.log
 	@echo "xcheck-selftest: a design left without reset fails the check"
 
 xcheck-broken: $(XCHECK_DIR)/xcheck.f
