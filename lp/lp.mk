@@ -29,7 +29,10 @@ $(LP_HOME)/stamps/src.sha256: FORCE $(ECO_SOURCE_FILES) $(LP_PATCHES)
 $(LP_SRC)/design.json: $(LP_HOME)/stamps/src.sha256
 	$(call patched_copy,$(LP_SRC),$(LP_PATCHES),$(LP_HOME)/gen_cases.log)
 
-$(LP_RTL) $(LP_SRC)/tb/afft_cell_models.sv $(LP_SRC)/tb/afft_tb.sv $(LP_SRC)/tb/afft_xcheck_tb.sv: $(LP_SRC)/design.json ;
+# Every file of the copy that a rule reads comes with it, so that under make -j no rule looks for one before the
+# copy is written
+$(LP_RTL) $(LP_SRC)/tb/afft_cell_models.sv $(LP_SRC)/tb/afft_tb.sv $(LP_SRC)/tb/afft_tb_gate_check.sv \
+    $(LP_SRC)/tb/afft_xcheck_tb.sv: $(LP_SRC)/design.json ;
 
 # ----------------------------------------------------------------------------
 # Layout flow
