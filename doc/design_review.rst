@@ -182,8 +182,9 @@ P5    low      The engine clock runs in every cycle of the    The engine gate ta
 Every test and run named in the table exists and passes, R1 to R14 at commit ``8fc691c`` (run 05), all to R16 again
 at commit ``2162107`` (run 10, R15 and R16 on the changed revision), all to R19 again at commit ``c2da6ab`` (run 15,
 R15 and R16 on the changed revision, R17 to R19 on ECO 3), G1 to G4 on the speed grade at commit ``7b0d967``
-(runs 16 to 18), and N1 to N4 on the narrow-slot derivative at commit ``db33ac7`` (runs 21 to 23), as the following
-table gives. Run numbers refer to the records of the run table.
+(runs 16 to 18), N1 to N4 on the narrow-slot derivative at commit ``db33ac7`` (runs 21 to 23), N5 at commit
+``40bd015`` (runs 28 and 31), and P1 to P5 on the low-power stepping at commit ``797d0e8`` (run 27) and again at commit
+``40bd015`` (run 31), as the following table gives. Run numbers refer to the records of the run table.
 
 ====== ===========================================================================================
 ID     Result
@@ -224,6 +225,23 @@ N3     The IR sweep from 100 to 940 um stays at or below 0.383% per rail, the si
 N4     The floorplan check names 24 sites with 480 cells (0.93%), the farthest cell 246.1 um from a site, every
        spare flop on a ``clk`` chain and leaf, and its selftest rejects a missing site and a flop off its leaf or
        chain.
+N5     Run 31 signed off two revisions side by side, each from its own source copy, and every check of all seven
+       passed; the derivative's drop at a 940 um pitch over eight offsets of the SoC's straps is at most 0.474%
+       (VSS, offset 0.375 of the pitch, run 28).
+P1     ``make lp-mux-check`` finds a load enable on every flop of the eleven register groups that keep one (1,243
+       flops), and its selftest fails on the register file's read data without theirs. The beat buffer's group fell
+       from 2.308 to 0.195 mW with its multiplexers kept (run 27).
+P2     ``r2_commit`` and ``reset_axil`` pass; ``make lp-input-compare`` passes four of four seeds against ECO 3's
+       input slice and fails without the register reset's term; the copy's gate is open in 123 of 54,260 cycles
+       of the workload, at most one load a commit, and the copy's power fell by 2.07 mW (run 27).
+P3     No new gate takes a port. The worst enable setup is +3.409 ns at slow (the configuration copy's gate) and
+       the worst enable hold +0.951 ns at slow and +0.361 ns at fast, and the slack and port checks pass at every
+       corner in both modes (runs 27 and 31).
+P4     The phase corrector's six stage gates are open in 30.20% of the workload's cycles, and its group fell by
+       1.18 mW with no operand isolation (run 27).
+P5     The engine gate is open in 90.62% of the workload's cycles and takes 0.96 mW off the engine's registers
+       and the tree below it (run 27); ``make lp-gate-check`` holds it shut in every cycle with neither a
+       beat at the former's output nor the busy state, on 12 of 12 runs.
 ====== ===========================================================================================
 
 3. Cases That Held

@@ -41,6 +41,12 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 23   derivative fill    ``db33ac7`` propagated       +1.100   0.000   +0.047   --       --    51,532        975,688
 24   extra DRC, deriv.  ``db33ac7`` --               --       --      --       --       0     51,532        975,688
 25   make signoff, all  ``b8c8478`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
+26   ECO 3 power        ``be803a0`` propagated       --       --      --       --       --    50,086        962,991
+27   lp layout, PASS    ``797d0e8`` propagated       +0.911   0.000   +0.077   0        0     51,541        975,590
+28   derivative IR offs ``db3f6df`` --               --       --      --       --       --    --            --
+29   lp fill, hand-off  ``c2ec507`` propagated       +0.751   0.000   +0.071   --       --    51,541        975,590
+30   extra DRC, lp      ``33208db`` --               --       --      --       --       0     51,541        975,590
+31   make signoff, all  ``40bd015`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
@@ -52,7 +58,9 @@ ECO 3's cells. Runs 16 to 19 are the 150 MHz speed grade's, whose slack is at a 
 grade with the SoC's metal fill, and run 20 lists the base revision of the release of all five revisions. Runs 21
 to 24 are the narrow-slot derivative's in its 3624.00 x 945.00 um outline, and run 23 gives it with the SoC's fill.
 Run 21's overflow column counts gcell edges short of tracks; 18 edges were over the adjusted capacity after repair.
-Run 25 lists the base revision of the release of all six revisions.
+Run 25 lists the base revision of the release of all six revisions. Runs 26 to 30 are the low-power stepping's
+(run 26 ECO 3's power breakdown; run 29 gives the stepping with the SoC's fill), and run 31 lists the base
+revision of the release of all seven.
 
 2. Records
 ==========
@@ -82,9 +90,16 @@ Run 25 lists the base revision of the release of all six revisions.
 * ``23_narrow_fill.rst``: timing of the derivative with the kit's metal fill.
 * ``24_extra_drc_narrow.rst``: the kit's extra DRC rules on the derivative's GDS.
 * ``25_release_1_3.rst``: ``make signoff`` with the release bars on all six revisions from a clean checkout.
+* ``26_eco3_power_breakdown.rst``: ECO 3's power by cell kind and register group, with load rates.
+* ``27_lp_layout.rst``: the low-power stepping's layout, power by measure and sign-off.
+* ``28_narrow_ir_offsets.rst``: the derivative's static drop at a 940 um pitch over eight strap offsets.
+* ``29_lp_fill_handoff.rst``: the stepping with the kit's metal fill, and its hand-off views.
+* ``30_extra_drc_lp.rst``: the kit's extra DRC rules on the stepping's GDS.
+* ``31_release_1_4.rst``: ``make signoff`` with the release bars on all seven revisions from a clean checkout.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of
 run 05, and ``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``
-from run 21's. The congestion maps ``afft_congestion.png`` (the base revision) and
+from run 21's, and ``afft_lp_placed.png`` and ``afft_lp_routed.png`` by ``make lp-picture lp-routed-picture`` from
+run 27's. The congestion maps ``afft_congestion.png`` (the base revision) and
 ``afft_narrow_congestion_1.png`` (run 21's attempt) are made by ``make congestion-map`` and
 ``make narrow-congestion-map``.

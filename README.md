@@ -11,7 +11,7 @@ hardened block in IHP SG13G2.
 
 ## Status
 
-Six revisions are built from this repository by `make signoff`. Five share one outline and pins: the base revision,
+Seven revisions are built from this repository by `make signoff`; the seventh, the low-power stepping `afft_lp`, is a fourth layout of ECO 3's function with a power patch (clock gates on the formatter, input slice, register file, corner turn, phase corrector and FFT engine) in the released outline and pins, at 37.5 mW against ECO 3's 56.3 mW and a goal of 45.0 mW (runs 27 and 31, datasheet Section 19). Five share one outline and pins: the base revision,
 with the RTL frozen at commit `6b5781d`; ECO 1 (round half to even in the stage shift) on the base's routed database;
 ECO 2 (a sticky overflow flag in `STATUS` bit 4) on ECO 1's, which together form the changed revision; ECO 3 (the
 overflow flag raises `irq`, `ID` 0x4146_0102), a metal-only stepping of the changed revision on ECO 2's routed
@@ -50,6 +50,7 @@ base's timing. Figures from other runs name them. Every target is met in every r
 | Spares across the logic band (grade, derivative) |                                   |                                   |                                   | 27 sites, every cell within 283.3 um, 0.98% of the cells | 24 sites, every cell within 246.1 um, 0.93% of the cells | closed |
 | Margin covers the SoC's metal fill (grade, derivative) |                                   |                                   | setup +0.985 ns with fill (run 18) | setup +0.373 ns with fill, every port group positive (run 18) | setup +1.100 ns with fill, every port group positive (run 23) | closed |
 | Power (workload, typical)                       | 56.4 mW                           | 56.3 mW                           | 56.3 mW                           | 68.2 mW                           | 57.1 mW                            | -      |
+| Low-power stepping `afft_lp`: power at most 45.0 mW, same outline and pins | 37.512 mW; setup +0.911 ns, hold +0.077 ns, shift +2.093 ns; 40,095 synthesized, 51,541 placed; 27 spare sites within 287.7 um; gate check 12 of 12; +0.751 ns with fill (runs 27, 29, 31 at `40bd015`) | | | | | closed |
 
 Known limits of these figures: the kit's extra DRC rules are left out of the routine and release runs at this size,
 and runs 11, 13, 19 and 24 run them once on each delivered layout; the SRAMs are black boxes in LVS; the IR drop rests
@@ -69,6 +70,16 @@ gives the derivative's 238 rows and a die of 3624.00 x 945.00 um (datasheet, Sec
 | 1.1     | `c2da6ab`    | base, ECO 1, ECO 2, ECO 3                   | run 15 |
 | 1.2     | `7b0d967`    | base, ECO 1, ECO 2, ECO 3, speed grade `afft_150` | run 20 |
 | 1.3     | `b8c8478`    | base, ECO 1, ECO 2, ECO 3, speed grade `afft_150`, narrow derivative `afft_narrow` | run 25 |
+| 1.4     | `40bd015`    | the six of 1.3 and the low-power stepping `afft_lp` | run 31 |
+
+Release 1.4 is commit `40bd015`: a clean `make signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=2
+SIGNOFF_THREADS=5` from a fresh clone gave SIGNOFF PASS on all seven revisions, the record check and every own check
+passing on each (run 31, 1 hour 46 minutes), and CI passed at the same commit (19 checks, 411 s). The stepping's
+extra DRC rules ran with no marker (run 30). Open on the stepping: its stand-alone hand-off timing check misses its
+5 ps limit by 0.5 ps on one slow hold figure (`s_axis` input, run 29); the equivalence checker does not take the new
+gates as load enables, so the patched RTL is not proved against ECO 3's and the gate check, the input compare and the
+bench stand in; glitch power is not counted by the power check; no sizing for power was done; the IR offset sweep
+was not run on the stepping and the fill study times functional mode only.
 
 Release 1.3 is commit `b8c8478`. At that commit a clean `make signoff SIGNOFF_FLAGS=--release THREADS=8`, from a fresh
 clone with an empty `build/` beside the specification's lock, gave SIGNOFF PASS for the base revision, ECO 1, ECO 2,
@@ -130,6 +141,8 @@ a time, and CI took 8 minutes (485 s) at commit `b8c8478`, beside the release ru
 | `make early`              | early sign-off of constraints on the placed DEF                               |
 | `make check-floorplan`    | floorplan and scan targets on the routed design                               |
 | `make ir-sweep`           | static IR drop at sparser SoC strap pitches (`IR_REVISION=afft_narrow`)       |
+| `make lp`                | the low-power stepping to routed DEF and GDS; `lp-TARGET`, `lp-gate-check`, `lp-input-compare`, `lp-mux-check`, `lp-power` |
+| `make ir-offset-sweep`    | static drop at one strap pitch over eight offsets of the SoC's straps         |
 | `make drc-extra`          | the kit's extra DRC rules on a routed GDS (`EXTRA_DRC_REVISION=afft_narrow`)  |
 
 The own checks take a revision's flow folder (`CHECK_FLOW=build/eco2/flow`), as `make signoff` does. `build/` holds
@@ -155,6 +168,7 @@ an equivalence checker. It also uses Verilator, OpenROAD (pictures), KLayout, Py
 | `flow/`        | one Tcl script per layout stage, the stage settings, and the hand-off views  |
 | `eco/`         | the late changes: patches, ECO stage scripts and their make rules            |
 | `grade/`       | the speed grade: its patch, settings, pin table, make rules and access check |
+| `lp/`          | the low-power stepping: its power patch, settings, pin table, make rules and gate checks |
 | `narrow/`      | the narrow-slot derivative: its settings, pin table and make rules          |
 | `tools/`       | tool commands, synthesis script, tool versions                               |
 | `scripts/`     | the project's own checks, pin tables, feed points, congestion map and fill study |
