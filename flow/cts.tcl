@@ -11,10 +11,26 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # The macros' clock pins run ahead of the registers by at least these times, and the tree is built for the
-# aim, which leaves room for the wires to come
-set advance_aim  1.3
-set advance_slow 1.0
-set advance_fast 0.4
+# aim, which leaves room for the wires to come. The 1024-word macro gives its read data 0.86 ns later, up to
+# 7.58 ns at slow, which leaves about 0.05 ns of the cycle after uncertainty, derate and the capture setup, so
+# its lead carries the read capture. The lead costs the macro inputs as much, where A_MEN and A_WEN need up
+# to 0.97 ns of setup, and helps their hold of up to 1.38 ns at slow and 0.64 ns at fast. The capture hold at
+# fast sees at least 2.64 ns of access, which bounds the fast lead at about 2.4 ns.
+switch $::env(MACRO_MASTER) {
+    RM_IHPSG13_1P_512x64_c2_bm_bist {
+        set advance_aim  1.3
+        set advance_slow 1.0
+        set advance_fast 0.4
+    }
+    RM_IHPSG13_1P_1024x64_c2_bm_bist {
+        set advance_aim  1.6
+        set advance_slow 1.3
+        set advance_fast 0.5
+    }
+    default {
+        error "no clock advance is set for $::env(MACRO_MASTER)"
+    }
+}
 
 proc clock_fanout {net} {
     set loads 0

@@ -44,8 +44,10 @@ set block   [ord::get_db_block]
 set macros  [lsearch -all -inline -exact -index 1 \
     [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] $::env(MACRO_MASTER)]
 
-if {[llength $macros] != 8} {
-    error "expected 8 instances of $::env(MACRO_MASTER), found [llength $macros]"
+# Two halves of MACRO_COLUMNS columns each
+set columns $::env(MACRO_COLUMNS)
+if {[llength $macros] != 2 * $columns} {
+    error "expected [expr {2 * $columns}] instances of $::env(MACRO_MASTER), found [llength $macros]"
 }
 
 set macro_width  [microns [[[lindex $macros 0 0] getMaster] getWidth]]
@@ -53,14 +55,22 @@ set macro_height [microns [[[lindex $macros 0 0] getMaster] getHeight]]
 set spacing      $::env(MACRO_SPACING)
 set gap          $::env(MACRO_GAP)
 
-# Columns 0 and 1 west of the gap, 2 and 3 east of it, the whole row centred in the core
-set row_width  [expr {4 * $macro_width + 2 * $spacing + $gap}]
-set row_start  [expr {$core_x0 + ($core_width - $row_width) / 2}]
-set column_x   [list \
-    $row_start \
-    [expr {$row_start + $macro_width + $spacing}] \
-    [expr {$row_start + 2 * $macro_width + $spacing + $gap}] \
-    [expr {$row_start + 3 * $macro_width + 2 * $spacing + $gap}]]
+if {$::env(MACRO_COLUMN_X) ne ""} {
+    # Columns at the places that the settings give
+    set column_x $::env(MACRO_COLUMN_X)
+    if {[llength $column_x] != $columns} {
+        error "MACRO_COLUMN_X gives [llength $column_x] columns, expected $columns"
+    }
+} else {
+    # Columns 0 and 1 west of the gap, 2 and 3 east of it, the whole row centred in the core
+    set row_width  [expr {4 * $macro_width + 2 * $spacing + $gap}]
+    set row_start  [expr {$core_x0 + ($core_width - $row_width) / 2}]
+    set column_x   [list \
+        $row_start \
+        [expr {$row_start + $macro_width + $spacing}] \
+        [expr {$row_start + 2 * $macro_width + $spacing + $gap}] \
+        [expr {$row_start + 3 * $macro_width + 2 * $spacing + $gap}]]
+}
 
 # Each column starts on the site grid
 set column_x [lmap x $column_x { expr {$core_x0 + floor(($x - $core_x0) / 0.48) * 0.48} }]

@@ -29,12 +29,6 @@ foreach inst [$block getInsts] {
         set band_bottom [microns [$box yMax]]
     }
 }
-set north_edges [lsort -real $north_edges]
-set south_edges [lsort -real $south_edges]
-set north_gap   [format %.2f-%.2f [lindex $north_edges 3] [lindex $north_edges 4]]
-set south_gap   [format %.2f-%.2f [lindex $south_edges 3] [lindex $south_edges 4]]
-set west_band   [format %.2f-%.2f \
-    [expr {$band_bottom + $::env(MACRO_HALO_PIN)}] [expr {$band_top - $::env(MACRO_HALO_PIN)}]]
 
 proc port_names {patterns} {
     set names {}
@@ -46,10 +40,23 @@ proc port_names {patterns} {
     return $names
 }
 
-set_io_pin_constraint -pin_names [port_names $::env(PINS_NORTH)] -region top:$north_gap
-set_io_pin_constraint -pin_names [port_names $::env(PINS_SOUTH)] -region bottom:$south_gap
-set_io_pin_constraint -pin_names [port_names $::env(PINS_WEST)]  -region left:$west_band
-puts "pins: north $north_gap, south $south_gap, west $west_band"
+# The stream pins lie over the central gap of four columns; columns at the ends of the strip leave none,
+# and such a layout takes its pins from a table
+if {$::env(MACRO_COLUMNS) == 4} {
+    set north_edges [lsort -real $north_edges]
+    set south_edges [lsort -real $south_edges]
+    set north_gap   [format %.2f-%.2f [lindex $north_edges 3] [lindex $north_edges 4]]
+    set south_gap   [format %.2f-%.2f [lindex $south_edges 3] [lindex $south_edges 4]]
+    set west_band   [format %.2f-%.2f \
+        [expr {$band_bottom + $::env(MACRO_HALO_PIN)}] [expr {$band_top - $::env(MACRO_HALO_PIN)}]]
+
+    set_io_pin_constraint -pin_names [port_names $::env(PINS_NORTH)] -region top:$north_gap
+    set_io_pin_constraint -pin_names [port_names $::env(PINS_SOUTH)] -region bottom:$south_gap
+    set_io_pin_constraint -pin_names [port_names $::env(PINS_WEST)]  -region left:$west_band
+    puts "pins: north $north_gap, south $south_gap, west $west_band"
+} elseif {![info exists ::env(PIN_PLACES)] || $::env(PIN_PLACES) eq ""} {
+    error "pins: no central gap over the macro rows and no pin table"
+}
 
 # ----------------------------------------------------------------------------
 # Read capture

@@ -57,7 +57,15 @@ if {[info exists ::env(SPARE_PITCH_X)] && $::env(SPARE_PITCH_X) ne ""} {
     set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
     set pitch_x  [dbu $::env(SPARE_PITCH_X)]
     set pitch_y  [dbu $::env(SPARE_PITCH_Y)]
-    set columns  [expr {([$core xMax] - $centre_x) / $pitch_x}]
+    # The grid's columns may be moved east of the centre (SPARE_OFFSET_X), so that they fall in a layout's own
+    # strips; columns are counted from the westernmost one in the core
+    set offset_x 0
+    if {[info exists ::env(SPARE_OFFSET_X)] && $::env(SPARE_OFFSET_X) ne ""} {
+        set offset_x [dbu $::env(SPARE_OFFSET_X)]
+    }
+    set origin_x     [expr {$centre_x + $offset_x}]
+    set columns_west [expr {($origin_x - [$core xMin]) / $pitch_x}]
+    set columns_east [expr {([$core xMax] - $origin_x) / $pitch_x}]
     # The grid's rows may be moved north of the centre (SPARE_OFFSET_Y), so that they fall in the band and not
     # on the macro rows; rows are counted from the lowest one in the core
     set offset_y 0
@@ -78,8 +86,8 @@ if {[info exists ::env(SPARE_PITCH_X)] && $::env(SPARE_PITCH_X) ne ""} {
 
     set spare_cells {}
     for {set row 0} {$row <= $rows_below + $rows_above} {incr row} {
-        for {set column 0} {$column <= 2 * $columns} {incr column} {
-            set x [expr {$centre_x + ($column - $columns) * $pitch_x}]
+        for {set column 0} {$column <= $columns_west + $columns_east} {incr column} {
+            set x [expr {$origin_x + ($column - $columns_west) * $pitch_x}]
             set y [expr {$origin_y + ($row - $rows_below) * $pitch_y}]
             set in_row 0
             foreach site_row [$block getRows] {

@@ -40,6 +40,9 @@ export CORE_MARGIN_Y      = 22.68
 
 # Half 0 lies along the north edge in R0 and half 1 along the south edge in MX, both with their pin edge
 # towards the central band. Columns 0 to 3 run west to east, with the gap between columns 1 and 2.
+export MACRO_COLUMNS      = 4
+# West edge of each column; empty centres the row with the gap between columns 1 and 2
+export MACRO_COLUMN_X     =
 export MACRO_NORTH_ORIENT = R0
 export MACRO_SOUTH_ORIENT = MX
 export MACRO_GAP          = 200.16

@@ -39,7 +39,8 @@ def read_settings(paths):
                     value = re.sub(r"\$\((\w+)\)", lambda name: os.environ.get(name.group(1), ""), match.group(2))
                     settings[match.group(1)] = value
     needed = ["KIT_VIEWS", "CORE_WIDTH", "CORE_HEIGHT", "CORE_MARGIN_X", "CORE_MARGIN_Y", "TARGET_UTILIZATION",
-              "UTILIZATION_BAND", "MACRO_MASTER", "MACRO_PATTERN", "MACRO_NORTH_ORIENT", "MACRO_SOUTH_ORIENT",
+              "UTILIZATION_BAND", "MACRO_MASTER", "MACRO_PATTERN", "MACRO_COLUMNS", "MACRO_NORTH_ORIENT",
+              "MACRO_SOUTH_ORIENT",
               "MACRO_GAP", "MACRO_HALO_PIN", "MACRO_HALO_SIDE", "CAPTURE_DEPTH", "PINS_NORTH", "PINS_SOUTH",
               "PINS_WEST", "SIGNAL_LAYER_MIN", "SIGNAL_LAYER_MAX", "SUPPLY_LAYER_TOP", "FORBIDDEN_LAYERS",
               "SCAN_FLOPS", "SCAN_EXCLUDE", "SCAN_ENABLE", "SCAN_CHAIN_CLOCKS", "ECO_LEAF_FLOPS", "ECO_LEAF_SINKS",
@@ -98,13 +99,19 @@ def read_def(path):
         if not name:
             continue
         use = re.search(r"\+\s+USE\s+(\S+)", entry)
-        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
-        place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        shape = None
+        if layer and place and place.group(4) == "N":
+            x, y = int(place.group(2)), int(place.group(3))
+            shape = (layer.group(1), x + int(layer.group(2)), y + int(layer.group(3)),
+                     x + int(layer.group(4)), y + int(layer.group(5)))
         design["pins"].append({
             "name": name.group(1),
             "use": use.group(1) if use else "SIGNAL",
             "layer": layer.group(1) if layer else None,
-            "at": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None})
+            "at": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+            "shape": shape})
 
     special = section(text, "SPECIALNETS", path, optional=True)
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|LAYER)\s+(\w+)", special))
@@ -196,8 +203,9 @@ def macro_places(settings, design, sizes, faults):
             faults.append(f"macro {component['name']} is not fixed")
             continue
         places[(int(match.group(1)), int(match.group(2)))] = component
-    if sorted(places) != [(half, column) for half in (0, 1) for column in range(4)]:
-        faults.append(f"macros found at half and column {sorted(places)}, expected two rows of four")
+    columns = int(settings["MACRO_COLUMNS"])
+    if sorted(places) != [(half, column) for half in (0, 1) for column in range(columns)]:
+        faults.append(f"macros found at half and column {sorted(places)}, expected two rows of {columns}")
     return places
 
 
@@ -222,6 +230,8 @@ def check_macros(settings, design, sizes, faults):
             faults.append(f"macro {name} is off the manufacturing grid")
         if (1 - half, column) in boxes and not close(box[0], boxes[(1 - half, column)][0]):
             faults.append(f"macro {name} is not aligned with the other half of column {column}")
+        if settings.get("MACRO_COLUMN_X") and not close(box[0], float(settings["MACRO_COLUMN_X"].split()[column])):
+            faults.append(f"macro {name} is at x {box[0]:.2f} um, expected {settings['MACRO_COLUMN_X'].split()[column]}")
     for key, box in boxes.items():
         for other, other_box in boxes.items():
             if key < other and overlaps(box, other_box):
@@ -289,9 +299,11 @@ def check_pins(settings, design, boxes, faults):
             if len(rows[half]) == 4}
     low, high = SIGNAL_LAYERS.index(settings["SIGNAL_LAYER_MIN"]), SIGNAL_LAYERS.index(settings["SIGNAL_LAYER_MAX"])
     allowed = SIGNAL_LAYERS[low:high + 1]
-    # The west pins lie along the band between the macro rows' pin-edge keep-outs
+    # The west pins lie along the band between the macro rows' pin-edge keep-outs, or in a layout's own band
     band = None
-    if rows[0] and rows[1]:
+    if settings.get("PIN_WEST_BAND"):
+        band = tuple(float(value) for value in settings["PIN_WEST_BAND"].split())
+    elif rows[0] and rows[1]:
         halo = float(settings["MACRO_HALO_PIN"])
         band = (max(box[3] for box in rows[1]) + halo, min(box[1] for box in rows[0]) - halo)
 
@@ -315,6 +327,34 @@ def check_pins(settings, design, boxes, faults):
             faults.append(f"pin {name} at y {pin['at'][1]:.2f} um is outside the band from {band[0]:.2f} to {band[1]:.2f} um")
         if pin["layer"] not in allowed:
             faults.append(f"pin {name} is on {pin['layer']}, outside {allowed[0]} to {allowed[-1]}")
+
+
+def check_pin_table(settings, design, faults):
+    """A layout that drops into a released slot has every signal pin's shape from its table, in DEF units."""
+    if not settings.get("PIN_PLACES"):
+        return
+    if not os.path.exists(settings["PIN_PLACES"]):
+        faults.append(f"no pin table {settings['PIN_PLACES']}")
+        return
+    table = {}
+    with open(settings["PIN_PLACES"]) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                faults.append(f"pin table line not read: {line.strip()}")
+                continue
+            table[fields[0]] = (fields[1], *(int(value) for value in fields[2:]))
+    signal_pins = {pin["name"]: pin for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND")}
+    moved = [name for name, shape in table.items() if signal_pins.get(name, {}).get("shape") != shape]
+    for name in moved[:5]:
+        faults.append(f"pin {name} is {signal_pins.get(name, {}).get('shape')}, its table gives {table[name]}")
+    if len(moved) > 5:
+        faults.append(f"{len(moved)} pins in all differ from their table")
+    for name in sorted(set(signal_pins) - set(table))[:5]:
+        faults.append(f"pin {name} is not in the pin table")
+    print(f"pins as their table gives: {len(table) - len(moved)} of {len(signal_pins)}")
 
 
 def check_layers(settings, design, faults):
@@ -592,19 +632,20 @@ def check_eco_leaves(settings, design, faults):
 # ----------------------------------------------------------------------------
 
 def spare_grid(settings, floorplan, sizes):
-    """The band sites by name: the points of the spare grid, centred on the core and moved north by
-    SPARE_OFFSET_Y, that lie in a row. Rows are counted from the lowest one in the core."""
+    """The band sites by name: the points of the spare grid, centred on the core and moved east by
+    SPARE_OFFSET_X and north by SPARE_OFFSET_Y, that lie in a row. Columns are counted from the westernmost
+    one in the core and rows from the lowest one."""
     core = core_box(settings)
-    centre_x = (core[0] + core[2]) / 2
+    origin_x = (core[0] + core[2]) / 2 + float(settings.get("SPARE_OFFSET_X") or 0)
     origin_y = (core[1] + core[3]) / 2 + float(settings.get("SPARE_OFFSET_Y") or 0)
     pitch_x, pitch_y = float(settings["SPARE_PITCH_X"]), float(settings["SPARE_PITCH_Y"])
-    columns = int((core[2] - centre_x) // pitch_x)
+    west, east = int((origin_x - core[0]) // pitch_x), int((core[2] - origin_x) // pitch_x)
     below, above = int((origin_y - core[1]) // pitch_y), int((core[3] - origin_y) // pitch_y)
     height = sizes[settings["SITE"]][1]
     sites = {}
     for row in range(below + above + 1):
-        for column in range(2 * columns + 1):
-            x, y = centre_x + (column - columns) * pitch_x, origin_y + (row - below) * pitch_y
+        for column in range(west + east + 1):
+            x, y = origin_x + (column - west) * pitch_x, origin_y + (row - below) * pitch_y
             if any(box[0] <= x <= box[2] and box[1] <= y <= box[1] + height for box in floorplan["rows"]):
                 sites[f"band_{column}_{row}"] = (x, y)
     return sites
@@ -735,7 +776,7 @@ def check_spares(settings, floorplan, design, sizes, faults):
 
 
 # Checks of the placed design, from the scan chains on, and of the clock leaves once the tree exists
-PLACED_CHECKS = [check_pins, check_layers, check_scan, check_chains, check_eco_leaves]
+PLACED_CHECKS = [check_pins, check_pin_table, check_layers, check_scan, check_chains, check_eco_leaves]
 
 
 # ----------------------------------------------------------------------------
