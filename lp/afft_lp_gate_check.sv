@@ -4,6 +4,14 @@
 
 `timescale 1ns/1ps
 
+// The 1024-word derivative has two capture strips a half and eight staging rows in the former
+`ifndef LP_CAPTURE_GATES
+`define LP_CAPTURE_GATES 8
+`endif
+`ifndef LP_ROW_GATES
+`define LP_ROW_GATES 4
+`endif
+
 module afft_lp_gate_check (
     input logic clk,
     input logic axil_clk
@@ -125,7 +133,7 @@ module afft_lp_gate_check (
         add_gates(CONFIG_COPY,    "u_input",                  "u_copy_clock_gate",      1);
         add_gates(REGISTER_WRITE, "u_regs",                   "u_write_clock_gate",     1);
         add_gates(READ_DATA,      "u_regs",                   "u_read_clock_gate",      1);
-        add_gates(READ_CAPTURE,   "u_corner_turn.g_capture",  "u_capture_clock_gate",   8);
+        add_gates(READ_CAPTURE,   "u_corner_turn.g_capture",  "u_capture_clock_gate",   `LP_CAPTURE_GATES);
         add_gates(HALF_SELECT,    "u_corner_turn",            "u_select_clock_gate",    1);
         add_gates(TRANSPORT,      "u_corner_turn",            "u_transport_clock_gate", 1);
         add_gates(PHASE_STAGE,    "u_phase_corr.g_stage",     "u_stage_clock_gate",     6);
@@ -139,7 +147,7 @@ module afft_lp_gate_check (
             path_has(path, ".dut.u_former.u_pipe_clock_gate.u_gate.") ||
             path_has(path, ".dut.u_corner_turn.u_read_clock_gate.u_gate."))
             return 1'b1;
-        for (int j = 0; j < 4; j++)
+        for (int j = 0; j < `LP_ROW_GATES; j++)
             if (path_has(path, $sformatf(".dut.u_former.g_row[%0d].u_row_clock_gate.u_gate.", j)))
                 return 1'b1;
         for (int bank = 0; bank < 4; bank++)
@@ -319,7 +327,7 @@ module afft_lp_gate_check (
             CONFIG_COPY:    return copy_load;
             REGISTER_WRITE: return afft_tb.dut.u_regs.write_ready;
             READ_DATA:      return afft_tb.dut.u_regs.read_ready;
-            READ_CAPTURE:   return capture_load[slot / 4];
+            READ_CAPTURE:   return capture_load[slot / (`LP_CAPTURE_GATES / 2)];
             HALF_SELECT:    return select_load;
             TRANSPORT:      return transport_load;
             PHASE_STAGE:    return stage_load[slot];

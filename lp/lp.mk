@@ -158,7 +158,8 @@ LP_COMPARE_TERM  := (config_stale | commit_seen | ~cfg_enable)
 
 .PHONY: lp-input-compare lp-input-compare-selftest
 
-# $(call input_compare_build,STEPPING_INPUT,FOLDER)
+# $(call input_compare_build,STEPPING_INPUT,FOLDER[,SOURCE COPY]), the cell models and clock gate from the
+# stepping's copy unless another is given
 define input_compare_build
 	@rm -rf $(2) && mkdir -p $(2)
 	sed 's/^module afft_input (/module afft_input_released (/' $(eco3_SRC)/rtl/afft_input.sv > $(2)/afft_input_released.sv
@@ -166,21 +167,35 @@ define input_compare_build
 	@echo "verilator: afft_lp_input_compare_tb in $(2)"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module afft_lp_input_compare_tb --Mdir $(2)/obj -o compare -j $(THREADS) \
-	    $(LP_SRC)/tb/afft_cell_models.sv $(LP_SRC)/rtl/afft_clock_gate.sv $(1) $(2)/afft_input_released.sv \
-	    lp/afft_lp_input_compare_tb.sv > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+	    $(or $(3),$(LP_SRC))/tb/afft_cell_models.sv $(or $(3),$(LP_SRC))/rtl/afft_clock_gate.sv $(1) \
+	    $(2)/afft_input_released.sv lp/afft_lp_input_compare_tb.sv > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+# $(call input_compare_runs,NAME,COMPARE,FOLDER)
+define input_compare_runs
+	@passed=0; \
+	 for seed in $(LP_COMPARE_SEEDS); do \
+	     timeout 300 $(2) +seed=$$seed > $(3)/seed_$$seed.log 2>&1; \
+	     grep '^input compare' $(3)/seed_$$seed.log | tail -n 1; \
+	     grep -q '^input compare PASS' $(3)/seed_$$seed.log && passed=$$((passed + 1)); \
+	 done; \
+	 echo "$(1): $$passed of $(words $(LP_COMPARE_SEEDS)) seeds pass"; [ $$passed -eq $(words $(LP_COMPARE_SEEDS)) ]
+endef
+
+# $(call input_compare_selftest_run,NAME,COMPARE,FOLDER)
+define input_compare_selftest_run
+	@timeout 300 $(2) +seed=1 > $(3)/seed_1.log 2>&1; \
+	 grep '^input compare' $(3)/seed_1.log | tail -n 1; \
+	 if grep -q '^input compare FAIL' $(3)/seed_1.log; \
+	 then echo "$(1): the copy without the register reset's term fails the compare"; \
+	 else echo "$(1): the copy without the register reset's term was not caught"; exit 1; fi
 endef
 
 $(LP_COMPARE_DIR)/obj/compare: $(LP_SRC)/design.json $(eco3_SRC)/design.json lp/afft_lp_input_compare_tb.sv
 	$(call input_compare_build,$(LP_SRC)/rtl/afft_input.sv,$(LP_COMPARE_DIR))
 
 lp-input-compare: $(LP_COMPARE_DIR)/obj/compare
-	@passed=0; \
-	 for seed in $(LP_COMPARE_SEEDS); do \
-	     timeout 300 $< +seed=$$seed > $(LP_COMPARE_DIR)/seed_$$seed.log 2>&1; \
-	     grep '^input compare' $(LP_COMPARE_DIR)/seed_$$seed.log | tail -n 1; \
-	     grep -q '^input compare PASS' $(LP_COMPARE_DIR)/seed_$$seed.log && passed=$$((passed + 1)); \
-	 done; \
-	 echo "lp-input-compare: $$passed of $(words $(LP_COMPARE_SEEDS)) seeds pass"; [ $$passed -eq $(words $(LP_COMPARE_SEEDS)) ]
+	$(call input_compare_runs,lp-input-compare,$<,$(LP_COMPARE_DIR))
 
 $(LP_COMPARE_DIR)_selftest/obj/compare: $(LP_SRC)/design.json $(eco3_SRC)/design.json lp/afft_lp_input_compare_tb.sv lp/lp.mk
 	@mkdir -p $(LP_COMPARE_DIR)_selftest
@@ -190,11 +205,7 @@ $(LP_COMPARE_DIR)_selftest/obj/compare: $(LP_SRC)/design.json $(eco3_SRC)/design
 	$(call input_compare_build,$(LP_COMPARE_DIR)_selftest.sv,$(LP_COMPARE_DIR)_selftest)
 
 lp-input-compare-selftest: $(LP_COMPARE_DIR)_selftest/obj/compare
-	@timeout 300 $< +seed=1 > $(LP_COMPARE_DIR)_selftest/seed_1.log 2>&1; \
-	 grep '^input compare' $(LP_COMPARE_DIR)_selftest/seed_1.log | tail -n 1; \
-	 if grep -q '^input compare FAIL' $(LP_COMPARE_DIR)_selftest/seed_1.log; \
-	 then echo "lp-input-compare-selftest: the copy without the register reset's term fails the compare"; \
-	 else echo "lp-input-compare-selftest: the copy without the register reset's term was not caught"; exit 1; fi
+	$(call input_compare_selftest_run,lp-input-compare-selftest,$<,$(LP_COMPARE_DIR)_selftest)
 
 # ----------------------------------------------------------------------------
 # Multiplexers kept behind the gates
@@ -230,20 +241,30 @@ lp-mux-check: $(LP_SRC)/design.json
 lp-mux-check-step: $(LP_FLOW)/1_synth.v
 	$(call mux_check,$<)
 
-$(LP_SURVIVOR_DIR)/1_synth.v: $(LP_SRC)/design.json lp/lp.mk
-	@rm -rf $(LP_SURVIVOR_DIR) && mkdir -p $(LP_SURVIVOR_DIR)/rtl
-	cp $(LP_RTL) $(LP_SURVIVOR_DIR)/rtl/
+# $(call mux_survivor_synthesis,RTL,FOLDER,NETLIST): the survivor's copy of the RTL, synthesized
+define mux_survivor_synthesis
+	@rm -rf $(2) && mkdir -p $(2)/rtl
+	cp $(1) $(2)/rtl/
 	sed -i '/always_ff @(posedge read_clock/,/^    end$$/s/end else if (read_ready) begin/end else if (1'"'"'b1) begin/' \
-	    $(LP_SURVIVOR_DIR)/rtl/afft_regs.sv
-	! cmp -s $(LP_SRC)/rtl/afft_regs.sv $(LP_SURVIVOR_DIR)/rtl/afft_regs.sv
-	$(call synthesis_step,$(addprefix $(LP_SURVIVOR_DIR)/rtl/,$(notdir $(LP_RTL))),$(FLOW_SDC),$@,$(LP_SURVIVOR_DIR)/reports,$(LP_SURVIVOR_DIR)/synth.log)
+	    $(2)/rtl/afft_regs.sv
+	! cmp -s $(filter %/afft_regs.sv,$(1)) $(2)/rtl/afft_regs.sv
+	$(call synthesis_step,$(addprefix $(2)/rtl/,$(notdir $(1))),$(FLOW_SDC),$(3),$(2)/reports,$(2)/synth.log)
+endef
+
+# $(call mux_survivor_check,NAME,FOLDER,STEP)
+define mux_survivor_check
+	@if $(MAKE) --no-print-directory $(3) > $(2)/check.log 2>&1; \
+	 then cat $(2)/check.log; echo "$(1): the mutant was not caught"; exit 1; fi
+	@grep 'u_regs.s_axil_rdata' $(2)/check.log
+	@grep -q '^lp-mux-check: u_regs.s_axil_rdata: 0 of 32 flops with a load enable' $(2)/check.log
+	@echo "$(1): the read data without their load enable fail the check"
+endef
+
+$(LP_SURVIVOR_DIR)/1_synth.v: $(LP_SRC)/design.json lp/lp.mk
+	$(call mux_survivor_synthesis,$(LP_RTL),$(LP_SURVIVOR_DIR),$@)
 
 lp-mux-check-selftest: $(LP_SURVIVOR_DIR)/1_synth.v
-	@if $(MAKE) --no-print-directory lp-mux-check-selftest-step > $(LP_SURVIVOR_DIR)/check.log 2>&1; \
-	 then cat $(LP_SURVIVOR_DIR)/check.log; echo "lp-mux-check-selftest: the mutant was not caught"; exit 1; fi
-	@grep 'u_regs.s_axil_rdata' $(LP_SURVIVOR_DIR)/check.log
-	@grep -q '^lp-mux-check: u_regs.s_axil_rdata: 0 of 32 flops with a load enable' $(LP_SURVIVOR_DIR)/check.log
-	@echo "lp-mux-check-selftest: the read data without their load enable fail the check"
+	$(call mux_survivor_check,lp-mux-check-selftest,$(LP_SURVIVOR_DIR),lp-mux-check-selftest-step)
 
 .PHONY: lp-mux-check-selftest-step
 lp-mux-check-selftest-step:
