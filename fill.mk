@@ -3,33 +3,50 @@
 # ----------------------------------------------------------------------------
 
 # Included after handoff.mk and grade/grade.mk, whose corner factors and constraints it uses. A copy of a
-# revision's routed layout takes the kit's metal fill and is extracted and timed as the layout without it:
-# make fill-cost FILL_REVISION=afft_eco3 (or afft_150, afft_narrow, afft_lp).
+# revision's routed layout takes the kit's metal fill and is extracted and timed, in functional and in shift
+# mode, as the layout without it: make fill-cost FILL_REVISION=afft_eco3 (or afft_150, afft_narrow, afft_lp,
+# afft_1024).
 
 FILL_REVISION ?= afft_eco3
 FILL_HOME     := build/fill/$(FILL_REVISION)
 FILL_LOGS     := $(FILL_HOME)/logs
 FILL_KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 
-# Flow folder and functional constraints of each revision
-fill_flow_afft_eco3 := $(HANDOFF_ECO3_FLOW)
-fill_sdc_afft_eco3  := constraints/afft_func.sdc
-fill_sdcs_afft_eco3 := constraints/afft_func.sdc constraints/afft_common.sdc
-fill_flow_afft_150  := $(GRADE_FLOW)
-fill_sdc_afft_150   := $(GRADE_FUNC_SDC)
-fill_sdcs_afft_150  := $(GRADE_FUNC_SDC) $(GRADE_SDC_FILES)
-fill_flow_afft_narrow := $(NARROW_FLOW)
-fill_sdc_afft_narrow  := constraints/afft_func.sdc
-fill_sdcs_afft_narrow := constraints/afft_func.sdc constraints/afft_common.sdc
-fill_flow_afft_lp     := $(LP_FLOW)
-fill_sdc_afft_lp      := constraints/afft_func.sdc
-fill_sdcs_afft_lp     := constraints/afft_func.sdc constraints/afft_common.sdc
+# Flow folder and the constraints of each mode of each revision. The grade's shift mode has a file of its own,
+# which grade.mk names only in GRADE_MODE_SDC.
+fill_flow_afft_eco3         := $(HANDOFF_ECO3_FLOW)
+fill_func_sdc_afft_eco3     := constraints/afft_func.sdc
+fill_func_sdcs_afft_eco3    := constraints/afft_func.sdc constraints/afft_common.sdc
+fill_shift_sdc_afft_eco3    := constraints/afft_shift.sdc
+fill_shift_sdcs_afft_eco3   := constraints/afft_shift.sdc constraints/afft_common.sdc
+fill_flow_afft_150          := $(GRADE_FLOW)
+fill_func_sdc_afft_150      := $(GRADE_FUNC_SDC)
+fill_func_sdcs_afft_150     := $(GRADE_FUNC_SDC) $(GRADE_SDC_FILES)
+fill_shift_sdc_afft_150     := constraints/afft_150_shift.sdc
+fill_shift_sdcs_afft_150    := constraints/afft_150_shift.sdc constraints/afft_150_common.sdc $(GRADE_CLOCKS)
+fill_flow_afft_narrow       := $(NARROW_FLOW)
+fill_func_sdc_afft_narrow   := constraints/afft_func.sdc
+fill_func_sdcs_afft_narrow  := constraints/afft_func.sdc constraints/afft_common.sdc
+fill_shift_sdc_afft_narrow  := constraints/afft_shift.sdc
+fill_shift_sdcs_afft_narrow := constraints/afft_shift.sdc constraints/afft_common.sdc
+fill_flow_afft_lp           := $(LP_FLOW)
+fill_func_sdc_afft_lp       := constraints/afft_func.sdc
+fill_func_sdcs_afft_lp      := constraints/afft_func.sdc constraints/afft_common.sdc
+fill_shift_sdc_afft_lp      := constraints/afft_shift.sdc
+fill_shift_sdcs_afft_lp     := constraints/afft_shift.sdc constraints/afft_common.sdc
+fill_flow_afft_1024         := $(D1024_FLOW)
+fill_func_sdc_afft_1024     := constraints/afft_func.sdc
+fill_func_sdcs_afft_1024    := constraints/afft_func.sdc constraints/afft_common.sdc
+fill_shift_sdc_afft_1024    := constraints/afft_shift.sdc
+fill_shift_sdcs_afft_1024   := constraints/afft_shift.sdc constraints/afft_common.sdc
 
-FILL_FLOW := $(fill_flow_$(FILL_REVISION))
-FILL_SDC  := $(fill_sdc_$(FILL_REVISION))
+FILL_FLOW  := $(fill_flow_$(FILL_REVISION))
+FILL_MODES := func shift
 ifeq ($(FILL_FLOW),)
-$(error fill: no layout is known for FILL_REVISION=$(FILL_REVISION); use afft_eco3, afft_150, afft_narrow or afft_lp)
+$(error fill: no layout is known for FILL_REVISION=$(FILL_REVISION); use afft_eco3, afft_150, afft_narrow, afft_lp or afft_1024)
 endif
+$(foreach mode,$(FILL_MODES),$(if $(wildcard $(fill_$(mode)_sdc_$(FILL_REVISION))),,\
+    $(error fill: no $(mode) mode constraints for FILL_REVISION=$(FILL_REVISION))))
 
 # Setup is timed at the slow corner and hold at the fast one, each with sign-off's capacitance factor
 FILL_CAP_SCALE := $(filter slow:% fast:%,$(HANDOFF_CAP_SCALE))
@@ -94,20 +111,21 @@ $(FILL_HOME)/$(1)/$(DESIGN)_slow.spef: $(FILL_HOME)/stamps/extract_$(1).sha256
 $(FILL_HOME)/$(1)/$(DESIGN)_fast.spef: $(FILL_HOME)/$(1)/$(DESIGN)_slow.spef ;
 endef
 
-# $(call fill_timing,COPY,CORNER)
+# $(call fill_timing,COPY,MODE,CORNER)
 define fill_timing
-$(FILL_HOME)/stamps/timing_$(1)_$(2).sha256: FORCE $(FILL_HOME)/stamps/layout.sha256 \
-        $(FILL_HOME)/$(1)/$(DESIGN)_$(2).spef flow/fill_timing.tcl flow/handoff_ports.tcl \
-        $(fill_sdcs_$(FILL_REVISION)) $(FILL_FILES)
+$(FILL_HOME)/stamps/timing_$(1)_$(2)_$(3).sha256: FORCE $(FILL_HOME)/stamps/layout.sha256 \
+        $(FILL_HOME)/$(1)/$(DESIGN)_$(3).spef flow/fill_timing.tcl flow/handoff_ports.tcl \
+        $(fill_$(2)_sdcs_$(FILL_REVISION)) $(FILL_FILES)
 	$$(STAMP)
-$(FILL_HOME)/$(1)/timing_$(2).txt: $(FILL_HOME)/stamps/timing_$(1)_$(2).sha256
-	$$(call router_step,flow/fill_timing.tcl,$(FILL_LOGS)/timing_$(1)_$(2).log,FLOW_DIR=$(FILL_FLOW) \
-	    FILL_REVISION=$(FILL_REVISION) FILL_COPY=$(1) FILL_CORNER=$(2) FILL_SPEF=$(FILL_HOME)/$(1)/$(DESIGN)_$(2).spef \
-	    FILL_SDC=$(FILL_SDC) FILL_REPORT=$$@)
+$(FILL_HOME)/$(1)/timing_$(2)_$(3).txt: $(FILL_HOME)/stamps/timing_$(1)_$(2)_$(3).sha256
+	$$(call router_step,flow/fill_timing.tcl,$(FILL_LOGS)/timing_$(1)_$(2)_$(3).log,FLOW_DIR=$(FILL_FLOW) \
+	    FILL_REVISION=$(FILL_REVISION) FILL_COPY=$(1) FILL_MODE=$(2) FILL_CORNER=$(3) \
+	    FILL_SPEF=$(FILL_HOME)/$(1)/$(DESIGN)_$(3).spef FILL_SDC=$(fill_$(2)_sdc_$(FILL_REVISION)) FILL_REPORT=$$@)
 endef
 
 $(foreach copy,plain filled bare,$(eval $(call fill_extract,$(copy))))
-$(foreach copy,plain filled,$(foreach corner,$(FILL_CORNERS),$(eval $(call fill_timing,$(copy),$(corner)))))
+$(foreach copy,plain filled,$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
+    $(eval $(call fill_timing,$(copy),$(mode),$(corner))))))
 
 # ----------------------------------------------------------------------------
 # Density
@@ -138,42 +156,52 @@ $(eval $(call fill_density,filled,$(FILL_HOME)/filled.gds,$(FILL_HOME)/filled.gd
 # Comparison
 # ----------------------------------------------------------------------------
 
-# $(call fill_compare,FILLED_SPEF_FOLDER,REPORT)
+# $(call fill_compare,FILLED_SPEF_FOLDER,FILLED_TIMING_FOLDER,REPORT)
 fill_compare = python3 scripts/fill_report.py --revision $(FILL_REVISION) --design $(DESIGN) \
     --layout $(FILL_LAYOUT) --layout-sum $(FILL_HOME)/stamps/layout.sha256 --fill $(FILL_HOME)/fill.txt \
     --density-plain $(FILL_HOME)/density_plain.txt --density-filled $(FILL_HOME)/density_filled.txt \
     --spef-plain $(FILL_HOME)/plain --spef-filled $(1) --timing-plain $(FILL_HOME)/plain \
-    --timing-filled $(FILL_HOME)/filled --out $(2)
+    --timing-filled $(2) --modes $(FILL_MODES) --out $(3)
 
 FILL_INPUTS := $(FILL_HOME)/fill.txt $(FILL_HOME)/density_plain.txt $(FILL_HOME)/density_filled.txt \
-    $(foreach copy,plain filled,$(foreach corner,$(FILL_CORNERS),$(FILL_HOME)/$(copy)/timing_$(corner).txt))
+    $(foreach copy,plain filled,$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
+        $(FILL_HOME)/$(copy)/timing_$(mode)_$(corner).txt)))
 
 # A failed comparison is kept as report.part. A layout rewritten by its own flow while the study ran leaves
 # the copies out of step, so the run fails.
 $(FILL_HOME)/report.txt: $(FILL_INPUTS) scripts/fill_report.py
 	@sha256sum $(FILL_LAYOUT) | sha256sum | cut -c1-64 | cmp -s - $(FILL_HOME)/stamps/layout.sha256 \
 	    || { echo "fill: $(FILL_FLOW) changed during the run, which must be made again"; exit 1; }
-	$(call fill_compare,$(FILL_HOME)/filled,$(FILL_HOME)/report.part)
+	$(call fill_compare,$(FILL_HOME)/filled,$(FILL_HOME)/filled,$(FILL_HOME)/report.part)
 	mv $(FILL_HOME)/report.part $@
 
 # The copy whose fill stays the database's own fill, which the extraction ignores, must fail as fill not seen
-# (exit 1) at both corners, and on nothing else, and filled timing with a negative setup slack must fail as a
-# margin that does not cover the fill
+# (exit 1) at both corners, and on nothing else. Filled timing with a negative functional setup slack, and
+# with a negative shift hold slack, must each fail as a margin that does not cover the fill.
 fill-cost-selftest: $(FILL_HOME)/report.txt $(FILL_HOME)/bare/$(DESIGN)_slow.spef
 	grep -E '^FILLS [1-9][0-9]* ;' $(FILL_HOME)/bare.def
 	@mkdir -p $(FILL_HOME)/selftest
-	$(call fill_compare,$(FILL_HOME)/bare,$(FILL_HOME)/selftest/report.txt) > /dev/null; test $$? -eq 1
+	$(call fill_compare,$(FILL_HOME)/bare,$(FILL_HOME)/filled,$(FILL_HOME)/selftest/report.txt) > /dev/null; test $$? -eq 1
 	@grep '^FAIL' $(FILL_HOME)/selftest/report.txt
 	grep -q '^FAIL fill not seen: the slow capacitance rises by 0.00%' $(FILL_HOME)/selftest/report.txt
 	grep -q '^FAIL fill not seen: the fast capacitance rises by 0.00%' $(FILL_HOME)/selftest/report.txt
 	test $$(grep -c '^FAIL' $(FILL_HOME)/selftest/report.txt) -eq 2
 	rm -rf $(FILL_HOME)/selftest/short && cp -r $(FILL_HOME)/filled $(FILL_HOME)/selftest/short
-	sed -i 's/^setup  *[0-9.]* /setup     -0.0100 /' $(FILL_HOME)/selftest/short/timing_slow.txt
-	grep -q '^setup     -0.0100 ' $(FILL_HOME)/selftest/short/timing_slow.txt
-	python3 scripts/fill_report.py --revision $(FILL_REVISION) --design $(DESIGN) \
-	    --layout $(FILL_LAYOUT) --layout-sum $(FILL_HOME)/stamps/layout.sha256 --fill $(FILL_HOME)/fill.txt \
-	    --density-plain $(FILL_HOME)/density_plain.txt --density-filled $(FILL_HOME)/density_filled.txt \
-	    --spef-plain $(FILL_HOME)/plain --spef-filled $(FILL_HOME)/filled --timing-plain $(FILL_HOME)/plain \
-	    --timing-filled $(FILL_HOME)/selftest/short --out $(FILL_HOME)/selftest/short.txt > /dev/null; test $$? -eq 1
-	grep -q '^FAIL the margin does not cover the fill: setup slack at slow is -0.0100 ns' $(FILL_HOME)/selftest/short.txt
-	@echo "fill-cost-selftest: the fill that the extraction ignores was rejected as not seen, and a negative slack with fill as not covered"
+	sed -i 's/^setup  *[0-9.]* /setup     -0.0100 /' $(FILL_HOME)/selftest/short/timing_func_slow.txt
+	grep -q '^setup     -0.0100 ' $(FILL_HOME)/selftest/short/timing_func_slow.txt
+	$(call fill_compare,$(FILL_HOME)/filled,$(FILL_HOME)/selftest/short,$(FILL_HOME)/selftest/short.txt) > /dev/null; \
+	    test $$? -eq 1
+	@grep '^FAIL' $(FILL_HOME)/selftest/short.txt
+	grep -q '^FAIL the margin does not cover the fill: setup slack at slow is -0.0100 ns with fill in functional mode' \
+	    $(FILL_HOME)/selftest/short.txt
+	rm -rf $(FILL_HOME)/selftest/shift && cp -r $(FILL_HOME)/filled $(FILL_HOME)/selftest/shift
+	sed -i 's/^hold  *[0-9.]* /hold      -0.0100 /' $(FILL_HOME)/selftest/shift/timing_shift_fast.txt
+	grep -q '^hold      -0.0100 ' $(FILL_HOME)/selftest/shift/timing_shift_fast.txt
+	$(call fill_compare,$(FILL_HOME)/filled,$(FILL_HOME)/selftest/shift,$(FILL_HOME)/selftest/shift.txt) > /dev/null; \
+	    test $$? -eq 1
+	@grep '^FAIL' $(FILL_HOME)/selftest/shift.txt
+	grep -q '^FAIL the margin does not cover the fill: hold slack at fast is -0.0100 ns with fill in shift mode' \
+	    $(FILL_HOME)/selftest/shift.txt
+	test $$(grep -c '^FAIL' $(FILL_HOME)/selftest/shift.txt) -eq 1
+	@echo "fill-cost-selftest: the fill that the extraction ignores was rejected as not seen, and a negative slack" \
+	    "with fill as not covered, in functional setup and in shift hold"

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# fill_timing.tcl    Slack of one copy at one corner
+# fill_timing.tcl    Slack of one copy in one mode at one corner
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
@@ -7,6 +7,7 @@ source flow/corners.tcl
 source flow/handoff_ports.tcl
 
 set copy   [dict get {plain "without fill" filled "with fill as VSS wires"} $::env(FILL_COPY)]
+set mode   $::env(FILL_MODE)
 set corner $::env(FILL_CORNER)
 set spef   $::env(FILL_SPEF)
 set sdc    $::env(FILL_SDC)
@@ -66,7 +67,7 @@ proc worst {check {side ""} {ports ""}} {
 # ----------------------------------------------------------------------------
 
 set report [open $::env(FILL_REPORT) w]
-puts $report "$::env(FILL_REVISION) $copy, $corner corner, [file tail $sdc], parasitics from [file tail $spef]"
+puts $report "$::env(FILL_REVISION) $copy, $mode mode, $corner corner, [file tail $sdc], parasitics from [file tail $spef]"
 puts $report "Clocks propagated, times in ns"
 puts $report ""
 puts $report [format "%-6s %10s %10s  %s" check worst total "worst endpoint"]
@@ -80,9 +81,45 @@ foreach {check delay} {setup max hold min} {
     puts $report [format "%-6s %10s %10s  %s" $check $slack $total $endpoint]
 }
 puts $report ""
+
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+
+# Group, direction and port patterns of each mode
+switch $mode {
+    func {
+        # The hand-off's groups, whose budgets the functional constraints apply
+        set groups {}
+        foreach {group direction budget patterns} $port_groups {
+            lappend groups $group $direction $patterns
+        }
+    }
+    shift {
+        # The sign-off holds every port of shift mode to one budget of 3.3 ns, so these groups follow what the
+        # ports do in shift. The interfaces keep their functional groups, since their registers still launch
+        # and capture; the scan group is the chain ends alone, since case analysis holds scan_en and
+        # scan_mode; and the reset pins form a group, since scan_mode connects them to the registers' resets.
+        set groups {
+            s_axis      input   {s_axis_*}
+            s_axis      output  {s_axis_*}
+            m_axis      input   {m_axis_*}
+            m_axis      output  {m_axis_*}
+            s_axil      input   {s_axil_*}
+            s_axil/irq  output  {s_axil_* irq}
+            scan        input   {scan_in*}
+            scan        output  {scan_out*}
+            reset       input   {rst_n axil_rst_n}
+        }
+    }
+    default {
+        error "fill_timing: no port groups for $mode mode"
+    }
+}
+
 puts $report "Worst slack of the paths from each input group and to each output group"
 puts $report [format "%-11s %-9s %10s %10s  %-28s %s" group direction setup hold "setup port" "hold port"]
-foreach {group direction budget patterns} $port_groups {
+foreach {group direction patterns} $groups {
     set ports [get_ports -quiet -filter "direction == $direction" $patterns]
     if {![llength $ports]} {
         error "fill_timing: no $direction port matches $patterns"
@@ -90,6 +127,10 @@ foreach {group direction budget patterns} $port_groups {
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
     lassign [worst setup $side $ports] setup setup_port
     lassign [worst hold $side $ports] hold hold_port
+    # Shift mode's groups are those with paths in that mode
+    if {$mode eq "shift" && $setup eq "-"} {
+        error "fill_timing: the $group $direction ports have no setup path in shift mode"
+    }
     puts $report [format "%-11s %-9s %10s %10s  %-28s %s" $group $direction $setup $hold $setup_port $hold_port]
 }
 close $report

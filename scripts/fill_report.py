@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 """Compares the extraction and timing of a routed layout with those of its copy that carries metal fill.
 
-Exits 1 if the fill is not seen by the extraction, if the filled copy misses a density limit of the kit, or
-if a slack of one copy has no counterpart in the other, and 2 if a report or SPEF cannot be read.
+Exits 1 if the fill is not seen by the extraction, if the filled copy misses a density limit of the kit, if a
+slack with fill is negative in any mode, or if a slack of one copy has no counterpart in the other, and 2 if a
+report or SPEF cannot be read.
 """
 
 import argparse
@@ -20,6 +21,7 @@ LEAST_RISE = 0.01
 
 FILLED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CORNERS = [("setup", "slow"), ("hold", "fast")]
+MODE_NAMES = {"func": "functional", "shift": "shift"}
 
 
 class Unreadable(Exception):
@@ -91,11 +93,17 @@ def densities(path):
     return rows
 
 
-def timing(path):
-    """Worst setup and hold slack with their endpoints, and the slacks of each port group."""
+def timing(path, mode, corner):
+    """Constraint file, worst setup and hold slack with their endpoints, and the slacks of each port group."""
     checks = {}
     groups = {}
-    for line in read_lines(path):
+    lines = read_lines(path)
+    heading = re.search(r", (\w+) mode, (\w+) corner, (\S+),", lines[0] if lines else "")
+    if not heading:
+        raise Unreadable(f"{path}: no mode, corner and constraints in the first line")
+    if heading.group(1, 2) != (mode, corner):
+        raise Unreadable(f"{path}: times {heading.group(1)} mode at {heading.group(2)}, not {mode} mode at {corner}")
+    for line in lines:
         fields = line.split()
         if len(fields) == 4 and fields[0] in ("setup", "hold"):
             checks[fields[0]] = (float(fields[1]), fields[3])
@@ -104,7 +112,7 @@ def timing(path):
                                               "setup port": fields[4], "hold port": fields[5]}
     if set(checks) != {"setup", "hold"} or not groups:
         raise Unreadable(f"{path}: no worst setup and hold slack or no port group")
-    return checks, groups
+    return heading.group(3), checks, groups
 
 
 def slack(text, path):
@@ -141,6 +149,7 @@ def main():
     parser.add_argument("--spef-filled", required=True, help="folder of the SPEF with fill")
     parser.add_argument("--timing-plain", required=True, help="folder of the timing reports without fill")
     parser.add_argument("--timing-filled", required=True, help="folder of the timing reports with fill")
+    parser.add_argument("--modes", nargs="+", required=True, choices=sorted(MODE_NAMES), help="modes timed")
     parser.add_argument("--layout", nargs="+", required=True, help="the routed layout's files")
     parser.add_argument("--layout-sum", required=True, help="file holding the sum of the layout's files")
     parser.add_argument("--out", required=True)
@@ -156,8 +165,10 @@ def main():
                 capacitance[(copy, corner)] = spef_total(os.path.join(folder, f"{arguments.design}_{corner}.spef"))
         slacks = {}
         for copy, folder in (("plain", arguments.timing_plain), ("filled", arguments.timing_filled)):
-            for _, corner in CORNERS:
-                slacks[(copy, corner)] = timing(os.path.join(folder, f"timing_{corner}.txt"))
+            for mode in arguments.modes:
+                for _, corner in CORNERS:
+                    slacks[(copy, mode, corner)] = timing(os.path.join(folder, f"timing_{mode}_{corner}.txt"),
+                                                          mode, corner)
     except Unreadable as error:
         print(f"fill_report: cannot run: {error}")
         return 2
@@ -168,7 +179,9 @@ def main():
         f"Layout {' '.join(arguments.layout)} (sum {layout_sum[:16]})",
         "",
         "The copy with fill carries the fill as grounded wires of VSS. Densities are in percent, capacitance in pF",
-        "and slack in ns. Setup is timed at the slow corner and hold at the fast one.",
+        "and slack in ns. Setup is timed at the slow corner and hold at the fast one, in each mode with its own",
+        "constraints: " + ", ".join(f"{MODE_NAMES[mode]} by {slacks[('plain', mode, 'slow')][0]}"
+                                    for mode in arguments.modes) + ".",
         "",
         "Fill and layer density:",
         "",
@@ -201,35 +214,52 @@ def main():
             misses.append(f"fill not seen: the {corner} capacitance rises by {100 * rise:.2f}%, less than "
                           f"{100 * LEAST_RISE:.0f}%")
 
-    lines += ["", "Worst slack:", "",
-              f"{'check':<6} {'corner':<7} {'no fill':>9} {'fill':>9} {'change':>9}  endpoint with fill"]
-    for check, corner in CORNERS:
-        before, _ = slacks[("plain", corner)][0][check]
-        after, endpoint = slacks[("filled", corner)][0][check]
-        lines.append(f"{check:<6} {corner:<7} {before:>9.4f} {after:>9.4f} {change(before, after):>9}  {endpoint}")
-        if after < 0:
-            misses.append(f"the margin does not cover the fill: {check} slack at {corner} is {after:.4f} ns with fill")
+    for mode in arguments.modes:
+        files = {slacks[(copy, mode, corner)][0] for copy in ("plain", "filled") for _, corner in CORNERS}
+        if len(files) != 1:
+            misses.append(f"{MODE_NAMES[mode]} mode is timed with {' and '.join(sorted(files))}, not with one file")
 
-    lines += ["", "Worst slack of the paths from each input group and to each output group:", "",
-              f"{'group':<11} {'direction':<9} {'setup':>9} {'fill':>9} {'change':>9} {'hold':>9} {'fill':>9} {'change':>9}"]
-    plain_groups = slacks[("plain", "slow")][1]
-    for key in plain_groups:
-        row = []
+    lines += ["", "Worst slack of each mode:", "",
+              f"{'mode':<6} {'check':<6} {'corner':<7} {'no fill':>9} {'fill':>9} {'change':>9}  endpoint with fill"]
+    for mode in arguments.modes:
         for check, corner in CORNERS:
-            groups_before, groups_after = slacks[("plain", corner)][1], slacks[("filled", corner)][1]
-            if key not in groups_before or key not in groups_after:
-                misses.append(f"no {check} line for the {key[0]} {key[1]} ports at {corner}")
-                row += [None, None]
-                continue
-            before, after = groups_before[key][check], groups_after[key][check]
-            if (before is None) != (after is None):
-                misses.append(f"the {key[0]} {key[1]} ports have a {check} path in one copy only")
-            elif after is not None and after < 0:
-                misses.append(f"the margin does not cover the fill: the {key[0]} {key[1]} ports' {check} slack "
-                              f"is {after:.4f} ns with fill")
-            row += [before, after]
-        lines.append(f"{key[0]:<11} {key[1]:<9} {number(row[0], 4):>9} {number(row[1], 4):>9} {change(row[0], row[1]):>9}"
-                     f" {number(row[2], 4):>9} {number(row[3], 4):>9} {change(row[2], row[3]):>9}")
+            before, _ = slacks[("plain", mode, corner)][1][check]
+            after, endpoint = slacks[("filled", mode, corner)][1][check]
+            lines.append(f"{mode:<6} {check:<6} {corner:<7} {before:>9.4f} {after:>9.4f} {change(before, after):>9}"
+                         f"  {endpoint}")
+            if after < 0:
+                misses.append(f"the margin does not cover the fill: {check} slack at {corner} is {after:.4f} ns "
+                              f"with fill in {MODE_NAMES[mode]} mode")
+
+    lines += ["", "Worst slack of the paths from each input group and to each output group, in each mode:", "",
+              f"{'mode':<6} {'group':<11} {'direction':<9} {'setup':>9} {'fill':>9} {'change':>9} {'hold':>9}"
+              f" {'fill':>9} {'change':>9}"]
+    for mode in arguments.modes:
+        keys = []
+        for copy in ("plain", "filled"):
+            for _, corner in CORNERS:
+                keys += [key for key in slacks[(copy, mode, corner)][2] if key not in keys]
+        for key in keys:
+            row = []
+            for check, corner in CORNERS:
+                groups_before = slacks[("plain", mode, corner)][2]
+                groups_after = slacks[("filled", mode, corner)][2]
+                if key not in groups_before or key not in groups_after:
+                    misses.append(f"no {check} line for the {key[0]} {key[1]} ports at {corner} in "
+                                  f"{MODE_NAMES[mode]} mode")
+                    row += [None, None]
+                    continue
+                before, after = groups_before[key][check], groups_after[key][check]
+                if (before is None) != (after is None):
+                    misses.append(f"the {key[0]} {key[1]} ports have a {check} path in one copy only in "
+                                  f"{MODE_NAMES[mode]} mode")
+                elif after is not None and after < 0:
+                    misses.append(f"the margin does not cover the fill: the {key[0]} {key[1]} ports' {check} slack "
+                                  f"is {after:.4f} ns with fill in {MODE_NAMES[mode]} mode")
+                row += [before, after]
+            lines.append(f"{mode:<6} {key[0]:<11} {key[1]:<9} {number(row[0], 4):>9} {number(row[1], 4):>9}"
+                         f" {change(row[0], row[1]):>9} {number(row[2], 4):>9} {number(row[3], 4):>9}"
+                         f" {change(row[2], row[3]):>9}")
 
     lines.append("")
     if misses:
@@ -237,7 +267,7 @@ def main():
         lines.append(f"fill_report: {len(misses)} checks failed")
     else:
         lines.append("fill_report: the fill is seen by the extraction, meets the kit's density limits and leaves "
-                     "every slack positive")
+                     f"every slack positive in {' and '.join(MODE_NAMES[mode] for mode in arguments.modes)} mode")
 
     text = "\n".join(lines) + "\n"
     print(text, end="")
