@@ -41,7 +41,7 @@ STAGE_FILES := flow/setup.tcl flow/settings.mk $(LAYOUT_SETTINGS) tools/tools.mk
 CORNER_FILES := flow/corners.tcl $(STAGE_FILES)
 
 .PHONY: synth synth-units floorplan place timing picture flow-ci equivalence early check-floorplan check-floorplan-selftest
-.PHONY: check-spares-selftest congestion-map
+.PHONY: check-spares-selftest check-pins-selftest congestion-map
 .PHONY: scan cts route gds routed-picture feeds signoff-flow scan-sim scan-sim-selftest clock-report equivalence-final
 
 synth:     $(FLOW_DIR)/1_synth.v
@@ -253,6 +253,18 @@ check-spares-selftest: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
 	grep -q 'FAIL read data u_corner_turn.u_sram_h0_c0.u_macro/A_DOUT.* reaches no flop' $(SELFTEST_DIR)/no_capture.log
 	@echo "check-spares-selftest: the missing site, the flop off its leaf, the flop off its chain and the cut read capture were rejected"
 
+# With a pin table (the layouts that drop into a released slot), the check must reject the routed design with
+# the clock pin moved by one Metal3 track
+check-pins-selftest: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
+	@test -n "$(PIN_PLACES)" || { echo "check-pins-selftest: this layout has no pin table"; exit 1; }
+	@mkdir -p $(SELFTEST_DIR)
+	awk '$$1 == "-" && $$2 == "clk" { pin = 1 } pin && $$1 == "+" && $$2 == "PLACED" { $$5 += 420; pin = 0; $$0 = "        " $$0 } \
+	    { print }' $(FLOW_DIR)/6_final.def > $(SELFTEST_DIR)/moved_pin.def
+	! cmp -s $(FLOW_DIR)/6_final.def $(SELFTEST_DIR)/moved_pin.def
+	$(FLOORPLAN_CHECK) --placed $(SELFTEST_DIR)/moved_pin.def > $(SELFTEST_DIR)/moved_pin.log; test $$? -eq 1
+	grep -q '^FAIL pin clk is .*, its table gives ' $(SELFTEST_DIR)/moved_pin.log
+	@echo "check-pins-selftest: the clock pin moved off its table's shape was rejected"
+
 # ----------------------------------------------------------------------------
 # Scan shift and clock reports
 # ----------------------------------------------------------------------------
@@ -307,5 +319,6 @@ include handoff.mk
 include grade/grade.mk
 include narrow/narrow.mk
 include lp/lp.mk
+include d1024/d1024.mk
 include fill.mk
 include supply.mk

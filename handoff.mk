@@ -10,6 +10,7 @@ HANDOFF_ECO3_FLOW   ?= build/eco3/flow
 HANDOFF_GRADE_FLOW  ?= build/afft_150/flow
 HANDOFF_NARROW_FLOW ?= build/afft_narrow/flow
 HANDOFF_LP_FLOW     ?= build/afft_lp/flow
+HANDOFF_D1024_FLOW  ?= build/afft_1024/flow
 HANDOFF_HOME        ?= build/handoff
 HANDOFF_WORK        := $(HANDOFF_HOME)/work
 HANDOFF_CORNERS     := slow typ fast
@@ -211,10 +212,10 @@ endef
 
 # Every released revision's abstract must agree with the base's in outline and pins, and the speed grade's
 # and the low-power stepping's with ECO 3's, whose slot they take, and with the base's. The narrow-slot
-# derivative's abstract is held to ECO 3's across the change of outline. Each routed database is made by its own rules, so a clean checkout
-# builds them all.
+# derivative's abstract is held to ECO 3's across the change of outline, and the 1024-word derivative's across
+# the move of its east edge. Each routed database is made by its own rules, so a clean checkout builds them all.
 HANDOFF_RELEASED  := base eco eco3
-HANDOFF_REVISIONS := $(HANDOFF_RELEASED) afft_150 afft_narrow afft_lp
+HANDOFF_REVISIONS := $(HANDOFF_RELEASED) afft_150 afft_narrow afft_lp afft_1024
 
 $(eval $(call handoff_revision,base,$(HANDOFF_BASE_FLOW),constraints/afft_,$(HANDOFF_SDC)))
 $(eval $(call handoff_revision,eco,$(HANDOFF_ECO_FLOW),constraints/afft_,$(HANDOFF_SDC)))
@@ -222,6 +223,7 @@ $(eval $(call handoff_revision,eco3,$(HANDOFF_ECO3_FLOW),constraints/afft_,$(HAN
 $(eval $(call handoff_revision,afft_150,$(HANDOFF_GRADE_FLOW),constraints/afft_150_,$(HANDOFF_GRADE_SDC)))
 $(eval $(call handoff_revision,afft_narrow,$(HANDOFF_NARROW_FLOW),constraints/afft_,$(HANDOFF_SDC)))
 $(eval $(call handoff_revision,afft_lp,$(HANDOFF_LP_FLOW),constraints/afft_,$(HANDOFF_SDC)))
+$(eval $(call handoff_revision,afft_1024,$(HANDOFF_D1024_FLOW),constraints/afft_,$(HANDOFF_SDC)))
 
 # The grade's layout is made by a make of its own on the grade's flow folder. That make reads this file
 # too, and there these rules would replace the flow's own, so they are left out.
@@ -248,13 +250,23 @@ handoff-lp-layout:
 	+$(MAKE) --no-print-directory lp-gds
 endif
 
+# The 1024-word derivative's likewise
+ifneq ($(FLOW_DIR),$(HANDOFF_D1024_FLOW))
+.PHONY: handoff-d1024-layout
+$(addprefix $(HANDOFF_D1024_FLOW)/,6_final.odb 6_final.def 6_final.gds): handoff-d1024-layout ;
+handoff-d1024-layout:
+	+$(MAKE) --no-print-directory d1024-gds
+endif
+
 HANDOFF_LEFS       := $(foreach rev,$(HANDOFF_RELEASED),$(HANDOFF_HOME)/$(rev)/$(DESIGN).lef)
 HANDOFF_GRADE_LEF  := $(HANDOFF_HOME)/afft_150/$(DESIGN).lef
 HANDOFF_NARROW_LEF := $(HANDOFF_HOME)/afft_narrow/$(DESIGN).lef
 HANDOFF_LP_LEF     := $(HANDOFF_HOME)/afft_lp/$(DESIGN).lef
+HANDOFF_D1024_LEF  := $(HANDOFF_HOME)/afft_1024/$(DESIGN).lef
 
 handoff: $(HANDOFF_HOME)/lef_compare.txt $(HANDOFF_HOME)/lef_compare_afft_150.txt \
-        $(HANDOFF_HOME)/lef_compare_afft_narrow.txt $(HANDOFF_HOME)/lef_compare_afft_lp.txt
+        $(HANDOFF_HOME)/lef_compare_afft_narrow.txt $(HANDOFF_HOME)/lef_compare_afft_lp.txt \
+        $(HANDOFF_HOME)/lef_compare_afft_1024.txt
 $(HANDOFF_HOME)/lef_compare.txt: $(HANDOFF_LEFS) scripts/compare_lef.py
 	python3 scripts/compare_lef.py $(HANDOFF_LEFS) | tee $@; exit $${PIPESTATUS[0]}
 
@@ -269,6 +281,11 @@ $(HANDOFF_HOME)/lef_compare_afft_lp.txt: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HA
 	{ python3 scripts/compare_lef.py $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_LP_LEF); eco3=$$?; \
 	  python3 scripts/compare_lef.py $(HANDOFF_HOME)/base/$(DESIGN).lef $(HANDOFF_LP_LEF); base=$$?; \
 	  exit $$(( eco3 > base ? eco3 : base )); } | tee $@; exit $${PIPESTATUS[0]}
+
+# The 1024-word derivative keeps every pin of ECO 3, with the east edge moved in
+$(HANDOFF_HOME)/lef_compare_afft_1024.txt: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_D1024_LEF) scripts/compare_lef.py
+	python3 scripts/compare_lef.py --east-edge-in $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_D1024_LEF) \
+	    | tee $@; exit $${PIPESTATUS[0]}
 
 $(HANDOFF_HOME)/lef_compare_afft_narrow.txt: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_NARROW_LEF) scripts/compare_lef.py
 	python3 scripts/compare_lef.py --other-outline $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_NARROW_LEF) \

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Static IR drop of a routed revision with the parent's straps at each pitch, for the integration notes:
-# make ir-sweep for the base, make ir-sweep IR_REVISION=afft_narrow for the narrow-slot derivative. Included
-# after narrow/narrow.mk, whose flow folder it uses. A pitch whose drop exceeds the limit fails its check,
+# make ir-sweep for the base, make ir-sweep IR_REVISION=afft_narrow or afft_1024 for the derivatives. Included
+# after narrow/narrow.mk and d1024/d1024.mk, whose flow folders it uses. A pitch whose drop exceeds the limit fails its check,
 # which is the figure sought, so the sweep fails only where a report or its drop figure is missing.
 
 IR_REVISION ?= afft
@@ -24,9 +24,16 @@ ir_pitches_afft_narrow := 100 200 400 600 800 940
 ir_no_feed_afft_narrow := 1600
 ir_dir_afft_narrow     := build/signoff/ir_sweep_afft_narrow
 
+# The 1024-word derivative keeps the released height, so its sweep is the base's
+ir_flow_afft_1024      := $(D1024_FLOW)
+ir_build_afft_1024     := make d1024-signoff-flow
+ir_pitches_afft_1024   := 100 200 400 600 800 1200 1600
+ir_no_feed_afft_1024   := 1700
+ir_dir_afft_1024       := build/signoff/ir_sweep_afft_1024
+
 IR_FLOW := $(ir_flow_$(IR_REVISION))
 ifeq ($(IR_FLOW),)
-$(error ir-sweep: no layout is known for IR_REVISION=$(IR_REVISION); use afft or afft_narrow)
+$(error ir-sweep: no layout is known for IR_REVISION=$(IR_REVISION); use afft, afft_narrow or afft_1024)
 endif
 
 IR_PITCHES ?= $(ir_pitches_$(IR_REVISION))
@@ -107,6 +114,7 @@ $(IR_DIR)/pitch_%.txt: build/configs/$(IR_REVISION)_ir_%.toml $(IR_DIR)/stamps/l
 # make ir-offset-sweep IR_REVISION=afft_narrow gives each offset's drop and the worst of them.
 ir_offset_pitch_afft        := 1600
 ir_offset_pitch_afft_narrow := 940
+ir_offset_pitch_afft_1024   := 1600
 IR_OFFSET_PITCH ?= $(ir_offset_pitch_$(IR_REVISION))
 IR_OFFSETS      ?= 0 0.125 0.25 0.375 0.5 0.625 0.75 0.875
 

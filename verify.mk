@@ -47,7 +47,7 @@ $(XCHECK_DIR)/xcheck.f: $(XCHECK_DESIGN) $(XCHECK_BENCH)
 	@{ python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(XCHECK_DESIGN); \
 	   echo $(XCHECK_BENCH); \
 	   echo $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
-	   echo $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v; \
+	   echo $(KIT_REF)/sg13g2_sram/verilog/$(MACRO_MASTER).v; \
 	   echo $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v; \
 	   echo "-v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; } > $@
 
@@ -69,7 +69,7 @@ xcheck-broken: $(XCHECK_DIR)/xcheck.f
 
 CI_CHECKS := model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-check-selftest flow-ci \
              equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest grade-ci narrow-ci \
-             lp-ci
+             lp-ci d1024-ci
 CI_JOBS   ?= 3
 
 # The checks write folders of their own, so up to CI_JOBS of them run side by side to keep CI within 20 minutes
@@ -82,19 +82,20 @@ ci:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the base revision, the three late changes, the speed grade, the narrow-slot derivative and the
-# low-power stepping to GDS, then runs the sign-off command and the project's own checks on each revision, every
-# one even after a failure; outside CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and
-# SIGNOFF_FLAGS=--release applies the release bars. The newer layouts' checks run in their own flow settings,
-# with the spare sites' self-test and the cost of the SoC's fill besides, the speed grade's macro access check
-# and the low-power stepping's clock gate check.
+# Rebuilds the base revision, the three late changes, the speed grade, the narrow-slot derivative, the
+# low-power stepping and the 1024-word derivative to GDS, then runs the sign-off command and the project's own
+# checks on each revision, every one even after a failure; outside CI. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars. The newer layouts' checks run in their
+# own flow settings, with the spare sites' self-test and the cost of the SoC's fill besides, the speed grade's
+# macro access check, the low-power stepping's clock gate check and the 1024-word derivative's mapping checks.
 #
 # Every layout and source copy is built before the first sign-off starts, and each revision's sign-off reads
 # only its own copy, so SIGNOFF_JOBS revisions can be signed off side by side, each with SIGNOFF_THREADS. The
 # layouts themselves are built with THREADS, whose pinned value makes them repeat exactly.
 SIGNOFF_REVISIONS := afft:build/flow:. afft_eco1:build/eco1/flow:build/eco1/src afft_eco2:build/eco2/flow:build/eco2/src \
                      afft_eco3:build/eco3/flow:build/eco3/src afft_150:build/afft_150/flow:build/afft_150/src \
-                     afft_narrow:build/afft_narrow/flow:build/afft_narrow/src afft_lp:build/afft_lp/flow:build/afft_lp/src
+                     afft_narrow:build/afft_narrow/flow:build/afft_narrow/src afft_lp:build/afft_lp/flow:build/afft_lp/src \
+                     afft_1024:build/afft_1024/flow:build/afft_1024/src
 SIGNOFF_JOBS      ?= 1
 SIGNOFF_THREADS   ?= $(THREADS)
 SIGNOFF_NAMES     := $(foreach revision,$(SIGNOFF_REVISIONS),$(word 1,$(subst :, ,$(revision))))
@@ -108,6 +109,11 @@ SIGNOFF_CHECKS_afft_narrow  = check-spares-selftest fill-cost
 SIGNOFF_SETTING_afft_lp     = $(LP_VARS) FILL_REVISION=afft_lp
 SIGNOFF_CHECKS_afft_lp      = lp-gate-check lp-gate-check-selftest lp-input-compare lp-input-compare-selftest \
                               lp-mux-check lp-mux-check-selftest check-spares-selftest fill-cost
+SIGNOFF_SETTING_afft_1024   = $(D1024_VARS) FILL_REVISION=afft_1024
+SIGNOFF_CHECKS_afft_1024    = d1024-gate-check d1024-gate-check-selftest d1024-input-compare d1024-input-compare-selftest \
+                              d1024-mux-check d1024-mux-check-selftest d1024-mapping-check d1024-mapping-check-selftest \
+                              d1024-former-compare d1024-former-compare-selftest check-floorplan-selftest \
+                              check-spares-selftest fill-cost
 
 
 # One revision's sign-off and own checks, which run one at a time; its status goes to a file, which the whole
@@ -122,7 +128,7 @@ signoff-revision-%:
 	     GATE_CHECK_TB=$(SIGNOFF_SRC_$*)/tb/afft_tb.sv GATE_CHECK_DIR=build/verify/$*/gate_check || status=1; \
 	 echo "signoff: $* done, status $$status"; echo $$status > build/signoff/status_$*.txt
 
-signoff: signoff-flow eco-flow grade narrow lp
+signoff: signoff-flow eco-flow grade narrow lp d1024
 	@rm -f $(foreach name,$(SIGNOFF_NAMES),build/signoff/status_$(name).txt)
 	-+$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-revision-,$(SIGNOFF_NAMES))
 	@status=0; \
@@ -138,7 +144,8 @@ signoff: signoff-flow eco-flow grade narrow lp
 
 # Routine runs leave the extra rules out; this run takes them, on the same routed GDS, with time-outs
 # long enough for the single-core groups on this die. EXTRA_DRC_REVISION names the revision's configuration
-# (afft, afft_eco2, afft_eco3, afft_150, afft_narrow, afft_lp); each revision has its own configuration copy and out folder.
+# (afft, afft_eco2, afft_eco3, afft_150, afft_narrow, afft_lp, afft_1024); each revision has its own configuration copy
+# and out folder.
 EXTRA_DRC_REVISION ?= afft
 EXTRA_DRC_CONFIG   := build/configs/$(EXTRA_DRC_REVISION)_extra_drc.toml
 EXTRA_DRC_PATIENCE ?= 12
@@ -149,6 +156,7 @@ EXTRA_DRC_LAYOUT_afft_eco3 := eco3
 EXTRA_DRC_LAYOUT_afft_150  := grade
 EXTRA_DRC_LAYOUT_afft_narrow := narrow
 EXTRA_DRC_LAYOUT_afft_lp     := lp
+EXTRA_DRC_LAYOUT_afft_1024   := d1024
 
 .PHONY: drc-extra
 drc-extra: $(EXTRA_DRC_LAYOUT_$(EXTRA_DRC_REVISION))
@@ -174,7 +182,7 @@ GATE_MUTANT_DIR   ?= $(VERIFY_DIR)/gate_check_mutant
 
 GATE_CHECK_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GATE_CHECK_DESIGN))
 GATE_CHECK_BENCH   = $(dir $(GATE_CHECK_TB))afft_cell_models.sv $(GATE_CHECK_TB) $(dir $(GATE_CHECK_TB))afft_tb_gate_check.sv
-GATE_CHECK_SRAM   := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+GATE_CHECK_SRAM   := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,$(MACRO_MASTER).v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 GATE_CHECK_PERIOD := +period_ns=8.333
 GATE_CHECK_LIMIT  := 120
 

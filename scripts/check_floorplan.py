@@ -153,8 +153,10 @@ def placed_box(component, sizes):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def overlaps(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+def overlaps(first, second, tolerance=1e-6):
+    """Boxes that share more than an edge, with the rounding of summed sizes left out."""
+    return (first[0] < second[2] - tolerance and second[0] < first[2] - tolerance and
+            first[1] < second[3] - tolerance and second[1] < first[3] - tolerance)
 
 
 def close(first, second, tolerance=0.005):

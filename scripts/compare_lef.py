@@ -12,6 +12,9 @@ With --other-outline the abstracts may be of another height. North pins must the
 once moved by the difference of the heights, south pins must equal them as they are, and west and east
 pins must come in the same order along their edge with the same layers and shapes. Power and ground
 shapes on the north edge move with it, and those that run from edge to edge end on it.
+
+With --east-edge-in the abstracts keep the height and may be narrower. Every signal pin must keep its
+shapes, and the power and ground shapes must be the reference's that lie west of the new east edge.
 """
 
 import argparse
@@ -373,15 +376,70 @@ def compare_outline(reference, other):
 
 
 # ----------------------------------------------------------------------------
+# Comparison with the east edge moved in
+# ----------------------------------------------------------------------------
+
+def compare_east_edge(reference, other):
+    """The other abstract keeps the height and every signal pin shape, and its east edge lies further in. The
+    power and ground shapes are the reference's that lie west of the new east edge."""
+    differences = []
+    sizes = []
+    notes = []
+    counts = {edge: 0 for edge in EDGES + ("rails",)}
+    for name in sorted(set(reference) | set(other)):
+        if name not in other or name not in reference:
+            differences.append(f"MACRO {name} only in the {'reference' if name in reference else 'other'}")
+            continue
+        first, second = reference[name], other[name]
+        width, height = (float(value) for value in first["size"].split(" BY "))
+        other_width, other_height = (float(value) for value in second["size"].split(" BY "))
+        if abs(other_height - height) > NEAR or other_width > width + NEAR:
+            differences.append(f"MACRO {name}: SIZE {second['size']} in the other, where only the east edge may "
+                               f"move in from {first['size']}")
+        sizes.append(f"MACRO {name}: SIZE {first['size']} in the reference, {second['size']} in the other, "
+                     f"east edge moved in by {width - other_width:.4f}")
+
+        for pin in sorted(set(first["pins"]) | set(second["pins"])):
+            if pin not in second["pins"] or pin not in first["pins"]:
+                differences.append(f"PIN {pin}: only in the {'reference' if pin in first['pins'] else 'other'}")
+                continue
+            pin_first, pin_second = first["pins"][pin], second["pins"][pin]
+
+            if pin_first["use"] in ("POWER", "GROUND"):
+                boxes = [bounds(text) for text in flat(pin_first["ports"])]
+                if any(box is None or box[1] < other_width - NEAR < box[3] for box in boxes):
+                    differences.append(f"PIN {pin}: a {pin_first['use'].lower()} shape crosses the new east edge")
+                    continue
+                kept = [tuple(sorted(text for text in port if bounds(text)[3] <= other_width + NEAR))
+                        for port in pin_first["ports"]]
+                fitted = {"direction": pin_first["direction"], "use": pin_first["use"],
+                          "ports": sorted(port for port in kept if port)}
+                compare_pin(pin, fitted, pin_second, differences, "the reference cut at the new east edge")
+                counts["rails"] += 1
+                continue
+
+            edge = edge_of(pin_first, width, height)
+            if edge is None or edge == "east":
+                differences.append(f"PIN {pin}: on the {edge or 'no single'} edge in the reference, which the "
+                                   f"east edge's move cannot keep")
+                continue
+            counts[edge] += 1
+            compare_pin(pin, pin_first, pin_second, differences)
+        if first["obstructions"] != second["obstructions"]:
+            notes.append(f"MACRO {name}: the obstructions differ; they are not compared")
+    return differences, sizes, notes, counts
+
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
-def main_outline(arguments, reference, others):
+def main_outline(arguments, reference, others, compared=compare_outline, change="the change of outline"):
     failed = 0
     for path, other in others:
         # A fault of the comparison itself must not pass for a difference
         try:
-            differences, sizes, notes, counts = compare_outline(reference, other)
+            differences, sizes, notes, counts = compared(reference, other)
         except Exception as error:
             print(f"compare_lef: cannot run: {path}: {type(error).__name__}: {error}")
             return 2
@@ -395,10 +453,10 @@ def main_outline(arguments, reference, others):
               f"east {counts['east']} signal pins and {counts['rails']} power and ground pins compared")
         if differences:
             print(f"compare_lef: {path}: {len(differences)} differences from {arguments.reference} "
-                  f"across the change of outline")
+                  f"across {change}")
             failed += 1
         else:
-            print(f"compare_lef: {path} agrees with {arguments.reference} across the change of outline")
+            print(f"compare_lef: {path} agrees with {arguments.reference} across {change}")
     if failed:
         print(f"compare_lef: {failed} of {len(others)} abstracts differ from the reference")
         return 1
@@ -411,6 +469,8 @@ def main():
     parser.add_argument("others", nargs="+", metavar="other", help="LEF abstract held to it")
     parser.add_argument("--other-outline", action="store_true",
                         help="the others may be of another height (see above)")
+    parser.add_argument("--east-edge-in", action="store_true",
+                        help="the others keep the height and every signal pin, with the east edge further in")
     arguments = parser.parse_args()
 
     try:
@@ -422,6 +482,8 @@ def main():
 
     if arguments.other_outline:
         return main_outline(arguments, reference, others)
+    if arguments.east_edge_in:
+        return main_outline(arguments, reference, others, compare_east_edge, "the move of the east edge")
 
     pins = sum(len(macro["pins"]) for macro in reference.values())
     shapes = sum(len(flat(pin["ports"])) for macro in reference.values() for pin in macro["pins"].values())
