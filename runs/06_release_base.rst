@@ -19,7 +19,9 @@ which holds the specification's limits with the outline goal of the RTL freeze (
 
 The release run judged the same 30 checks as the routine run of run 05, with these differences.
 
-* Nothing may stand open: no row of ``tb/pending`` or ``signoff/pending`` is allowed. The project had none.
+* Nothing may stand open: no row of ``tb/pending`` or ``signoff/pending`` under a key of the sign-off's
+  (NAME:CHECK) is allowed. The project had none. A row under a key of the project's own is left aside by the release
+  bars (run 31, Section 5).
 * The outline goal joined the goals check, which passed with 3 of 3 items (``die_area_um2`` 4,493,180 um2, the
   cell-cycle figure and the cell count).
 * The record check compared the 16 main figures with ``runs/signoff.csv`` and passed every one within 2%.

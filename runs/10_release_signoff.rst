@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 =========================================
-Run 10: Clean make signoff, Release Bars
+Run 10: Release 1.0, Clean make signoff
 =========================================
 
 1. Run
@@ -41,7 +41,8 @@ chain 7, and the strobe in chain 0. The clock leaves are unchanged. The fix is c
 =================
 
 The second clean run, at commit ``2162107``, took 1 hour 36 minutes with a peak of 7.8 GB in one process, and
-``make signoff`` exited 0. The sign-off command's verdicts were these.
+``make signoff`` exited 0. Commit ``2162107`` is release 1.0 of the base revision, ECO 1 and ECO 2. The sign-off
+command's verdicts were these.
 
 .. code-block:: text
 

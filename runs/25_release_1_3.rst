@@ -21,7 +21,8 @@ The run started at 01:23 and ended at 04:40, 3 hours 16 minutes 53 seconds of wa
 0. The largest process on the machine reached 7.9 GB. CI ran beside it on the same 15 cores for its first minutes,
 and the extra DRC run on the derivative (run 24) for its first 15. The routed DEFs of all six revisions are
 identical to those of the project's checkout: the base's and ECO 3's to release 1.2's, the grade's to run 17's and
-the derivative's to run 21's.
+the derivative's to run 21's. Commit ``b8c8478`` is release 1.3. The two commits after it that recorded runs 24 and
+25, ``5ef9879`` and ``fd11642``, change documents and run records only.
 
 2. Verdicts
 ===========
@@ -110,3 +111,15 @@ since the SoC fills the block; runs 18 and 23 give the fill's timing cost. The r
 29,300 compare points on each revision, which rest on 20,000 random cycles. The mutant check leaves the former's
 survivor alive on each revision, which the gate check catches. The grade's macro access rule rests on the check over
 the bench runs, not on a proof. Glitch power is not counted.
+
+These limits of the release stay as well. The hand-off timing models describe functional mode only. ECO 1's gate patch
+was written from the synthesized gates, not generated, and rests on the sign-off's equivalence checks (run 08). The
+status site of the 120 MHz revisions has only an inverter and a tie-high cell left, so a further change there needs a
+base stepping with more spares (run 12), as the grade's and the derivative's band sites give. The stand-alone timer's
+gap of up to 3.4 ps against the hand-off reports, within the limit of 5 ps, comes from a few hold paths at slow whose
+cause was not found at this release (integration notes, Section 7.6). The grade's fill cost is that of grounded fill
+at the kit's least spacing, an upper bound (run 18), and a spare flop takes the nearest clock leaf as deep in the tree
+as its own, not the nearest of all. On the derivative one layout attempt was made and met the outline, so no padding
+or region was tried for the densest logic. Its congestion map is an estimate from the global routes' guides, and the
+router's own edge counts decided (run 21). Its IR sweep ran at one offset of the SoC's straps (run 22), and run 28
+later ran eight.

@@ -44,7 +44,7 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 26   ECO 3 power        ``be803a0`` propagated       --       --      --       --       --    50,086        962,991
 27   lp layout, PASS    ``797d0e8`` propagated       +0.911   0.000   +0.077   0        0     51,541        975,590
 28   derivative IR offs ``db3f6df`` --               --       --      --       --       --    --            --
-29   lp fill, hand-off  ``c2ec507`` propagated       +0.751   0.000   +0.071   --       --    51,541        975,590
+29   lp fill, hand-off  ``5859ef2`` propagated       +0.751   0.000   +0.071   --       --    51,541        975,590
 30   extra DRC, lp      ``33208db`` --               --       --      --       --       0     51,541        975,590
 31   make signoff, all  ``40bd015`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
@@ -74,28 +74,28 @@ revision of the release of all seven.
 * ``07_supply_margin.rst``: static IR drop at SoC strap pitches of 100 to 1,600 um.
 * ``08_eco1_rounding.rst``: ECO 1, round half to even, on the routed base database.
 * ``09_eco2_overflow.rst``: ECO 2, the sticky overflow flag, on the routed ECO 1 database.
-* ``10_release_signoff.rst``: ``make signoff`` with the release bars on all three revisions from a clean checkout.
+* ``10_release_signoff.rst``: release 1.0, ``make signoff`` with the release bars on all three revisions from a clean checkout.
 * ``11_extra_drc.rst``: the kit's extra DRC rules on the routed base GDS.
 * ``12_eco3_interrupt.rst``: ECO 3, the overflow interrupt and ``ID`` 0x4146_0102, in metal only on ECO 2's database.
 * ``13_extra_drc_changed.rst``: the kit's extra DRC rules on the GDS of ECO 2 and ECO 3.
 * ``14_handoff_views.rst``: hand-off views that stand alone and agree with sign-off.
-* ``15_release_1_1.rst``: ``make signoff`` with the release bars on all four revisions from a clean checkout.
+* ``15_release_1_1.rst``: release 1.1, ``make signoff`` with the release bars on all four revisions from a clean checkout.
 * ``16_grade_read_schedule.rst``: the speed grade's corner-turn read schedule, output clock gate and access check.
 * ``17_grade_timing.rst``: the speed grade's timing closure at 150 MHz, attempts and final sign-off.
 * ``18_fill_cost.rst``: timing of the grade and of ECO 3 with the kit's metal fill.
 * ``19_extra_drc_grade.rst``: the kit's extra DRC rules on the speed grade's GDS.
-* ``20_release_1_2.rst``: ``make signoff`` with the release bars on all five revisions from a clean checkout.
+* ``20_release_1_2.rst``: release 1.2, ``make signoff`` with the release bars on all five revisions from a clean checkout.
 * ``21_narrow_layout.rst``: the narrow-slot derivative's placement, congestion, routing and sign-off.
 * ``22_narrow_ir_sweep.rst``: the derivative's static IR drop at SoC strap pitches up to 940 um.
 * ``23_narrow_fill.rst``: timing of the derivative with the kit's metal fill.
 * ``24_extra_drc_narrow.rst``: the kit's extra DRC rules on the derivative's GDS.
-* ``25_release_1_3.rst``: ``make signoff`` with the release bars on all six revisions from a clean checkout.
+* ``25_release_1_3.rst``: release 1.3, ``make signoff`` with the release bars on all six revisions from a clean checkout.
 * ``26_eco3_power_breakdown.rst``: ECO 3's power by cell kind and register group, with load rates.
 * ``27_lp_layout.rst``: the low-power stepping's layout, power by measure and sign-off.
 * ``28_narrow_ir_offsets.rst``: the derivative's static drop at a 940 um pitch over eight strap offsets.
 * ``29_lp_fill_handoff.rst``: the stepping with the kit's metal fill, and its hand-off views.
 * ``30_extra_drc_lp.rst``: the kit's extra DRC rules on the stepping's GDS.
-* ``31_release_1_4.rst``: ``make signoff`` with the release bars on all seven revisions from a clean checkout.
+* ``31_release_1_4.rst``: release 1.4, ``make signoff`` with the release bars on all seven revisions from a clean checkout.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of
 run 05, and ``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``
