@@ -162,3 +162,22 @@ d1024-ci: d1024-lock d1024-flow-ci d1024-early d1024-mapping-check d1024-mapping
 d1024-early d1024-mux-check: d1024-flow-ci
 
 include d1024/compare.mk
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The sign-off power check alone on the routed layout, and its table summed by kind and register group against
+# the stepping's of the same check (make d1024-power after make d1024 and make lp)
+D1024_POWER_DIR     := $(D1024_HOME)/signoff-power
+D1024_LP_POWER_DIR  := $(D1024_HOME)/signoff-power-lp
+
+$(D1024_LP_POWER_DIR)/power/instances.tsv: $(LP_FLOW)/6_final.def $(LP_SRC)/design.json
+	$(SIGNOFF) run signoff/$(LP).toml --only power --out $(D1024_LP_POWER_DIR) -j $(THREADS)
+
+.PHONY: d1024-power
+d1024-power: d1024 $(D1024_LP_POWER_DIR)/power/instances.tsv
+	$(SIGNOFF) run signoff/$(D1024).toml --only power --out $(D1024_POWER_DIR) -j $(THREADS)
+	python3 scripts/power_groups.py $(D1024_POWER_DIR)/power/instances.tsv --netlist $(D1024_FLOW)/6_final.v \
+	    --before $(D1024_LP_POWER_DIR)/power/instances.tsv --before-netlist $(LP_FLOW)/6_final.v \
+	    | tee $(D1024_POWER_DIR)/groups.txt
