@@ -41,7 +41,7 @@ STAGE_FILES := flow/setup.tcl flow/settings.mk $(LAYOUT_SETTINGS) tools/tools.mk
 CORNER_FILES := flow/corners.tcl $(STAGE_FILES)
 
 .PHONY: synth synth-units floorplan place timing picture flow-ci equivalence early check-floorplan check-floorplan-selftest
-.PHONY: check-spares-selftest check-pins-selftest congestion-map
+.PHONY: check-spares-selftest check-pins-selftest congestion-map route-groups
 .PHONY: scan cts route gds routed-picture feeds signoff-flow scan-sim scan-sim-selftest clock-report equivalence-final
 
 synth:     $(FLOW_DIR)/1_synth.v
@@ -194,6 +194,13 @@ $(CONGESTION_MAP): $(FLOW_DIR)/reports/route_guides.txt $(FLOW_DIR)/5_1_global_r
 	python3 scripts/congestion_map.py --guides $< --def $(FLOW_DIR)/5_1_global_route.def \
 	    --overflow $(FLOW_DIR)/reports/congestion_repair.rpt --adjustments "$(ROUTE_ADJUSTMENTS)" --pitch 0.48 0.42 \
 	    --macro-lef $(KIT_VIEWS)/lef/$(MACRO_MASTER).lef --out $@ | tee $(FLOW_DIR)/reports/congestion_map.txt
+
+# Worst setup path of each read path group on the global routes, recorded with each attempt's congestion map
+route-groups: $(FLOW_DIR)/reports/groups.rpt
+$(STAMPS)/route_groups.sha256: FORCE $(FLOW_DIR)/5_1_global_route.odb flow/report_groups.tcl $(CORNER_FILES)
+	$(STAMP)
+$(FLOW_DIR)/reports/groups.rpt: $(STAMPS)/route_groups.sha256
+	$(call router_step,flow/report_groups.tcl,$(LOGS)/route_groups.log)
 
 # ----------------------------------------------------------------------------
 # Checks
