@@ -11,11 +11,12 @@ Delaine-AFFT Design Review
 
 The plan of the block was reviewed by reading, against the customer's requirements, before the RTL was written. A
 second reading added the cases R11 to R14, working the second late change through the plan added R15 and R16, the
-third late change added R17 to R19, the review of the 150 MHz speed grade's budgets added G1 to G4, and that of
-the narrow-slot derivative's budgets added N1 to N4, the release of the derivative added N5, and that of the
-low-power stepping's budgets added P1 to P5. Each finding that held is listed in the following table with the
-fix taken into the datasheet and the testbench run or flow run that covers it. A run name is a testbench run of
-``tb/afft_tb.sv`` (``+test=NAME``) unless a flow or sign-off step is named.
+third late change added R17 to R19, the review of the 150 MHz speed grade's budgets added G1 to G4, and that of the
+narrow-slot derivative's budgets added N1 to N4, the release of the derivative added N5, and that of the low-power
+stepping's budgets added P1 to P5, and that of the 1024-word derivative's plan added M1 to M3. Each finding that
+held is listed in the following table with the fix taken into the datasheet and the testbench run or flow run that
+covers it. A run name is a testbench run of ``tb/afft_tb.sv`` (``+test=NAME``) unless a flow or sign-off step is
+named.
 
 ===== ======== ============================================== ============================================ ====================================
 ID    Severity Failing case                                   Fix                                          Covered by
@@ -174,6 +175,22 @@ P5    low      The engine clock runs in every cycle of the    The engine gate ta
                and in the tail, with 1,258 registers outside  register (datasheet 19.2).
                the working store and the store's gates
                clocking data that hold.
+M1    high     The 1024-word derivative's first plan kept two A band of 1,769 x 521.6 um under two rows    First placement and global route of
+               rows of two macros with the gap over the       of two macros holds 0.92 mm2 of rows and     the derivative (run 32): density,
+               stream pins. Its band under the macros holds   0.13 mm2 in the gaps. The macros go in pairs congestion map, overflow and the
+               0.92 mm2 of rows and 0.13 mm2 in the gaps,     at the ends of the strip, column 0 at x =    read paths' slack, with the
+               against about 0.89 mm2 of cells in the units   300.00 um and column 1 at the east end, and  floorplan's reason
+               that the released floorplan places there, and  the middle takes the phase corrector, FFT,
+               at a placement density of 0.62 at most 0.66    former and formatter between the stream
+               mm2 fits.                                      pins (datasheet 20.4).
+M2    low      Spare sites planned in "the band and the       The grid is laid out for the middle, the     Floorplan check on the derivative:
+               ends" leave a cell in the first plan's north   west strip and both columns' bands, every    farthest cell from a site, spare
+               gap 334 um from a site.                        standard cell within 300 um of a site        flops on chains and leaves
+                                                              (datasheet 20.7).
+M3    low      The outline takes the released frozen cell     The outline stays at the released rule, and  First synthesis of the derivative
+               area, but the memory patch removes 512 flops,  the datasheet gives the derivative's own     (run 32)
+               so the derivative starts at about 44%, not     starting utilization (datasheet 20.3).
+               45%.
 ===== ======== ============================================== ============================================ ====================================
 
 2. Results
@@ -181,10 +198,11 @@ P5    low      The engine clock runs in every cycle of the    The engine gate ta
 
 Every test and run named in the table exists and passes, R1 to R14 at commit ``8fc691c`` (run 05), all to R16 again
 at commit ``2162107`` (run 10, R15 and R16 on the changed revision), all to R19 again at commit ``c2da6ab`` (run 15,
-R15 and R16 on the changed revision, R17 to R19 on ECO 3), G1 to G4 on the speed grade at commit ``7b0d967``
-(runs 16 to 18), N1 to N4 on the narrow-slot derivative at commit ``db33ac7`` (runs 21 to 23), N5 at commit
-``40bd015`` (runs 28 and 31), and P1 to P5 on the low-power stepping at commit ``797d0e8`` (run 27) and again at commit
-``40bd015`` (run 31), as the following table gives. Run numbers refer to the records of the run table.
+R15 and R16 on the changed revision, R17 to R19 on ECO 3), G1 to G4 on the speed grade at commit ``7b0d967`` (runs
+16 to 18), N1 to N4 on the narrow-slot derivative at commit ``db33ac7`` (runs 21 to 23), N5 at commit ``40bd015``
+(runs 28 and 31), P1 to P5 on the low-power stepping at commit ``797d0e8`` (run 27) and again at commit ``40bd015``
+(run 31), and M1 to M3 on the 1024-word derivative (run 32), as the following table gives. Run numbers refer to the
+records of the run table.
 
 ====== ===========================================================================================
 ID     Result
@@ -242,6 +260,14 @@ P4     The phase corrector's six stage gates are open in 30.20% of the workload'
 P5     The engine gate is open in 90.62% of the workload's cycles and takes 0.96 mW off the engine's registers
        and the tree below it (run 27); ``make lp-gate-check`` holds it shut in every cycle with neither a
        beat at the former's output nor the busy state, on 12 of 12 runs.
+M1     With the macros in pairs at the ends, the derivative's global routes end with one track over on one gcell
+       edge and no gcell above 0.96 of its adjusted tracks, the read capture has +1.462 ns on the global routes and
+       the read data +5.660 ns from column 0 and +5.929 ns from column 1 to the transport, and detailed routing
+       ends with no violation at +0.840 ns of setup in sign-off (run 32, second attempt).
+M2     The floorplan check names 28 sites with 560 cells (1.15%), the farthest cell 255.9 um from a site, every
+       spare flop on a ``clk`` chain and leaf (run 32).
+M3     The derivative's first synthesis gives 700,154 um2 of standard cells, 44.27% of the core at the floorplan,
+       and the final RTL 44.14% (run 32).
 ====== ===========================================================================================
 
 3. Cases That Held

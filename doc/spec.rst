@@ -796,3 +796,149 @@ synthesizes the mutant, whose 32 read data flops fail it.
 
 The gate check runs on the RTL in two states, so an unknown enable is left to the four-state reset check, and it
 checks the gates' names and enables, not which registers stand behind each gate.
+
+20. 1024-Word Derivative afft_1024
+==================================
+
+The derivative ``afft_1024`` is a fifth layout of the low-power stepping's function and power design (the base RTL
+with the three late changes and the power patch, ``ID`` 0x4146_0102) at 120 MHz, with a memory patch applied after
+the power patch. The corner turn's eight 512x64 macros become four ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, two a half,
+and the strip gives the SoC back its east end. The registers, orders and cell time of Sections 2 to 14 are
+unchanged: the stepping's testbench passes unchanged, the FFT loop stays at 8 cycles and a cell at 96. Every output
+beat leaves the block 4 cycles later than on the stepping, because a cell is read in eight cycles instead of four.
+
+20.1 Memory and Mapping
+-----------------------
+
+Each macro stands behind the wrapper ``afft_sram_1024x64`` with the released tie-offs, and the tenth address bits of
+the port and of the test port (``A_ADDR[9]``, ``A_BIST_ADDR[9]``, the latter tied low). Half h = g mod 2 holds range
+gate g as released, now in the columns c = 0 and 1. With p = v/2 the channel pair of sample (v, d), the sample is
+stored as follows.
+
+.. code-block:: text
+
+   column = (d + v/2) mod 2
+   word   = 16 (d/2) + v/2
+   bits   = [63:32] when v is odd, [31:0] when v is even
+
+Each column holds 1,024 words a half, and the 16 words of a cell split 8 and 8 between the columns. The writer still
+stores one sample a cycle with the bit mask, so no macro sees two requests in a cycle. A read of cell d takes one word
+from each column in each of eight cycles. In read cycle t = 0 to 7, column c reads word ``16 (d/2) + 2t + (c xor (d
+mod 2))``, which holds pairs 2t and 2t + 1, so four samples arrive a cycle. Lanes 2k and 2k + 1 of the cycle come from
+column (k + d) mod 2, so the columns swap for odd cells.
+
+20.2 Read Pipeline and Former
+-----------------------------
+
+The read data are captured at the macro outputs with no logic before them, in four strips of 64 flops. The half select
+of each column takes the word of the half being read and lies between the column's two capture strips. The next
+cycle swaps the columns for odd cells and carries the 128 bits to the former, about 0.8 mm from column 0 and 1.4 mm
+from column 1. The former's staging buffer has eight rows of 128 bits, one per read cycle, so entry 4t + i is channel
+4t + i. It fills in eight cycles instead of four, which a 96-cycle cell holds: a cell takes 32 cycles at the former,
+16 of them streaming to the FFT. The power patch's gates follow the new widths and stay open only in the cycles that
+carry read data, as given in the following table with the workload's open rates (``make d1024-gate-check``).
+
+=================================================== ================================ =========
+Gate                                                Group and registers              Open
+=================================================== ================================ =========
+``u_corner_turn.g_capture[0..3]``                   capture strip of a macro, 64     3.77%
+``u_corner_turn.u_select_clock_gate``               half select of both columns, 128 7.55%
+``u_corner_turn.u_transport_clock_gate``            transport, 128                   7.55%
+``u_former.g_row[0..7].u_row_clock_gate``           staging row, 128                 --
+=================================================== ================================ =========
+
+The former's row gates are released gates, which the former's own gate check covers for rows 0 to 3.
+
+20.3 Outline and Utilization
+----------------------------
+
+The strip keeps the released height, and its area follows the released rule. The released frozen cell area of
+729,620 um2 with the four macros, 1,785,405 um2, at 45% in a core of the released height of 1194.48 um needs a core
+of 3321.60 um (6,920 sites). With the released margins the die is 3361.92 x 1239.84 um, or 4,168,243 um2, 7.2% less
+than the released 4,493,180 um2. The west edge stays, and the east edge moves in by 262.08 um.
+
+The memory patch removes 256 capture, 128 half-select and 128 transport flops. The derivative's first synthesis gave
+39,550 cells and 1,755,939 um2 with the macros, so 700,154 um2 of standard cells, which the floorplan counts as
+700,496 um2 and 44.27% of the core. The final RTL, with the half select of Section 20.2, gives 38,799 cells and
+1,751,026 um2 (695,241 um2 of standard cells), 44.14% of the core at the floorplan (run 32).
+
+20.4 Floorplan
+--------------
+
+The released structure does not fit this outline. Two rows of two macros with the gap over the stream pins would leave
+a band of 1,769 x 521.6 um under the macros, 0.92 mm2 of rows and 0.13 mm2 in the gaps, against about 0.89 mm2 of
+cells in the units that the released floorplan places there, and at the placement density of 0.62 at most 0.66 mm2
+fits. The macros therefore stand in pairs at the ends of the strip. Column 0 starts at x = 300.00 um, so the register
+file lies between the west pins and the macros, and column 1 ends at the east core edge (x = 2556.96 to 3341.44 um).
+Half 0 is the north row in R0 and half 1 the south row in MX, with their pin edges facing across a band of 521.56 um,
+so macro (0, c) sits above macro (1, c). The released keep-outs stay (24 um on the pin edge, 9.6 um elsewhere), and
+each macro's read capture strip lines its pin edge.
+
+The middle of the strip, 1,453 um wide between the columns' keep-outs, is free over the whole core height. It takes
+the phase corrector under the north pins, the formatter over the south pins, and the FFT and the former between them,
+on the straight path from input to output. The write data reach the two columns from the phase corrector through the
+registered write request, and the read data return from each column's half select.
+
+20.5 Clock Lead
+---------------
+
+The 1024-word macro gives its read data 7.16 to 7.58 ns after its clock at the slow corner, 0.86 ns later than the
+512-word macro. With 250 ps of uncertainty, the 5% derate and the capture flop's setup, about 0.05 ns of the cycle is
+left, so the macros' clock lead carries the read capture. The lead costs the macro inputs as much, where ``A_MEN`` and
+``A_WEN`` need up to 0.97 ns of setup, and helps their hold of up to 1.38 ns at slow and 0.64 ns at fast. The capture
+hold at fast sees at least 2.64 ns of access, which bounds the fast lead at about 2.4 ns. The clock-tree script
+therefore builds the tree for a lead of 1.6 ns and requires at least 1.3 ns at slow and 0.5 ns at fast, against
+1.3, 1.0 and 0.4 ns for the 512-word macro. The routed tree gives 1.604 ns at slow and 0.752 ns at fast after the
+tree stage. The read stays a one-cycle path with no multicycle path added.
+
+20.6 Power
+----------
+
+The sign-off power check gives 34.75 mW on the stepping's workload, against 37.51 mW for the stepping. The figures by
+cell kind are given in the following table in mW (``make d1024-power``).
+
+========================== ======== ========= ========
+Kind                       afft_lp  afft_1024 Change
+========================== ======== ========= ========
+Registers                  19.38    19.34     -0.04
+Clock tree, leaf buffers   4.08     3.45      -0.64
+Clock tree, upper levels   3.02     2.31      -0.71
+Clock gates                0.23     0.24      +0.00
+Other logic                8.97     7.97      -1.00
+SRAMs                      1.83     1.46      -0.38
+Total                      37.51    34.75     -2.76
+========================== ======== ========= ========
+
+The capture, half select and transport clock as many flops in eight cycles as the stepping's did in four, so the
+corner turn's registers change little. The shorter strip shortens the clock tree, and the routed wire is 3.01 m
+against 3.67 m, which lowers the other logic's switching power.
+
+The check takes each macro's energy from its states' probabilities taken one by one, so it counts 0.36 mW for each
+1024-word macro and 0.23 mW for each 512-word macro, whatever the number of accesses. Counted from the workload's
+16,384 writes and 8,192 reads at the typical corner, the four macros take 2.57 uJ (110.9 pJ a write, 91.8 pJ a
+read) over the workload's 54,264 cycles, or 5.68 mW, against 4.15 mW for the stepping's eight. With that count the
+derivative takes about 38.98 mW and the stepping 39.83 mW, so the derivative stays inside the goal of 45.0 mW either
+way.
+
+20.7 Spares
+-----------
+
+The spare grid is laid out for this outline. Columns lie every 400 um from x = 30 um, one in the west strip, four
+across the middle from 1230 to 2430 um and two over each column's band. Rows lie every 320 um from y = 139.92 um, two
+in the band at 459.92 and 779.92 um and one in each end of the middle and of the west strip. Grid points over the
+macros are dropped, which leaves 28 sites of the 20 cells of Section 17.4, 560 cells or 1.15% of the placed cells, and
+every standard cell lies within 255.9 um of a site.
+
+20.8 Own Checks
+---------------
+
+The derivative runs the stepping's own checks with the gate table at the new widths (``make d1024-gate-check``,
+``d1024-input-compare``, ``d1024-mux-check``), each with its selftest, and two checks of the mapping.
+``make d1024-mapping-check`` checks for every sample of a range gate that it is written once, inside a 1,024-word
+column, and read once in the order that the former asks, and in a cycle simulation of three gates, each written while
+the one before is read, that no macro sees two accesses in a cycle. Its selftest applies four wrong mappings, each of
+which fails it. The equivalence checker cannot match the stepping's corner-turn state to the derivative's, so
+``make d1024-former-compare`` runs the derivative's corner turn and former beside the stepping's on random streams,
+drops, position maps, commits, stalls, freezes and resets, and compares the former's output beats cell by cell in
+order over four seeds. Its selftest takes the column swap out of the derivative's corner turn, which fails it. The
+sign-off's rtl and equivalence checks prove the derivative's netlists against its own patched RTL.
