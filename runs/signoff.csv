@@ -13,6 +13,20 @@ afft,setup_slack_ns,1.09307
 afft,synth_cells,40319
 afft,timed_endpoints,41076
 afft,wire_length_um,3.56325e+06
+afft_1024,bench_cell_cycles,96
+afft_1024,cell_area_um2,915869
+afft_1024,core_area_um2,3.96758e+06
+afft_1024,die_area_um2,4.16824e+06
+afft_1024,excepted_endpoints,2572
+afft_1024,exceptions,8
+afft_1024,hold_slack_ns,0.067431
+afft_1024,max_delays_ns,24.999
+afft_1024,period_ns,8.333
+afft_1024,power_mw,34.7502
+afft_1024,setup_slack_ns,0.840137
+afft_1024,synth_cells,38795
+afft_1024,timed_endpoints,37992
+afft_1024,wire_length_um,3.00867e+06
 afft_150,bench_cell_cycles,96
 afft_150,cell_area_um2,1.00073e+06
 afft_150,core_area_um2,4.28063e+06
