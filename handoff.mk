@@ -44,16 +44,21 @@ handoff_sdc_check = awk '$$1 == "set" && $$3 ~ /^\[get_ports/ { collections[$$2]
           if (!(name in collections)) { print FILENAME ":" FNR ": " $$0; failed = 1 } } } \
     END { exit failed }' $(1)
 
+# Macro master of each revision: the settings' own, unless the revision names another
+HANDOFF_MACRO_afft_1024 := RM_IHPSG13_1P_1024x64_c2_bm_bist
+handoff_macro = $(or $(HANDOFF_MACRO_$(1)),$(MACRO_MASTER))
+
 # Liberty of the cells and of the SRAM at one corner
+# $(call handoff_liberty,CORNER,MACRO)
 handoff_liberty = $(KIT_VIEWS)/lib/sg13g2_stdcell_$(patsubst $(1):%,%,$(filter $(1):%,$(CORNER_CELLS))).lib \
-                  $(MACRO_LIBERTY)/$(MACRO_MASTER)_$(patsubst $(1):%,%,$(filter $(1):%,$(CORNER_MACROS))).lib
+                  $(MACRO_LIBERTY)/$(2)_$(patsubst $(1):%,%,$(filter $(1):%,$(CORNER_MACROS))).lib
 
 # The stand-alone timer sees none of the folders in STANDALONE_HIDDEN, and reads the kit's LEF views
 # besides the copy of the hand-off
 STANDALONE_HIDDEN ?= $(realpath .) $(realpath build) /opt/signoff
 STANDALONE_COPY   ?= /tmp/$(DESIGN)-handoff-standalone
 STANDALONE_FILES  := flow/handoff_standalone.tcl flow/handoff_ports.tcl
-STANDALONE_LEF    := $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(KIT_VIEWS)/lef/$(MACRO_MASTER).lef
+standalone_lef     = $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(KIT_VIEWS)/lef/$(1).lef
 
 # A command that runs the rest of its line in FOLDER, in a user and mount namespace where each folder of
 # STANDALONE_HIDDEN is an empty tmpfs
@@ -62,7 +67,7 @@ standalone_wrapper = unshare --user --map-root-user --mount --propagation privat
     'for folder in $(STANDALONE_HIDDEN); do mount -t tmpfs none $$folder || exit 2; done; cd "$$0" && exec "$$@"' $(1)
 
 .PHONY: handoff handoff-lef-selftest handoff-standalone-selftest handoff-sdc-selftest handoff-density
-.PHONY: handoff-density-selftest handoff-outline-selftest
+.PHONY: handoff-density-selftest handoff-outline-selftest handoff-east-edge-selftest
 
 # ----------------------------------------------------------------------------
 # Views of one revision
@@ -128,6 +133,9 @@ HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF_HOME)/$(1)/,$(DESIGN).gds $(DESIGN).
 HANDOFF_STANDALONE_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
         $(HANDOFF_WORK)/$(1)/standalone/$(mode)_$(corner).txt))
 handoff: $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_STANDALONE_$(1))
+
+# Every step of the revision reads its own macro's views
+$$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_STANDALONE_$(1)): private export MACRO_MASTER := $(call handoff_macro,$(1))
 
 $(HANDOFF_WORK)/$(1)/stamps/gds.sha256: FORCE $(2)/6_final.gds
 	$$(STAMP)
@@ -197,9 +205,10 @@ define handoff_standalone
 $(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: private VIEWER := $$(call standalone_wrapper,$(STANDALONE_COPY)/$(1)/views) $$(VIEWER)
 $(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: private export STANDALONE_MODE := $(2)
 $(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: private export STANDALONE_CORNER := $(3)
-$(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: private export STANDALONE_LEF := $$(subst $$(handoff_space),:,$$(STANDALONE_LEF))
+$(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: private export STANDALONE_LEF := \
+        $$(subst $$(handoff_space),:,$$(call standalone_lef,$$(call handoff_macro,$(1))))
 $(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: private export STANDALONE_LIBERTY := \
-        $$(subst $$(handoff_space),:,$$(strip $$(call handoff_liberty,$(3))))
+        $$(subst $$(handoff_space),:,$$(strip $$(call handoff_liberty,$(3),$$(call handoff_macro,$(1)))))
 $(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).txt: $(4)
 	$$(call viewer_step,$(STANDALONE_COPY)/$(1)/handoff_standalone.tcl,$(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).log)
 	grep -v '^\[' $(HANDOFF_WORK)/$(1)/standalone/$(2)_$(3).log > $$@
@@ -284,7 +293,8 @@ $(HANDOFF_HOME)/lef_compare_afft_lp.txt: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HA
 
 # The 1024-word derivative keeps every pin of ECO 3, with the east edge moved in
 $(HANDOFF_HOME)/lef_compare_afft_1024.txt: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_D1024_LEF) scripts/compare_lef.py
-	python3 scripts/compare_lef.py --east-edge-in $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_D1024_LEF) \
+	python3 scripts/compare_lef.py --east-edge-in --east-margin $(CORE_MARGIN_X) $(HANDOFF_HOME)/eco3/$(DESIGN).lef \
+	    $(HANDOFF_D1024_LEF) \
 	    | tee $@; exit $${PIPESTATUS[0]}
 
 $(HANDOFF_HOME)/lef_compare_afft_narrow.txt: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_NARROW_LEF) scripts/compare_lef.py
@@ -357,6 +367,35 @@ handoff-outline-selftest: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_NARROW_LE
 	python3 scripts/compare_lef.py --other-outline $< $(OUTLINE_SELFTEST)/cut.lef > $(OUTLINE_SELFTEST)/cut.log; test $$? -eq 2
 	grep -F 'cannot run' $(OUTLINE_SELFTEST)/cut.log
 	@echo "handoff-outline-selftest: the swapped west pins, the moved north pin and the cut abstract were rejected"
+
+# The 1024-word derivative's abstract must agree with ECO 3's across the move of the east edge. A copy with one
+# north pin shape moved by 0.48 um must fail on exactly that pin, and a copy whose VDD keeps a TopMetal1 strap
+# beyond the new core's east edge must fail on VDD.
+EAST_EDGE_SELFTEST := $(HANDOFF_WORK)/afft_1024/east_edge_selftest
+
+handoff-east-edge-selftest: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_D1024_LEF)
+	@mkdir -p $(EAST_EDGE_SELFTEST)
+	python3 scripts/compare_lef.py --east-edge-in --east-margin $(CORE_MARGIN_X) $^ > $(EAST_EDGE_SELFTEST)/same.log
+
+	awk -v pin='$(LEF_SELFTEST_PIN)' '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	    inside && !moved && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; moved = 1; $$0 = "        " $$0 } \
+	    { print }' $(HANDOFF_D1024_LEF) > $(EAST_EDGE_SELFTEST)/moved.lef
+	! cmp -s $(HANDOFF_D1024_LEF) $(EAST_EDGE_SELFTEST)/moved.lef
+	python3 scripts/compare_lef.py --east-edge-in --east-margin $(CORE_MARGIN_X) $< $(EAST_EDGE_SELFTEST)/moved.lef \
+	    > $(EAST_EDGE_SELFTEST)/moved.log; test $$? -eq 1
+	@grep '^FAIL' $(EAST_EDGE_SELFTEST)/moved.log
+	grep -qF 'PIN $(LEF_SELFTEST_PIN): ' $(EAST_EDGE_SELFTEST)/moved.log
+	test $$(grep -c '^FAIL' $(EAST_EDGE_SELFTEST)/moved.log) -eq 1
+
+	awk '$$1 == "PIN" && $$2 == "VDD" { inside = 1 } \
+	    inside && !added && $$1 == "RECT" { print "        RECT 3345.0000 0.0000 3347.2000 1239.8400 ;"; added = 1 } \
+	    { print }' $(HANDOFF_D1024_LEF) > $(EAST_EDGE_SELFTEST)/strap.lef
+	! cmp -s $(HANDOFF_D1024_LEF) $(EAST_EDGE_SELFTEST)/strap.lef
+	python3 scripts/compare_lef.py --east-edge-in --east-margin $(CORE_MARGIN_X) $< $(EAST_EDGE_SELFTEST)/strap.lef \
+	    > $(EAST_EDGE_SELFTEST)/strap.log; test $$? -eq 1
+	@grep '^FAIL' $(EAST_EDGE_SELFTEST)/strap.log
+	grep -qF 'PIN VDD: shapes differ' $(EAST_EDGE_SELFTEST)/strap.log
+	@echo "handoff-east-edge-selftest: the moved north pin and the strap beyond the core were rejected"
 
 # ----------------------------------------------------------------------------
 # Constraints self-test

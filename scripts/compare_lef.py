@@ -14,7 +14,8 @@ pins must come in the same order along their edge with the same layers and shape
 shapes on the north edge move with it, and those that run from edge to edge end on it.
 
 With --east-edge-in the abstracts keep the height and may be narrower. Every signal pin must keep its
-shapes, and the power and ground shapes must be the reference's that lie west of the new east edge.
+shapes, and the power and ground shapes must be the reference's that lie west of the new east edge; those
+within --east-margin of it may be missing, since the other's core ends there.
 """
 
 import argparse
@@ -379,9 +380,10 @@ def compare_outline(reference, other):
 # Comparison with the east edge moved in
 # ----------------------------------------------------------------------------
 
-def compare_east_edge(reference, other):
+def compare_east_edge(reference, other, margin=0.0):
     """The other abstract keeps the height and every signal pin shape, and its east edge lies further in. The
-    power and ground shapes are the reference's that lie west of the new east edge."""
+    power and ground shapes are the reference's that lie west of the new east edge, where those that lie within
+    margin of it may be missing, since the other's core ends there."""
     differences = []
     sizes = []
     notes = []
@@ -410,11 +412,18 @@ def compare_east_edge(reference, other):
                 if any(box is None or box[1] < other_width - NEAR < box[3] for box in boxes):
                     differences.append(f"PIN {pin}: a {pin_first['use'].lower()} shape crosses the new east edge")
                     continue
-                kept = [tuple(sorted(text for text in port if bounds(text)[3] <= other_width + NEAR))
-                        for port in pin_first["ports"]]
-                fitted = {"direction": pin_first["direction"], "use": pin_first["use"],
-                          "ports": sorted(port for port in kept if port)}
-                compare_pin(pin, fitted, pin_second, differences, "the reference cut at the new east edge")
+                for key in ("direction", "use"):
+                    if pin_first[key] != pin_second[key]:
+                        differences.append(f"PIN {pin}: {key} {pin_first[key]} in the reference, "
+                                           f"{pin_second[key]} in the other")
+                needed = {text for text in flat(pin_first["ports"]) if bounds(text)[3] <= other_width - margin + NEAR}
+                allowed = {text for text in flat(pin_first["ports"]) if bounds(text)[3] <= other_width + NEAR}
+                shapes = set(flat(pin_second["ports"]))
+                missing, extra = sorted(needed - shapes), sorted(shapes - allowed)
+                if missing or extra:
+                    differences.append(f"PIN {pin}: shapes differ from the reference cut at the new east edge, "
+                                       f"missing: {'; '.join(missing[:4]) or 'none'}, "
+                                       f"not in the reference: {'; '.join(extra[:4]) or 'none'}")
                 counts["rails"] += 1
                 continue
 
@@ -471,6 +480,9 @@ def main():
                         help="the others may be of another height (see above)")
     parser.add_argument("--east-edge-in", action="store_true",
                         help="the others keep the height and every signal pin, with the east edge further in")
+    parser.add_argument("--east-margin", type=float, default=0.0,
+                        help="with --east-edge-in, the others' margin east of their core, in um, within which the "
+                             "reference's power and ground shapes may be missing")
     arguments = parser.parse_args()
 
     try:
@@ -483,7 +495,9 @@ def main():
     if arguments.other_outline:
         return main_outline(arguments, reference, others)
     if arguments.east_edge_in:
-        return main_outline(arguments, reference, others, compare_east_edge, "the move of the east edge")
+        return main_outline(arguments, reference, others,
+                            lambda first, second: compare_east_edge(first, second, arguments.east_margin),
+                            "the move of the east edge")
 
     pins = sum(len(macro["pins"]) for macro in reference.values())
     shapes = sum(len(flat(pin["ports"])) for macro in reference.values() for pin in macro["pins"].values())

@@ -6,7 +6,8 @@ each transmit slot from the Doppler processor's output (4 transmitters, 8 receiv
 turns each range gate into Doppler order in eight 512x64 SRAMs and computes a 64-point angle FFT with a block
 exponent over the 32 virtual channels, one range-Doppler cell every 96 cycles. The revisions built from this
 repository are the base revision `afft`, the late changes ECO 1 to ECO 3, the 150 MHz speed grade `afft_150`, the
-narrow-slot derivative `afft_narrow` and the low-power stepping `afft_lp` (datasheet, Sections 16 to 19).
+narrow-slot derivative `afft_narrow`, the low-power stepping `afft_lp` and the 1024-word derivative `afft_1024`, a
+shorter strip with four 1024x64 SRAMs (datasheet, Sections 16 to 20).
 
 ![Routed afft, 3624 x 1240 um, SRAM rows north and south of the logic band](runs/afft_routed.png)
 
@@ -105,19 +106,22 @@ reject.
 | `make early` | the sign-off's early run on the placed DEF |
 | `make check-floorplan scan-sim clock-report` | the floorplan, scan-chain and spare checks, the shift simulation of every chain, and the clock report at each corner, on the routed design of `CHECK_FLOW` |
 | `make eco1 eco2 eco3` | each late change's patched copy of the sources, its synthesis, its ECO stage on the routed database that it starts from, and its GDS |
-| `make grade`, `make narrow`, `make lp` | the speed grade, the derivative or the stepping from synthesis to routed DEF and GDS in its own flow folder, and for the stepping the check that ECO 3's feed points lie on its straps |
-| `make grade-TARGET`, `narrow-TARGET`, `lp-TARGET` | any flow or check target on that revision's flow folder, such as `grade-place` or `lp-check-floorplan` |
+| `make grade`, `make narrow`, `make lp`, `make d1024` | the speed grade, the narrow-slot derivative, the stepping or the 1024-word derivative from synthesis to routed DEF and GDS in its own flow folder, and for the stepping the check that ECO 3's feed points lie on its straps |
+| `make grade-TARGET`, `narrow-TARGET`, `lp-TARGET`, `d1024-TARGET` | any flow or check target on that revision's flow folder, such as `grade-place` or `d1024-check-floorplan` |
 | `make sram-cycle-check sram-cycle-xcheck` | every bench run of the grade with the macro access check, in two states and in four states |
 | `make lp-gate-check lp-input-compare lp-mux-check` | the stepping's clock gate check on every bench run, its input slice against ECO 3's over four seeds, and its kept load enables in the netlist |
 | `make lp-power` | the sign-off's power check alone on the stepping and on ECO 3, summed by cell kind, register group and clock tree |
+| `make d1024-mapping-check d1024-former-compare` | the 1024-word derivative's corner-turn mapping in the model, and its former's output against the stepping's over four seeds |
+| `make d1024-gate-check d1024-input-compare d1024-mux-check` | the stepping's three checks on the 1024-word derivative, with the gate table at its widths |
+| `make d1024-power` | the sign-off's power check alone on the 1024-word derivative and on the stepping, summed as for `lp-power` |
 | `make signoff` | every layout to GDS, then the sign-off and the own checks of each revision of `SIGNOFF_REVISIONS` (`SIGNOFF_JOBS` side by side, `SIGNOFF_THREADS` each) |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as a release is built (`--record` renews `runs/signoff.csv`) |
-| `make handoff` | GDS, LEF, netlists, Liberty and SPEF at three corners, and constraints and timing in both modes at three corners, for the seven revisions of `HANDOFF_REVISIONS`, which are the base, ECO 2 (with ECO 1), ECO 3, the grade, the derivative, the stepping and `afft_1024`, each timed stand-alone, with the abstracts compared |
+| `make handoff` | GDS, LEF, netlists, Liberty and SPEF at three corners, and constraints and timing in both modes at three corners, for the seven revisions of `HANDOFF_REVISIONS`, which are the base, ECO 2 (with ECO 1), ECO 3, the grade, the narrow-slot derivative, the stepping and the 1024-word derivative, each timed stand-alone, with the abstracts compared |
 | `make handoff-density` | each hand-off GDS's layer densities against the kit's rules |
 | `make fill-cost` | timing of a routed copy with the kit's metal fill against the copy without it, in both modes at slow and fast (`FILL_REVISION` names the revision, `afft_eco3` by default) |
 | `make ir-sweep ir-offset-sweep` | static IR drop at sparser SoC strap pitches, and at the widest pitch over eight offsets of the straps (`IR_REVISION` names the revision, `afft` by default) |
 | `make drc-extra` | the kit's extra DRC rules on one revision's routed GDS (`EXTRA_DRC_REVISION`) |
-| `make congestion-map` | demand of the global routes against the adjusted tracks, with the overflowing edges |
+| `make congestion-map route-groups` | demand of the global routes against the adjusted tracks, with the overflowing edges, and the worst setup path of each read path group on the global routes |
 
 ## Tools
 
