@@ -664,3 +664,102 @@ um from every site or a spare flop is off its chain or off the nearest leaf as d
 shapes at their least spacing, taken as grounded wires. Wire capacitance rose by 17.4%. The worst setup slack at
 slow fell from +0.911 to +0.751 ns and the worst hold slack at fast from +0.077 to +0.071 ns, and every port group
 kept a positive slack, as the table of Section 11.2 gives. The stepping's margin therefore covers the fill.
+
+12. 1024-Word Derivative afft_1024
+==================================
+
+The derivative ``afft_1024`` is the low-power stepping's function with four 1024x64 SRAMs in place of the eight
+512x64 ones, laid out from synthesis in a strip 262.08 um shorter (datasheet, Section 20). ``ID`` reads 0x4146_0102,
+and the ports, registers, clocks, resets, test ports and hand-off constraints behave and read as on the stepping,
+except that every output beat leaves the block 4 cycles later. The die is 3361.92 x 1239.84 um (4,168,243 um2): the
+west edge and the height stay, and the east edge moves in. Nothing of the block lies east of x = 3361.92 um, so the
+SoC takes back a strip of 262.08 x 1239.84 um at the east end of the slot.
+
+12.1 Pins and Ports
+-------------------
+
+Every signal pin keeps ECO 3's shape and layer: the 129 west pins their y from 238.02 to 1001.82 um, the 132 north and
+139 south stream pins their x from 1,712 to 1,911 um. The east edge carries no signal pin. ``make handoff`` compares
+the derivative's abstract with ECO 3's across the move of the east edge, and every signal pin agrees. The supply pins
+are the TopMetal1 straps of Section 4 at the released x positions, which end with the derivative's core at x =
+3341.76 um. The time that the SoC can take outside the block on each port group in functional mode, from the
+derivative's hand-off, is given in the following table in ns, with the change of the setup slack under the SoC's
+metal fill (Section 12.5). The setup slack is at the slow corner and the hold slack at the fast one.
+
+=================== ========= ======== ============ ========== ============ ==============
+Group               Direction Budget   Setup slack  Outside    Hold slack   Setup change
+                                                                            with fill
+=================== ========= ======== ============ ========== ============ ==============
+``s_axis_*``        input     3.300    3.189        6.489      0.119        -0.229
+``s_axis_tready``   output    3.300    1.895        5.195      0.893        -0.174
+``m_axis_tready``   input     3.800    1.382        5.182      0.166        -0.186
+``m_axis_*``        output    3.800    3.340        7.140      0.153        -0.184
+``s_axil_*``        input     8.300    4.414        12.714     0.108        -0.201
+``s_axil_*``, irq   output    8.300    7.029        15.329     0.139        -0.067
+``scan_in``         input     3.300    3.173        6.473      0.067        -0.592
+``scan_out``        output    3.300    3.110        6.410      0.163        -0.441
+=================== ========= ======== ============ ========== ============ ==============
+
+The mean clock arrivals at the registers, which the hand-off constraints state, are 2.5068 ns (``clk``) and 2.7236 ns
+(``axil_clk``) at slow, 1.6282 and 1.6947 ns at typ, and 1.1207 and 1.1277 ns at fast. The scan chains hold the
+derivative's spare flops: chain 0 on ``axil_clk`` has 843 flops and chains 1 to 7 on ``clk`` 1,086 or 1,087 each.
+
+12.2 Views
+----------
+
+``make handoff`` writes the derivative's views under ``build/handoff/afft_1024``, with the files of Section 7.1, from
+the released constraints and the 1024-word macro's views. The worst slack of each mode and corner at hand-off equals
+sign-off's within 1 ps, and is given in the following table in ns. A timer given only a copy of the hand-off folder,
+as in Section 7.6, gives every figure within 4.0 ps of the copy's timing summaries.
+
+===== ====== ========= =========
+Mode  Corner Setup     Hold
+===== ====== ========= =========
+func  slow   0.840     0.263
+func  typ    2.484     0.153
+func  fast   3.137     0.067
+shift slow   2.495     0.264
+shift typ    4.634     0.153
+shift fast   5.826     0.067
+===== ====== ========= =========
+
+12.3 Power and Supply
+---------------------
+
+Power in the typical workload is 34.75 mW by the sign-off power check, against 37.51 mW for the stepping, with the
+derivative's own feed points: the SoC's TopMetal2 straps of Section 4 crossing the derivative's TopMetal1 straps, 572
+points on VDD and 528 on VSS. The check counts the macros at 1.46 mW whatever their accesses. Counted from the
+workload's accesses they take 5.68 mW, and the block about 38.98 mW (datasheet, Section 20.6), which is the figure to
+plan the supply with. The static drop at the assumed feed points is 0.071% on VDD and 0.066% on VSS.
+
+12.4 Spare Sites
+----------------
+
+The derivative places 28 spare sites on a grid laid out for its outline (datasheet, Section 20.7), with the 20 cells of
+the speed grade's sites each. The sites are given in the following table by their names in the layout
+(``spare_band_C_R_*``), with their centres in um. Every standard cell lies within 255.9 um of a site, and the 560
+spare cells are 1.15% of the cells.
+
+===== ========== ====== ======= ===============================================================
+Row   y          Sites  Chain   x of the sites
+===== ========== ====== ======= ===============================================================
+0     about 143  5      5       39, 1236, 1639, 2038, 2439 (west strip and middle)
+1     about 464  9      2, 3    39, 438, 839, 1238, 1638, 2037, 2438, 2838, 3238
+2     about 783  9      6       35, 436, 839, 1239, 1640, 2044, 2438, 2838, 3239
+3     about 1104 5      1       39, 1239, 1640, 2037, 2439 (west strip and middle)
+===== ========== ====== ======= ===============================================================
+
+Rows 1 and 2 cross the band between the macro rows, and rows 0 and 3 fall only in the west strip and the middle,
+between the macros. ``make d1024-check-floorplan`` lists each site's cells, chain and clock leaf, and fails if a cell
+lies farther than 300 um from every site or a spare flop is off its chain or off the nearest leaf as deep in the tree
+as its own.
+
+12.5 Metal Fill
+---------------
+
+``make d1024-fill-cost FILL_REVISION=afft_1024`` (run 33) filled a copy of the derivative's routed layout with the
+kit's fill shapes at their least spacing, taken as grounded wires, and timed it in both modes. Wire capacitance rose
+by 18.1%. In functional mode the worst setup slack at slow fell from +0.840 to +0.631 ns and the worst hold slack at
+fast went from +0.067 to +0.068 ns. In shift mode the worst setup slack at slow, on the reset pins, fell from +2.495 to
++1.912 ns. Every port group kept a positive slack in both modes, as the table of Section 12.1 gives for functional
+mode. The derivative's margin therefore covers the fill.
