@@ -47,6 +47,9 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 29   lp fill, hand-off  ``5859ef2`` propagated       +0.751   0.000   +0.071   --       --    51,541        975,590
 30   extra DRC, lp      ``33208db`` --               --       --      --       --       0     51,541        975,590
 31   make signoff, all  ``40bd015`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
+32   1024 routed, PASS  ``b0fd5b6`` propagated       +0.840   0.000   +0.067   0        0     48,886        915,869
+33   1024 fill, views   ``50709b7`` propagated       +0.631   0.000   +0.068   --       --    48,886        915,869
+34   extra DRC, 1024    ``b0fd5b6`` --               --       --      --       --       0     48,886        915,869
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
@@ -60,7 +63,8 @@ to 24 are the narrow-slot derivative's in its 3624.00 x 945.00 um outline, and r
 Run 21's overflow column counts gcell edges short of tracks; 18 edges were over the adjusted capacity after repair.
 Run 25 lists the base revision of the release of all six revisions. Runs 26 to 30 are the low-power stepping's
 (run 26 ECO 3's power breakdown; run 29 gives the stepping with the SoC's fill), and run 31 lists the base
-revision of the release of all seven.
+revision of the release of all seven. Runs 32 to 34 are the 1024-word derivative's in its 3361.92 x 1239.84 um
+outline, whose area leaves out its four 1024x64 SRAMs (1,055,785 um2), and run 33 gives it with the SoC's fill.
 
 2. Records
 ==========
@@ -96,10 +100,15 @@ revision of the release of all seven.
 * ``29_lp_fill_handoff.rst``: the stepping with the kit's metal fill, and its hand-off views.
 * ``30_extra_drc_lp.rst``: the kit's extra DRC rules on the stepping's GDS.
 * ``31_release_1_4.rst``: release 1.4, ``make signoff`` with the release bars on all seven revisions from a clean checkout.
+* ``32_d1024_layout.rst``: the 1024-word derivative's first synthesis, two attempts at global route, layout and sign-off.
+* ``33_d1024_fill_ir_handoff.rst``: the derivative with the kit's metal fill in both modes, its drop at eight offsets of
+  the SoC's straps, and its hand-off views.
+* ``34_extra_drc_1024.rst``: the kit's extra DRC rules on the derivative's GDS.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of
 run 05, and ``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``
 from run 21's, and ``afft_lp_placed.png`` and ``afft_lp_routed.png`` by ``make lp-picture lp-routed-picture`` from
-run 27's. The congestion maps ``afft_congestion.png`` (the base revision) and
-``afft_narrow_congestion_1.png`` (run 21's attempt) are made by ``make congestion-map`` and
-``make narrow-congestion-map``.
+run 27's, and ``afft_1024_placed.png`` and ``afft_1024_routed.png`` by ``make d1024-picture d1024-routed-picture``
+from run 32's. The congestion maps ``afft_congestion.png`` (the base revision), ``afft_narrow_congestion_1.png``
+(run 21's attempt), and ``afft_1024_congestion_1.png`` and ``afft_1024_congestion_2.png`` (run 32's two attempts)
+are made by ``make congestion-map``, ``make narrow-congestion-map`` and ``make d1024-congestion-map``.
