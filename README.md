@@ -18,29 +18,29 @@ figures come from the run and commit in its first row, and a cell or a row that 
 from that run. Slack is in ns at the slow corner for setup and at the fast corner for hold, with the 5% derate and
 the specification's uncertainty. A dash marks a target that does not apply to the revision.
 
-| Target (specification) | `afft` | `afft_eco1` | `afft_eco2` | `afft_eco3` | `afft_150` | `afft_narrow` | `afft_lp` |
-|---|---|---|---|---|---|---|---|
-| Figures from | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 27, `797d0e8` |
-| Sign-off with the release bars and every own check (run 31, `40bd015`) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-| Sustained cell time at most 96 cycles | 96 | 96 | 96 | 96 | 96 | 96 | 96 |
-| Core clock 120 MHz (grade 150 MHz), setup | +1.093 | +1.093 | +1.094 | +1.094 | +0.649 | +1.251 | +0.911 |
-| Hold at every corner, both modes | +0.079 | +0.079 | +0.079 | +0.079 | +0.058 | +0.056 | +0.077 |
-| AXI4-Lite clock 60 MHz (grade 75 MHz), inter-clock setup and hold at slow | +5.22, +0.47 (run 15) | not recorded | +4.72, +0.49 (run 15) | +4.69, +0.49 (run 15) | +3.571, +0.271 (run 17) | not recorded | not recorded |
-| Scan shift 25 MHz on eight chains, shift setup | +2.758 | +2.758 | +2.757 | +2.757 | +1.910 | +2.812 | +2.093 |
-| Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.063 | 0.063 | 0.063 | 0.063 | 0.071 | 0.064 | 0.056 |
-| Clock skew and slew at the registers | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.173 ns, 66 ps | 0.234 ns, 62 ps | 0.183 ns, 67 ps |
-| Outline 3:1 at 45% starting utilization, die 4,493,000 to 4,493,400 um2 (derivative 3,424,500 to 3,424,900 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, 45.11% (run 05) | 4,493,180 um2, base's outline and pins (frozen check) | 4,493,180 um2, ECO 1's outline and pins (frozen check) | 4,493,180 um2, ECO 2's outline and pins (frozen check) | 4,493,180 um2, abstract equal to ECO 3's (run 20) | 3624.00 x 945.00 um, 3,424,680 um2, 59.88% (run 21), ECO 3's north and south pins and west pin order | 4,493,180 um2, abstract equal to ECO 3's (run 29) |
-| Static IR drop at most 3% a rail, VDD at the assumed feed points | 0.092%, and 0.752% on VSS at a 1,600 um SoC strap pitch (run 07) | 0.092% | 0.092% | 0.092% | 0.099% | 0.076%, and at most 0.474% at a 940 um pitch (run 28) | 0.084% |
-| DRC and LVS clean, main rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
-| The kit's extra DRC rules, which the release runs leave out | 0 markers (run 11) | not run | 0 markers (run 13) | 0 markers (run 13) | 0 markers (run 19) | 0 markers (run 24) | 0 markers (run 30) |
-| Cells at most 1.5 x 66,000, synthesized and placed | 40,319 and 49,992 | 40,325 and 50,004 | 40,200 and 50,086 | 40,314 and 50,086 | 41,460 and 55,246 | 40,314 and 51,532 | 40,095 and 51,541 |
-| Lines and branches covered | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 98.2% |
-| Mutants caught, all and control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
-| Late change within 200 added or moved instances, SRAMs and clock tree frozen | - | 12 added, 0 moved (run 08) | 114 added, 32 removed, 0 moved (run 09) | 0 added, removed, resized or moved, 9 nets rerouted (run 15) | - | - | - |
-| No SRAM accessed on two consecutive cycles (grade) | - | - | - | - | 12 of 12 runs in both simulators | - | - |
-| Spare sites across the logic band, every cell within 300 um (grade, derivative, stepping) | - | - | - | - | 27 sites, farthest cell 283.3 um (run 20) | 24 sites, farthest cell 246.1 um | 27 sites, farthest cell 287.7 um (run 31) |
-| Margin covers the SoC's metal fill (grade, derivative, stepping), setup with fill | - | - | - | +0.985 (run 18) | +0.373 (run 18) | +1.100 (run 23) | +0.751 (run 29) |
-| Power in the workload at typical (stepping at most 45.0 mW), run 31 | 56.437 mW | 56.285 mW | 56.31 mW | 56.311 mW | 68.15 mW | 57.052 mW | 37.512 mW |
+| Target (specification) | `afft` | `afft_eco1` | `afft_eco2` | `afft_eco3` | `afft_150` | `afft_narrow` | `afft_lp` | `afft_1024` |
+|---|---|---|---|---|---|---|---|---|
+| Figures from | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 27, `797d0e8` | run 32, `b0fd5b6` |
+| Sign-off with the release bars and every own check (run 31, `40bd015`) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (run 32, without the release bars) |
+| Sustained cell time at most 96 cycles | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 |
+| Core clock 120 MHz (grade 150 MHz), setup | +1.093 | +1.093 | +1.094 | +1.094 | +0.649 | +1.251 | +0.911 | +0.840 |
+| Hold at every corner, both modes | +0.079 | +0.079 | +0.079 | +0.079 | +0.058 | +0.056 | +0.077 | +0.067 |
+| AXI4-Lite clock 60 MHz (grade 75 MHz), inter-clock setup and hold at slow | +5.22, +0.47 (run 15) | not recorded | +4.72, +0.49 (run 15) | +4.69, +0.49 (run 15) | +3.571, +0.271 (run 17) | not recorded | not recorded | +2.748, +0.256 (clock report) |
+| Scan shift 25 MHz on eight chains, shift setup | +2.758 | +2.758 | +2.757 | +2.757 | +1.910 | +2.812 | +2.093 | +2.749 |
+| Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.063 | 0.063 | 0.063 | 0.063 | 0.071 | 0.064 | 0.056 | 0.062 |
+| Clock skew and slew at the registers | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.173 ns, 66 ps | 0.234 ns, 62 ps | 0.183 ns, 67 ps | 0.264 ns (clock report), 62 ps |
+| Outline 3:1 at 45% starting utilization, die 4,493,000 to 4,493,400 um2 (narrow derivative 3,424,500 to 3,424,900 um2, 1024-word derivative 4,168,000 to 4,168,500 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, 45.11% (run 05) | 4,493,180 um2, base's outline and pins (frozen check) | 4,493,180 um2, ECO 1's outline and pins (frozen check) | 4,493,180 um2, ECO 2's outline and pins (frozen check) | 4,493,180 um2, abstract equal to ECO 3's (run 20) | 3624.00 x 945.00 um, 3,424,680 um2, 59.88% (run 21), ECO 3's north and south pins and west pin order | 4,493,180 um2, abstract equal to ECO 3's (run 29) | 3361.92 x 1239.84 um, 4,168,243 um2, 44.14%, ECO 3's pins with the east edge moved in (run 33) |
+| Static IR drop at most 3% a rail, VDD at the assumed feed points | 0.092%, and 0.752% on VSS at a 1,600 um SoC strap pitch (run 07) | 0.092% | 0.092% | 0.092% | 0.099% | 0.076%, and at most 0.474% at a 940 um pitch (run 28) | 0.084% | 0.071% |
+| DRC and LVS clean, main rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
+| The kit's extra DRC rules, which the release runs leave out | 0 markers (run 11) | not run | 0 markers (run 13) | 0 markers (run 13) | 0 markers (run 19) | 0 markers (run 24) | 0 markers (run 30) | 0 markers (run 34) |
+| Cells at most 1.5 x 66,000, synthesized and placed | 40,319 and 49,992 | 40,325 and 50,004 | 40,200 and 50,086 | 40,314 and 50,086 | 41,460 and 55,246 | 40,314 and 51,532 | 40,095 and 51,541 | 38,795 and 48,886 |
+| Lines and branches covered | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 98.2% | 99.6%, 98.2% |
+| Mutants caught, all and control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Late change within 200 added or moved instances, SRAMs and clock tree frozen | - | 12 added, 0 moved (run 08) | 114 added, 32 removed, 0 moved (run 09) | 0 added, removed, resized or moved, 9 nets rerouted (run 15) | - | - | - | - |
+| No SRAM accessed on two consecutive cycles (grade) | - | - | - | - | 12 of 12 runs in both simulators | - | - | - |
+| Spare sites across the logic band, every cell within 300 um (grade, derivatives, stepping) | - | - | - | - | 27 sites, farthest cell 283.3 um (run 20) | 24 sites, farthest cell 246.1 um | 27 sites, farthest cell 287.7 um (run 31) | 28 sites, farthest cell 255.9 um |
+| Margin covers the SoC's metal fill (grade, derivatives, stepping), setup with fill | - | - | - | +0.985 (run 18) | +0.373 (run 18) | +1.100 (run 23) | +0.751 (run 29) | +0.631 (run 33) |
+| Power in the workload at typical (stepping and 1024-word derivative at most 45.0 mW), run 31 | 56.437 mW | 56.285 mW | 56.31 mW | 56.311 mW | 68.15 mW | 57.052 mW | 37.512 mW | 34.75 mW (run 32) |
 
 The runs named in the table were made at these commits: run 05 at `8fc691c`, run 07 at `fc78616`, runs 08 and 09 at
 `ef56d88`, run 11 at `893dd3c`, run 13 at `5ac4d56` for ECO 2 and `c2da6ab` for ECO 3, run 15 at `c2da6ab`, runs 17 to
@@ -73,14 +73,19 @@ The items in the following table are open. A miss of an own check stands in `sig
 |---|---|---|---|
 | The hand-off's stand-alone timing check reads the `s_axis` input hold slack at slow in both modes as 0.3915 ns against the hand-off timing's 0.386 ns, 5.5 ps apart against its limit of 5 ps, so `make handoff` fails | `afft_lp` | 29 | `handoff-standalone-afft_lp` |
 | The patched RTL is not proved equal to ECO 3's, since the equivalence checker does not take the new clock gates as load enables. The bench, the gate check and the input compare stand in. | `afft_lp` | 27 | - |
-| The IR sweep at sparser SoC straps was not run. Run 29 timed the fill in functional mode only, and no DRC was run on the filled copy. | `afft_lp` | 29 | - |
+| The IR sweep at sparser SoC straps was not run, and no DRC was run on the filled copy. Run 29 timed the fill in functional mode and run 33 in shift mode. | `afft_lp` | 29, 33 | - |
+| The derivative's corner turn is not proved equal to the stepping's, since the equivalence checker cannot match their states. The mapping's model check and the former's compare stand in. | `afft_1024` | 32 | - |
 | Glitch power is not counted by the power check | every revision | 25, 27 | - |
+| The power check takes each SRAM's energy from the probabilities of its enable, write and read states taken one by one, so its SRAM figure does not follow the accesses. Counted from the workload's accesses the 1024-word derivative takes about 38.98 mW and the stepping 39.83 mW, both inside the goal. | every revision | 32 | - |
+| The derivative's latency at the ports, 4 cycles more than the stepping's, was measured once by a probe outside the project's checks, and no check holds it | `afft_1024` | 32 | - |
+| The former's own gate check covers staging rows 0 to 3 of the derivative's eight, and the derivative's former compare is held to the stepping, so a fault that both share is not seen | `afft_1024` | 32 | - |
 
 These limits stay. The SRAMs are black boxes in LVS and DRC, and density is left to the SoC's fill. The rtl check
 proves all but 348 of about 29,300 compare points of each released revision, and those (the butterflies' product
 registers) rest on 20,000 random cycles (run 25). The sign-off's mutant check leaves the former's `gather_valid`
 mutant alive, which `make gate-check` catches, and on the stepping also the register file's read data without their
-load enable, which the netlist check `make lp-mux-check` rejects (run 27). The hand-off timing models describe
+load enable, which the netlist check `make lp-mux-check` rejects (run 27), and `make d1024-mux-check` on the
+1024-word derivative (run 32). The hand-off timing models describe
 functional mode only, and on the released revisions the stand-alone timer differs from the hand-off timing by up to
 3.4 ps (run 14), whose likely cause run 29 gives. The grade's macro access rule rests on a check over every bench run,
 not on a proof (run 16). The fill's timing cost is that of grounded fill at the kit's least spacing, an upper bound
