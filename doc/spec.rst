@@ -879,6 +879,11 @@ the phase corrector under the north pins, the formatter over the south pins, and
 on the straight path from input to output. The write data reach the two columns from the phase corrector through the
 registered write request, and the read data return from each column's half select.
 
+The grid keeps the released layers, widths, pitches and offsets of Section 13.3, so the TopMetal1 straps run the full
+height at the released x positions, up to the derivative's east core edge. The Metal5 pairs over the 1024-word macros
+keep their offsets in each orientation, which puts a VDD strap at y = 895.7 um over the north macros and 352.68 um over
+the south ones, inside each macro's 38.8 um ``VDD!`` band at its pin edge.
+
 20.5 Clock Lead
 ---------------
 
