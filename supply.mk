@@ -126,16 +126,24 @@ IR_OFFSETS      ?= 0 0.125 0.25 0.375 0.5 0.625 0.75 0.875
 ir-offset-sweep: $(foreach offset,$(IR_OFFSETS),$(IR_DIR)/offset_$(offset).txt)
 	@cat $^
 	@python3 -c 'import re, sys; \
-	    drops = [(float(value), rail, name) for name in sys.argv[1:] \
-	             for rail, value in re.findall(r"drop/(\w+) ([0-9.]+) %", open(name).read())]; \
-	    assert len(drops) == 2 * (len(sys.argv) - 1), drops; \
+	    texts = {name: open(name).read() for name in sys.argv[1:]}; \
+	    drops = [(float(value), rail, name) for name, text in texts.items() \
+	             for rail, value in re.findall(r"drop/(\w+) ([0-9.]+) %", text)]; \
+	    unfed = [name for name, text in texts.items() if re.search(r": no strap of \w+ on the die", text)]; \
+	    assert len(drops) == 2 * (len(texts) - len(unfed)) and drops, (drops, unfed); \
 	    value, rail, name = max(drops); \
-	    print(f"ir-offset-sweep: worst drop at $(IR_OFFSET_PITCH) um over {len(sys.argv) - 1} offsets: {rail} {value:.3f} % ({name})")' $^
+	    print(f"ir-offset-sweep: worst drop at $(IR_OFFSET_PITCH) um over {len(texts) - len(unfed)} offsets with a strap " \
+	          f"of each rail on the die: {rail} {value:.3f} % ({name}); {len(unfed)} offsets leave a rail unfed")' $^
 
+# An offset that puts a rail's only strap beyond the die leaves that rail with no feed point. The feed file then
+# holds the reason alone, and the offset's result says so in place of a drop.
 build/configs/$(IR_REVISION)_feeds_offset_%.toml: $(IR_DIR)/stamps/layout.sha256 scripts/power_feeds.py
 	@mkdir -p $(@D)
 	python3 scripts/power_feeds.py --def $(IR_FLOW)/6_final.def --layer $(SUPPLY_LAYER_TOP) --pitch $(IR_OFFSET_PITCH) \
-	    --offsets $* $$(python3 -c 'print(($* + 0.5) % 1)') --out $@
+	    --offsets $* $$(python3 -c 'print(($* + 0.5) % 1)') --out $@ > $@.log 2>&1; status=$$?; cat $@.log; \
+	 if [ $$status -eq 1 ] && grep -q '^power_feeds: no parent strap of [A-Z]* on the die' $@.log; \
+	 then sed -n 's/^power_feeds: no parent strap of \([A-Z]*\) on the die: /# unfed \1: /p' $@.log > $@; \
+	 else [ $$status -eq 0 ]; fi
 
 build/configs/$(IR_REVISION)_ir_offset_%.toml: $(IR_CONFIG) build/configs/$(IR_REVISION)_feeds_offset_%.toml
 	@mkdir -p $(@D)
@@ -143,7 +151,13 @@ build/configs/$(IR_REVISION)_ir_offset_%.toml: $(IR_CONFIG) build/configs/$(IR_R
 	grep -q '"build/configs/$(IR_REVISION)_feeds_offset_$*.toml"' $@
 
 $(IR_DIR)/offset_%.txt: build/configs/$(IR_REVISION)_ir_offset_%.toml $(IR_DIR)/stamps/layout.sha256
-	$(call ir_run,$<,offset_$*,pitch $(IR_OFFSET_PITCH) um offset $*,$@)
+	@if grep -q '^# unfed ' build/configs/$(IR_REVISION)_feeds_offset_$*.toml; then \
+	     sed -n 's/^# unfed \([A-Z]*\): \(.*\)/pitch $(IR_OFFSET_PITCH) um offset $*: no strap of \1 on the die, \2/p' \
+	         build/configs/$(IR_REVISION)_feeds_offset_$*.toml > $@; cat $@; \
+	 else $(MAKE) --no-print-directory ir-offset-run-$*; fi
+
+ir-offset-run-%: build/configs/$(IR_REVISION)_ir_offset_%.toml
+	$(call ir_run,$<,offset_$*,pitch $(IR_OFFSET_PITCH) um offset $*,$(IR_DIR)/offset_$*.txt)
 
 # ----------------------------------------------------------------------------
 # Selftest
