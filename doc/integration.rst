@@ -732,6 +732,30 @@ points on VDD and 528 on VSS. The check counts the macros at 1.46 mW whatever th
 workload's accesses they take 5.68 mW, and the block about 38.98 mW (datasheet, Section 20.6), which is the figure to
 plan the supply with. The static drop at the assumed feed points is 0.071% on VDD and 0.066% on VSS.
 
+The derivative keeps the released height, so at the accepted SoC strap pitch of 1,600 um one strap of each rail
+crosses it, and the drop depends on where the straps fall. ``make ir-offset-sweep IR_REVISION=afft_1024`` moved VDD's
+strap across one pitch in eighths from the south edge, with VSS's half a pitch later (run 33). The results are given
+in the following table, with the worst point of each rail in um.
+
+======= ============ ============ ========== ========== ==========================================
+Offset  VDD strap um VSS strap um VDD drop % VSS drop % Worst points
+======= ============ ============ ========== ========== ==========================================
+0       0            800          0.546      0.374      VDD 1459, 737; VSS 1496, 318
+0.125   200          1000         0.398      0.532      VDD 1682, 851; VSS 1496, 318
+0.25    400          1200         0.247      0.677      VDD 1682, 851; VSS 1496, 318
+0.375   600          none         --         --         VSS unfed, its strap at 1400 um
+0.5     800          0            0.364      0.552      VDD 1456, 360; VSS 1659, 854
+0.625   1000         200          0.525      0.401      VDD 1456, 360; VSS 1659, 854
+0.75    1200         400          0.663      0.250      VDD 1456, 360; VSS 1667, 855
+0.875   none         600          --         --         VDD unfed, its strap at 1400 um
+======= ============ ============ ========== ========== ==========================================
+
+Wherever both rails have a strap on the die, the drop stays between 0.247% and 0.677%, and the worst case is 0.677%
+on VSS, with its strap 39.84 um from the north edge and the worst point at (1496, 318) um in the middle. That is
+the figure to use for the accepted pitch of 1,600 um. At a pitch of 1,600 um the SoC must place its straps so that
+each rail crosses the die's 1239.84 um, which holds for VDD's strap between 0 and 439.84 um or between 800 and
+1239.84 um from the south edge with VSS's half a pitch later. Offsets between the eighths were not run.
+
 12.4 Spare Sites
 ----------------
 

@@ -47,7 +47,21 @@ across the die, and the drop depends on where it falls. ``make ir-offset-sweep I
 strap across one pitch in eighths from the south edge, with VSS's half a pitch later, wrapped to the die.
 ``scripts/power_feeds.py`` wrote the feed points from the derivative's routed DEF of run 32 for each offset, and the
 sign-off command's IR check ran alone at each, with the workload's power of the derivative, at four threads beside
-other runs.
+other runs, about 6 minutes each.
+
+The first sweep stopped at offset 0.375, where VSS's only strap would lie at 1,400 um, beyond the die's 1,239.84 um,
+and the feed points were refused. The sweep now reports such an offset as leaving that rail unfed and takes the worst
+drop over the offsets that feed both rails (commit ``f0c4edd``). Its summary
+line was this.
+
+.. code-block:: text
+
+   ir-offset-sweep: worst drop at 1600 um over 6 offsets with a strap of each rail on the die: VSS 0.677 %
+   (build/signoff/ir_sweep_afft_1024/offset_0.25.txt); 2 offsets leave a rail unfed
+
+The drop of each rail at each offset is given in the integration notes, Section 12.3. Wherever both rails have a
+strap on the die the drop stays between 0.247% and 0.677%, far inside the 3% a rail. Offsets 0.375 and 0.875 leave
+VSS and VDD with no strap on the die, so at 1,600 um the SoC must place its straps to cross the die with both rails.
 
 3. Hand-off Views
 =================

@@ -30,7 +30,7 @@ the specification's uncertainty. A dash marks a target that does not apply to th
 | Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.063 | 0.063 | 0.063 | 0.063 | 0.071 | 0.064 | 0.056 | 0.062 |
 | Clock skew and slew at the registers | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.173 ns, 66 ps | 0.234 ns, 62 ps | 0.183 ns, 67 ps | 0.264 ns (clock report), 62 ps |
 | Outline 3:1 at 45% starting utilization, die 4,493,000 to 4,493,400 um2 (narrow derivative 3,424,500 to 3,424,900 um2, 1024-word derivative 4,168,000 to 4,168,500 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, 45.11% (run 05) | 4,493,180 um2, base's outline and pins (frozen check) | 4,493,180 um2, ECO 1's outline and pins (frozen check) | 4,493,180 um2, ECO 2's outline and pins (frozen check) | 4,493,180 um2, abstract equal to ECO 3's (run 20) | 3624.00 x 945.00 um, 3,424,680 um2, 59.88% (run 21), ECO 3's north and south pins and west pin order | 4,493,180 um2, abstract equal to ECO 3's (run 29) | 3361.92 x 1239.84 um, 4,168,243 um2, 44.14%, ECO 3's pins with the east edge moved in (run 33) |
-| Static IR drop at most 3% a rail, VDD at the assumed feed points | 0.092%, and 0.752% on VSS at a 1,600 um SoC strap pitch (run 07) | 0.092% | 0.092% | 0.092% | 0.099% | 0.076%, and at most 0.474% at a 940 um pitch (run 28) | 0.084% | 0.071% |
+| Static IR drop at most 3% a rail, VDD at the assumed feed points | 0.092%, and 0.752% on VSS at a 1,600 um SoC strap pitch (run 07) | 0.092% | 0.092% | 0.092% | 0.099% | 0.076%, and at most 0.474% at a 940 um pitch (run 28) | 0.084% | 0.071%, and at most 0.677% at a 1,600 um pitch over six offsets (run 33) |
 | DRC and LVS clean, main rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
 | The kit's extra DRC rules, which the release runs leave out | 0 markers (run 11) | not run | 0 markers (run 13) | 0 markers (run 13) | 0 markers (run 19) | 0 markers (run 24) | 0 markers (run 30) | 0 markers (run 34) |
 | Cells at most 1.5 x 66,000, synthesized and placed | 40,319 and 49,992 | 40,325 and 50,004 | 40,200 and 50,086 | 40,314 and 50,086 | 41,460 and 55,246 | 40,314 and 51,532 | 40,095 and 51,541 | 38,795 and 48,886 |
