@@ -201,8 +201,8 @@ at commit ``2162107`` (run 10, R15 and R16 on the changed revision), all to R19 
 R15 and R16 on the changed revision, R17 to R19 on ECO 3), G1 to G4 on the speed grade at commit ``7b0d967`` (runs
 16 to 18), N1 to N4 on the narrow-slot derivative at commit ``db33ac7`` (runs 21 to 23), N5 at commit ``40bd015``
 (runs 28 and 31), P1 to P5 on the low-power stepping at commit ``797d0e8`` (run 27) and again at commit ``40bd015``
-(run 31), and M1 to M3 on the 1024-word derivative (run 32), as the following table gives. Run numbers refer to the
-records of the run table.
+(run 31), and M1 to M3 on the 1024-word derivative (run 32) and again at commit ``bf3cdfe`` (run 35), as the
+following table gives. Run numbers refer to the records of the run table.
 
 ====== ===========================================================================================
 ID     Result

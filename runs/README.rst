@@ -50,6 +50,7 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 32   1024 routed, PASS  ``b0fd5b6`` propagated       +0.840   0.000   +0.067   0        0     48,886        915,869
 33   1024 fill, views   ``50709b7`` propagated       +0.631   0.000   +0.068   --       --    48,886        915,869
 34   extra DRC, 1024    ``b0fd5b6`` --               --       --      --       --       0     48,886        915,869
+35   make signoff, all  ``bf3cdfe`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
@@ -64,7 +65,8 @@ Run 21's overflow column counts gcell edges short of tracks; 18 edges were over 
 Run 25 lists the base revision of the release of all six revisions. Runs 26 to 30 are the low-power stepping's
 (run 26 ECO 3's power breakdown; run 29 gives the stepping with the SoC's fill), and run 31 lists the base
 revision of the release of all seven. Runs 32 to 34 are the 1024-word derivative's in its 3361.92 x 1239.84 um
-outline, whose area leaves out its four 1024x64 SRAMs (1,055,785 um2), and run 33 gives it with the SoC's fill.
+outline, whose area leaves out its four 1024x64 SRAMs (1,055,785 um2), and run 33 gives it with the SoC's fill. Run
+35 lists the base revision of the release of all eight.
 
 2. Records
 ==========
@@ -104,6 +106,7 @@ outline, whose area leaves out its four 1024x64 SRAMs (1,055,785 um2), and run 3
 * ``33_d1024_fill_ir_handoff.rst``: the derivative with the kit's metal fill in both modes, its drop at eight offsets of
   the SoC's straps, and its hand-off views.
 * ``34_extra_drc_1024.rst``: the kit's extra DRC rules on the derivative's GDS.
+* ``35_release_1_5.rst``: release 1.5, ``make signoff`` with the release bars on all eight revisions from a clean checkout.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of
 run 05, and ``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``

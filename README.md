@@ -21,7 +21,7 @@ the specification's uncertainty. A dash marks a target that does not apply to th
 | Target (specification) | `afft` | `afft_eco1` | `afft_eco2` | `afft_eco3` | `afft_150` | `afft_narrow` | `afft_lp` | `afft_1024` |
 |---|---|---|---|---|---|---|---|---|
 | Figures from | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 27, `797d0e8` | run 32, `b0fd5b6` |
-| Sign-off with the release bars and every own check (run 31, `40bd015`) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (run 32, without the release bars) |
+| Sign-off with the release bars and every own check (run 35, `bf3cdfe`) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 | Sustained cell time at most 96 cycles | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 |
 | Core clock 120 MHz (grade 150 MHz), setup | +1.093 | +1.093 | +1.094 | +1.094 | +0.649 | +1.251 | +0.911 | +0.840 |
 | Hold at every corner, both modes | +0.079 | +0.079 | +0.079 | +0.079 | +0.058 | +0.056 | +0.077 | +0.067 |
@@ -44,9 +44,11 @@ the specification's uncertainty. A dash marks a target that does not apply to th
 
 The runs named in the table were made at these commits: run 05 at `8fc691c`, run 07 at `fc78616`, runs 08 and 09 at
 `ef56d88`, run 11 at `893dd3c`, run 13 at `5ac4d56` for ECO 2 and `c2da6ab` for ECO 3, run 15 at `c2da6ab`, runs 17 to
-20 at `7b0d967`, runs 21, 23 and 24 at `db33ac7`, run 28 at `db3f6df`, run 29 at `5859ef2`, run 30 at `33208db` and
-run 31 at `40bd015`. Run 31 rebuilt all seven revisions, and its record check found each revision's figures within 2%
-of `runs/signoff.csv`. In run 31 every check of the sign-off that applies and every own check passed on each revision,
+20 at `7b0d967`, runs 21, 23 and 24 at `db33ac7`, run 28 at `db3f6df`, run 29 at `5859ef2`, run 30 at `33208db`,
+run 31 at `40bd015`, runs 32 and 34 on the layout of `b0fd5b6`, run 33 at `50709b7` and `f0c4edd`, and run 35 at
+`bf3cdfe`. Run 35 rebuilt all eight revisions, the seven released layouts identical to release 1.4's, and its record
+check found each revision's figures within 2% of `runs/signoff.csv`. In run 35 every check of the sign-off that
+applies and every own check passed on each revision,
 among them the routing check (signals on Metal1 to Metal5), the equivalence and rtl checks, the gate simulation, the
 four-state reset check, the gate check and the scan shift of all eight chains, and the bench's 12 runs passed on every
 revision.
@@ -64,6 +66,7 @@ commit.
 | 1.2 | `7b0d967` | the four of 1.1 and the speed grade `afft_150` | 20 | 17 checks, 1,033 s |
 | 1.3 | `b8c8478` | the five of 1.2 and the narrow-slot derivative `afft_narrow` | 25 | 18 checks, 485 s |
 | 1.4 | `40bd015` | the six of 1.3 and the low-power stepping `afft_lp` | 31 | 19 checks, 411 s |
+| 1.5 | `bf3cdfe` | the seven of 1.4 and the 1024-word derivative `afft_1024` | 35 | 20 checks, 627 s |
 
 ## Open Items
 
