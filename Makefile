@@ -327,5 +327,6 @@ include grade/grade.mk
 include narrow/narrow.mk
 include lp/lp.mk
 include d1024/d1024.mk
+include eco/eco4.mk
 include fill.mk
 include supply.mk

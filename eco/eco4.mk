@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# eco4.mk    ECO 4: framing cause on the 1024-word derivative
+# ----------------------------------------------------------------------------
+
+ECO4         := afft_1024_eco4
+ECO4_HOME    := build/$(ECO4)
+ECO4_SRC     := $(ECO4_HOME)/src
+ECO4_FLOW    := $(ECO4_HOME)/flow
+ECO4_PATCHES := $(D1024_PATCHES) eco/eco4_framing.patch
+ECO4_RTL      = $(addprefix $(ECO4_SRC)/,$(D1024_RTL_FILES))
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+$(ECO4_HOME)/stamps/src.sha256: FORCE $(ECO_SOURCE_FILES) $(ECO4_PATCHES)
+	$(STAMP)
+$(ECO4_SRC)/design.json: $(ECO4_HOME)/stamps/src.sha256
+	$(call patched_copy,$(ECO4_SRC),$(ECO4_PATCHES),$(ECO4_HOME)/gen_cases.log)
+
+$(ECO4_RTL) $(ECO4_SRC)/tb/afft_cell_models.sv $(ECO4_SRC)/tb/afft_tb.sv $(ECO4_SRC)/tb/afft_tb_gate_check.sv \
+    $(ECO4_SRC)/tb/afft_xcheck_tb.sv: $(ECO4_SRC)/design.json ;
+
+.PHONY: eco4-src
+eco4-src: $(ECO4_SRC)/design.json
+
+# ----------------------------------------------------------------------------
+# Metal-only change on the derivative's routed database
+# ----------------------------------------------------------------------------
+
+# The stage runs in the derivative's flow settings, so that its macro, views and corners are the derivative's:
+# make eco4 calls make eco4-metal-change, which runs metal-change with the derivative's variables.
+ECO4_START  := $(D1024_FLOW)
+ECO4_WORK   := $(ECO4_FLOW)/metal
+ECO4_LAYERS ?= Metal1 Metal2 Metal3
+ECO4_VARS    = $(D1024_VARS) SIGNOFF_CONFIG=signoff/$(ECO4).toml
+ECO4_MAKE    = $(MAKE) --no-print-directory $(ECO4_VARS)
+
+.PHONY: eco4 metal-change
+eco4: d1024 $(ECO4_SRC)/design.json
+	+$(ECO4_MAKE) metal-change
+
+eco4-%: $(ECO4_SRC)/design.json
+	+$(ECO4_MAKE) $*
+
+ifeq ($(FLOW_DIR),$(D1024_FLOW))
+
+$(ECO4_FLOW)/stamps/synth.sha256: FORCE $(ECO4_RTL) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(STAMPS)/versions.txt
+	$(STAMP)
+$(ECO4_FLOW)/1_synth.v: $(ECO4_FLOW)/stamps/synth.sha256
+	$(call synthesis_step,$(ECO4_RTL),$(FLOW_SDC),$@,$(ECO4_FLOW)/reports/synth,$(ECO4_FLOW)/logs/synth.log)
+
+$(ECO4_FLOW)/stamps/functions.sha256: FORCE $(ECO4_START)/6_final.v scripts/eco_nets.py eco/eco4_functions.txt
+	$(STAMP)
+$(ECO4_WORK)/eco4_functions.txt: $(ECO4_FLOW)/stamps/functions.sha256
+	@mkdir -p $(@D)
+	python3 scripts/eco_nets.py --netlist $(ECO4_START)/6_final.v --liberty $(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --targets eco/eco4_functions.txt --out $@
+
+$(ECO4_FLOW)/stamps/edit.sha256: FORCE $(ECO4_START)/6_final.odb $(ECO4_WORK)/eco4_functions.txt eco/eco4_framing.tcl \
+                                  eco/eco_lib.tcl $(CORNER_FILES)
+	$(STAMP)
+$(ECO4_WORK)/eco4_changes.txt: $(ECO4_FLOW)/stamps/edit.sha256
+	@mkdir -p $(@D)
+	$(call router_step,eco/eco4_framing.tcl,$(ECO4_FLOW)/logs/eco_edit.log,FLOW_DIR=$(ECO4_WORK) ECO_PHASE=edit \
+	    ECO_START_DB=$(ECO4_START)/6_final.odb ECO_FUNCTIONS=$(ECO4_WORK)/eco4_functions.txt ECO_LEAF_LIMIT=$(ECO_LEAF_LIMIT))
+	@grep '^eco:' $(ECO4_FLOW)/logs/eco_edit.log
+$(ECO4_WORK)/eco4_edited.def $(ECO4_WORK)/eco4_before.txt: $(ECO4_WORK)/eco4_changes.txt ;
+
+ECO4_LEF = $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(KIT_VIEWS)/lef/$(MACRO_MASTER).lef
+
+$(ECO4_FLOW)/stamps/prepare.sha256: private STAMP_VALUES = $(ECO4_LAYERS) $(ECO4_LEF)
+$(ECO4_FLOW)/stamps/prepare.sha256: FORCE $(ECO4_WORK)/eco4_changes.txt $(ECO4_WORK)/eco4_edited.def scripts/eco_metal.py
+	$(STAMP)
+$(ECO4_WORK)/scratch.def: $(ECO4_FLOW)/stamps/prepare.sha256
+	@mkdir -p $(ECO4_FLOW)/reports
+	python3 scripts/eco_metal.py prepare --edited $(ECO4_WORK)/eco4_edited.def --changes $(ECO4_WORK)/eco4_changes.txt \
+	    --lef $(ECO4_LEF) --layers $(subst $(space),$(comma),$(ECO4_LAYERS)) --cut $(ECO4_WORK)/cut.def \
+	    --scratch $@ --plan $(ECO4_WORK)/plan.txt --report $(ECO4_FLOW)/reports/eco_metal_plan.txt
+$(ECO4_WORK)/cut.def $(ECO4_WORK)/plan.txt: $(ECO4_WORK)/scratch.def ;
+
+$(ECO4_FLOW)/stamps/route.sha256: private STAMP_VALUES = $(ECO4_LAYERS)
+$(ECO4_FLOW)/stamps/route.sha256: FORCE $(ECO4_WORK)/scratch.def eco/eco_metal_route.tcl $(STAGE_FILES)
+	$(STAMP)
+$(ECO4_WORK)/scratch_routed.def: $(ECO4_FLOW)/stamps/route.sha256
+	$(call router_step,eco/eco_metal_route.tcl,$(ECO4_FLOW)/logs/eco_route.log,FLOW_DIR=$(ECO4_FLOW) \
+	    ECO_SCRATCH_DEF=$(ECO4_WORK)/scratch.def ECO_SCRATCH_ROUTED=$@ ECO_LAYERS="$(ECO4_LAYERS)")
+
+$(ECO4_WORK)/routed.def: $(ECO4_WORK)/scratch_routed.def $(ECO4_WORK)/cut.def $(ECO4_WORK)/plan.txt
+	python3 scripts/eco_metal.py splice --cut $(ECO4_WORK)/cut.def --routed $< --plan $(ECO4_WORK)/plan.txt --out $@
+
+$(ECO4_FLOW)/stamps/eco.sha256: FORCE $(ECO4_WORK)/routed.def $(ECO4_WORK)/eco4_before.txt $(ECO4_WORK)/eco4_changes.txt \
+                                 $(ECO4_START)/reports/scan_chains.txt eco/eco4_framing.tcl eco/eco_lib.tcl $(CORNER_FILES)
+	$(STAMP)
+$(ECO4_FLOW)/6_final.odb: $(ECO4_FLOW)/stamps/eco.sha256
+	$(call router_step,eco/eco4_framing.tcl,$(ECO4_FLOW)/logs/eco.log,FLOW_DIR=$(ECO4_FLOW) ECO_PHASE=finish \
+	    ECO_ROUTED_DEF=$(ECO4_WORK)/routed.def ECO_START_CHAINS=$(ECO4_START)/reports/scan_chains.txt \
+	    ECO_BEFORE=$(ECO4_WORK)/eco4_before.txt ECO_CHANGES=$(ECO4_WORK)/eco4_changes.txt ECO_LEAF_LIMIT=$(ECO_LEAF_LIMIT))
+$(ECO4_FLOW)/6_final.def $(ECO4_FLOW)/6_final.v $(ECO4_FLOW)/reports/scan_chains.txt \
+    $(ECO4_FLOW)/reports/eco.rpt: $(ECO4_FLOW)/6_final.odb ;
+
+# Layers whose wires or vias differ from the start, each a new mask
+$(ECO4_FLOW)/reports/eco_layers.txt: $(ECO4_FLOW)/6_final.def $(ECO4_START)/6_final.def scripts/eco_metal.py
+	python3 scripts/eco_metal.py layers --start $(ECO4_START)/6_final.def --final $< --lef $(ECO4_LEF) --report $@
+
+$(ECO4_FLOW)/stamps/gds.sha256: private STAMP_VALUES = $(STREAMER_VERSION)
+$(ECO4_FLOW)/stamps/gds.sha256: FORCE $(ECO4_FLOW)/6_final.def flow/gds.py flow/settings.mk tools/tools.mk
+	$(STAMP)
+$(ECO4_FLOW)/6_final.gds: $(ECO4_FLOW)/stamps/gds.sha256
+	$(call stream_step,$(ECO4_FLOW)/6_final.def,$@,$(ECO4_FLOW)/logs/gds.log)
+
+# Steps on their own, while working on the stage
+.PHONY: metal-synth metal-edit metal-route
+metal-synth: $(ECO4_FLOW)/1_synth.v
+metal-edit: $(ECO4_WORK)/eco4_changes.txt
+metal-route: $(ECO4_WORK)/routed.def
+
+metal-change: $(ECO4_FLOW)/1_synth.v $(ECO4_FLOW)/6_final.def $(ECO4_FLOW)/6_final.gds $(ECO4_FLOW)/reports/eco_layers.txt
+
+endif
