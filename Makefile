@@ -214,8 +214,9 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.mk
                   --floorplan $(FLOW_DIR)/2_1_floorplan.def
 
 # The routed design, with its scan chains and clock tree
+# A late change names the spare sites that it used (SPARE_USED_SITES)
 check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(CHECK_FLOW)/6_final.def
-	$(FLOORPLAN_CHECK) --placed $(CHECK_FLOW)/6_final.def
+	$(FLOORPLAN_CHECK) --placed $(CHECK_FLOW)/6_final.def $(if $(SPARE_USED_SITES),--used-sites $(SPARE_USED_SITES))
 
 # The check must reject, as a fault (exit 1) and not as an input that it cannot read (exit 2), a routed
 # design with one north macro flipped, one with a flop cut out of a scan chain, and the stitched design
@@ -307,7 +308,9 @@ CLOCK_CORNERS := slow typ fast
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_FLOW)/reports/clock_$(corner).rpt)
 
 $(CHECK_FLOW)/reports/clock_%.rpt: $(CHECK_FLOW)/$(CLOCK_STAGE).odb scripts/clock_report.tcl $(CORNER_FILES) $(TIMING_SDC)
-	$(call router_step,scripts/clock_report.tcl,$(CHECK_FLOW)/logs/clock_$*.log,FLOW_DIR=$(CHECK_FLOW) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$* CLOCK_REPORT=$@)
+	@mkdir -p $(@D)
+	$(call router_step,scripts/clock_report.tcl,$(CHECK_FLOW)/logs/clock_$*.log,FLOW_DIR=$(CHECK_FLOW) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+	    CLOCK_REPORT_REGISTERS="$(CLOCK_REPORT_REGISTERS)")
 
 equivalence: $(FLOW_DIR)/3_1_place_global.odb
 	$(call equivalence_step,$(RTL_FILES),$(FLOW_DIR)/3_1_place_global.v,$(FLOW_DIR)/reports/synth/stages,$(FLOW_DIR)/equivalence)

@@ -11,6 +11,7 @@ HANDOFF_GRADE_FLOW  ?= build/afft_150/flow
 HANDOFF_NARROW_FLOW ?= build/afft_narrow/flow
 HANDOFF_LP_FLOW     ?= build/afft_lp/flow
 HANDOFF_D1024_FLOW  ?= build/afft_1024/flow
+HANDOFF_ECO4_FLOW   ?= build/afft_1024_eco4/flow
 HANDOFF_HOME        ?= build/handoff
 HANDOFF_WORK        := $(HANDOFF_HOME)/work
 HANDOFF_CORNERS     := slow typ fast
@@ -45,7 +46,8 @@ handoff_sdc_check = awk '$$1 == "set" && $$3 ~ /^\[get_ports/ { collections[$$2]
     END { exit failed }' $(1)
 
 # Macro master of each revision: the settings' own, unless the revision names another
-HANDOFF_MACRO_afft_1024 := RM_IHPSG13_1P_1024x64_c2_bm_bist
+HANDOFF_MACRO_afft_1024      := RM_IHPSG13_1P_1024x64_c2_bm_bist
+HANDOFF_MACRO_afft_1024_eco4 := RM_IHPSG13_1P_1024x64_c2_bm_bist
 handoff_macro = $(or $(HANDOFF_MACRO_$(1)),$(MACRO_MASTER))
 
 # Liberty of the cells and of the SRAM at one corner
@@ -222,9 +224,9 @@ endef
 # Every released revision's abstract must agree with the base's in outline and pins, and the speed grade's
 # and the low-power stepping's with ECO 3's, whose slot they take, and with the base's. The narrow-slot
 # derivative's abstract is held to ECO 3's across the change of outline, and the 1024-word derivative's across
-# the move of its east edge. Each routed database is made by its own rules, so a clean checkout builds them all.
+# the move of its east edge, and its late change's with the derivative's. Each routed database is made by its own rules, so a clean checkout builds them all.
 HANDOFF_RELEASED  := base eco eco3
-HANDOFF_REVISIONS := $(HANDOFF_RELEASED) afft_150 afft_narrow afft_lp afft_1024
+HANDOFF_REVISIONS := $(HANDOFF_RELEASED) afft_150 afft_narrow afft_lp afft_1024 afft_1024_eco4
 
 $(eval $(call handoff_revision,base,$(HANDOFF_BASE_FLOW),constraints/afft_,$(HANDOFF_SDC)))
 $(eval $(call handoff_revision,eco,$(HANDOFF_ECO_FLOW),constraints/afft_,$(HANDOFF_SDC)))
@@ -233,6 +235,7 @@ $(eval $(call handoff_revision,afft_150,$(HANDOFF_GRADE_FLOW),constraints/afft_1
 $(eval $(call handoff_revision,afft_narrow,$(HANDOFF_NARROW_FLOW),constraints/afft_,$(HANDOFF_SDC)))
 $(eval $(call handoff_revision,afft_lp,$(HANDOFF_LP_FLOW),constraints/afft_,$(HANDOFF_SDC)))
 $(eval $(call handoff_revision,afft_1024,$(HANDOFF_D1024_FLOW),constraints/afft_,$(HANDOFF_SDC)))
+$(eval $(call handoff_revision,afft_1024_eco4,$(HANDOFF_ECO4_FLOW),constraints/afft_,$(HANDOFF_SDC)))
 
 # The grade's layout is made by a make of its own on the grade's flow folder. That make reads this file
 # too, and there these rules would replace the flow's own, so they are left out.
@@ -265,6 +268,12 @@ ifneq ($(FLOW_DIR),$(HANDOFF_D1024_FLOW))
 $(addprefix $(HANDOFF_D1024_FLOW)/,6_final.odb 6_final.def 6_final.gds): handoff-d1024-layout ;
 handoff-d1024-layout:
 	+$(MAKE) --no-print-directory d1024-gds
+
+# Its late change is made by a make in the derivative's settings, where the stage's own rules stand
+.PHONY: handoff-eco4-layout
+$(addprefix $(HANDOFF_ECO4_FLOW)/,6_final.odb 6_final.def 6_final.gds): handoff-eco4-layout ;
+handoff-eco4-layout:
+	+$(MAKE) --no-print-directory eco4
 endif
 
 HANDOFF_LEFS       := $(foreach rev,$(HANDOFF_RELEASED),$(HANDOFF_HOME)/$(rev)/$(DESIGN).lef)
@@ -272,10 +281,11 @@ HANDOFF_GRADE_LEF  := $(HANDOFF_HOME)/afft_150/$(DESIGN).lef
 HANDOFF_NARROW_LEF := $(HANDOFF_HOME)/afft_narrow/$(DESIGN).lef
 HANDOFF_LP_LEF     := $(HANDOFF_HOME)/afft_lp/$(DESIGN).lef
 HANDOFF_D1024_LEF  := $(HANDOFF_HOME)/afft_1024/$(DESIGN).lef
+HANDOFF_ECO4_LEF   := $(HANDOFF_HOME)/afft_1024_eco4/$(DESIGN).lef
 
 handoff: $(HANDOFF_HOME)/lef_compare.txt $(HANDOFF_HOME)/lef_compare_afft_150.txt \
         $(HANDOFF_HOME)/lef_compare_afft_narrow.txt $(HANDOFF_HOME)/lef_compare_afft_lp.txt \
-        $(HANDOFF_HOME)/lef_compare_afft_1024.txt
+        $(HANDOFF_HOME)/lef_compare_afft_1024.txt $(HANDOFF_HOME)/lef_compare_afft_1024_eco4.txt
 $(HANDOFF_HOME)/lef_compare.txt: $(HANDOFF_LEFS) scripts/compare_lef.py
 	python3 scripts/compare_lef.py $(HANDOFF_LEFS) | tee $@; exit $${PIPESTATUS[0]}
 
@@ -296,6 +306,10 @@ $(HANDOFF_HOME)/lef_compare_afft_1024.txt: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(
 	python3 scripts/compare_lef.py --east-edge-in --east-margin $(CORE_MARGIN_X) $(HANDOFF_HOME)/eco3/$(DESIGN).lef \
 	    $(HANDOFF_D1024_LEF) \
 	    | tee $@; exit $${PIPESTATUS[0]}
+
+# The late change keeps the derivative's outline and every pin
+$(HANDOFF_HOME)/lef_compare_afft_1024_eco4.txt: $(HANDOFF_D1024_LEF) $(HANDOFF_ECO4_LEF) scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(HANDOFF_D1024_LEF) $(HANDOFF_ECO4_LEF) | tee $@; exit $${PIPESTATUS[0]}
 
 $(HANDOFF_HOME)/lef_compare_afft_narrow.txt: $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_NARROW_LEF) scripts/compare_lef.py
 	python3 scripts/compare_lef.py --other-outline $(HANDOFF_HOME)/eco3/$(DESIGN).lef $(HANDOFF_NARROW_LEF) \

@@ -69,7 +69,7 @@ xcheck-broken: $(XCHECK_DIR)/xcheck.f
 
 CI_CHECKS := model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-check-selftest flow-ci \
              equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest grade-ci narrow-ci \
-             lp-ci d1024-ci
+             lp-ci d1024-ci eco4-ci
 CI_JOBS   ?= 3
 
 # The checks write folders of their own, so up to CI_JOBS of them run side by side to keep CI within 20 minutes
@@ -83,7 +83,7 @@ ci:
 # ----------------------------------------------------------------------------
 
 # Rebuilds the base revision, the three late changes, the speed grade, the narrow-slot derivative, the
-# low-power stepping and the 1024-word derivative to GDS, then runs the sign-off command and the project's own
+# low-power stepping, the 1024-word derivative and its late change to GDS, then runs the sign-off command and the project's own
 # checks on each revision, every one even after a failure; outside CI. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars. The newer layouts' checks run in their
 # own flow settings, with the spare sites' self-test and the cost of the SoC's fill besides, the speed grade's
@@ -95,7 +95,8 @@ ci:
 SIGNOFF_REVISIONS := afft:build/flow:. afft_eco1:build/eco1/flow:build/eco1/src afft_eco2:build/eco2/flow:build/eco2/src \
                      afft_eco3:build/eco3/flow:build/eco3/src afft_150:build/afft_150/flow:build/afft_150/src \
                      afft_narrow:build/afft_narrow/flow:build/afft_narrow/src afft_lp:build/afft_lp/flow:build/afft_lp/src \
-                     afft_1024:build/afft_1024/flow:build/afft_1024/src
+                     afft_1024:build/afft_1024/flow:build/afft_1024/src \
+                     afft_1024_eco4:build/afft_1024_eco4/flow:build/afft_1024_eco4/src
 SIGNOFF_JOBS      ?= 1
 SIGNOFF_THREADS   ?= $(THREADS)
 SIGNOFF_NAMES     := $(foreach revision,$(SIGNOFF_REVISIONS),$(word 1,$(subst :, ,$(revision))))
@@ -114,6 +115,9 @@ SIGNOFF_CHECKS_afft_1024    = d1024-gate-check d1024-gate-check-selftest d1024-i
                               d1024-mux-check d1024-mux-check-selftest d1024-mapping-check d1024-mapping-check-selftest \
                               d1024-former-compare d1024-former-compare-selftest check-floorplan-selftest check-pins-selftest \
                               check-spares-selftest fill-cost
+SIGNOFF_SETTING_afft_1024_eco4 = $(D1024_VARS) SPARE_USED_SITES="$(ECO4_USED_SITES)" \
+                                 CLOCK_REPORT_REGISTERS="$(foreach site,$(ECO4_USED_SITES),spare_$(site)_flop)"
+SIGNOFF_CHECKS_afft_1024_eco4  = $(ECO4_CHECKS)
 
 
 # One revision's sign-off and own checks, which run one at a time; its status goes to a file, which the whole
@@ -128,7 +132,7 @@ signoff-revision-%:
 	     GATE_CHECK_TB=$(SIGNOFF_SRC_$*)/tb/afft_tb.sv GATE_CHECK_DIR=build/verify/$*/gate_check || status=1; \
 	 echo "signoff: $* done, status $$status"; echo $$status > build/signoff/status_$*.txt
 
-signoff: signoff-flow eco-flow grade narrow lp d1024
+signoff: signoff-flow eco-flow grade narrow lp d1024 eco4
 	@rm -f $(foreach name,$(SIGNOFF_NAMES),build/signoff/status_$(name).txt)
 	-+$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-revision-,$(SIGNOFF_NAMES))
 	@status=0; \
@@ -144,7 +148,7 @@ signoff: signoff-flow eco-flow grade narrow lp d1024
 
 # Routine runs leave the extra rules out; this run takes them, on the same routed GDS, with time-outs
 # long enough for the single-core groups on this die. EXTRA_DRC_REVISION names the revision's configuration
-# (afft, afft_eco2, afft_eco3, afft_150, afft_narrow, afft_lp, afft_1024); each revision has its own configuration copy
+# (afft, afft_eco2, afft_eco3, afft_150, afft_narrow, afft_lp, afft_1024, afft_1024_eco4); each revision has its own configuration copy
 # and out folder.
 EXTRA_DRC_REVISION ?= afft
 EXTRA_DRC_CONFIG   := build/configs/$(EXTRA_DRC_REVISION)_extra_drc.toml
@@ -157,6 +161,7 @@ EXTRA_DRC_LAYOUT_afft_150  := grade
 EXTRA_DRC_LAYOUT_afft_narrow := narrow
 EXTRA_DRC_LAYOUT_afft_lp     := lp
 EXTRA_DRC_LAYOUT_afft_1024   := d1024
+EXTRA_DRC_LAYOUT_afft_1024_eco4 := eco4
 
 .PHONY: drc-extra
 drc-extra: $(EXTRA_DRC_LAYOUT_$(EXTRA_DRC_REVISION))

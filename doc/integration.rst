@@ -787,3 +787,44 @@ by 18.1%. In functional mode the worst setup slack at slow fell from +0.840 to +
 fast went from +0.067 to +0.068 ns. In shift mode the worst setup slack at slow, on the reset pins, fell from +2.495 to
 +1.912 ns. Every port group kept a positive slack in both modes, as the table of Section 12.1 gives for functional
 mode. The derivative's margin therefore covers the fill.
+
+13. Late Change ECO 4 afft_1024_eco4
+====================================
+
+``afft_1024_eco4`` is the 1024-word derivative with a metal-only change (datasheet, Section 21). Its outline, pins,
+pin order, grid, clock tree, scan chains and every cell's place are the derivative's, so Section 12 holds for it
+except as given here.
+
+13.1 Register Change
+--------------------
+
+``STATUS`` bit 5 is ``FRAMING``, which reads 1 when a stream error since the last clear of ``ERROR`` came from a beat
+with ``s_axis_tlast`` against its position. It clears with ``ERROR`` (a write of 1 to bit 2), ignores a write to bit
+5, clears on ``rst_n`` and keeps its value through ``axil_rst_n`` alone. ``ID`` reads 0x4146_0103. ``irq``, the other
+fields and every port behave as on the derivative. Software that reads ``STATUS`` bit 5 must check ``ID`` first,
+since the derivative and the earlier revisions read 0 there.
+
+13.2 Masks
+----------
+
+The change is routed on Metal1 to Metal3, so the revision needs new masks for Metal1, Via1, Metal2, Via2 and
+Metal3, and takes every other mask, TopMetal1 and the grid included, from the derivative. The base layers are
+unchanged, so the derivative's wafers can be held before Metal1 and finished as either revision.
+
+13.3 Spare Sites Left
+---------------------
+
+The change uses two of the 28 sites. The cells left at each are given in the following table. The other 26 sites
+keep their 20 cells each.
+
+========== ====== ===============================================================================================
+Site       Used   Cells left
+========== ====== ===============================================================================================
+band_4_3   3      ``nand2_1`` (2), ``nor2_1``, ``and2_1``, ``or2_1``, ``inv_1`` (2), ``mux2_1``, ``xor2_1``,
+                  ``a21o_1``, ``tiehi``
+band_0_2   8      ``nor2_1``, ``inv_1``, ``inv_2``, ``mux2_1``, ``xor2_1``, ``tiehi``
+========== ====== ===============================================================================================
+
+The west strip's site at y of about 783 um therefore has no flop and no NAND gate left, and a further change of the
+register file would take the band's sites at x of about 436 or 839 um. The tie cells that held the used inputs stay
+in place with fewer loads.

@@ -947,3 +947,96 @@ which fails it. The equivalence checker cannot match the stepping's corner-turn 
 drops, position maps, commits, stalls, freezes and resets, and compares the former's output beats cell by cell in
 order over four seeds. Its selftest takes the column swap out of the derivative's corner turn, which fails it. The
 sign-off's rtl and equivalence checks prove the derivative's netlists against its own patched RTL.
+
+21. Metal-Only Change ECO 4 afft_1024_eco4
+==========================================
+
+The revision ``afft_1024_eco4`` is the 1024-word derivative with one late change, made in metal only on the
+derivative's routed database from its spare grid (Section 20.7). ``STATUS`` bit 5 becomes ``FRAMING``, and ``ID``
+reads 0x4146_0103. The derivative itself stays as released, and so do the base, the three earlier changes, the speed
+grade, the narrow-slot derivative and the low-power stepping. No cell is added, removed, resized or moved, fill
+included, and the SRAMs and the clock tree are unchanged.
+
+21.1 Function
+-------------
+
+``FRAMING`` tells the cause of a stream error. It is set in the ``clk`` cycle in which ``ERROR`` is set when the beat
+that raised the error has ``s_axis_tlast`` against its position (1 on a beat other than beat 1,023 of a gate, or 0 on
+beat 1,023, the first case of Section 9.2), whatever its ``s_axis_tuser[0]``. It is sticky and is cleared with
+``ERROR`` by a write of 1 to bit 2, under the rule of the port and register description, Section 5. A write to bit
+5 has no effect, ``rst_n`` clears it and ``axil_rst_n`` alone keeps it. A beat discarded while the input hunts never
+sets it. ``irq`` keeps its rule, and bits [31:6] of ``STATUS`` read 0.
+
+The patch ``eco/eco4_framing.patch``, applied after the memory patch, adds a cause register to the input slice
+beside ``stream_error``, which takes ``beat_loaded & ~beat_discard & (beat_last != beat_last_expected)``, so the
+cause and the error leave the slice in the same cycle. The flag register beside ``ERROR`` holds
+``FRAMING <= cause | (FRAMING & ~error_clear)``, with the released edge-detected clear, and the read multiplexer
+takes it into bit 5 of ``STATUS``.
+
+21.2 Logic and Sites
+--------------------
+
+The change takes two spare flops, eight spare gates and two existing nets of the reset tree, as given in the
+following table. The tapped nets are found in the derivative's routed netlist by their function of the registers
+and ports (``eco/eco4_functions.txt``, ``scripts/eco_nets.py``), which matches every net over random values and
+then proves each match over every value of the registers and ports that it depends on. The netlist has the kept
+beat (``beat_loaded & ~beat_discard``) and the inverse of the tlast compare as nets of their own, so the cause takes
+one gate and no compare is rebuilt from the beat counter's flops.
+
+=================== ========================================= ============================================
+Site                Cells                                     Function
+=================== ========================================= ============================================
+``band_4_3``        ``sg13g2_nor2_1``                         cause from the kept beat and the tlast
+(1639.4, 1101.9 um)                                           compare, both inverted
+                    ``sg13g2_sdfrbpq_1``                      cause register (``u_input.stream_framing``)
+                    ``sg13g2_inv_2``                          drives the inverted cause to the flag site
+``band_0_2``        ``sg13g2_nand2_1`` (2)                    ``FRAMING`` hold and set
+(38.6, 780.6 um)    ``sg13g2_sdfrbpq_1``                      ``FRAMING`` register (``u_regs.framing_flag``)
+                    ``sg13g2_and2_1``, ``sg13g2_a21o_1``      ``FRAMING`` into read bit 5 when ``STATUS``
+                                                              is read
+                    ``sg13g2_inv_1``, ``sg13g2_nor2_1``,      read bit 0 set when ``ID`` is read
+                    ``sg13g2_or2_1``
+=================== ========================================= ============================================
+
+The cause site is the grid point nearest the beat counter, 186 um from its middle, and the flag site is the west
+strip's point level with ``ERROR``. Each read term is qualified by the read-ready register, because the read-data
+registers fold their hold into the data input. Every tapped net keeps 8 loads or fewer. Each spare flop's output
+net takes its register's name, by which the equivalence checks pair the spare instance with the RTL register.
+
+21.3 Long Net
+-------------
+
+The cause crosses the strip from the input slice to the west strip. Column 0's north macro blocks Metal1 to Metal4
+from y = 880.7 um to the core's north edge, so the route runs west on Metal3 north of the band to x of about 1,190
+um, down on Metal2 and along the band at y of about 792 um on Metal3. The net is 1,915.6 um long and 0.217 pF at
+slow. The spare flop's output and ``sg13g2_inv_1`` have a capacitance limit of 0.3 pF, so the site's
+``sg13g2_inv_2`` (0.6 pF) drives the net with a worst transition of 0.712 ns, and the flag's set NAND takes the
+inverted cause, which restores the polarity. The review's estimate of 0.39 to 0.45 pF took the Metal4 of the plan.
+
+21.4 Layers and Masks
+---------------------
+
+The touched nets are routed on Metal1 to Metal3 with every other wire held, and the layer comparison against the
+derivative (``build/afft_1024_eco4/flow/reports/eco_layers.txt``) finds changed shapes on Metal1, Via1, Metal2,
+Via2 and Metal3 only. These five are the revision's new masks. Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 and
+the grid are unchanged and listed in the frozen table of the sign-off configuration.
+
+21.5 Clocks and Scan
+--------------------
+
+The spare flops hang from the ungated ``clk`` leaves that the spare stage gave them (``clknet_leaf_35_clk`` and
+``clknet_leaf_48_clk``), which run in every cycle, so each flop can take its data in any cycle. The clock report
+gives their arrival at 2.253 and 2.296 ns at slow, 0.072 and 0.028 ns before the clock's mean. Their reset pins
+move from the tie cells to leaves of the ``clk`` domain's synchronized reset tree that drive reset pins only. Both
+flops stay where they are in their scan chains, so the chains keep their order and lengths.
+
+21.6 Proof and Bench
+--------------------
+
+The routed netlist is proved equal to the patched RTL and to its synthesis by the sign-off's equivalence and RTL
+checks, with each new register paired with its spare flop and the unused spares left out. The revision's copy of
+the bench changes two lines of the locked bench (``ID_VALUE`` and the ``STATUS`` reserved mask to [31:6]) and adds
+a ``FRAMING`` model checked at every ``STATUS`` read and the directed run ``framing``, which fails on the
+derivative's RTL. Five copies of the RTL in which ``FRAMING`` never sets, sets on every error, clears on the raw
+strobe, needs ``s_axis_tuser[0]`` right, or drops the discard term each fail the directed run
+(``make eco4-framing-mutants``).

@@ -6,7 +6,7 @@ ECO4         := afft_1024_eco4
 ECO4_HOME    := build/$(ECO4)
 ECO4_SRC     := $(ECO4_HOME)/src
 ECO4_FLOW    := $(ECO4_HOME)/flow
-ECO4_PATCHES := $(D1024_PATCHES) eco/eco4_framing.patch
+ECO4_PATCHES := $(D1024_PATCHES) eco/eco4_framing.patch eco/eco4_bench.patch
 ECO4_RTL      = $(addprefix $(ECO4_SRC)/,$(D1024_RTL_FILES))
 
 # ----------------------------------------------------------------------------
@@ -23,6 +23,7 @@ $(ECO4_RTL) $(ECO4_SRC)/tb/afft_cell_models.sv $(ECO4_SRC)/tb/afft_tb.sv $(ECO4_
 
 .PHONY: eco4-src
 eco4-src: $(ECO4_SRC)/design.json
+include eco/eco4_bench.mk
 
 # ----------------------------------------------------------------------------
 # Metal-only change on the derivative's routed database
@@ -118,3 +119,102 @@ metal-route: $(ECO4_WORK)/routed.def
 metal-change: $(ECO4_FLOW)/1_synth.v $(ECO4_FLOW)/6_final.def $(ECO4_FLOW)/6_final.gds $(ECO4_FLOW)/reports/eco_layers.txt
 
 endif
+
+# ----------------------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------------------
+
+ECO4_PICTURE      := runs/afft_1024_eco4_change.png
+ECO4_PICTURE_AREA := 0 560 1820 1160
+
+$(ECO4_PICTURE): $(ECO4_FLOW)/6_final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --lef $(KIT_VIEWS)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+	    --nets 'eco4_*' u_input.stream_framing u_regs.framing_flag --area $(ECO4_PICTURE_AREA) --scale 2 --out $@
+
+.PHONY: eco4-picture
+eco4-picture: $(ECO4_PICTURE)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# The spare sites that the stage takes. The floorplan check holds their flops to logic-driven data and reset,
+# and every other site's flop to its ties.
+ECO4_USED_SITES := band_4_3 band_0_2
+
+# The check must reject the derivative's own routed design with a site named as used, whose flop is tied
+ECO4_SPARES_SELFTEST := $(ECO4_HOME)/spares_selftest
+
+.PHONY: eco4-spares-selftest
+eco4-spares-selftest: $(D1024_FLOW)/6_final.def
+	@mkdir -p $(ECO4_SPARES_SELFTEST)
+	python3 scripts/check_floorplan.py --settings flow/settings.mk $(D1024_SETTINGS_MK) \
+	    --floorplan $(D1024_FLOW)/2_1_floorplan.def --placed $< --used-sites band_4_3 \
+	    > $(ECO4_SPARES_SELFTEST)/tied.log; test $$? -eq 1
+	grep -q 'FAIL spare flop spare_band_4_3_flop of a used site has D on .*, which no logic drives' \
+	    $(ECO4_SPARES_SELFTEST)/tied.log
+	@echo "eco4-spares-selftest: a used site whose flop is still tied was rejected"
+
+# The derivative's gate check, input compare and multiplexer check on the revision's copy
+ECO4_CHECK_DIR := $(ECO4_HOME)/gate_check
+
+.PHONY: eco4-gate-check eco4-gate-check-selftest
+eco4-gate-check eco4-gate-check-selftest $(ECO4_CHECK_DIR)/obj/afft_tb $(ECO4_CHECK_DIR)/mutant/obj/afft_tb: \
+    private CHECK_NAME = eco4-gate-check
+eco4-gate-check eco4-gate-check-selftest $(ECO4_CHECK_DIR)/obj/afft_tb $(ECO4_CHECK_DIR)/mutant/obj/afft_tb: \
+    private CHECK_SRC = $(ECO4_SRC)
+eco4-gate-check eco4-gate-check-selftest $(ECO4_CHECK_DIR)/obj/afft_tb $(ECO4_CHECK_DIR)/mutant/obj/afft_tb: \
+    private CHECK_DIR = $(ECO4_CHECK_DIR)
+$(ECO4_CHECK_DIR)/obj/afft_tb $(ECO4_CHECK_DIR)/mutant/obj/afft_tb: GATE_CHECK_SRAM = $(D1024_SRAM_MODEL)
+
+$(ECO4_CHECK_DIR)/obj/afft_tb: $(ECO4_SRC)/design.json $(ECO4_RTL) $(call lp_check_bench,$(ECO4_SRC)) lp/gate_check.mk
+	$(call lp_check_build,$(ECO4_RTL),$(ECO4_CHECK_DIR),$(ECO4_SRC),$(D1024_CHECK_DEFINES))
+
+eco4-gate-check: $(ECO4_CHECK_DIR)/obj/afft_tb
+	$(lp_gate_check_recipe)
+
+$(ECO4_CHECK_DIR)/mutant/obj/afft_tb: $(ECO4_SRC)/design.json $(ECO4_RTL) $(call lp_check_bench,$(ECO4_SRC)) lp/gate_check.mk
+	$(call lp_mutant_copy,$(ECO4_RTL),$(ECO4_CHECK_DIR)/mutant)
+	$(call lp_check_build,$(addprefix $(ECO4_CHECK_DIR)/mutant/rtl/,$(notdir $(ECO4_RTL))),$(ECO4_CHECK_DIR)/mutant,$(ECO4_SRC),$(D1024_CHECK_DEFINES))
+
+eco4-gate-check-selftest: $(ECO4_CHECK_DIR)/mutant/obj/afft_tb
+	$(lp_gate_check_selftest_recipe)
+
+# The input slice against ECO 3's: the new cause flop adds an output and leaves every other one as it was
+ECO4_INPUT_DIR := $(ECO4_HOME)/input_compare
+
+.PHONY: eco4-input-compare eco4-input-compare-selftest
+$(ECO4_INPUT_DIR)/obj/compare: $(ECO4_SRC)/design.json $(eco3_SRC)/design.json lp/afft_lp_input_compare_tb.sv
+	$(call input_compare_build,$(ECO4_SRC)/rtl/afft_input.sv,$(ECO4_INPUT_DIR),$(ECO4_SRC))
+
+eco4-input-compare: $(ECO4_INPUT_DIR)/obj/compare
+	$(call input_compare_runs,eco4-input-compare,$<,$(ECO4_INPUT_DIR))
+
+$(ECO4_INPUT_DIR)_selftest/obj/compare: $(ECO4_SRC)/design.json $(eco3_SRC)/design.json lp/afft_lp_input_compare_tb.sv lp/lp.mk
+	@mkdir -p $(ECO4_INPUT_DIR)_selftest
+	sed '/assign copy_load /s/copy_open & $(LP_COMPARE_TERM)/copy_open \& (config_stale | commit_seen)/' $(ECO4_SRC)/rtl/afft_input.sv \
+	    > $(ECO4_INPUT_DIR)_selftest.sv
+	! cmp -s $(ECO4_SRC)/rtl/afft_input.sv $(ECO4_INPUT_DIR)_selftest.sv
+	$(call input_compare_build,$(ECO4_INPUT_DIR)_selftest.sv,$(ECO4_INPUT_DIR)_selftest,$(ECO4_SRC))
+
+eco4-input-compare-selftest: $(ECO4_INPUT_DIR)_selftest/obj/compare
+	$(call input_compare_selftest_run,eco4-input-compare-selftest,$<,$(ECO4_INPUT_DIR)_selftest)
+
+# The multiplexers kept behind the gates, on the revision's synthesized netlist; the selftest is the
+# derivative's, on the same survivor
+.PHONY: eco4-mux-check
+eco4-mux-check: $(ECO4_FLOW)/1_synth.v
+	$(call mux_check,$<)
+
+# The revision's own checks in the whole sign-off, besides the base's four-state, former gate, scan shift,
+# clock and floorplan checks
+ECO4_CHECKS := eco4-framing eco4-framing-mutants eco4-gate-check eco4-gate-check-selftest eco4-input-compare \
+               eco4-input-compare-selftest eco4-mux-check eco4-spares-selftest
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The revision's patched copy, its bench's directed run on it and on the derivative, and the mutants
+.PHONY: eco4-ci
+eco4-ci: eco4-framing eco4-framing-mutants

@@ -1,8 +1,14 @@
 diff --git a/design.json b/design.json
-index c196540..8aa09ed 100644
+index c196540..2c25dbd 100644
 --- a/design.json
 +++ b/design.json
-@@ -66,7 +66,8 @@
+@@ -60,13 +60,13 @@
+       "+test=reset_core +seed=5",
+       "+test=reset_axil +seed=6",
+       "+test=registers +seed=7",
+-      "+test=stream_error",
+       "+test=r1_frames",
+       "+test=r2_commit +seed=9",
        "+test=r3_r9",
        "+test=r4_events +seed=11",
        "+test=rounding",

@@ -21,6 +21,7 @@ set limit $::env(ECO_LEAF_LIMIT)
 set ::eco_changes {}
 set ::eco_taps    {}
 set ::eco_spares  {}
+set ::eco_renames {}
 
 proc is_tie_net {net} {
     string match spare_*_low_* [$net getName]
@@ -64,6 +65,14 @@ proc new_net {name} {
     }
     lappend ::eco_changes [list new $name]
     return $net
+}
+
+proc rename_net {net name} {
+    set old [$net getName]
+    if {![$net rename $name]} {
+        error "eco: net $old cannot take the name $name"
+    }
+    lappend ::eco_renames [list $old $name]
 }
 
 # An existing net joins a new load; its fanout after the change is recorded and held to the limit
@@ -171,6 +180,16 @@ proc reset_leaf {reset x y} {
     lindex [lsort -integer -index 1 $best] 0 0
 }
 
+# The nearest net of a function in the first of the polarities asked that has one, with its polarity
+proc any_function_net {target polarities x y} {
+    foreach polarity $polarities {
+        if {![catch {function_net $target $polarity $x $y} net]} {
+            return [list $net $polarity]
+        }
+    }
+    error "eco: no net carries $target in polarity [join $polarities { or }] with room for a load"
+}
+
 # Spares of each site, used and left
 proc spare_table {} {
     set rows {}
@@ -268,18 +287,31 @@ if {$phase eq "edit"} {
     # ------------------------------------------------------------------------
 
     # The cause is the slice's kept beat (loaded and not discarded) with tlast against its position, both
-    # of which synthesis left as nets. The spare flop registers it, and the site's inv_2 drives the long
-    # wire to the flag site, since the flop and inv_1 may not drive its capacitance.
-    set keep  [tap [function_net beat_keep true $cause_x $cause_y] "beat loaded and kept"]
-    set wrong [tap [function_net last_wrong true $cause_x $cause_y] "tlast against position"]
+    # of which synthesis left as nets, in one polarity or the other: a NOR takes both inverted and an AND both
+    # true. The spare flop registers it, and the site's inv_2 drives the long wire to the flag site, since the
+    # flop and inv_1 may not drive its capacitance.
+    lassign [any_function_net last_wrong {inverted true} $cause_x $cause_y] wrong wrong_polarity
+    lassign [any_function_net beat_keep [list $wrong_polarity] $cause_x $cause_y] keep keep_polarity
+    tap $wrong "tlast against position ($wrong_polarity)"
+    tap $keep "beat loaded and kept ($keep_polarity)"
 
     set cause_d [new_net eco4_cause_d]
-    set and_gate [free_spare $cause_site sg13g2_and2_1]
-    move_pin $and_gate A $keep
-    move_pin $and_gate B $wrong
-    move_pin $and_gate X $cause_d
+    if {$wrong_polarity eq "inverted"} {
+        set cause_gate [free_spare $cause_site sg13g2_nor2_1]
+        move_pin $cause_gate A $keep
+        move_pin $cause_gate B $wrong
+        move_pin $cause_gate Y $cause_d
+    } else {
+        set cause_gate [free_spare $cause_site sg13g2_and2_1]
+        move_pin $cause_gate A $keep
+        move_pin $cause_gate B $wrong
+        move_pin $cause_gate X $cause_d
+    }
 
+    # The flop's output net takes the RTL register's name, by which the equivalence checks pair the spare
+    # flop with the register. The net's wiring is on the routing layers alone and is routed again whole.
     set cause_q [pin_net $cause_flop Q]
+    rename_net $cause_q u_input.stream_framing
     move_pin $cause_flop D $cause_d
     move_pin $cause_flop RESET_B [tap [reset_leaf $reset_net $cause_x $cause_y] "clk reset"]
     $cause_flop setDoNotTouch 0
@@ -297,6 +329,7 @@ if {$phase eq "edit"} {
     # FRAMING <= cause | (FRAMING & ~error_clear), as two NAND gates on the inverted cause, so the wire's
     # inversion is taken back at the flag
     set flag_q  [pin_net $flag_flop Q]
+    rename_net $flag_q u_regs.framing_flag
     set clear_n [tap [function_net error_clear inverted $flag_x $flag_y] "error clear, inverted"]
 
     set hold_n [new_net eco4_framing_hold_n]
@@ -382,6 +415,9 @@ if {$phase eq "edit"} {
     puts $out "sites $cause_site $flag_site"
     foreach entry $::eco_taps {
         puts $out [list tap {*}$entry]
+    }
+    foreach entry $::eco_renames {
+        puts $out [list rename {*}$entry]
     }
     dict for {site spares} $start_spares {
         puts $out [list site $site {*}$spares]
@@ -470,7 +506,7 @@ if {$phase eq "edit"} {
     puts $report ""
 
     # Tapped nets with their loads after the change
-    puts $report [format "%-34s %-26s %6s" "tapped net" function loads]
+    puts $report [format "%-34s %-40s %6s" "tapped net" function loads]
     set tapped {}
     foreach line $lines {
         if {[lindex $line 0] eq "tap" && [lsearch -exact $tapped [lindex $line 1]] < 0} {
@@ -481,7 +517,15 @@ if {$phase eq "edit"} {
             if {$loads > $::env(ECO_LEAF_LIMIT)} {
                 error "eco: [plain_name $name] has $loads loads, more than $::env(ECO_LEAF_LIMIT)"
             }
-            puts $report [format "%-34s %-26s %6d" [plain_name $name] $why $loads]
+            puts $report [format "%-34s %-40s %6d" [plain_name $name] $why $loads]
+        }
+    }
+    puts $report ""
+
+    # Spare flops' output nets, named after their registers
+    foreach line $lines {
+        if {[lindex $line 0] eq "rename"} {
+            puts $report [format "net %s is named %s" [lindex $line 1] [lindex $line 2]]
         }
     }
     puts $report ""

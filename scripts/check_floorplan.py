@@ -658,9 +658,10 @@ def cell_centre(component, sizes):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
 
-def check_spares(settings, floorplan, design, sizes, faults):
+def check_spares(settings, floorplan, design, sizes, faults, used=()):
     """Each band site holds its gates and a tied scan flop on a chain and a clock leaf, and every other
-    standard cell lies within reach of a site."""
+    standard cell lies within reach of a site. The flop of a site that a late change used has its data and
+    reset driven by logic instead."""
     masters, drivers, loads, pins = netlist(design)
     places = {component["name"]: component for component in design["components"]}
     clocks = settings["SCAN_CHAIN_CLOCKS"].split()
@@ -703,6 +704,8 @@ def check_spares(settings, floorplan, design, sizes, faults):
     expected = spare_grid(settings, floorplan, sizes)
     for name in sorted(set(members) - set(expected)):
         faults.append(f"spare cells of site {name}, which is no point of the spare grid")
+    for name in sorted(set(used) - set(expected)):
+        faults.append(f"used spare site {name} is no point of the spare grid")
 
     centres = {}
     print(f"{'spare site':<12} {'x um':>7} {'y um':>7} {'cells':>5}  {'chain':>5}  clock leaf")
@@ -727,7 +730,11 @@ def check_spares(settings, floorplan, design, sizes, faults):
             continue
         for pin, ties, state in (("D", ("L_LO", "L_HI"), "tied"), ("RESET_B", ("L_HI",), "tied high")):
             driver = drivers.get(flop_pins.get(pin))
-            if driver is None or driver[1] not in ties:
+            if name in used:
+                if driver is None or driver[1] in ("L_LO", "L_HI"):
+                    faults.append(f"spare flop {flop} of a used site has {pin} on {flop_pins.get(pin)}, "
+                                  f"which no logic drives")
+            elif driver is None or driver[1] not in ties:
                 faults.append(f"spare flop {flop} has {pin} on {flop_pins.get(pin)}, which is not {state}")
 
         chain = chain_of.get(flop)
@@ -752,7 +759,7 @@ def check_spares(settings, floorplan, design, sizes, faults):
                 faults.append(f"spare flop {flop} is on {leaf}, {own:.1f} um away, while a leaf as deep with room "
                               f"lies {nearest:.1f} um away")
         print(f"{name:<12} {centre[0]:7.1f} {centre[1]:7.1f} {len(cells):5d}  "
-              f"{'-' if chain is None else chain:>5}  {described}")
+              f"{'-' if chain is None else chain:>5}  {described}{', used' if name in used else ''}")
 
     fill = set(settings["FILL_CELLS"].split())
     spares = [component for component in design["components"] if component["name"].startswith("spare_")]
@@ -790,6 +797,7 @@ def main():
     parser.add_argument("--settings", required=True, nargs="+", help="flow/settings.mk, then a grade's own")
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--used-sites", nargs="*", default=[], help="spare sites that a late change used")
     arguments = parser.parse_args()
 
     try:
@@ -815,7 +823,7 @@ def main():
         else:
             check(settings, placed, faults)
     if settings.get("SPARE_PITCH_X"):
-        check_spares(settings, floorplan, placed, sizes, faults)
+        check_spares(settings, floorplan, placed, sizes, faults, set(arguments.used_sites))
 
     faults = list(dict.fromkeys(faults))
     for fault in faults[:40]:

@@ -37,7 +37,8 @@ proc rule {} {
 rule
 line "Clock tree of $stage at the $corner corner ([join [lmap file [corner_liberty $corner] { file tail $file }] {, }]),"
 line "parasitics $parasitics. Insertion is the mean of the early and late arrival of the rising edge at"
-line "each clock pin, derates included; skew is the latest less the earliest."
+line "each clock pin, derates included; skew is the latest less the earliest. The earliest and latest register of"
+line "each clock are given with the centre of their cell and the worst slack of the paths that start or end there."
 rule
 
 # ----------------------------------------------------------------------------
@@ -58,6 +59,7 @@ proc figures {times} {
 set macro_pins {}
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     set times {}
+    set sinks($clock) {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
         if {[get_property $cell ref_name] eq $::env(MACRO_MASTER)} {
@@ -70,6 +72,10 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         set name [get_full_name $pin]
         set latency($name) [arrival $pin]
         lappend times $latency($name)
+        lappend sinks($clock) $pin
+    }
+    if {![llength $times]} {
+        error "clock_report: $clock has no register sink"
     }
     set insertion($clock) [figures $times]
 }
@@ -78,6 +84,89 @@ line ""
 line [format "%-10s %6s %10s %10s %10s %10s" clock sinks "first ns" "mean ns" "last ns" "skew ns"]
 foreach clock [lsort [array names insertion]] {
     line [format "%-10s %6d %10.3f %10.3f %10.3f %10.3f" $clock {*}$insertion($clock)]
+}
+
+# ----------------------------------------------------------------------------
+# Earliest and latest sinks
+# ----------------------------------------------------------------------------
+
+# Group of a register: its hierarchy without the register's own name
+proc group_of {cell} {
+    set name [string map {\\ ""} [get_full_name $cell]]
+    if {[string match spare_* $name]} {
+        return "spare flop"
+    }
+    set parts [split $name .]
+    expr {[llength $parts] > 1 ? [join [lrange $parts 0 end-1] .] : "top"}
+}
+
+proc centre {cell} {
+    set instance [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$instance eq "NULL"} {
+        error "clock_report: [get_full_name $cell] is not in the database"
+    }
+    set box [$instance getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Worst slack of the paths that start or end at a register
+proc touching {side cell} {
+    set slacks {}
+    foreach direction {-from -to} {
+        set paths [find_timing_paths -path_delay $side $direction $cell -group_path_count 1]
+        if {[llength $paths]} {
+            lappend slacks [get_property [lindex $paths 0] slack]
+        }
+    }
+    expr {[llength $slacks] ? [format %.3f [tcl::mathfunc::min {*}$slacks]] : "none"}
+}
+
+line ""
+line [format "%-10s %-6s %7s %9s %9s %8s %8s   %-36s %s" clock sink ns "x um" "y um" setup hold group register]
+foreach clock [lsort [array names insertion]] {
+    set ordered [lsort -real -index 0 [lmap pin $sinks($clock) { list $latency([get_full_name $pin]) $pin }]]
+    foreach {label row} [list first [lindex $ordered 0] last [lindex $ordered end]] {
+        lassign $row time pin
+        set cell [$pin instance]
+        lassign [centre $cell] x y
+        line [format "%-10s %-6s %7.3f %9.2f %9.2f %8s %8s   %-36s %s" $clock $label $time $x $y \
+            [touching max $cell] [touching min $cell] [group_of $cell] [get_full_name $cell]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Named registers
+# ----------------------------------------------------------------------------
+
+# A late change names the spare flops that it used (CLOCK_REPORT_REGISTERS), whose arrival and leaf are given
+# against the mean of their clock
+if {[info exists ::env(CLOCK_REPORT_REGISTERS)] && [llength $::env(CLOCK_REPORT_REGISTERS)]} {
+    line ""
+    line [format "%-26s %-10s %7s %8s %9s %9s %8s %8s   %s" register clock ns "to mean" "x um" "y um" setup hold leaf]
+    foreach name $::env(CLOCK_REPORT_REGISTERS) {
+        set cell [get_cells -quiet $name]
+        if {![llength $cell]} {
+            error "clock_report: no register $name"
+        }
+        set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+        if {[llength $pin] != 1} {
+            error "clock_report: $name has [llength $pin] clock pins"
+        }
+        set clock ""
+        foreach candidate [array names sinks] {
+            if {[lsearch -exact [lmap sink $sinks($candidate) { get_full_name $sink }] [get_full_name $pin]] >= 0} {
+                set clock $candidate
+            }
+        }
+        if {$clock eq ""} {
+            error "clock_report: $name is clocked by no register clock"
+        }
+        set time [arrival $pin]
+        lassign [centre $cell] x y
+        set leaf [get_full_name [get_nets -of_objects $pin]]
+        line [format "%-26s %-10s %7.3f %+8.3f %9.2f %9.2f %8s %8s   %s" $name $clock $time \
+            [expr {$time - [lindex $insertion($clock) 2]}] $x $y [touching max $cell] [touching min $cell] $leaf]
+    }
 }
 
 # ----------------------------------------------------------------------------
