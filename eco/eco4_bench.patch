@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 8cedbb1..ea740cc 100644
+index 8cedbb1..6b9cd71 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -46,7 +46,7 @@ The following protocol and status checks run throughout.
@@ -55,12 +55,12 @@ index 8cedbb1..ea740cc 100644
  
  Case smoke at full rate with no stalls, and the status at the end of the run. This test is the default when no
 -``+test`` is given. It is not in the run list, because stream_error and r4_events run case smoke at full rate as well.
-+``+test`` is given. It is not in the run list, because runs framing (in its repeat of stream_error) and r4_events run case smoke
-+at full rate as well.
++``+test`` is given. It is not in the run list, because runs framing (in its repeat of stream_error) and r4_events
++run case smoke at full rate as well.
  
  3.2 random
  ----------
-@@ -258,6 +264,49 @@ IE_ERROR kept and the flags reading 0. ``ID`` is read after the register reset.
+@@ -258,6 +264,53 @@ IE_ERROR kept and the flags reading 0. ``ID`` is read after the register reset.
  
  The run fails on a design that raises ``irq`` from DONE and ERROR only (revisions 1.0 and 1.1).
  
@@ -68,9 +68,13 @@ index 8cedbb1..ea740cc 100644
 +------------
 +
 +Run framing first repeats run stream_error in full, and then covers ``STATUS.FRAMING`` (bit 5), the cause of a
-+stream error, and ``ID`` 0x4146_0103 of the interface document, Section 4.2. FRAMING must be set with ERROR by a beat whose ``tlast`` is against its position, whatever its
-+``tuser``, never by a beat discarded while the input hunts, and it must clear with ERROR under the rule of Section 5
-+of that document.
++stream error, and ``ID`` 0x4146_0103 of the interface document, Section 4.2. FRAMING must be set with ERROR by a
++beat whose ``tlast`` is against its position, whatever its ``tuser``, never by a beat discarded while the input
++hunts, and it must clear with ERROR under the rule of Section 5 of that document.
++
++A core reset alone is placed between the two parts. Case stream_error leaves OVERFLOW set, and with IE_ERROR that
++would hold ``irq`` high through the timing steps below, which need its rise. The reset also returns the input to
++hunting, as the plan of the framing stream assumes.
 +
 +The stream is built in the bench from cases smoke and workload. A frame cut at beat n holds the case's first n beats
 +and its first configuration, then beat n with the ``tuser`` and ``tlast`` of the table below. The gates completed
@@ -110,26 +114,29 @@ index 8cedbb1..ea740cc 100644
  4. Requests That Meet
  =====================
  
-@@ -267,7 +316,7 @@ The rows of the interface document's table of requests that meet are provoked by
+@@ -267,9 +320,9 @@ The rows of the interface document's table of requests that meet are provoked by
  Requests                                        Runs
  =============================================== ==================================
  Read and write of one register in one cycle     registers
 -Write-one-to-clear and a set of one flag        r4_events
 +Write-one-to-clear and a set of one flag        r4_events, framing
  Write-one-to-clear and a saturation             interrupt
- Write-one-to-clear of several flags together    r4_events, stream_error, interrupt
+-Write-one-to-clear of several flags together    r4_events, stream_error, interrupt
++Write-one-to-clear of several flags together    r4_events, interrupt, framing
  Write-one-to-clear of ``OVERFLOW`` alone        interrupt
-@@ -279,7 +328,7 @@ Commit and write of ENABLE in one transfer      r2_commit, registers, every run
+ Commit and a frame start in one ``clk`` cycle   r2_commit
+ Two commits before a frame start                r1_frames, registers, r2_commit
+@@ -279,7 +332,7 @@ Commit and write of ENABLE in one transfer      r2_commit, registers, every run
  ``rst_n`` and a beat on either stream           reset_core
  ``rst_n`` and a commit                          reset_core
  ``CTRL.ENABLE`` cleared during a frame          stalls
 -Stream error on any beat                        stream_error, r4_events
-+Stream error on any beat                        stream_error, r4_events, framing
++Stream error on any beat                        r4_events, framing
  =============================================== ==================================
  
  5. Conventions
 diff --git a/tb/afft_tb.sv b/tb/afft_tb.sv
-index 3ca9fad..854c8f8 100644
+index 3ca9fad..aa9356d 100644
 --- a/tb/afft_tb.sv
 +++ b/tb/afft_tb.sv
 @@ -27,8 +27,9 @@ module afft_tb;
@@ -261,7 +268,7 @@ index 3ca9fad..854c8f8 100644
          irq_marks_clear();
          while (core_low_edges <= RESET_EDGES + 2)
              @(posedge clk);
-@@ -3542,6 +3571,313 @@ module afft_tb;
+@@ -3542,6 +3571,340 @@ module afft_tb;
          final_checks();
      endtask
  
@@ -442,6 +449,33 @@ index 3ca9fad..854c8f8 100644
 +        axil_release();
 +    endtask
 +
++    // Run framing repeats run stream_error first. Case stream_error can leave OVERFLOW set, which under IE_ERROR
++    // holds irq high through the timing steps, so a core reset clears it and returns the input to hunting.
++    task automatic framing_start_reset();
++        phase = "framing start reset";
++        @(posedge clk);
++        drive_point();
++        rst_n = 1'b0;
++        input_epoch++;
++        writer_epoch++;
++        expect_done           = 1'b0;
++        expect_error          = 1'b0;
++        busy_gates            = 0;
++        busy_change_cycle     = clk_cycle + RESET_EDGES;
++        flag_change_cycle     = clk_cycle + RESET_EDGES;
++        overflow_known        = 1'b1;
++        expect_overflow       = 1'b0;
++        overflow_change_cycle = clk_cycle + RESET_EDGES;
++        framing_changed(1'b0, clk_cycle + RESET_EDGES);
++        while (core_low_edges <= RESET_EDGES + 2)
++            @(posedge clk);
++        @(posedge axil_clk);
++        drive_point();
++        rst_n = 1'b1;
++        while (!core_up)
++            @(posedge clk);
++    endtask
++
 +    task automatic test_framing();
 +        int smoke;
 +        int workload;
@@ -575,19 +609,23 @@ index 3ca9fad..854c8f8 100644
      // ========================================================================
      // Main sequence
      // ========================================================================
-@@ -3578,6 +3914,16 @@ module afft_tb;
+@@ -3578,6 +3941,20 @@ module afft_tb;
              "rounding":     test_rounding();
              "overflow":     test_overflow(1'b0);
              "interrupt":    test_overflow(1'b1);
 +            "framing":      begin
-+                // Each part's own watches stop with it, since the two check the flags in their own ways
++                // The lock is taken before the part's own processes are stopped, so that none is stopped in the
++                // middle of a transfer and leaves the lock held
 +                fork
 +                    begin
-+                        test_framing();
++                        test_stream_error();
++                        axil_acquire();
 +                        disable fork;
++                        axil_release();
 +                    end
 +                join
-+                test_stream_error();
++                framing_start_reset();
++                test_framing();
 +            end
              default:        fail($sformatf("unknown test %s", test_name));
          endcase
