@@ -69,32 +69,76 @@ d1024-pins: $(LP_FLOW)/6_final.def scripts/pin_places.py
 # Clock gate check
 # ----------------------------------------------------------------------------
 
-# The stepping's check with its table at the new widths: four capture strips, and eight staging rows of the
-# former, which the former's own check covers
+# The stepping's check with its table at the new widths: four capture strips, and the eight staging rows of the
+# former, of which the former's own check covers rows 0 to 3
 D1024_CHECK_DIR     := $(D1024_HOME)/gate_check
-D1024_CHECK_DEFINES := +define+LP_CAPTURE_GATES=4 +define+LP_ROW_GATES=8
+D1024_CHECK_DEFINES := +define+LP_CAPTURE_GATES=4 +define+LP_ROW_GATES=8 +define+LP_FORMER_ROWS=8
 
-.PHONY: d1024-gate-check d1024-gate-check-selftest
-d1024-gate-check d1024-gate-check-selftest $(D1024_CHECK_DIR)/obj/afft_tb $(D1024_CHECK_DIR)/mutant/obj/afft_tb: \
-    private CHECK_NAME = d1024-gate-check
-d1024-gate-check d1024-gate-check-selftest $(D1024_CHECK_DIR)/obj/afft_tb $(D1024_CHECK_DIR)/mutant/obj/afft_tb: \
-    private CHECK_SRC = $(D1024_SRC)
-d1024-gate-check d1024-gate-check-selftest $(D1024_CHECK_DIR)/obj/afft_tb $(D1024_CHECK_DIR)/mutant/obj/afft_tb: \
-    private CHECK_DIR = $(D1024_CHECK_DIR)
-$(D1024_CHECK_DIR)/obj/afft_tb $(D1024_CHECK_DIR)/mutant/obj/afft_tb: GATE_CHECK_SRAM = $(D1024_SRAM_MODEL)
+# The last staging row is clocked in every engine cycle in a copy of the RTL. It takes the cell's last word again
+# until the next cell's fill, so the bench cannot see it, and neither could the check while rows 4 to 7 stood as
+# released gates. The smoke run must pass with the check reporting only, and fail with the check on, on the
+# check's own message.
+D1024_ROW_MUTANT      := 7
+D1024_ROW_MUTANT_TEXT := lp gate check: u_former.g_row[$(D1024_ROW_MUTANT)].u_row_clock_gate passed a clock edge while
 
-$(D1024_CHECK_DIR)/obj/afft_tb: $(D1024_SRC)/design.json $(D1024_RTL) $(call lp_check_bench,$(D1024_SRC)) lp/gate_check.mk
-	$(call lp_check_build,$(D1024_RTL),$(D1024_CHECK_DIR),$(D1024_SRC),$(D1024_CHECK_DEFINES))
+# $(call d1024_row_mutant_copy,RTL,FOLDER), the copy's files in FOLDER/rtl
+define d1024_row_mutant_copy
+	@rm -rf $(2)/rtl && mkdir -p $(2)/rtl
+	@cp $(1) $(2)/rtl/
+	sed -i '/u_row_clock_gate *(/,/);/s/\(\.enable *\)(row_write\[j\])/\1(row_write[j] | (j == $(D1024_ROW_MUTANT)))/' \
+	    $(2)/rtl/afft_array_former.sv
+	@grep -q '\.enable *(row_write\[j\] | (j == $(D1024_ROW_MUTANT)))' $(2)/rtl/afft_array_former.sv \
+	    || { echo "$(CHECK_NAME)-row-selftest: the enable of row $(D1024_ROW_MUTANT) did not change"; exit 1; }
+endef
 
-d1024-gate-check: $(D1024_CHECK_DIR)/obj/afft_tb
-	$(lp_gate_check_recipe)
+define d1024_row_selftest_recipe
+	@$(call lp_check_run,$(CHECK_DIR)/row_mutant,+test=smoke +cases=$(CHECK_SRC)/tests/cases +lp_gate_report_only,$(CHECK_DIR)/row_mutant/report_only.log); \
+	 echo "$(CHECK_NAME)-row-selftest: check reporting only: $${last:-no output}, $${faults:-no fault count}"; \
+	 case "$$last/$$faults" in \
+	     "BENCH PASS/lp gate check: 0 faults"*) echo "$(CHECK_NAME)-row-selftest: the check saw no fault in the mutant"; exit 1;; \
+	     "BENCH PASS/lp gate check: "*" faults"*) ;; \
+	     *) echo "$(CHECK_NAME)-row-selftest: the bench alone does not pass the mutant"; exit 1;; \
+	 esac; \
+	 $(call lp_check_run,$(CHECK_DIR)/row_mutant,+test=smoke +cases=$(CHECK_SRC)/tests/cases,$(CHECK_DIR)/row_mutant/smoke.log); \
+	 echo "$(CHECK_NAME)-row-selftest: check on: $${last:-no output}"; \
+	 case "$$last" in \
+	     "BENCH FAIL"*"first: $(D1024_ROW_MUTANT_TEXT)"*) echo "$(CHECK_NAME)-row-selftest: the mutant fails the smoke run on the check";; \
+	     *) echo "$(CHECK_NAME)-row-selftest: the mutant was not caught"; exit 1;; \
+	 esac
+endef
 
-$(D1024_CHECK_DIR)/mutant/obj/afft_tb: $(D1024_SRC)/design.json $(D1024_RTL) $(call lp_check_bench,$(D1024_SRC)) lp/gate_check.mk
-	$(call lp_mutant_copy,$(D1024_RTL),$(D1024_CHECK_DIR)/mutant)
-	$(call lp_check_build,$(addprefix $(D1024_CHECK_DIR)/mutant/rtl/,$(notdir $(D1024_RTL))),$(D1024_CHECK_DIR)/mutant,$(D1024_SRC),$(D1024_CHECK_DEFINES))
+# The check on a source copy of the derivative, with the transport gate's selftest and the row's
+# $(call d1024_gate_check_rules,NAME,SOURCE COPY,RTL,FOLDER)
+define d1024_gate_check_rules
+.PHONY: $(1)-gate-check $(1)-gate-check-selftest $(1)-gate-check-row-selftest
+$(1)-gate-check $(1)-gate-check-selftest $(1)-gate-check-row-selftest: private CHECK_NAME = $(1)-gate-check
+$(1)-gate-check $(1)-gate-check-selftest $(1)-gate-check-row-selftest: private CHECK_SRC = $(2)
+$(1)-gate-check $(1)-gate-check-selftest $(1)-gate-check-row-selftest: private CHECK_DIR = $(4)
+$(4)/obj/afft_tb $(4)/mutant/obj/afft_tb $(4)/row_mutant/obj/afft_tb: private CHECK_NAME = $(1)-gate-check
+$(4)/obj/afft_tb $(4)/mutant/obj/afft_tb $(4)/row_mutant/obj/afft_tb: GATE_CHECK_SRAM = $(D1024_SRAM_MODEL)
 
-d1024-gate-check-selftest: $(D1024_CHECK_DIR)/mutant/obj/afft_tb
-	$(lp_gate_check_selftest_recipe)
+$(4)/obj/afft_tb: $(2)/design.json $(3) $(call lp_check_bench,$(2)) lp/gate_check.mk d1024/d1024.mk
+	$$(call lp_check_build,$(3),$(4),$(2),$(D1024_CHECK_DEFINES))
+
+$(1)-gate-check: $(4)/obj/afft_tb
+	$$(lp_gate_check_recipe)
+
+$(4)/mutant/obj/afft_tb: $(2)/design.json $(3) $(call lp_check_bench,$(2)) lp/gate_check.mk d1024/d1024.mk
+	$$(call lp_mutant_copy,$(3),$(4)/mutant)
+	$$(call lp_check_build,$$(addprefix $(4)/mutant/rtl/,$$(notdir $(3))),$(4)/mutant,$(2),$(D1024_CHECK_DEFINES))
+
+$(1)-gate-check-selftest: $(4)/mutant/obj/afft_tb
+	$$(lp_gate_check_selftest_recipe)
+
+$(4)/row_mutant/obj/afft_tb: $(2)/design.json $(3) $(call lp_check_bench,$(2)) lp/gate_check.mk d1024/d1024.mk
+	$$(call d1024_row_mutant_copy,$(3),$(4)/row_mutant)
+	$$(call lp_check_build,$$(addprefix $(4)/row_mutant/rtl/,$$(notdir $(3))),$(4)/row_mutant,$(2),$(D1024_CHECK_DEFINES))
+
+$(1)-gate-check-row-selftest: $(4)/row_mutant/obj/afft_tb
+	$$(d1024_row_selftest_recipe)
+endef
+
+$(eval $(call d1024_gate_check_rules,d1024,$(D1024_SRC),$(D1024_RTL),$(D1024_CHECK_DIR)))
 
 # ----------------------------------------------------------------------------
 # Input slice against ECO 3's
@@ -156,12 +200,14 @@ d1024-mux-check-selftest-step:
 # former's compare and the gate check, each with its selftest
 .PHONY: d1024-ci
 d1024-ci: d1024-lock d1024-flow-ci d1024-early d1024-mapping-check d1024-mapping-check-selftest \
-          d1024-gate-check d1024-gate-check-selftest d1024-former-compare d1024-former-compare-selftest
+          d1024-gate-check d1024-gate-check-selftest d1024-gate-check-row-selftest d1024-former-compare \
+          d1024-former-compare-selftest
 
 # Under make -j the steps that build in the derivative's flow folder wait for its flow
 d1024-early d1024-mux-check: d1024-flow-ci
 
 include d1024/compare.mk
+include d1024/latency.mk
 
 # ----------------------------------------------------------------------------
 # Power

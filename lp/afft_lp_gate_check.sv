@@ -4,12 +4,16 @@
 
 `timescale 1ns/1ps
 
-// The 1024-word derivative has two capture strips a half and eight staging rows in the former
+// The 1024-word derivative has two capture strips a half and eight staging rows in the former. The former's
+// own check covers four rows, so the derivative puts all eight in this table with LP_FORMER_ROWS.
 `ifndef LP_CAPTURE_GATES
 `define LP_CAPTURE_GATES 8
 `endif
 `ifndef LP_ROW_GATES
 `define LP_ROW_GATES 4
+`endif
+`ifndef LP_FORMER_ROWS
+`define LP_FORMER_ROWS 0
 `endif
 
 module afft_lp_gate_check (
@@ -32,7 +36,8 @@ module afft_lp_gate_check (
     localparam int TRANSPORT      = 8;
     localparam int PHASE_STAGE    = 9;
     localparam int ENGINE         = 10;
-    localparam int GROUPS         = 11;
+    localparam int FORMER_ROW     = 11;
+    localparam int GROUPS         = (`LP_FORMER_ROWS > 0) ? 12 : 11;
 
     localparam int MAX_GATES      = 64;
     localparam int MAX_SHOWN      = 10;
@@ -126,6 +131,8 @@ module afft_lp_gate_check (
         add_group(TRANSPORT,      "corner-turn transport",    1'b0);
         add_group(PHASE_STAGE,    "phase corrector pipeline", 1'b0);
         add_group(ENGINE,         "FFT engine",               1'b0);
+        if (`LP_FORMER_ROWS > 0)
+            add_group(FORMER_ROW, "former staging row",       1'b0);
 
         add_gates(FORMAT_BUFFER,  "u_out_fmt.g_slot",         "u_slot_clock_gate",      4);
         add_gates(FORMAT_OUTPUT,  "u_out_fmt",                "u_output_clock_gate",    1);
@@ -138,6 +145,8 @@ module afft_lp_gate_check (
         add_gates(TRANSPORT,      "u_corner_turn",            "u_transport_clock_gate", 1);
         add_gates(PHASE_STAGE,    "u_phase_corr.g_stage",     "u_stage_clock_gate",     6);
         add_gates(ENGINE,         "u_fft",                    "u_engine_gate",          1);
+        if (`LP_FORMER_ROWS > 0)
+            add_gates(FORMER_ROW, "u_former.g_row",           "u_row_clock_gate",       `LP_FORMER_ROWS);
     endfunction
 
     // Gates of the released revisions, which the former's check and the bench cover
@@ -241,6 +250,11 @@ module afft_lp_gate_check (
     logic [5:0] stage_load;
     logic       engine_busy;
     logic       engine_active;
+    logic [7:0] row_load;
+    logic       row_take;
+    int         row_index;
+    int         row_count = 0;
+    logic       pipe_open;
 
     always @(negedge clk) begin : group_state
         core_live  = afft_tb.core_up && afft_tb.rst_n === 1'b1;
@@ -286,6 +300,18 @@ module afft_lp_gate_check (
         for (int s = 1; s < 6; s++)
             stage_load[s] = afft_tb.dut.u_phase_corr.control_delay[s - 1][0];
 
+        // Former staging rows, written in order from the cell's first beat, with the beat pipeline shut. The row
+        // count is the check's own, so that a wrong row select in the former shows.
+        if (afft_tb.rst_n !== 1'b1)
+            row_count = 0;
+        row_index = afft_tb.dut.u_former.ct_first ? 0 : row_count;
+        row_take  = engine_run && afft_tb.dut.u_former.ct_valid && afft_tb.dut.u_former.accepting;
+        for (int j = 0; j < 8; j++)
+            row_load[j] = row_take && row_index == j;
+        if (row_take)
+            row_count = row_index + 1;
+        pipe_open = afft_tb.dut.u_former.u_pipe_clock_gate.enable;
+
         // FFT engine, open from the former's first beat to the last output beat. Its registers also move
         // through the write-back tail, which must end inside the output beats.
         engine_busy   = engine_run && (afft_tb.dut.fft_in_valid || afft_tb.dut.u_fft.u_ctrl.active ||
@@ -318,6 +344,16 @@ module afft_lp_gate_check (
         end
     end
 
+    // The former's own rule for its rows, on every row of the table: the beat pipeline's gate is shut while a
+    // staging row is written. Both enables are those taken at the falling edge.
+    always @(posedge clk) begin : former_rows
+        if (core_live)
+            for (int k = 0; k < gate_total; k++)
+                if (gate_group[k] == FORMER_ROW && gate_enable[k] && pipe_open !== 1'b0)
+                    gate_fault(k, $sformatf("lp gate check: %s is enabled while the former's pipeline gate has enable %b",
+                                            gate_path[k], pipe_open));
+    end
+
     // Whether the gate may be open at the next rising edge of its clock
     function automatic bit group_opens(int group, int slot);
         case (group)
@@ -332,6 +368,7 @@ module afft_lp_gate_check (
             TRANSPORT:      return transport_load;
             PHASE_STAGE:    return stage_load[slot];
             ENGINE:         return engine_busy;
+            FORMER_ROW:     return row_load[slot];
             default:        return 1'b0;
         endcase
     endfunction
