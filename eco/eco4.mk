@@ -155,30 +155,11 @@ eco4-spares-selftest: $(D1024_FLOW)/6_final.def
 	    $(ECO4_SPARES_SELFTEST)/tied.log
 	@echo "eco4-spares-selftest: a used site whose flop is still tied was rejected"
 
-# The derivative's gate check, input compare and multiplexer check on the revision's copy
+# The derivative's gate check, with its eight staging rows, and its latency check against the stepping
 ECO4_CHECK_DIR := $(ECO4_HOME)/gate_check
 
-.PHONY: eco4-gate-check eco4-gate-check-selftest
-eco4-gate-check eco4-gate-check-selftest $(ECO4_CHECK_DIR)/obj/afft_tb $(ECO4_CHECK_DIR)/mutant/obj/afft_tb: \
-    private CHECK_NAME = eco4-gate-check
-eco4-gate-check eco4-gate-check-selftest $(ECO4_CHECK_DIR)/obj/afft_tb $(ECO4_CHECK_DIR)/mutant/obj/afft_tb: \
-    private CHECK_SRC = $(ECO4_SRC)
-eco4-gate-check eco4-gate-check-selftest $(ECO4_CHECK_DIR)/obj/afft_tb $(ECO4_CHECK_DIR)/mutant/obj/afft_tb: \
-    private CHECK_DIR = $(ECO4_CHECK_DIR)
-$(ECO4_CHECK_DIR)/obj/afft_tb $(ECO4_CHECK_DIR)/mutant/obj/afft_tb: GATE_CHECK_SRAM = $(D1024_SRAM_MODEL)
-
-$(ECO4_CHECK_DIR)/obj/afft_tb: $(ECO4_SRC)/design.json $(ECO4_RTL) $(call lp_check_bench,$(ECO4_SRC)) lp/gate_check.mk
-	$(call lp_check_build,$(ECO4_RTL),$(ECO4_CHECK_DIR),$(ECO4_SRC),$(D1024_CHECK_DEFINES))
-
-eco4-gate-check: $(ECO4_CHECK_DIR)/obj/afft_tb
-	$(lp_gate_check_recipe)
-
-$(ECO4_CHECK_DIR)/mutant/obj/afft_tb: $(ECO4_SRC)/design.json $(ECO4_RTL) $(call lp_check_bench,$(ECO4_SRC)) lp/gate_check.mk
-	$(call lp_mutant_copy,$(ECO4_RTL),$(ECO4_CHECK_DIR)/mutant)
-	$(call lp_check_build,$(addprefix $(ECO4_CHECK_DIR)/mutant/rtl/,$(notdir $(ECO4_RTL))),$(ECO4_CHECK_DIR)/mutant,$(ECO4_SRC),$(D1024_CHECK_DEFINES))
-
-eco4-gate-check-selftest: $(ECO4_CHECK_DIR)/mutant/obj/afft_tb
-	$(lp_gate_check_selftest_recipe)
+$(eval $(call d1024_gate_check_rules,eco4,$(ECO4_SRC),$(ECO4_RTL),$(ECO4_CHECK_DIR)))
+$(eval $(call latency_check_rules,eco4,$(ECO4_SRC),$(ECO4_RTL),$(ECO4_HOME)/latency,$(D1024_SRAM_MODEL)))
 
 # The input slice against ECO 3's: the new cause flop adds an output and leaves every other one as it was
 ECO4_INPUT_DIR := $(ECO4_HOME)/input_compare
@@ -208,8 +189,9 @@ eco4-mux-check: $(ECO4_FLOW)/1_synth.v
 
 # The revision's own checks in the whole sign-off, besides the base's four-state, former gate, scan shift,
 # clock and floorplan checks
-ECO4_CHECKS := eco4-framing eco4-framing-mutants eco4-gate-check eco4-gate-check-selftest eco4-input-compare \
-               eco4-input-compare-selftest eco4-mux-check eco4-spares-selftest
+ECO4_CHECKS := eco4-framing eco4-framing-mutants eco4-gate-check eco4-gate-check-selftest eco4-gate-check-row-selftest \
+               eco4-latency-check eco4-latency-check-selftest eco4-input-compare eco4-input-compare-selftest \
+               eco4-mux-check eco4-spares-selftest
 
 # ----------------------------------------------------------------------------
 # Continuous integration
