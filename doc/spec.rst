@@ -806,6 +806,12 @@ the power patch. The corner turn's eight 512x64 macros become four ``RM_IHPSG13_
 and the strip gives the SoC back its east end. The registers, orders and cell time of Sections 2 to 14 are
 unchanged: the stepping's testbench passes unchanged, the FFT loop stays at 8 cycles and a cell at 96. Every output
 beat leaves the block 4 cycles later than on the stepping, because a cell is read in eight cycles instead of four.
+``make d1024-latency-check`` holds this over the bench's runs, each against the stepping's run of the same stimulus,
+with every beat counted from the first input beat after the last core reset. Every beat is exactly 4 cycles later on
+the runs whose input and output run free. Where the bench holds a load's input until the load before has left (run
+``interrupt``), every beat of a gate lags by 4 cycles plus the lag of the gate's last input beat, and where the sink's
+ready pattern follows the input's random stream (run ``stalls``), the beats before the first wait for ready lag by
+exactly 4 and no beat leaves earlier than on the stepping. A copy with one more read stage fails the check.
 
 20.1 Memory and Mapping
 -----------------------
@@ -844,10 +850,13 @@ Gate                                                Group and registers         
 ``u_corner_turn.g_capture[0..3]``                   capture strip of a macro, 64     3.77%
 ``u_corner_turn.u_select_clock_gate``               half select of both columns, 128 7.55%
 ``u_corner_turn.u_transport_clock_gate``            transport, 128                   7.55%
-``u_former.g_row[0..7].u_row_clock_gate``           staging row, 128                 --
+``u_former.g_row[0..7].u_row_clock_gate``           staging row, 128                 0.94%
 =================================================== ================================ =========
 
-The former's row gates are released gates, which the former's own gate check covers for rows 0 to 3.
+The former's own gate check covers rows 0 to 3 of the released former, so the derivative's check takes all eight row
+gates as a group of its own. Each must open exactly in the cycles in which its row is written, and the former's rule
+that its pipeline gate is shut while a row is written holds for all eight. The selftest holds row 7's gate open,
+which the bench alone passes (``make d1024-gate-check-row-selftest``).
 
 20.3 Outline and Utilization
 ----------------------------

@@ -27,6 +27,20 @@ afft_1024,setup_slack_ns,0.840137
 afft_1024,synth_cells,38795
 afft_1024,timed_endpoints,37992
 afft_1024,wire_length_um,3.00867e+06
+afft_1024_eco4,bench_cell_cycles,96
+afft_1024_eco4,cell_area_um2,915869
+afft_1024_eco4,core_area_um2,3.96758e+06
+afft_1024_eco4,die_area_um2,4.16824e+06
+afft_1024_eco4,excepted_endpoints,2576
+afft_1024_eco4,exceptions,8
+afft_1024_eco4,hold_slack_ns,0.066308
+afft_1024_eco4,max_delays_ns,24.999
+afft_1024_eco4,period_ns,8.333
+afft_1024_eco4,power_mw,34.751
+afft_1024_eco4,setup_slack_ns,0.840136
+afft_1024_eco4,synth_cells,39694
+afft_1024_eco4,timed_endpoints,38000
+afft_1024_eco4,wire_length_um,3.01418e+06
 afft_150,bench_cell_cycles,96
 afft_150,cell_area_um2,1.00073e+06
 afft_150,core_area_um2,4.28063e+06
