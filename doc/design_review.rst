@@ -13,7 +13,8 @@ The plan of the block was reviewed by reading, against the customer's requiremen
 second reading added the cases R11 to R14, working the second late change through the plan added R15 and R16, the
 third late change added R17 to R19, the review of the 150 MHz speed grade's budgets added G1 to G4, and that of the
 narrow-slot derivative's budgets added N1 to N4, the release of the derivative added N5, and that of the low-power
-stepping's budgets added P1 to P5, and that of the 1024-word derivative's plan added M1 to M3. Each finding that
+stepping's budgets added P1 to P5, that of the 1024-word derivative's plan added M1 to M3, and that of its
+metal-only change ECO 4 added E1 to E3. Each finding that
 held is listed in the following table with the fix taken into the datasheet and the testbench run or flow run that
 covers it. A run name is a testbench run of ``tb/afft_tb.sv`` (``+test=NAME``) unless a flow or sign-off step is
 named.
@@ -191,6 +192,21 @@ M3    low      The outline takes the released frozen cell     The outline stays 
                area, but the memory patch removes 512 flops,  the datasheet gives the derivative's own     (run 32)
                so the derivative starts at about 44%, not     starting utilization (datasheet 20.3).
                45%.
+E1    medium   The plan patched ECO 4's bench by additions    The patch changes the two lines of           Every run of the revision's bench on
+               only, but the bench after ECO 3 fails every    ``ID_VALUE`` and of the reserved mask, now   its RTL and netlists (run 36); the
+               ``ID`` read other than 0x4146_0102 and every   [31:6], and adds the rest. The patched       directed run ``framing`` on the
+               ``STATUS`` read with a bit of [31:5] set, so   bench must fail on the derivative's RTL.     derivative's RTL fails
+               the first read with ``FRAMING`` set fails.
+E2    medium   The planned directed run and its two mutants   The run ``framing`` has the listed cases,    ``make eco4-framing-mutants`` (five
+               leave ``FRAMING``'s own rules open: a clear    and mutants without the edge detect, with    mutants) and the sign-off's mutant
+               on the raw strobe loses a tlast error in the   the cause needing tuser right, without the   check on the revision (run 36)
+               clear's first cycle, and a cause that needs    discard term, never set and set on every
+               tuser right misses a beat wrong in both.       error each fail it.
+E3    low      The cause wire was planned at about 1.5 mm,    The route runs through column 0's band,      The stage's report and the sign-off's
+               but column 0's north macro blocks Metal1 to    driven by the cause site's ``inv_2``         electrical, antenna and timing checks
+               Metal4 north of y = 880.7 um, so it is at      (datasheet 21.3), and the report gives each  (run 36)
+               least 1,926 um and 0.39 to 0.45 pF, beyond     new net's length, capacitance and
+               the 0.3 pF that a size-1 cell may drive.       transition.
 ===== ======== ============================================== ============================================ ====================================
 
 2. Results
@@ -201,8 +217,8 @@ at commit ``2162107`` (run 10, R15 and R16 on the changed revision), all to R19 
 R15 and R16 on the changed revision, R17 to R19 on ECO 3), G1 to G4 on the speed grade at commit ``7b0d967`` (runs
 16 to 18), N1 to N4 on the narrow-slot derivative at commit ``db33ac7`` (runs 21 to 23), N5 at commit ``40bd015``
 (runs 28 and 31), P1 to P5 on the low-power stepping at commit ``797d0e8`` (run 27) and again at commit ``40bd015``
-(run 31), and M1 to M3 on the 1024-word derivative (run 32) and again at commit ``bf3cdfe`` (run 35), as the
-following table gives. Run numbers refer to the records of the run table.
+(run 31), M1 to M3 on the 1024-word derivative (run 32) and again at commit ``bf3cdfe`` (run 35), and E1 to E3 on
+ECO 4 (run 36), as the following table gives. Run numbers refer to the records of the run table.
 
 ====== ===========================================================================================
 ID     Result
@@ -268,6 +284,13 @@ M2     The floorplan check names 28 sites with 560 cells (1.15%), the farthest c
        spare flop on a ``clk`` chain and leaf (run 32).
 M3     The derivative's first synthesis gives 700,154 um2 of standard cells, 44.27% of the core at the floorplan,
        and the final RTL 44.14% (run 32).
+E1     The revision's bench passes its 12 runs on the RTL and on the synthesized and routed netlists, and the
+       directed run ``framing`` fails on the derivative's RTL with 62 errors, 30 of them on ``FRAMING`` (run 36).
+E2     Each of the five mutants fails the directed run on ``FRAMING``, and the sign-off's mutant check catches 29
+       of 30 and 19 of 20 with the derivative's two survivors (run 36).
+E3     The cause net is 1,915.6 um and 0.217 pF at slow, driven by the ``inv_2`` at a transition of 0.712 ns, and
+       the electrical, antenna and slack checks pass, with +4.576 ns of setup and +0.376 ns of hold at fast at the
+       cause flop (run 36).
 ====== ===========================================================================================
 
 3. Cases That Held

@@ -1020,7 +1020,8 @@ from y = 880.7 um to the core's north edge, so the route runs west on Metal3 nor
 um, down on Metal2 and along the band at y of about 792 um on Metal3. The net is 1,915.6 um long and 0.217 pF at
 slow. The spare flop's output and ``sg13g2_inv_1`` have a capacitance limit of 0.3 pF, so the site's
 ``sg13g2_inv_2`` (0.6 pF) drives the net with a worst transition of 0.712 ns, and the flag's set NAND takes the
-inverted cause, which restores the polarity. The review's estimate of 0.39 to 0.45 pF took the Metal4 of the plan.
+inverted cause, which restores the polarity. The extracted capacitance is about half the plan's estimate of 0.39 to
+0.45 pF, and the inv_2 keeps its margin to the limit either way.
 
 21.4 Layers and Masks
 ---------------------

@@ -51,6 +51,8 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 33   1024 fill, views   ``50709b7`` propagated       +0.631   0.000   +0.068   --       --    48,886        915,869
 34   extra DRC, 1024    ``b0fd5b6`` --               --       --      --       --       0     48,886        915,869
 35   make signoff, all  ``bf3cdfe`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
+36   ECO 4, metal only  ``24f6d22`` propagated       +0.840   0.000   +0.066   0        0     48,886        915,869
+38   1024 review items  ``24f6d22`` --               --       --      --       --       --    48,886        915,869
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
@@ -66,7 +68,9 @@ Run 25 lists the base revision of the release of all six revisions. Runs 26 to 3
 (run 26 ECO 3's power breakdown; run 29 gives the stepping with the SoC's fill), and run 31 lists the base
 revision of the release of all seven. Runs 32 to 34 are the 1024-word derivative's in its 3361.92 x 1239.84 um
 outline, whose area leaves out its four 1024x64 SRAMs (1,055,785 um2), and run 33 gives it with the SoC's fill. Run
-35 lists the base revision of the release of all eight.
+35 lists the base revision of the release of all eight. Run 36 is ECO 4 on the 1024-word derivative's routed database,
+run 37 the kit's extra DRC rules on its GDS, and run 38 the derivative's latency and row gate checks, its clock
+spread, the cause of run 32's loss between attempts and the stepping's hand-off timing.
 
 2. Records
 ==========
@@ -107,11 +111,15 @@ outline, whose area leaves out its four 1024x64 SRAMs (1,055,785 um2), and run 3
   the SoC's straps, and its hand-off views.
 * ``34_extra_drc_1024.rst``: the kit's extra DRC rules on the derivative's GDS.
 * ``35_release_1_5.rst``: release 1.5, ``make signoff`` with the release bars on all eight revisions from a clean checkout.
+* ``36_eco4_framing.rst``: ECO 4 in metal only on the 1024-word derivative, its stage report, layers, failures on the
+  way and sign-off.
+* ``38_d1024_review_items.rst``: the derivative's latency and eight-row gate checks, its clock spread, the cause of run
+  32's loss between attempts, and the stepping's hand-off timing.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of
 run 05, and ``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``
 from run 21's, and ``afft_lp_placed.png`` and ``afft_lp_routed.png`` by ``make lp-picture lp-routed-picture`` from
 run 27's, and ``afft_1024_placed.png`` and ``afft_1024_routed.png`` by ``make d1024-picture d1024-routed-picture``
-from run 32's. The congestion maps ``afft_congestion.png`` (the base revision), ``afft_narrow_congestion_1.png``
+from run 32's, and ``afft_1024_eco4_change.png`` by ``make eco4-picture`` from run 36's. The congestion maps ``afft_congestion.png`` (the base revision), ``afft_narrow_congestion_1.png``
 (run 21's attempt), and ``afft_1024_congestion_1.png`` and ``afft_1024_congestion_2.png`` (run 32's two attempts)
 are made by ``make congestion-map``, ``make narrow-congestion-map`` and ``make d1024-congestion-map``.
