@@ -828,3 +828,12 @@ band_0_2   8      ``nor2_1``, ``inv_1``, ``inv_2``, ``mux2_1``, ``xor2_1``, ``ti
 The west strip's site at y of about 783 um therefore has no flop and no NAND gate left, and a further change of the
 register file would take the band's sites at x of about 436 or 839 um. The tie cells that held the used inputs stay
 in place with fewer loads.
+
+13.4 Views
+----------
+
+``make handoff`` writes the revision's views under ``build/handoff/afft_1024_eco4`` from the derivative's constraints
+and macro views. Its abstract agrees with the derivative's in outline, pins and pin shapes, and the timer given only a
+copy of the folder gives every figure within 4.0 ps of the views' timing summaries (run 36). The hand-off timing is the
+derivative's but for the shift-mode setup at slow, +2.366 ns on the ``FRAMING`` flop's reset pin against +2.495 ns,
+and the hold at fast, +0.066 ns against +0.067 ns.

@@ -905,6 +905,12 @@ therefore builds the tree for a lead of 1.6 ns and requires at least 1.3 ns at s
 1.3, 1.0 and 0.4 ns for the 512-word macro. The routed tree gives 1.604 ns at slow and 0.752 ns at fast after the
 tree stage. The read stays a one-cycle path with no multicycle path added.
 
+The register clock's skew is 0.264 ns at slow in the clock report, against 0.168 ns on the stepping. Two tails set
+the difference: the former's staging rows, which hang behind the engine gate and then their row gates up to 730 um
+east of it, arrive last, and one branch over column 1's band, whose light leaves carry the spare flops there, arrives
+first. The spread costs no setup on the worst paths and takes up to 63 ps from the scan hold of the spare flops at
+fast (run 38).
+
 20.6 Power
 ----------
 
