@@ -52,6 +52,7 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 34   extra DRC, 1024    ``b0fd5b6`` --               --       --      --       --       0     48,886        915,869
 35   make signoff, all  ``bf3cdfe`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 36   ECO 4, metal only  ``24f6d22`` propagated       +0.840   0.000   +0.066   0        0     48,886        915,869
+37   extra DRC, ECO 4   ``9b2c1d2`` --               --       --      --       --       0     48,886        915,869
 38   1024 review items  ``24f6d22`` --               --       --      --       --       --    48,886        915,869
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
@@ -113,6 +114,7 @@ spread, the cause of run 32's loss between attempts and the stepping's hand-off 
 * ``35_release_1_5.rst``: release 1.5, ``make signoff`` with the release bars on all eight revisions from a clean checkout.
 * ``36_eco4_framing.rst``: ECO 4 in metal only on the 1024-word derivative, its stage report, layers, failures on the
   way and sign-off.
+* ``37_extra_drc_eco4.rst``: the kit's extra DRC rules on ECO 4's GDS.
 * ``38_d1024_review_items.rst``: the derivative's latency and eight-row gate checks, its clock spread, the cause of run
   32's loss between attempts, and the stepping's hand-off timing.
 
