@@ -5,7 +5,7 @@
 # Included after handoff.mk and grade/grade.mk, whose corner factors and constraints it uses. A copy of a
 # revision's routed layout takes the kit's metal fill and is extracted and timed, in functional and in shift
 # mode, as the layout without it: make fill-cost FILL_REVISION=afft_eco3 (or afft_150, afft_narrow, afft_lp,
-# afft_1024).
+# afft_1024, afft_1024_eco4).
 
 FILL_REVISION ?= afft_eco3
 FILL_HOME     := build/fill/$(FILL_REVISION)
@@ -39,11 +39,16 @@ fill_func_sdc_afft_1024     := constraints/afft_func.sdc
 fill_func_sdcs_afft_1024    := constraints/afft_func.sdc constraints/afft_common.sdc
 fill_shift_sdc_afft_1024    := constraints/afft_shift.sdc
 fill_shift_sdcs_afft_1024   := constraints/afft_shift.sdc constraints/afft_common.sdc
+fill_flow_afft_1024_eco4         := $(ECO4_FLOW)
+fill_func_sdc_afft_1024_eco4     := constraints/afft_func.sdc
+fill_func_sdcs_afft_1024_eco4    := constraints/afft_func.sdc constraints/afft_common.sdc
+fill_shift_sdc_afft_1024_eco4    := constraints/afft_shift.sdc
+fill_shift_sdcs_afft_1024_eco4   := constraints/afft_shift.sdc constraints/afft_common.sdc
 
 FILL_FLOW  := $(fill_flow_$(FILL_REVISION))
 FILL_MODES := func shift
 ifeq ($(FILL_FLOW),)
-$(error fill: no layout is known for FILL_REVISION=$(FILL_REVISION); use afft_eco3, afft_150, afft_narrow, afft_lp or afft_1024)
+$(error fill: no layout is known for FILL_REVISION=$(FILL_REVISION); use afft_eco3, afft_150, afft_narrow, afft_lp, afft_1024 or afft_1024_eco4)
 endif
 $(foreach mode,$(FILL_MODES),$(if $(wildcard $(fill_$(mode)_sdc_$(FILL_REVISION))),,\
     $(error fill: no $(mode) mode constraints for FILL_REVISION=$(FILL_REVISION))))

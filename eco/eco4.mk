@@ -23,6 +23,7 @@ $(ECO4_RTL) $(ECO4_SRC)/tb/afft_cell_models.sv $(ECO4_SRC)/tb/afft_tb.sv $(ECO4_
 
 .PHONY: eco4-src
 eco4-src: $(ECO4_SRC)/design.json
+
 include eco/eco4_bench.mk
 
 # ----------------------------------------------------------------------------
@@ -30,7 +31,7 @@ include eco/eco4_bench.mk
 # ----------------------------------------------------------------------------
 
 # The stage runs in the derivative's flow settings, so that its macro, views and corners are the derivative's:
-# make eco4 calls make eco4-metal-change, which runs metal-change with the derivative's variables.
+# make eco4 runs metal-change in a make with the derivative's variables, and make eco4-TARGET runs any target there.
 ECO4_START  := $(D1024_FLOW)
 ECO4_WORK   := $(ECO4_FLOW)/metal
 ECO4_LAYERS ?= Metal1 Metal2 Metal3

@@ -142,3 +142,21 @@ spare flops' arrivals in the following lines.
 by 1239.84 um, 402 pins, 664 pin shapes), and the stand-alone timer gives every figure within 4.0 ps of the views'
 timing summaries. The hand-off timing gives +0.840 ns of setup at slow and +0.066 ns of hold at fast in functional
 mode. The make stops on the stepping's stand-alone check, as it has since run 29.
+
+6. Metal Fill
+=============
+
+``make eco4-fill-cost FILL_REVISION=afft_1024_eco4 THREADS=4`` filled a copy of the revision's routed layout with the
+kit's fill shapes, taken as grounded wires, and timed it in both modes. Wire capacitance rose by 18.10%, and every
+slack stayed positive.
+
+.. code-block:: text
+
+   mode   check  corner    no fill      fill    change  endpoint with fill
+   func   setup  slow       0.8400    0.6311   -0.2089  u_phase_corr.imag_cosine_high_s4[22]$_DFF_P_/D
+   func   hold   fast       0.0660    0.0678   +0.0018  m_axis_tdata[116]
+   shift  setup  slow       2.3657    1.7732   -0.5925  spare_band_0_2_flop/RESET_B
+   shift  hold   fast       0.0660    0.0678   +0.0018  m_axis_tdata[116]
+
+The functional figures equal the derivative's of run 33. In shift mode the worst end is the ``FRAMING`` flop's reset
+pin, +1.773 ns with fill against the derivative's +1.912 ns.
