@@ -837,3 +837,11 @@ and macro views. Its abstract agrees with the derivative's in outline, pins and 
 copy of the folder gives every figure within 4.0 ps of the views' timing summaries (run 36). The hand-off timing is the
 derivative's but for the shift-mode setup at slow, +2.366 ns on the ``FRAMING`` flop's reset pin against +2.495 ns,
 and the hold at fast, +0.066 ns against +0.067 ns.
+
+13.5 Metal Fill
+---------------
+
+``make eco4-fill-cost FILL_REVISION=afft_1024_eco4`` (run 36) gave the derivative's functional figures with the SoC's
+fill, +0.631 ns of setup at slow and +0.068 ns of hold at fast. In shift mode the worst setup at slow, on the
+``FRAMING`` flop's reset pin, fell from +2.366 to +1.773 ns. Every slack stayed positive, so the revision's margin
+covers the fill.
