@@ -113,7 +113,7 @@ SIGNOFF_CHECKS_afft_lp      = lp-gate-check lp-gate-check-selftest lp-input-comp
 SIGNOFF_SETTING_afft_1024   = $(D1024_VARS) FILL_REVISION=afft_1024
 SIGNOFF_CHECKS_afft_1024    = d1024-gate-check d1024-gate-check-selftest d1024-input-compare d1024-input-compare-selftest \
                               d1024-mux-check d1024-mux-check-selftest d1024-mapping-check d1024-mapping-check-selftest \
-                              d1024-former-compare d1024-former-compare-selftest d1024-gate-check-row-selftest \
+                              d1024-former-compare d1024-former-compare-selftest d1024-gate-check-row-selftest d1024-gate-check-pipe-selftest \
                               d1024-latency-check d1024-latency-check-selftest check-floorplan-selftest check-pins-selftest \
                               check-spares-selftest fill-cost
 SIGNOFF_SETTING_afft_1024_eco4 = $(D1024_VARS) SPARE_USED_SITES="$(ECO4_USED_SITES)" \

@@ -107,15 +107,48 @@ define d1024_row_selftest_recipe
 	 esac
 endef
 
-# The check on a source copy of the derivative, with the transport gate's selftest and the row's
+# The beat pipeline's gate is also enabled while row 5 is written in a second copy. The pipeline holds no valid
+# beat while rows are filled, so the bench cannot see it, and only the check's rule that the pipeline gate is shut
+# while any of the eight rows is written can. The smoke run must pass with the check reporting only, and fail with
+# the check on, on that rule's message for row 5.
+D1024_PIPE_MUTANT      := 5
+D1024_PIPE_MUTANT_TEXT := lp gate check: u_former.g_row[$(D1024_PIPE_MUTANT)].u_row_clock_gate is enabled while the former's pipeline gate has enable 1
+
+# $(call d1024_pipe_mutant_copy,RTL,FOLDER), the copy's files in FOLDER/rtl
+define d1024_pipe_mutant_copy
+	@rm -rf $(2)/rtl && mkdir -p $(2)/rtl
+	@cp $(1) $(2)/rtl/
+	sed -i '/u_pipe_clock_gate *(/,/);/s/\(\.enable *\)(pipe_enable)/\1(pipe_enable | row_write[$(D1024_PIPE_MUTANT)])/' \
+	    $(2)/rtl/afft_array_former.sv
+	@grep -q '\.enable *(pipe_enable | row_write\[$(D1024_PIPE_MUTANT)\])' $(2)/rtl/afft_array_former.sv \
+	    || { echo "$(CHECK_NAME)-pipe-selftest: the pipeline gate's enable did not change"; exit 1; }
+endef
+
+define d1024_pipe_selftest_recipe
+	@$(call lp_check_run,$(CHECK_DIR)/pipe_mutant,+test=smoke +cases=$(CHECK_SRC)/tests/cases +lp_gate_report_only,$(CHECK_DIR)/pipe_mutant/report_only.log); \
+	 echo "$(CHECK_NAME)-pipe-selftest: check reporting only: $${last:-no output}, $${faults:-no fault count}"; \
+	 case "$$last/$$faults" in \
+	     "BENCH PASS/lp gate check: 0 faults"*) echo "$(CHECK_NAME)-pipe-selftest: the check saw no fault in the mutant"; exit 1;; \
+	     "BENCH PASS/lp gate check: "*" faults"*) ;; \
+	     *) echo "$(CHECK_NAME)-pipe-selftest: the bench alone does not pass the mutant"; exit 1;; \
+	 esac; \
+	 $(call lp_check_run,$(CHECK_DIR)/pipe_mutant,+test=smoke +cases=$(CHECK_SRC)/tests/cases,$(CHECK_DIR)/pipe_mutant/smoke.log); \
+	 echo "$(CHECK_NAME)-pipe-selftest: check on: $${last:-no output}"; \
+	 case "$$last" in \
+	     "BENCH FAIL"*"first: $(D1024_PIPE_MUTANT_TEXT)"*) echo "$(CHECK_NAME)-pipe-selftest: the mutant fails the smoke run on the check";; \
+	     *) echo "$(CHECK_NAME)-pipe-selftest: the mutant was not caught"; exit 1;; \
+	 esac
+endef
+
+# The check on a source copy of the derivative, with the transport gate's selftest, the row's and the pipeline's
 # $(call d1024_gate_check_rules,NAME,SOURCE COPY,RTL,FOLDER)
 define d1024_gate_check_rules
-.PHONY: $(1)-gate-check $(1)-gate-check-selftest $(1)-gate-check-row-selftest
-$(1)-gate-check $(1)-gate-check-selftest $(1)-gate-check-row-selftest: private CHECK_NAME = $(1)-gate-check
-$(1)-gate-check $(1)-gate-check-selftest $(1)-gate-check-row-selftest: private CHECK_SRC = $(2)
-$(1)-gate-check $(1)-gate-check-selftest $(1)-gate-check-row-selftest: private CHECK_DIR = $(4)
-$(4)/obj/afft_tb $(4)/mutant/obj/afft_tb $(4)/row_mutant/obj/afft_tb: private CHECK_NAME = $(1)-gate-check
-$(4)/obj/afft_tb $(4)/mutant/obj/afft_tb $(4)/row_mutant/obj/afft_tb: GATE_CHECK_SRAM = $(D1024_SRAM_MODEL)
+.PHONY: $(1)-gate-check $(1)-gate-check-selftest $(1)-gate-check-row-selftest $(1)-gate-check-pipe-selftest
+$(1)-gate-check $(1)-gate-check-selftest $(1)-gate-check-row-selftest $(1)-gate-check-pipe-selftest: private CHECK_NAME = $(1)-gate-check
+$(1)-gate-check $(1)-gate-check-selftest $(1)-gate-check-row-selftest $(1)-gate-check-pipe-selftest: private CHECK_SRC = $(2)
+$(1)-gate-check $(1)-gate-check-selftest $(1)-gate-check-row-selftest $(1)-gate-check-pipe-selftest: private CHECK_DIR = $(4)
+$(4)/obj/afft_tb $(4)/mutant/obj/afft_tb $(4)/row_mutant/obj/afft_tb $(4)/pipe_mutant/obj/afft_tb: private CHECK_NAME = $(1)-gate-check
+$(4)/obj/afft_tb $(4)/mutant/obj/afft_tb $(4)/row_mutant/obj/afft_tb $(4)/pipe_mutant/obj/afft_tb: GATE_CHECK_SRAM = $(D1024_SRAM_MODEL)
 
 $(4)/obj/afft_tb: $(2)/design.json $(3) $(call lp_check_bench,$(2)) lp/gate_check.mk d1024/d1024.mk
 	$$(call lp_check_build,$(3),$(4),$(2),$(D1024_CHECK_DEFINES))
@@ -136,6 +169,13 @@ $(4)/row_mutant/obj/afft_tb: $(2)/design.json $(3) $(call lp_check_bench,$(2)) l
 
 $(1)-gate-check-row-selftest: $(4)/row_mutant/obj/afft_tb
 	$$(d1024_row_selftest_recipe)
+
+$(4)/pipe_mutant/obj/afft_tb: $(2)/design.json $(3) $(call lp_check_bench,$(2)) lp/gate_check.mk d1024/d1024.mk
+	$$(call d1024_pipe_mutant_copy,$(3),$(4)/pipe_mutant)
+	$$(call lp_check_build,$$(addprefix $(4)/pipe_mutant/rtl/,$$(notdir $(3))),$(4)/pipe_mutant,$(2),$(D1024_CHECK_DEFINES))
+
+$(1)-gate-check-pipe-selftest: $(4)/pipe_mutant/obj/afft_tb
+	$$(d1024_pipe_selftest_recipe)
 endef
 
 $(eval $(call d1024_gate_check_rules,d1024,$(D1024_SRC),$(D1024_RTL),$(D1024_CHECK_DIR)))

@@ -855,8 +855,10 @@ Gate                                                Group and registers         
 
 The former's own gate check covers rows 0 to 3 of the released former, so the derivative's check takes all eight row
 gates as a group of its own. Each must open exactly in the cycles in which its row is written, and the former's rule
-that its pipeline gate is shut while a row is written holds for all eight. The selftest holds row 7's gate open,
-which the bench alone passes (``make d1024-gate-check-row-selftest``).
+that its pipeline gate is shut while a row is written holds for all eight. One selftest holds row 7's gate open,
+which the bench alone passes (``make d1024-gate-check-row-selftest``). Another enables the pipeline gate while row 5
+is written, which the bench alone also passes, since the pipeline holds no valid beat while rows are filled; the
+check fails it on the pipeline rule (``make d1024-gate-check-pipe-selftest``, run 40).
 
 20.3 Outline and Utilization
 ----------------------------

@@ -191,6 +191,7 @@ eco4-mux-check: $(ECO4_FLOW)/1_synth.v
 # The revision's own checks in the whole sign-off, besides the base's four-state, former gate, scan shift,
 # clock and floorplan checks
 ECO4_CHECKS := eco4-framing eco4-framing-mutants eco4-gate-check eco4-gate-check-selftest eco4-gate-check-row-selftest \
+               eco4-gate-check-pipe-selftest \
                eco4-latency-check eco4-latency-check-selftest eco4-input-compare eco4-input-compare-selftest \
                eco4-mux-check eco4-spares-selftest
 

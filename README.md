@@ -85,7 +85,7 @@ The items in the following table are open. A miss of an own check stands in `sig
 | Glitch power is not counted by the power check | every revision | 25, 27 | - |
 | The power check takes each SRAM's energy from the probabilities of its enable, write and read states taken one by one, so its SRAM figure does not follow the accesses. Counted from the workload's accesses the 1024-word derivative takes about 38.98 mW and the stepping 39.83 mW, both inside the goal. | every revision | 32 | - |
 | The latency check holds every beat at exactly +4 cycles on ten of the twelve runs. On run `stalls` only the 2 beats before the first wait for ready are held exactly and about 2,000 more to no earlier than the stepping, and on run `interrupt` each gate is held relative to its last input beat. Run `framing`, which the stepping lacks, is not compared | `afft_1024`, `afft_1024_eco4` | 38 | - |
-| The derivative's former compare is held to the stepping, so a fault that both share is not seen. The pipeline gate's rule over staging rows 4 to 7 has no selftest of its own | `afft_1024` | 32, 38 | - |
+| The derivative's former compare is held to the stepping, so a fault that both share is not seen. The pipeline gate's rule over staging rows 4 to 7 has a selftest on row 5 only, and row 6's gate held open was not tried | `afft_1024` | 32, 38, 40 | - |
 | `FRAMING` takes no part in `irq`, and since it never reads 1 while `ERROR` reads 0, no bench case can tell an `irq` built from it apart | `afft_1024_eco4` | 36 | - |
 | The IR offset sweep and the power breakdown were not run on ECO 4, whose cells and grid are the derivative's | `afft_1024_eco4` | 36 | - |
 
@@ -128,6 +128,7 @@ reject.
 | `make d1024-mapping-check d1024-former-compare` | the 1024-word derivative's corner-turn mapping in the model, and its former's output against the stepping's over four seeds |
 | `make d1024-gate-check d1024-input-compare d1024-mux-check` | the stepping's three checks on the 1024-word derivative, with the gate table at its widths |
 | `make d1024-power` | the sign-off's power check alone on the 1024-word derivative and on the stepping, summed as for `lp-power` |
+| `make d1024-gate-check-row-selftest d1024-gate-check-pipe-selftest` | the gate check on a copy with row 7's gate held open, and on a copy whose pipeline gate opens while row 5 is written, each of which the bench alone passes |
 | `make d1024-latency-check` | every output beat's cycle on the 1024-word derivative against the stepping's over the bench's runs |
 | `make eco4`, `make eco4-TARGET` | ECO 4's patched copy, its synthesis, the metal-only stage on the derivative's routed database and its GDS, and any flow or check target in the derivative's settings |
 | `make eco4-framing eco4-framing-mutants` | ECO 4's directed run on the revision and on the derivative, and on five mutants of the revision's RTL |
