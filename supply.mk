@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # Static IR drop of a routed revision with the parent's straps at each pitch, for the integration notes:
-# make ir-sweep for the base, make ir-sweep IR_REVISION=afft_narrow or afft_1024 for the derivatives. Included
-# after narrow/narrow.mk and d1024/d1024.mk, whose flow folders it uses. A pitch whose drop exceeds the limit fails its check,
-# which is the figure sought, so the sweep fails only where a report or its drop figure is missing.
+# make ir-sweep for the base, make ir-sweep IR_REVISION=afft_narrow, afft_1024 or afft_1024_eco4 for the
+# derivatives. Included after narrow/narrow.mk, d1024/d1024.mk and eco/eco4.mk, whose flow folders it uses. A
+# pitch whose drop exceeds the limit fails its check, which is the figure sought, so the sweep fails only where
+# a report or its drop figure is missing.
 
 IR_REVISION ?= afft
 
@@ -31,15 +32,23 @@ ir_pitches_afft_1024   := 100 200 400 600 800 1200 1600
 ir_no_feed_afft_1024   := 1700
 ir_dir_afft_1024       := build/signoff/ir_sweep_afft_1024
 
+# ECO 4 keeps the derivative's cells, grid and feed points, and changes signal metal only
+ir_flow_afft_1024_eco4    := $(ECO4_FLOW)
+ir_build_afft_1024_eco4   := make eco4
+ir_pitches_afft_1024_eco4 := 100 200 400 600 800 1200 1600
+ir_no_feed_afft_1024_eco4 := 1700
+ir_dir_afft_1024_eco4     := build/signoff/ir_sweep_afft_1024_eco4
+ir_feeds_afft_1024_eco4   := signoff/afft_1024_feeds.toml
+
 IR_FLOW := $(ir_flow_$(IR_REVISION))
 ifeq ($(IR_FLOW),)
-$(error ir-sweep: no layout is known for IR_REVISION=$(IR_REVISION); use afft, afft_narrow or afft_1024)
+$(error ir-sweep: no layout is known for IR_REVISION=$(IR_REVISION); use afft, afft_narrow, afft_1024 or afft_1024_eco4)
 endif
 
 IR_PITCHES ?= $(ir_pitches_$(IR_REVISION))
 IR_DIR     := $(ir_dir_$(IR_REVISION))
 IR_CONFIG  := signoff/$(IR_REVISION).toml
-IR_FEEDS   := signoff/$(IR_REVISION)_feeds.toml
+IR_FEEDS   := $(or $(ir_feeds_$(IR_REVISION)),signoff/$(IR_REVISION)_feeds.toml)
 
 # The routed layout is taken as it stands, by the sum of its files, so that the sweep never starts a rebuild
 # of a revision whose flow may be running in a make of its own
@@ -115,6 +124,7 @@ $(IR_DIR)/pitch_%.txt: build/configs/$(IR_REVISION)_ir_%.toml $(IR_DIR)/stamps/l
 ir_offset_pitch_afft        := 1600
 ir_offset_pitch_afft_narrow := 940
 ir_offset_pitch_afft_1024   := 1600
+ir_offset_pitch_afft_1024_eco4 := 1600
 IR_OFFSET_PITCH ?= $(ir_offset_pitch_$(IR_REVISION))
 IR_OFFSETS      ?= 0 0.125 0.25 0.375 0.5 0.625 0.75 0.875
 

@@ -162,6 +162,21 @@ ECO4_CHECK_DIR := $(ECO4_HOME)/gate_check
 $(eval $(call d1024_gate_check_rules,eco4,$(ECO4_SRC),$(ECO4_RTL),$(ECO4_CHECK_DIR)))
 $(eval $(call latency_check_rules,eco4,$(ECO4_SRC),$(ECO4_RTL),$(ECO4_HOME)/latency,$(D1024_SRAM_MODEL)))
 
+# The sign-off power check alone on the revision and on the derivative, summed by cell kind, register group and
+# clock tree against each other (make eco4-power after make eco4)
+ECO4_POWER_DIR       := $(ECO4_HOME)/signoff-power
+ECO4_D1024_POWER_DIR := $(ECO4_HOME)/signoff-power-d1024
+
+$(ECO4_D1024_POWER_DIR)/power/instances.tsv: $(D1024_FLOW)/6_final.def $(D1024_SRC)/design.json
+	$(SIGNOFF) run signoff/$(D1024).toml --only power --out $(ECO4_D1024_POWER_DIR) -j $(THREADS)
+
+.PHONY: eco4-power
+eco4-power: eco4 $(ECO4_D1024_POWER_DIR)/power/instances.tsv
+	$(SIGNOFF) run signoff/$(ECO4).toml --only power --out $(ECO4_POWER_DIR) -j $(THREADS)
+	python3 scripts/power_groups.py $(ECO4_POWER_DIR)/power/instances.tsv --netlist $(ECO4_FLOW)/6_final.v \
+	    --before $(ECO4_D1024_POWER_DIR)/power/instances.tsv --before-netlist $(D1024_FLOW)/6_final.v \
+	    | tee $(ECO4_POWER_DIR)/groups.txt
+
 # The input slice against ECO 3's: the new cause flop adds an output and leaves every other one as it was
 ECO4_INPUT_DIR := $(ECO4_HOME)/input_compare
 
