@@ -845,3 +845,13 @@ and the hold at fast, +0.066 ns against +0.067 ns.
 fill, +0.631 ns of setup at slow and +0.068 ns of hold at fast. In shift mode the worst setup at slow, on the
 ``FRAMING`` flop's reset pin, fell from +2.366 to +1.773 ns. Every slack stayed positive, so the revision's margin
 covers the fill.
+
+13.6 Power and Supply
+---------------------
+
+The revision's power in the workload is 34.751 mW by the sign-off power check, against the derivative's 34.750 mW,
+with every cell kind, register group and clock net within 0.001 mW of the derivative's (``make eco4-power``, run 40).
+With the derivative's feed points its static drop is 0.071% (run 36), and over eight offsets of the SoC's straps at the
+accepted pitch of 1,600 um it equals the derivative's table of Section 12.3 to the third decimal, at most 0.677% on
+VSS (``make ir-offset-sweep IR_REVISION=afft_1024_eco4``, run 40). Section 12.3's supply planning therefore holds for
+the revision unchanged.

@@ -55,6 +55,7 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 37   extra DRC, ECO 4   ``9b2c1d2`` --               --       --      --       --       0     48,886        915,869
 38   1024 review items  ``24f6d22`` --               --       --      --       --       --    48,886        915,869
 39   make signoff, all  ``c5fb676`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
+40   rebuild, ECO 4 IR  ``6e9b086`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
@@ -73,7 +74,8 @@ outline, whose area leaves out its four 1024x64 SRAMs (1,055,785 um2), and run 3
 35 lists the base revision of the release of all eight. Run 36 is ECO 4 on the 1024-word derivative's routed database,
 run 37 the kit's extra DRC rules on its GDS, and run 38 the derivative's latency and row gate checks, its clock
 spread, the cause of run 32's loss between attempts and the stepping's hand-off timing. Run 39 lists the base revision of the release
-of all nine.
+of all nine, and run 40, the same release's records rebuilt on a replaced machine, lists it too and gives ECO 4's
+drop over eight strap offsets and its power breakdown.
 
 2. Records
 ==========
@@ -120,6 +122,8 @@ of all nine.
 * ``38_d1024_review_items.rst``: the derivative's latency and eight-row gate checks, its clock spread, the cause of run
   32's loss between attempts, and the stepping's hand-off timing.
 * ``39_release_1_6.rst``: release 1.6, ``make signoff`` with the release bars on all nine revisions from a clean checkout.
+* ``40_release_check_eco4_supply.rst``: release 1.6's records rebuilt on a replaced machine with the release bars, the
+  gate check's pipeline selftest, and ECO 4's IR offset sweep and power breakdown.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of
 run 05, and ``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``

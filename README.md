@@ -31,7 +31,7 @@ the specification's uncertainty. A dash marks a target that does not apply to th
 | Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.063 | 0.063 | 0.063 | 0.063 | 0.071 | 0.064 | 0.056 | 0.062 | 0.062 |
 | Clock skew and slew at the registers | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.173 ns, 66 ps | 0.234 ns, 62 ps | 0.183 ns, 67 ps | 0.265 ns, 62 ps | 0.265 ns, 62 ps |
 | Outline 3:1 at 45% starting utilization, die 4,493,000 to 4,493,400 um2 (narrow derivative 3,424,500 to 3,424,900 um2, 1024-word derivative 4,168,000 to 4,168,500 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, 45.11% (run 05) | 4,493,180 um2, base's outline and pins (frozen check) | 4,493,180 um2, ECO 1's outline and pins (frozen check) | 4,493,180 um2, ECO 2's outline and pins (frozen check) | 4,493,180 um2, abstract equal to ECO 3's (run 20) | 3624.00 x 945.00 um, 3,424,680 um2, 59.88% (run 21), ECO 3's north and south pins and west pin order | 4,493,180 um2, abstract equal to ECO 3's (run 29) | 3361.92 x 1239.84 um, 4,168,243 um2, 44.14%, ECO 3's pins with the east edge moved in (run 33) | 4,168,243 um2, the derivative's outline and pins (frozen check), abstract equal to the derivative's |
-| Static IR drop at most 3% a rail, VDD at the assumed feed points | 0.092%, and 0.752% on VSS at a 1,600 um SoC strap pitch (run 07) | 0.092% | 0.092% | 0.092% | 0.099% | 0.076%, and at most 0.474% at a 940 um pitch (run 28) | 0.084% | 0.071%, and at most 0.677% at a 1,600 um pitch over six offsets (run 33) | 0.071% |
+| Static IR drop at most 3% a rail, VDD at the assumed feed points | 0.092%, and 0.752% on VSS at a 1,600 um SoC strap pitch (run 07) | 0.092% | 0.092% | 0.092% | 0.099% | 0.076%, and at most 0.474% at a 940 um pitch (run 28) | 0.084% | 0.071%, and at most 0.677% at a 1,600 um pitch over six offsets (run 33) | 0.071%, and at most 0.677% at a 1,600 um pitch over six offsets (run 40) |
 | DRC and LVS clean, main rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
 | The kit's extra DRC rules, which the release runs leave out | 0 markers (run 11) | not run | 0 markers (run 13) | 0 markers (run 13) | 0 markers (run 19) | 0 markers (run 24) | 0 markers (run 30) | 0 markers (run 34) | 0 markers (run 37) |
 | Cells at most 1.5 x 66,000, synthesized and placed | 40,319 and 49,992 | 40,325 and 50,004 | 40,200 and 50,086 | 40,314 and 50,086 | 41,460 and 55,246 | 40,314 and 51,532 | 40,095 and 51,541 | 38,795 and 48,886 | 39,694 and 48,886 |
@@ -47,14 +47,16 @@ The runs named in the table were made at these commits: run 05 at `8fc691c`, run
 `ef56d88`, run 11 at `893dd3c`, run 13 at `5ac4d56` for ECO 2 and `c2da6ab` for ECO 3, run 15 at `c2da6ab`, runs 17 to
 20 at `7b0d967`, runs 21, 23 and 24 at `db33ac7`, run 28 at `db3f6df`, run 29 at `5859ef2`, run 30 at `33208db`,
 run 31 at `40bd015`, runs 32 and 34 on the layout of `b0fd5b6`, run 33 at `50709b7` and `f0c4edd`, run 35 at
-`bf3cdfe`, run 36 at `24f6d22` on the stage of `9b2c1d2`, run 37 on that stage's GDS, run 38 at `24f6d22` and run 39 at `c5fb676`. The
+`bf3cdfe`, run 36 at `24f6d22` on the stage of `9b2c1d2`, run 37 on that stage's GDS, run 38 at `24f6d22`, run 39 at `c5fb676`, and run 40 at `6e9b086` for the rebuild, `b0ead48` for the pipeline
+selftest and `1ca06cf` for ECO 4's supply. The
 1024-word derivative's shift setup is the figure of run 32's sign-off report, +2.494 ns, where this table gave +2.749 ns before,
 a figure that no sign-off report holds. Run 39 rebuilt all nine revisions at `c5fb676`, the eight released layouts
 identical to those of the working build, and its record check found each revision's figures within 2% of
 `runs/signoff.csv`. In run 39 every check of the sign-off that applies and every own check passed on each revision,
 among them the routing check (signals on Metal1 to Metal5), the equivalence and rtl checks, the gate simulation, the
 four-state reset check, the gate check and the scan shift of all eight chains, and the bench's 12 runs passed on every
-revision.
+revision. Run 40 rebuilt all nine revisions again from a clean clone of `6e9b086` on a replaced machine, with the
+release bars: SIGNOFF PASS on each, the record check and every own check passing, and the figures of run 39.
 
 ## Releases
 
@@ -87,7 +89,6 @@ The items in the following table are open. A miss of an own check stands in `sig
 | The latency check holds every beat at exactly +4 cycles on ten of the twelve runs. On run `stalls` only the 2 beats before the first wait for ready are held exactly and about 2,000 more to no earlier than the stepping, and on run `interrupt` each gate is held relative to its last input beat. Run `framing`, which the stepping lacks, is not compared | `afft_1024`, `afft_1024_eco4` | 38 | - |
 | The derivative's former compare is held to the stepping, so a fault that both share is not seen. The pipeline gate's rule over staging rows 4 to 7 has a selftest on row 5 only, and row 6's gate held open was not tried | `afft_1024` | 32, 38, 40 | - |
 | `FRAMING` takes no part in `irq`, and since it never reads 1 while `ERROR` reads 0, no bench case can tell an `irq` built from it apart | `afft_1024_eco4` | 36 | - |
-| The IR offset sweep and the power breakdown were not run on ECO 4, whose cells and grid are the derivative's | `afft_1024_eco4` | 36 | - |
 
 These limits stay. The SRAMs are black boxes in LVS and DRC, and density is left to the SoC's fill. The rtl check
 proves all but 348 of about 29,300 compare points of each released revision, and those (the butterflies' product
@@ -132,13 +133,14 @@ reject.
 | `make d1024-latency-check` | every output beat's cycle on the 1024-word derivative against the stepping's over the bench's runs |
 | `make eco4`, `make eco4-TARGET` | ECO 4's patched copy, its synthesis, the metal-only stage on the derivative's routed database and its GDS, and any flow or check target in the derivative's settings |
 | `make eco4-framing eco4-framing-mutants` | ECO 4's directed run on the revision and on the derivative, and on five mutants of the revision's RTL |
+| `make eco4-power` | the sign-off's power check alone on ECO 4 and on the 1024-word derivative, summed as for `lp-power` |
 | `make eco4-picture` | the picture of ECO 4's new nets over the change's window |
 | `make signoff` | every layout to GDS, then the sign-off and the own checks of each revision of `SIGNOFF_REVISIONS` (`SIGNOFF_JOBS` side by side, `SIGNOFF_THREADS` each) |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as a release is built (`--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, netlists, Liberty and SPEF at three corners, and constraints and timing in both modes at three corners, for the eight revisions of `HANDOFF_REVISIONS`, which are the base, ECO 2 (with ECO 1), ECO 3, the grade, the narrow-slot derivative, the stepping, the 1024-word derivative and ECO 4, each timed stand-alone, with the abstracts compared |
 | `make handoff-density` | each hand-off GDS's layer densities against the kit's rules |
 | `make fill-cost` | timing of a routed copy with the kit's metal fill against the copy without it, in both modes at slow and fast (`FILL_REVISION` names the revision, `afft_eco3` by default) |
-| `make ir-sweep ir-offset-sweep` | static IR drop at sparser SoC strap pitches, and at the widest pitch over eight offsets of the straps (`IR_REVISION` names the revision, `afft` by default) |
+| `make ir-sweep ir-offset-sweep` | static IR drop at sparser SoC strap pitches, and at the widest pitch over eight offsets of the straps (`IR_REVISION` names the revision: `afft` by default, `afft_narrow`, `afft_1024` or `afft_1024_eco4`) |
 | `make drc-extra` | the kit's extra DRC rules on one revision's routed GDS (`EXTRA_DRC_REVISION`) |
 | `make congestion-map route-groups` | demand of the global routes against the adjusted tracks, with the overflowing edges, and the worst setup path of each read path group on the global routes |
 
