@@ -48,6 +48,9 @@ module afft (
     // Resets
     logic         core_reset_n;
     logic         register_reset_n;
+    logic         register_reset_next_n;
+    logic         register_reset_ahead;
+    logic         stream_enable;
 
     // Configuration
     logic         cfg_enable;
@@ -131,15 +134,32 @@ module afft (
         .clk         (clk),
         .reset_in_n  (rst_n),
         .scan_mode   (scan_mode),
-        .reset_out_n (core_reset_n)
+        .reset_out_n (core_reset_n),
+        .reset_next_n()
     );
 
     afft_reset_sync u_reset_axil (
         .clk         (axil_clk),
         .reset_in_n  (axil_rst_n),
         .scan_mode   (scan_mode),
-        .reset_out_n (register_reset_n)
+        .reset_out_n (register_reset_n),
+        .reset_next_n(register_reset_next_n)
     );
+
+    // The register reset clears cfg_enable at the axil_clk edge at which it acts, which is also a clk edge.
+    // The input's ready register loads at that edge from the enable of before, so the clk domain must know
+    // of the reset one clk cycle ahead: the register synchronizer's first stage falls one axil_clk cycle
+    // before its output, and registered on clk it holds back a frame start from the edge at which the
+    // reset acts. A frame start accepted at that edge or earlier takes the set committed before the reset.
+    always_ff @(posedge clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            register_reset_ahead <= 1'b0;
+        end else begin
+            register_reset_ahead <= ~register_reset_next_n;
+        end
+    end
+
+    assign stream_enable = cfg_enable & ~register_reset_ahead;
 
     // ------------------------------------------------------------------------
     // Registers
@@ -192,7 +212,7 @@ module afft (
         .s_axis_tready    (s_axis_tready),
         .s_axis_tlast     (s_axis_tlast),
         .s_axis_tuser     (s_axis_tuser),
-        .cfg_enable       (cfg_enable),
+        .cfg_enable       (stream_enable),
         .cfg_map          (cfg_map),
         .cfg_scale        (cfg_scale),
         .cfg_gates_m1     (cfg_gates_m1),
