@@ -11,6 +11,15 @@
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# The SoC holds the skew between the clk and axil_clk pins within 100 ps at every corner (integration notes,
+# Section 2), and the paths between the two clocks carry it on top of the margins above, in both directions.
+# An inter-clock uncertainty takes the place of the clocks' own on those paths, so it is their figure plus
+# 0.1 ns.
+set_clock_uncertainty -from [get_clocks clk]      -to [get_clocks axil_clk] -setup 0.35
+set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk]      -setup 0.35
+set_clock_uncertainty -from [get_clocks clk]      -to [get_clocks axil_clk] -hold  0.15
+set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk]      -hold  0.15
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
