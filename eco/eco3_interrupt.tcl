@@ -68,17 +68,64 @@ proc free_spare {site master_name} {
     error "eco: no free $master_name left at spare site $site"
 }
 
-# The one cell that drives a net, of an expected kind
+# The one cell that drives a net, of an expected kind. Buffers that the layout put in the way (hold and
+# repair buffers on a net of one load) are walked through to the cell behind them.
 proc driver_of {net master_pattern} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        error "eco: net [$net getName] has no driver"
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "eco: net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {[string match $master_pattern [[$inst getMaster] getName]]
+            || ![string match sg13g2_buf_* [[$inst getMaster] getName]] || [llength [$net getITerms]] != 2} {
+            break
+        }
+        set net [pin_net $inst A]
     }
-    set inst [$driver getInst]
     if {![string match $master_pattern [[$inst getMaster] getName]]} {
         error "eco: [$net getName] is driven by [[$inst getMaster] getName], not $master_pattern"
     }
     return $inst
+}
+
+# Cells of a net's fan-in cone, down to a depth, registers and ports left out
+proc cone_cells {net depth} {
+    set found {}
+    set driver [$net getFirstOutput]
+    if {$depth == 0 || $driver eq "NULL"} {
+        return $found
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+        return $found
+    }
+    lappend found $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend found {*}[cone_cells [$iterm getNet] [expr {$depth - 1}]]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Whether a net is a function of the read address ports alone, through their input buffers
+proc address_only {net depth} {
+    foreach bterm [$net getBTerms] {
+        if {[string match s_axil_araddr* [$bterm getName]]} {
+            return 1
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$depth == 0 || $driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+        return 0
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![address_only [$iterm getNet] [expr {$depth - 1}]]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # The pin of a cell that is on a net
@@ -155,13 +202,26 @@ if {$phase eq "edit"} {
     set status_term [driver_of $status_net sg13g2_nand2_*]
     pin_on $status_term [register_output u_regs.done_flag]
 
-    # ECO 2's cone of read bit 0 has the ID select as one NOR gate into an AOI gate
-    set id_select  [find_cell eco2_c85]
-    set id_net     [pin_net $id_select Y]
-    set bit0_gate  [driver_of [pin_net [find_cell eco2_c86] Y] sg13g2_a21oi_*]
-    if {[driver_of $id_net sg13g2_nor2_*] ne $id_select || [pin_on $bit0_gate $id_net] ne "B1"} {
-        error "eco: the ID select of ECO 2 is not where it was"
+    # ECO 2's cone of read bit 0 has the ID select as one NOR gate of read address terms into the B1 input of
+    # an AOI gate. The search must find exactly one such gate, and the equivalence check proves the choice.
+    set bit0_candidates {}
+    foreach inst [cone_cells [pin_net [find_register {u_regs.s_axil_rdata[0]}] D] 8] {
+        if {![string match sg13g2_a21oi_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [pin_net $inst B1]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_nor* [[[$driver getInst] getMaster] getName]]
+            && [address_only $net 8]} {
+            lappend bit0_candidates [list $inst [$driver getInst]]
+        }
     }
+    if {[llength $bit0_candidates] != 1} {
+        error "eco: [llength $bit0_candidates] ID selects found in read bit 0's cone, where one was expected"
+    }
+    lassign [lindex $bit0_candidates 0] bit0_gate id_select
+    set id_net [pin_net $id_select Y]
+    puts "eco: [$id_select getName] is the ID select into [$bit0_gate getName]/B1"
     set id_bit1 [new_net eco3_id_bit1]
     set xor     [free_spare status sg13g2_xor2_1]
     move_pin $xor A $status_net

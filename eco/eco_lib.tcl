@@ -431,12 +431,15 @@ proc eco_start {start_db} {
 }
 
 # Fill cells are taken out only around the new cells, so that the rest of the layout keeps its cells
-proc clear_fill {window} {
+proc clear_fill {window {insts {}}} {
     set block  [ord::get_db_block]
     set fill   $::env(FILL_CELLS)
     set reach  [dbu $window]
     set boxes  {}
-    foreach inst $::eco_new_insts {
+    if {$insts eq {}} {
+        set insts $::eco_new_insts
+    }
+    foreach inst $insts {
         lassign [$inst getLocation] x y
         lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
     }
@@ -505,15 +508,53 @@ proc seed_locations {} {
     }
 }
 
-proc eco_finish {stage} {
-    global flow_dir
-    set block [ord::get_db_block]
+# The seeds are refined towards the least squared wire length with the placed cells held: each new cell
+# moves to the mean of every cell on its nets, new cells at their current places, until the places settle.
+# Nets of more than 16 pins (resets, scan enables) are left out, since they would pull every cell to
+# the middle of the block.
+proc settle_locations {} {
+    set neighbours [dict create]
+    foreach inst $::eco_new_insts {
+        set others {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+                || [llength [$net getITerms]] > 16} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    lappend others [$other getInst]
+                }
+            }
+        }
+        dict set neighbours $inst $others
+    }
+    for {set round 0} {$round < 50} {incr round} {
+        set places {}
+        dict for {inst others} $neighbours {
+            if {![llength $others]} {
+                continue
+            }
+            set x 0
+            set y 0
+            foreach other $others {
+                lassign [$other getLocation] other_x other_y
+                incr x $other_x
+                incr y $other_y
+            }
+            lappend places $inst [expr {$x / [llength $others]}] [expr {$y / [llength $others]}]
+        }
+        foreach {inst x y} $places {
+            $inst setLocation $x $y
+        }
+    }
+}
 
-    # Placement of the new cells alone
-    seed_locations
-    set fill_removed [clear_fill $::env(ECO_FILL_WINDOW)]
+# Legal places for the new cells, with every other cell held where it is
+proc place_new_cells {} {
     set locked {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {$inst ni $::eco_new_insts && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -522,6 +563,66 @@ proc eco_finish {stage} {
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+}
+
+# Slew, load and setup repair of the new cells and of the nets that the change touched. Every other cell
+# and net is marked do-not-touch for the repair, so that the start's cells keep their masters and places.
+proc repair_new_logic {} {
+    set block [ord::get_db_block]
+    set held_insts {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $::eco_new_insts && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_insts $inst
+        }
+    }
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {![dict exists $::eco_touched [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+    foreach inst $held_insts {
+        $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $::eco_start_places [$inst getName]] && $inst ni $::eco_new_insts} {
+            lappend ::eco_new_insts $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    touch [$iterm getNet]
+                }
+            }
+        }
+    }
+}
+
+proc eco_finish {stage} {
+    global flow_dir
+    set block [ord::get_db_block]
+
+    # Placement of the new cells alone
+    seed_locations
+    settle_locations
+    set fill_removed [clear_fill $::env(ECO_FILL_WINDOW)]
+    place_new_cells
+
+    # Repair of the new logic, then the repair's buffers placed as the new cells were
+    set new_count [llength $::eco_new_insts]
+    repair_new_logic
+    if {[llength $::eco_new_insts] > $new_count} {
+        incr fill_removed [clear_fill $::env(ECO_FILL_WINDOW) [lrange $::eco_new_insts $new_count end]]
+        place_new_cells
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -683,7 +784,8 @@ proc read_chains {report} {
 }
 
 # A flop of the shortest chain of a clock, nearest a point, after which a new flop keeps the chains of
-# that clock within one flop of each other; taken is a list of chains that new flops joined already
+# that clock within one flop of each other; taken is a list of chains that new flops joined already. A
+# chain's last flop feeds its scan-out port and no scan input, so a new flop goes in after another one.
 proc balanced_chain_place {chains clock x y taken} {
     set best {}
     foreach chain $chains {
@@ -692,7 +794,7 @@ proc balanced_chain_place {chains clock x y taken} {
             continue
         }
         set length [expr {[llength $order] + [llength [lsearch -all -exact $taken $index]]}]
-        foreach inst $order {
+        foreach inst [lrange $order 0 end-1] {
             lassign [$inst getLocation] inst_x inst_y
             lappend best [list $index $length [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $inst]
         }

@@ -29,22 +29,37 @@ detailed_route \
 write_def $::env(ECO_SCRATCH_ROUTED)
 
 # Held wiring meets the pins of its own nets, which the scratch does not join to it, so the router marks
-# those places. Only markers on a routed net count.
+# those places. Only markers on a routed net count. A branch meets the held wiring of its own net, named
+# eco_held_N_of_BRANCH, which is one net with it in the layout, so a marker between only those two is no
+# marker either.
 set in [open $flow_dir/reports/eco_metal_route_drc.rpt]
 set text [read $in]
 close $in
 set markers 0
 set held 0
+set own 0
 foreach item [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-    set routed [lsearch -all -inline -not -glob [regexp -all -inline {net:\S+} $item] net:eco_held_*]
-    if {[llength $routed]} {
+    set sources [regexp -all -inline {net:\S+} $item]
+    set routed [lsearch -all -inline -not -glob $sources net:eco_held_*]
+    set others {}
+    foreach source $sources {
+        if {$source in $routed} {
+            continue
+        }
+        if {![regexp {^net:eco_held_\d+_of_(\S+)$} $source -> branch] || "net:$branch" ni $routed} {
+            lappend others $source
+        }
+    }
+    if {[llength $routed] == 1 && [llength $others] == 0 && [llength $sources] > 1 && ![string match *inst:* $item]} {
+        incr own
+    } elseif {[llength $routed]} {
         incr markers
         puts "eco: marker on a routed net: [string trim $item]"
     } else {
         incr held
     }
 }
-puts "eco: $markers markers on routed nets, $held between held wiring and its own pins"
+puts "eco: $markers markers on routed nets, $held between held wiring and its own pins, $own between a branch and its own held wiring"
 if {$markers} {
     error "eco: $markers router markers on routed nets"
 }

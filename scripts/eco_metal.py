@@ -221,6 +221,13 @@ def inside(box, x, y):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
+def inside_element(box, element):
+    """Whether an element lies inside box: a segment with both ends, a via or patch with its point."""
+    if element[0] == 'seg':
+        return inside(box, element[2], element[3]) and inside(box, element[4], element[5])
+    return inside(box, element[2], element[3])
+
+
 def cut_pin(elements, box, route_layers, via_layers):
     """Removes the branch that reaches a pin inside box: the pin's vias and Metal1 shapes, then the chain
     of lower-layer segments and vias that they lead to, up to a junction or a segment on the top routing
@@ -368,8 +375,10 @@ def prepare(args):
         cut_text[name] = net_text(net, kept)
         joining = added.get(plain, [])
         if joining:
-            # The nearest pin that stays on the net starts the branch; its own pin shapes are left out of the
-            # held wiring, so that the router can reach the pin
+            # The nearest pin that stays on the net starts the branch. The net's own wiring inside that pin's
+            # cell, on the layers that the change may use, is left out of the held wiring, so that the router
+            # can reach the pin through it: held, it stands as another net's wire over the pin. It stays in the
+            # cut DEF, and the branch joins it there.
             staying = [term for term in net.terms if term not in joining and term[0] in components]
             centre = lambda inst: ((components[inst][1][0] + components[inst][1][2]) // 2,
                                    (components[inst][1][1] + components[inst][1][3]) // 2)
@@ -381,7 +390,7 @@ def prepare(args):
             scratch_nets.append((branch, [anchor] + joining))
             box = components[anchor[0]][1]
             for number, element in enumerate(kept):
-                if element_layers(element, via_layers)[0] == 'Metal1' and inside(box, element[2], element[3]):
+                if set(element_layers(element, via_layers)) <= allowed and inside_element(box, element):
                     held_out[name].add(element)
             report.append('branch  %-40s from %s/%s to %s' % (
                 plain, anchor[0], anchor[1], ' '.join('%s/%s' % term for term in joining)))
@@ -411,6 +420,9 @@ def prepare(args):
 
     # Scratch DEF: the held wiring in the window as special wiring
     routed_here = {name for kind, name, _ in plan if kind in ('route', 'clear')}
+    # The held wiring of a branched net is named after its branch, so that a router marker between the two,
+    # which are one net in the layout, can be told from one against another net
+    branch_of = {name: branch for kind, name, branch in plan if kind == 'branch'}
     special = []
     held_count = 0
     for name in order:
@@ -429,8 +441,11 @@ def prepare(args):
             lines.append(special_text(element, widths))
         if lines:
             held_count += 1
-            special.append('    - eco_held_%d\n      + ROUTED %s\n      + USE SIGNAL ;' % (
-                held_count, '\n      NEW '.join(lines)))
+            held_name = 'eco_held_%d' % held_count
+            if name in branch_of:
+                held_name += '_of_' + branch_of[name]
+            special.append('    - %s\n      + ROUTED %s\n      + USE SIGNAL ;' % (
+                held_name, '\n      NEW '.join(lines)))
     power_start = re.search(r'^SPECIALNETS (\d+) ;\n', text, re.M)
     power_end = text.index('\nEND SPECIALNETS', power_start.end())
     power = text[power_start.end():power_end]
