@@ -150,8 +150,10 @@ Commit and write of ENABLE in one transfer      Both act. ENABLE acts on frame s
                                                 the old ENABLE and takes the new set.
 ``axil_rst_n`` and a transfer in flight         The transfer is lost and no response is given. The first transfer
                                                 after the reset ends completes normally.
-``rst_n`` and a beat on either stream           Nothing is accepted or sent while the reset is asserted. The first
-                                                beat after the reset ends is taken by the hunting input.
+``rst_n`` and a beat on either stream           From the second ``clk`` edge after the pin falls until the second
+                                                edge after it rises, nothing is accepted or sent. A handshake at
+                                                or before the second edge after the pin falls completes normally.
+                                                The first beat after the reset ends is taken by the hunting input.
 ``rst_n`` and a commit                          The commit completes in the register domain. PENDING stays 1 until
                                                 a frame start copies the set.
 ``CTRL.ENABLE`` cleared during a frame          The frame completes. The next frame's first beat waits.

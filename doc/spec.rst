@@ -320,13 +320,17 @@ crossing signals and its port outputs only after a clock edge, and needs the clo
 
 A reset of one domain alone returns that domain to its reset state and leaves the other running.
 
-* While ``rst_n`` is asserted, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and the data in the block are lost. The
-  output may end in the middle of a cell. After the reset the input hunts (Section 9.2), and the next cell on the output
-  is a whole cell of a new frame. The status flags, which live on ``clk``, are cleared.
-* While ``axil_rst_n`` is asserted, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready``,
-  ``s_axil_rvalid`` and ``irq`` are low, and the registers return to their reset values. The core finishes the frame
-  in progress with its own copy of the configuration. ``CTRL.ENABLE`` is 0 after the reset, so no new frame starts
-  until software sets it again.
+* From the second ``clk`` edge after ``rst_n`` falls until the second edge after it rises, ``s_axis_tready`` and
+  ``m_axis_tvalid`` are low, and the data in the block are lost. A handshake at or before the second edge after the
+  pin falls completes normally. The output may end in the middle of a cell. After the reset the input hunts
+  (Section 9.2), and the next cell on the output is a whole cell of a new frame. The status flags, which live on
+  ``clk``, are cleared.
+* From the second ``axil_clk`` edge after ``axil_rst_n`` falls until the second edge after it rises,
+  ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid`` and ``irq`` are low,
+  and the registers return to their reset values. A handshake at or before the second edge after the pin falls
+  completes normally. The core finishes the frame in progress with its own copy of the configuration. A frame start
+  accepted up to the ``clk`` edge at which the reset takes effect takes the set committed before it. From the next
+  ``clk`` cycle no frame starts until software sets ``CTRL.ENABLE`` again.
 
 11. Units
 =========
