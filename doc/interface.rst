@@ -59,12 +59,14 @@ handshake and ``s_axil`` the AXI4-Lite protocol without ``prot``.
 2. Stream Handshake
 ===================
 
+A beat is accepted in a cycle where ``s_axis_tvalid`` and ``s_axis_tready`` are both 1. The input accepts at most one
+beat every four cycles. Inside a gate, a beat that waits is accepted four cycles after the previous one.
+
 ``s_axis_tready`` is low during a ``clk`` reset, while the phase corrector is busy with the previous beat, while the
 half that the next gate needs is not free, while the first beat of a frame waits for the former to take the previous
 frame's configuration (datasheet, Section 8), and while ``CTRL.ENABLE`` is 0 before a frame's first beat. While the
 input hunts after a reset or a stream error, ``s_axis_tready`` is high whenever a frame start could be accepted, and
-beats without ``s_axis_tuser[0]`` are discarded. A beat is accepted in a cycle where ``s_axis_tvalid`` and ``s_axis_tready`` are both 1. The input accepts at
-most one beat every four cycles.
+beats without ``s_axis_tuser[0]`` are discarded.
 
 ``m_axis_tvalid`` stays high until the beat is accepted, and the beat does not change while it waits. ``m_axis_tvalid``
 is low during a ``clk`` reset.
@@ -75,12 +77,12 @@ is low during a ``clk`` reset.
 The slave takes one write and one read at a time. A write address and its data may arrive in either order or together.
 ``s_axil_awready`` and ``s_axil_wready`` rise together for one cycle, one ``axil_clk`` cycle after both are valid and
 no write response is waiting, and the write takes effect at that handshake. ``s_axil_bvalid`` follows in the next
-cycle. ``s_axil_arready`` rises for one cycle once the read address is valid and no read data are waiting, and
-``s_axil_rvalid`` follows in the next cycle with the register's value at the handshake. Every response is OKAY.
-Address bits [1:0] are ignored and the other ten bits are decoded in full, so no register has an alias. A write
-honours ``s_axil_wstrb`` byte by byte, so ``ENABLE``, ``COMMIT`` and the write-one-to-clear bits need ``wstrb[0]`` and
-``IE_DONE``, ``IE_ERROR`` and ``AUTO`` need ``wstrb[1]``. An address that is not in the map reads 0 and ignores
-writes.
+cycle. ``s_axil_arready`` rises for one cycle, one ``axil_clk`` cycle after the read address is valid and no read
+data are waiting, and ``s_axil_rvalid`` follows in the next cycle with the register's value at the handshake. Every
+response is OKAY. Address bits [1:0] are ignored and the other ten bits are decoded in full, so no register has an
+alias. A write honours ``s_axil_wstrb`` byte by byte, so ``ENABLE``, ``COMMIT`` and the write-one-to-clear bits need
+``wstrb[0]`` and ``IE_DONE``, ``IE_ERROR`` and ``AUTO`` need ``wstrb[1]``. An address that is not in the map reads 0
+and ignores writes.
 
 4. Registers
 ============
@@ -147,7 +149,9 @@ Two commits before a frame start                The later set is taken. PENDING 
 Write to a working register after a commit      The committed set is unchanged until the next commit.
 Commit and write of ENABLE in one transfer      Both act. ENABLE acts on frame starts from the second ``clk`` cycle
                                                 after the handshake, so a frame start in the first one still sees
-                                                the old ENABLE and takes the new set.
+                                                the old ENABLE and takes the new set. A frame start that waits for
+                                                ENABLE is accepted in the second ``clk`` cycle, unless another
+                                                condition of Section 2 holds it.
 ``axil_rst_n`` and a transfer in flight         The transfer is lost and no response is given. The first transfer
                                                 after the reset ends completes normally.
 ``rst_n`` and a beat on either stream           From the second ``clk`` edge after the pin falls until the second
