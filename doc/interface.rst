@@ -116,9 +116,17 @@ Byte j of ``MAPw`` (bits 8j+7 to 8j) is the entry of array position a = 4w + j. 
 ----------
 
 ``BUSY`` is 1 while any sample of an accepted gate is still in the block, from the gate's first accepted beat until the
-last beat of its last cell has been accepted on ``m_axis``, or until the gate is dropped. ``DONE`` and ``ERROR`` are sticky flags on ``clk``. They are set by the events of the datasheet, Sections 9.1
-and 9.2, and cleared by writing 1. ``PENDING`` is 1 from a commit until a frame start copies the
-committed set. Bit 4 is reserved for the overflow flag of a later revision and reads 0.
+last beat of its last cell has been accepted on ``m_axis``, or until the gate is dropped. ``BUSY`` follows the first
+beat and the last output beat within 4 ``clk`` cycles of their handshakes, and a dropped gate within 32 cycles of the
+handshake of the beat that raised the error.
+
+``DONE`` and ``ERROR`` are sticky flags on ``clk``. They are set by the events of the datasheet, Sections 9.1 and 9.2,
+and cleared by writing 1. ``DONE`` is set at the first ``clk`` edge after the handshake of the frame's last output
+beat, and ``ERROR`` at the second ``clk`` edge after the handshake of the beat that raised the error.
+
+``PENDING`` is 1 from a commit until a frame start copies the committed set. It falls at the first ``axil_clk`` edge
+that is at least three ``clk`` edges after the handshake of the frame's first beat. Bit 4 is reserved for the overflow
+flag of a later revision and reads 0.
 
 ``irq`` is ``(DONE and IE_DONE) or (ERROR and IE_ERROR)``, from a register on ``axil_clk``, so it follows a flag at the
 next ``axil_clk`` edge.

@@ -21,10 +21,10 @@ index 9664f00..549953e 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index e6b49cc..c8413d7 100644
+index 4e6c2ae..6707b3d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -93,8 +93,8 @@ Offset   Name      Access  Reset        Fields
+@@ -95,8 +95,8 @@ Offset   Name      Access  Reset        Fields
  0x000    CTRL      RW      0x0000_0000  [0] ENABLE, [1] COMMIT (write 1, reads 0), [8] IE_DONE, [9] IE_ERROR
  0x004    GATES     RW      0x0000_00FF  [7:0] GATES_M1, range gates per frame less 1
  0x008    SCALE     RW      0x0000_003F  [5:0] SHIFT (bit s-1 for stage s), [8] AUTO
@@ -35,26 +35,33 @@ index e6b49cc..c8413d7 100644
  0x040    MAP0      RW      see below    positions 0 to 3, one byte each
  ...      ...       ...     ...          ...
  0x07C    MAP15     RW      see below    positions 60 to 63
-@@ -114,9 +114,15 @@ Byte j of ``MAPw`` (bits 8j+7 to 8j) is the entry of array position a = 4w + j.
- ----------
+@@ -120,13 +120,20 @@ last beat of its last cell has been accepted on ``m_axis``, or until the gate is
+ beat and the last output beat within 4 ``clk`` cycles of their handshakes, and a dropped gate within 32 cycles of the
+ handshake of the beat that raised the error.
  
- ``BUSY`` is 1 while any sample of an accepted gate is still in the block, from the gate's first accepted beat until the
--last beat of its last cell has been accepted on ``m_axis``, or until the gate is dropped. ``DONE`` and ``ERROR`` are sticky flags on ``clk``. They are set by the events of the datasheet, Sections 9.1
--and 9.2, and cleared by writing 1. ``PENDING`` is 1 from a commit until a frame start copies the
--committed set. Bit 4 is reserved for the overflow flag of a later revision and reads 0.
-+last beat of its last cell has been accepted on ``m_axis``, or until the gate is dropped. ``DONE``, ``ERROR`` and ``OVERFLOW`` are sticky flags on ``clk``, cleared by writing 1. ``DONE`` and
-+``ERROR`` are set by the events of the datasheet, Sections 9.1 and 9.2. ``PENDING`` is 1 from a commit until a frame
-+start copies the committed set.
+-``DONE`` and ``ERROR`` are sticky flags on ``clk``. They are set by the events of the datasheet, Sections 9.1 and 9.2,
+-and cleared by writing 1. ``DONE`` is set at the first ``clk`` edge after the handshake of the frame's last output
+-beat, and ``ERROR`` at the second ``clk`` edge after the handshake of the beat that raised the error.
++``DONE``, ``ERROR`` and ``OVERFLOW`` are sticky flags on ``clk``, cleared by writing 1. ``DONE`` and ``ERROR`` are set
++by the events of the datasheet, Sections 9.1 and 9.2. ``DONE`` is set at the first ``clk`` edge after the handshake of
++the frame's last output beat, and ``ERROR`` at the second ``clk`` edge after the handshake of the beat that raised the
++error.
+ 
+ ``PENDING`` is 1 from a commit until a frame start copies the committed set. It falls at the first ``axil_clk`` edge
+-that is at least three ``clk`` edges after the handshake of the frame's first beat. Bit 4 is reserved for the overflow
+-flag of a later revision and reads 0.
++that is at least three ``clk`` edges after the handshake of the frame's first beat.
 +
 +``OVERFLOW`` is set when either butterfly clamps a result of a transform, that is, whenever a butterfly raises its
 +saturation signal (datasheet, Section 6.2). The saturation is registered once more on ``clk`` before it reaches the
-+flag, so the flag rises two ``clk`` cycles after the clamped result. Saturation can only occur while a frame is
-+processed, since the butterflies raise it only for valid results. Revision 1.0 (``ID`` 0x4146_0100) has no overflow
-+flag and reads 0 in bit 4.
++flag, so the flag rises two ``clk`` cycles after the clamped result. The flag is set before the last beat of the
++cell whose transform clamped is offered on ``m_axis``. Saturation can only occur while a frame is processed, since
++the butterflies raise it only for valid results. Revision 1.0 (``ID`` 0x4146_0100) has no overflow flag and reads 0
++in bit 4.
  
  ``irq`` is ``(DONE and IE_DONE) or (ERROR and IE_ERROR)``, from a register on ``axil_clk``, so it follows a flag at the
  next ``axil_clk`` edge.
-@@ -125,8 +131,9 @@ next ``axil_clk`` edge.
+@@ -135,8 +142,9 @@ next ``axil_clk`` edge.
  -----------------------
  
  ``axil_rst_n`` returns every register to its reset value, the committed set included, and clears ``PENDING``. The
@@ -66,7 +73,7 @@ index e6b49cc..c8413d7 100644
  
  5. Requests That Meet
  =====================
-@@ -140,7 +147,10 @@ Read and write of one register in one cycle     The read returns the value befor
+@@ -150,7 +158,10 @@ Read and write of one register in one cycle     The read returns the value befor
  Write-one-to-clear and a set of one flag        The set wins and the flag stays 1. The clear acts in its first
                                                  ``clk`` cycle only, so a set in the second ``clk`` cycle of the
                                                  ``axil_clk`` cycle is kept as well.

@@ -12,10 +12,10 @@ index 549953e..a309687 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c8413d7..dc8d86d 100644
+index 6707b3d..aff60b4 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -94,7 +94,7 @@ Offset   Name      Access  Reset        Fields
+@@ -96,7 +96,7 @@ Offset   Name      Access  Reset        Fields
  0x004    GATES     RW      0x0000_00FF  [7:0] GATES_M1, range gates per frame less 1
  0x008    SCALE     RW      0x0000_003F  [5:0] SHIFT (bit s-1 for stage s), [8] AUTO
  0x00C    STATUS    RO/W1C  0x0000_0000  [0] BUSY, [1] DONE (W1C), [2] ERROR (W1C), [3] PENDING, [4] OVERFLOW (W1C)
@@ -24,9 +24,9 @@ index c8413d7..dc8d86d 100644
  0x040    MAP0      RW      see below    positions 0 to 3, one byte each
  ...      ...       ...     ...          ...
  0x07C    MAP15     RW      see below    positions 60 to 63
-@@ -124,8 +124,12 @@ flag, so the flag rises two ``clk`` cycles after the clamped result. Saturation
- processed, since the butterflies raise it only for valid results. Revision 1.0 (``ID`` 0x4146_0100) has no overflow
- flag and reads 0 in bit 4.
+@@ -135,8 +135,12 @@ cell whose transform clamped is offered on ``m_axis``. Saturation can only occur
+ the butterflies raise it only for valid results. Revision 1.0 (``ID`` 0x4146_0100) has no overflow flag and reads 0
+ in bit 4.
  
 -``irq`` is ``(DONE and IE_DONE) or (ERROR and IE_ERROR)``, from a register on ``axil_clk``, so it follows a flag at the
 -next ``axil_clk`` edge.
@@ -39,7 +39,7 @@ index c8413d7..dc8d86d 100644
  
  4.3 Reset of One Domain
  -----------------------
-@@ -151,6 +155,13 @@ Write-one-to-clear and a saturation             The saturation wins and ``OVERFL
+@@ -162,6 +166,13 @@ Write-one-to-clear and a saturation             The saturation wins and ``OVERFL
                                                  above, where the set is the saturation registered once on
                                                  ``clk``.
  Write-one-to-clear of several flags together    Every flag named clears, each under the rule above.

@@ -19,10 +19,10 @@ index c196540..2c25dbd 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index dc8d86d..b3f22c5 100644
+index aff60b4..e7f5417 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -93,8 +93,9 @@ Offset   Name      Access  Reset        Fields
+@@ -95,8 +95,9 @@ Offset   Name      Access  Reset        Fields
  0x000    CTRL      RW      0x0000_0000  [0] ENABLE, [1] COMMIT (write 1, reads 0), [8] IE_DONE, [9] IE_ERROR
  0x004    GATES     RW      0x0000_00FF  [7:0] GATES_M1, range gates per frame less 1
  0x008    SCALE     RW      0x0000_003F  [5:0] SHIFT (bit s-1 for stage s), [8] AUTO
@@ -34,11 +34,11 @@ index dc8d86d..b3f22c5 100644
  0x040    MAP0      RW      see below    positions 0 to 3, one byte each
  ...      ...       ...     ...          ...
  0x07C    MAP15     RW      see below    positions 60 to 63
-@@ -124,6 +125,13 @@ flag, so the flag rises two ``clk`` cycles after the clamped result. Saturation
- processed, since the butterflies raise it only for valid results. Revision 1.0 (``ID`` 0x4146_0100) has no overflow
- flag and reads 0 in bit 4.
+@@ -135,6 +136,13 @@ cell whose transform clamped is offered on ``m_axis``. Saturation can only occur
+ the butterflies raise it only for valid results. Revision 1.0 (``ID`` 0x4146_0100) has no overflow flag and reads 0
+ in bit 4.
  
-+``FRAMING`` tells the cause of a stream error. It is set in the ``clk`` cycle in which ``ERROR`` is set when the beat
++``FRAMING`` tells the cause of a stream error. It is set at the ``clk`` edge at which ``ERROR`` is set when the beat
 +that raised the error has ``s_axis_tlast`` against its position (the first case of datasheet Section 9.2), whatever
 +its ``s_axis_tuser``. A beat that is discarded while the input hunts never sets it. It is sticky and cleared with
 +``ERROR``: a write of 1 to bit 2 clears both under the rule of Section 5, and a write to bit 5 has no effect. While
@@ -48,7 +48,7 @@ index dc8d86d..b3f22c5 100644
  ``irq`` is ``(DONE and IE_DONE) or ((ERROR or OVERFLOW) and IE_ERROR)``, from a register on ``axil_clk``, so it
  follows the flags and enables at the next ``axil_clk`` edge. A saturating frame therefore raises ``irq`` wherever
  error interrupts are enabled. A write of 1 to ``STATUS.OVERFLOW`` clears the flag at the first ``clk`` edge after the
-@@ -135,8 +143,9 @@ write's handshake edge, and ``irq`` falls at the next ``axil_clk`` edge, the fir
+@@ -146,8 +154,9 @@ write's handshake edge, and ``irq`` falls at the next ``axil_clk`` edge, the fir
  -----------------------
  
  ``axil_rst_n`` returns every register to its reset value, the committed set included, and clears ``PENDING``. The
