@@ -12,7 +12,7 @@ index 549953e..a309687 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6707b3d..aff60b4 100644
+index 6707b3d..463ec82 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -96,7 +96,7 @@ Offset   Name      Access  Reset        Fields
@@ -39,7 +39,7 @@ index 6707b3d..aff60b4 100644
  
  4.3 Reset of One Domain
  -----------------------
-@@ -162,6 +166,13 @@ Write-one-to-clear and a saturation             The saturation wins and ``OVERFL
+@@ -162,6 +166,14 @@ Write-one-to-clear and a saturation             The saturation wins and ``OVERFL
                                                  above, where the set is the saturation registered once on
                                                  ``clk``.
  Write-one-to-clear of several flags together    Every flag named clears, each under the rule above.
@@ -47,9 +47,10 @@ index 6707b3d..aff60b4 100644
 +                                                ``IE_ERROR``, or ``DONE`` and ``IE_DONE``, are both 1.
 +Write-one-to-clear and a set of a flag that     The flag ends at 1. A set in the clear's first ``clk`` cycle keeps
 +raises ``irq``                                  ``irq`` high. After a set in the second ``clk`` cycle the flag reads
-+                                                0 for one ``clk`` cycle (``DONE``, ``ERROR``) or two
-+                                                (``OVERFLOW``), so ``irq`` falls at the first ``axil_clk`` edge
-+                                                after the handshake and rises again at the next.
++                                                0 for one ``clk`` cycle, and ``OVERFLOW`` for two when the
++                                                saturation itself falls in that cycle, so ``irq`` falls at the
++                                                first ``axil_clk`` edge after the handshake and rises again at the
++                                                next.
  Commit and a frame start in one ``clk`` cycle   The frame takes the set committed before. The new set stays
                                                  pending and is taken by the next frame start.
  Two commits before a frame start                The later set is taken. PENDING stays 1 until the frame start.

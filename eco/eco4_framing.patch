@@ -19,7 +19,7 @@ index c196540..2c25dbd 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index aff60b4..e7f5417 100644
+index 463ec82..76d3c83 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -95,8 +95,9 @@ Offset   Name      Access  Reset        Fields
