@@ -59,12 +59,14 @@ handshake and ``s_axil`` the AXI4-Lite protocol without ``prot``.
 2. Stream Handshake
 ===================
 
+A beat is accepted in a cycle where ``s_axis_tvalid`` and ``s_axis_tready`` are both 1. The input accepts at most one
+beat every four cycles. Inside a gate, a beat that waits is accepted four cycles after the previous one.
+
 ``s_axis_tready`` is low during a ``clk`` reset, while the phase corrector is busy with the previous beat, while the
 half that the next gate needs is not free, while the first beat of a frame waits for the former to take the previous
 frame's configuration (datasheet, Section 8), and while ``CTRL.ENABLE`` is 0 before a frame's first beat. While the
 input hunts after a reset or a stream error, ``s_axis_tready`` is high whenever a frame start could be accepted, and
-beats without ``s_axis_tuser[0]`` are discarded. A beat is accepted in a cycle where ``s_axis_tvalid`` and ``s_axis_tready`` are both 1. The input accepts at
-most one beat every four cycles.
+beats without ``s_axis_tuser[0]`` are discarded.
 
 ``m_axis_tvalid`` stays high until the beat is accepted, and the beat does not change while it waits. ``m_axis_tvalid``
 is low during a ``clk`` reset.
@@ -75,12 +77,12 @@ is low during a ``clk`` reset.
 The slave takes one write and one read at a time. A write address and its data may arrive in either order or together.
 ``s_axil_awready`` and ``s_axil_wready`` rise together for one cycle, one ``axil_clk`` cycle after both are valid and
 no write response is waiting, and the write takes effect at that handshake. ``s_axil_bvalid`` follows in the next
-cycle. ``s_axil_arready`` rises for one cycle once the read address is valid and no read data are waiting, and
-``s_axil_rvalid`` follows in the next cycle with the register's value at the handshake. Every response is OKAY.
-Address bits [1:0] are ignored and the other ten bits are decoded in full, so no register has an alias. A write
-honours ``s_axil_wstrb`` byte by byte, so ``ENABLE``, ``COMMIT`` and the write-one-to-clear bits need ``wstrb[0]`` and
-``IE_DONE``, ``IE_ERROR`` and ``AUTO`` need ``wstrb[1]``. An address that is not in the map reads 0 and ignores
-writes.
+cycle. ``s_axil_arready`` rises for one cycle, one ``axil_clk`` cycle after the read address is valid and no read
+data are waiting, and ``s_axil_rvalid`` follows in the next cycle with the register's value at the handshake. Every
+response is OKAY. Address bits [1:0] are ignored and the other ten bits are decoded in full, so no register has an
+alias. A write honours ``s_axil_wstrb`` byte by byte, so ``ENABLE``, ``COMMIT`` and the write-one-to-clear bits need
+``wstrb[0]`` and ``IE_DONE``, ``IE_ERROR`` and ``AUTO`` need ``wstrb[1]``. An address that is not in the map reads 0
+and ignores writes.
 
 4. Registers
 ============
@@ -114,9 +116,17 @@ Byte j of ``MAPw`` (bits 8j+7 to 8j) is the entry of array position a = 4w + j. 
 ----------
 
 ``BUSY`` is 1 while any sample of an accepted gate is still in the block, from the gate's first accepted beat until the
-last beat of its last cell has been accepted on ``m_axis``, or until the gate is dropped. ``DONE`` and ``ERROR`` are sticky flags on ``clk``. They are set by the events of the datasheet, Sections 9.1
-and 9.2, and cleared by writing 1. ``PENDING`` is 1 from a commit until a frame start copies the
-committed set. Bit 4 is reserved for the overflow flag of a later revision and reads 0.
+last beat of its last cell has been accepted on ``m_axis``, or until the gate is dropped. ``BUSY`` follows the first
+beat and the last output beat within 4 ``clk`` cycles of their handshakes, and a dropped gate within 32 cycles of the
+handshake of the beat that raised the error.
+
+``DONE`` and ``ERROR`` are sticky flags on ``clk``. They are set by the events of the datasheet, Sections 9.1 and 9.2,
+and cleared by writing 1. ``DONE`` is set at the first ``clk`` edge after the handshake of the frame's last output
+beat, and ``ERROR`` at the second ``clk`` edge after the handshake of the beat that raised the error.
+
+``PENDING`` is 1 from a commit until a frame start copies the committed set. It falls at the first ``axil_clk`` edge
+that is at least three ``clk`` edges after the handshake of the frame's first beat. Bit 4 is reserved for the overflow
+flag of a later revision and reads 0.
 
 ``irq`` is ``(DONE and IE_DONE) or (ERROR and IE_ERROR)``, from a register on ``axil_clk``, so it follows a flag at the
 next ``axil_clk`` edge.
@@ -147,11 +157,15 @@ Two commits before a frame start                The later set is taken. PENDING 
 Write to a working register after a commit      The committed set is unchanged until the next commit.
 Commit and write of ENABLE in one transfer      Both act. ENABLE acts on frame starts from the second ``clk`` cycle
                                                 after the handshake, so a frame start in the first one still sees
-                                                the old ENABLE and takes the new set.
+                                                the old ENABLE and takes the new set. A frame start that waits for
+                                                ENABLE is accepted in the second ``clk`` cycle, unless another
+                                                condition of Section 2 holds it.
 ``axil_rst_n`` and a transfer in flight         The transfer is lost and no response is given. The first transfer
                                                 after the reset ends completes normally.
-``rst_n`` and a beat on either stream           Nothing is accepted or sent while the reset is asserted. The first
-                                                beat after the reset ends is taken by the hunting input.
+``rst_n`` and a beat on either stream           From the second ``clk`` edge after the pin falls until the second
+                                                edge after it rises, nothing is accepted or sent. A handshake at
+                                                or before the second edge after the pin falls completes normally.
+                                                The first beat after the reset ends is taken by the hunting input.
 ``rst_n`` and a commit                          The commit completes in the register domain. PENDING stays 1 until
                                                 a frame start copies the set.
 ``CTRL.ENABLE`` cleared during a frame          The frame completes. The next frame's first beat waits.
