@@ -131,26 +131,27 @@ module afft (
     // ------------------------------------------------------------------------
 
     afft_reset_sync u_reset_core (
-        .clk         (clk),
-        .reset_in_n  (rst_n),
-        .scan_mode   (scan_mode),
-        .reset_out_n (core_reset_n),
-        .reset_next_n()
+        .clk           (clk),
+        .reset_in_n    (rst_n),
+        .scan_mode     (scan_mode),
+        .reset_out_n   (core_reset_n),
+        .reset_ahead_n ()
     );
 
-    afft_reset_sync u_reset_axil (
-        .clk         (axil_clk),
-        .reset_in_n  (axil_rst_n),
-        .scan_mode   (scan_mode),
-        .reset_out_n (register_reset_n),
-        .reset_next_n(register_reset_next_n)
+    afft_reset_sync #(
+        .STAGES (3)
+    ) u_reset_axil (
+        .clk           (axil_clk),
+        .reset_in_n    (axil_rst_n),
+        .scan_mode     (scan_mode),
+        .reset_out_n   (register_reset_n),
+        .reset_ahead_n (register_reset_next_n)
     );
 
-    // The register reset clears cfg_enable at the axil_clk edge at which it acts, which is also a clk edge.
-    // The input's ready register loads at that edge from the enable of before, so the clk domain must know
-    // of the reset one clk cycle ahead: the register synchronizer's first stage falls one axil_clk cycle
-    // before its output, and registered on clk it holds back a frame start from the edge at which the
-    // reset acts. A frame start accepted at that edge or earlier takes the set committed before the reset.
+    // The register reset clears cfg_enable at the axil_clk edge at which it acts, which is also a clk edge,
+    // and the input's ready register loads at that edge from the enable of before. The register
+    // synchronizer has a third stage so that its second, already resolved, tells the clk domain one clk
+    // cycle ahead, and a frame start is held from the edge at which the reset acts.
     always_ff @(posedge clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             register_reset_ahead <= 1'b0;

@@ -1,29 +1,28 @@
 // ----------------------------------------------------------------------------
-// afft_reset_sync.sv    Two-stage reset synchronizer with scan bypass
+// afft_reset_sync.sv    Reset synchronizer with scan bypass
 // ----------------------------------------------------------------------------
 
-module afft_reset_sync (
+module afft_reset_sync #(
+    parameter int STAGES = 2
+) (
     input  logic clk,
     input  logic reset_in_n,
     input  logic scan_mode,
     output logic reset_out_n,
-    output logic reset_next_n
+    output logic reset_ahead_n
 );
 
-    logic first_stage;
-    logic second_stage;
+    logic [STAGES-1:0] stages;
 
-    // Both edges of the pin pass through the two stages, so assertion is also synchronous
+    // Both edges of the pin pass through every stage, so assertion is also synchronous
     always_ff @(posedge clk) begin
-        first_stage  <= reset_in_n;
-        second_stage <= first_stage;
+        stages <= {stages[STAGES-2:0], reset_in_n};
     end
 
-    assign reset_out_n = scan_mode ? reset_in_n : second_stage;
+    assign reset_out_n = scan_mode ? reset_in_n : stages[STAGES-1];
 
-    // The value that reset_out_n takes at the next edge of clk, for logic of a clock that must act on the
-    // reset one of its own cycles ahead. It comes from the first stage and is resolved in that clock by a
-    // register of its own.
-    assign reset_next_n = first_stage;
+    // The stage before the output falls one clk edge ahead of it. Only with three stages or more is it
+    // resolved, and only then may logic of another clock register it.
+    assign reset_ahead_n = stages[STAGES-2];
 
 endmodule
