@@ -27,8 +27,8 @@ constraints carry that figure as extra inter-clock uncertainty. No asynchronous 
 =========
 
 ``rst_n`` and ``axil_rst_n`` may be asserted and released at any time, together or alone, while their clocks run. Each
-is synchronized inside the block in both directions, so a reset takes effect two clock edges after the pin falls and
-ends two edges after it rises. A reset of ``clk`` alone drops the data in the block, and the Doppler processor may keep
+is synchronized inside the block in both directions, so ``rst_n`` takes effect two ``clk`` edges after the pin falls and
+ends two edges after it rises, and ``axil_rst_n`` takes effect and ends three ``axil_clk`` edges after the pin's edge. A reset of ``clk`` alone drops the data in the block, and the Doppler processor may keep
 sending: the input discards beats until the next frame start. A reset of ``axil_clk`` alone leaves the stream running
 with the configuration it had, and ``CTRL.ENABLE`` must be set again before the next frame can start.
 

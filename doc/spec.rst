@@ -313,10 +313,12 @@ The integration notes state the skew that the SoC must hold between the two pins
 -----------
 
 ``rst_n`` resets the ``clk`` domain and ``axil_rst_n`` the ``axil_clk`` domain, both active low. Each passes through a
-reset synchronizer that synchronizes assertion as well as release, two flops on the domain's clock, and the
-synchronizer's output resets every functional flop of its domain. A reset therefore changes the domain's flops, its
-crossing signals and its port outputs only after a clock edge, and needs the clock running. In ``shift`` mode
-``scan_mode`` selects the reset pins in place of the synchronizers.
+reset synchronizer that synchronizes assertion as well as release, and the synchronizer's output resets every
+functional flop of its domain. The ``clk`` synchronizer has two flops. The ``axil_clk`` synchronizer has three, and
+its second flop, registered on ``clk``, holds back a frame start from the ``clk`` edge at which the register reset
+takes effect. A reset therefore changes the domain's flops, its crossing signals and its port outputs only after a
+clock edge, and needs the clock running. In ``shift`` mode ``scan_mode`` selects the reset pins in place of the
+synchronizers.
 
 A reset of one domain alone returns that domain to its reset state and leaves the other running.
 
@@ -325,9 +327,9 @@ A reset of one domain alone returns that domain to its reset state and leaves th
   pin falls completes normally. The output may end in the middle of a cell. After the reset the input hunts
   (Section 9.2), and the next cell on the output is a whole cell of a new frame. The status flags, which live on
   ``clk``, are cleared.
-* From the second ``axil_clk`` edge after ``axil_rst_n`` falls until the second edge after it rises,
+* From the third ``axil_clk`` edge after ``axil_rst_n`` falls until the third edge after it rises,
   ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid`` and ``irq`` are low,
-  and the registers return to their reset values. A handshake at or before the second edge after the pin falls
+  and the registers return to their reset values. A handshake at or before the third edge after the pin falls
   completes normally. The core finishes the frame in progress with its own copy of the configuration. A frame start
   accepted up to the ``clk`` edge at which the reset takes effect takes the set committed before it. From the next
   ``clk`` cycle no frame starts until software sets ``CTRL.ENABLE`` again.
