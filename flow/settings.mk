@@ -141,9 +141,10 @@ export ECO_LEAF_SINKS   = 6
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# A set of gates at each site, around the middle of the registers that the pattern names: the two
-# butterflies' rounding stages and the clk status flags
-export SPARE_SITES      = rounding_0:u_fft.g_butterfly*0*.u_butterfly.result_* rounding_1:u_fft.g_butterfly*1*.u_butterfly.result_* status:u_regs.*_flag*
+# A set of gates at each site, around the middle of the registers that the patterns name (separated by
+# commas): the two butterflies' rounding stages, and the clk status flags with the read data registers that
+# a change of a status bit rewires
+export SPARE_SITES      = rounding_0:u_fft.g_butterfly*0*.u_butterfly.result_* rounding_1:u_fft.g_butterfly*1*.u_butterfly.result_* status:u_regs.*_flag*,u_regs.s_axil_rdata*
 export SPARE_CELLS      = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_tiehi
 export SPARE_TIE        = sg13g2_tielo
 export SPARE_TIE_FANOUT = 6

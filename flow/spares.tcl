@@ -52,13 +52,13 @@ proc place_spares {site_name centre_x centre_y} {
 }
 
 foreach site $::env(SPARE_SITES) {
-    lassign [split $site :] site_name pattern
+    lassign [split $site :] site_name patterns
 
     set x 0
     set y 0
     set count 0
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
+        if {1 in [lmap pattern [split $patterns ,] {string match $pattern [$inst getName]}]} {
             lassign [[$inst findITerm CLK] getAvgXY] found flop_x flop_y
             incr x $flop_x
             incr y $flop_y
@@ -66,7 +66,7 @@ foreach site $::env(SPARE_SITES) {
         }
     }
     if {!$count} {
-        error "spare site $site_name: no instance matches $pattern"
+        error "spare site $site_name: no instance matches $patterns"
     }
     set centre_x [expr {$x / $count}]
     set centre_y [expr {$y / $count}]

@@ -228,10 +228,12 @@ def inside_element(box, element):
     return inside(box, element[2], element[3])
 
 
-def cut_pin(elements, box, route_layers, via_layers):
+def cut_pin(elements, box, route_layers, via_layers, keep_boxes=()):
     """Removes the branch that reaches a pin inside box: the pin's vias and Metal1 shapes, then the chain
-    of lower-layer segments and vias that they lead to, up to a junction or a segment on the top routing
-    layer. Shapes above the routing layers are never removed."""
+    of lower-layer segments and vias that they lead to, up to a junction, a segment on the top routing
+    layer or the cell of a pin that stays on the net (keep_boxes). Shapes above the routing layers are
+    never removed. A pin reached by a Metal1 strap from a via outside its cell loses the strap, and the
+    chain is followed from the strap's outer end."""
     lower = set(route_layers[:-1])
 
     def removable(element):
@@ -246,12 +248,22 @@ def cut_pin(elements, box, route_layers, via_layers):
     start += [number for number, element in enumerate(elements)
               if element[0] == 'seg' and element[1] == 'Metal1'
               and inside(box, element[2], element[3]) and inside(box, element[4], element[5])]
+    outer = []
     if not [number for number in start if elements[number][0] == 'via']:
-        sys.exit('eco_metal: no pin via inside %s' % (box,))
+        straps = [number for number, element in enumerate(elements)
+                  if element[0] == 'seg' and element[1] == 'Metal1'
+                  and inside(box, element[2], element[3]) != inside(box, element[4], element[5])]
+        if len(straps) != 1:
+            sys.exit('eco_metal: no pin via inside %s, and %d Metal1 straps into it' % (box, len(straps)))
+        start += straps
+        outer = [node for node in nodes_of(elements[straps[0]], via_layers) if not inside(box, node[1], node[2])]
     alive -= set(start)
     frontier = [node for number in start for node in nodes_of(elements[number], via_layers) if node[0] != 'Metal1']
+    frontier += outer
     while frontier:
         node = frontier.pop()
+        if any(inside(keep, node[1], node[2]) for keep in keep_boxes):
+            continue
         left = incident(node, elements, alive, via_layers)
         if len(left) != 1:
             continue
@@ -369,7 +381,9 @@ def prepare(args):
         for inst, pin in removed.get(plain, []):
             if inst not in components:
                 sys.exit('eco_metal: no placed component %s' % inst)
-            kept, cut = cut_pin(kept, components[inst][1], route_layers, via_layers)
+            keep_boxes = [components[term[0]][1] for term in net.terms
+                          if term[0] in components and term[0] != inst and term not in removed.get(plain, [])]
+            kept, cut = cut_pin(kept, components[inst][1], route_layers, via_layers, keep_boxes)
             report.append('cut     %-40s at %s/%s: %d shapes on %s' % (
                 plain, inst, pin, len(cut), ' '.join(sorted({l for e in cut for l in element_layers(e, via_layers)}))))
         cut_text[name] = net_text(net, kept)
