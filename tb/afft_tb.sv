@@ -2175,6 +2175,342 @@ module afft_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Frame start meeting a register reset
+    // ------------------------------------------------------------------------
+
+    // Frames of case r1_frames with the sets before and after the resets
+    localparam int START_OLD_FRAME = 2;
+    localparam int START_NEW_FRAME = 1;
+
+    // tready window either side of edge N, and wait after a commit with ENABLE low
+    localparam int START_WINDOW    = 3;
+    localparam int START_HOLD      = 40;
+
+    // One frame of a segment without stream errors, with its set and expected output
+    function automatic void append_frame(int segment, int frame);
+        int in_first;
+        int out_first;
+        int gates;
+
+        in_first  = segment_in_base[segment];
+        out_first = segment_out_base[segment];
+        for (int k = 0; k < frame; k++) begin
+            gates      = int'(config_word(segment_frame_base[segment] + k, 1) & 32'hFF) + 1;
+            in_first  += gates * BEATS_PER_GATE;
+            out_first += gates * OUT_BEATS_PER_GATE;
+        end
+        gates = int'(config_word(segment_frame_base[segment] + frame, 1) & 32'hFF) + 1;
+        if (frame >= segment_frame_count[segment] ||
+            in_first + gates * BEATS_PER_GATE > segment_in_base[segment] + segment_in_count[segment] ||
+            out_first + gates * OUT_BEATS_PER_GATE > segment_out_base[segment] + segment_out_count[segment]) begin
+            fail($sformatf("%s has no frame %0d of %0d gates", segment_name[segment], frame, gates));
+            return;
+        end
+        if (in_total + gates * BEATS_PER_GATE + 1 > MAX_IN_BEATS ||
+            out_total + gates * OUT_BEATS_PER_GATE > MAX_OUT_BEATS || frame_total == MAX_FRAMES) begin
+            fail($sformatf("frame %0d of %s does not fit the bench's arrays", frame, segment_name[segment]));
+            return;
+        end
+
+        for (int w = 0; w < CONFIG_WORDS; w++)
+            config_mem[frame_total * CONFIG_WORDS + w] = config_word(segment_frame_base[segment] + frame, w);
+        for (int i = 0; i < gates * BEATS_PER_GATE; i++)
+            in_mem[in_total + i] = in_mem[in_first + i];
+        for (int i = 0; i < gates * OUT_BEATS_PER_GATE; i++)
+            out_mem[out_total + i] = out_mem[out_first + i];
+        in_total    += gates * BEATS_PER_GATE;
+        out_total   += gates * OUT_BEATS_PER_GATE;
+        frame_total++;
+    endfunction
+
+    // Segment of frames copied from a loaded segment
+    function automatic int copy_frames(string name, int source, int frames[$]);
+        int segment;
+        if (segment_count == MAX_SEGMENTS) begin
+            fail($sformatf("segment %s does not fit the bench's arrays", name));
+            return -1;
+        end
+        segment                     = segment_count;
+        segment_name[segment]       = name;
+        segment_in_base[segment]    = in_total;
+        segment_out_base[segment]   = out_total;
+        segment_frame_base[segment] = frame_total;
+        segment_count++;
+        foreach (frames[i])
+            append_frame(source, frames[i]);
+        segment_in_count[segment]    = in_total - segment_in_base[segment];
+        segment_out_count[segment]   = out_total - segment_out_base[segment];
+        segment_frame_count[segment] = frame_total - segment_frame_base[segment];
+        segment_gates[segment]       = segment_in_count[segment] / BEATS_PER_GATE;
+        return segment;
+    endfunction
+
+    // Sets before and after the resets and the reset values, pairwise different
+    function automatic void check_start_sets(int old_frame, int new_frame);
+        logic [31:0] sets  [3][CONFIG_WORDS];
+        string       names [3];
+        bit          map_differs;
+
+        names = '{"the set before the resets", "the set after them", "the reset values"};
+        for (int w = 0; w < CONFIG_WORDS; w++) begin
+            sets[0][w] = config_word(old_frame, w);
+            sets[1][w] = config_word(new_frame, w);
+        end
+        sets[2][1] = reset_value(GATES_ADDR);
+        sets[2][2] = reset_value(SCALE_ADDR);
+        for (int w = 0; w < 16; w++)
+            sets[2][3 + w] = reset_value(MAP_ADDR + 12'(4 * w));
+
+        for (int a = 0; a < 2; a++) begin
+            for (int b = a + 1; b < 3; b++) begin
+                map_differs = 1'b0;
+                for (int w = 3; w < 19; w++)
+                    map_differs |= (sets[a][w] & stored_mask(MAP_ADDR)) != (sets[b][w] & stored_mask(MAP_ADDR));
+                if (sets[a][1][7:0] == sets[b][1][7:0])
+                    fail($sformatf("%s and %s have the same gate count", names[a], names[b]));
+                if (sets[a][2][5:0] == sets[b][2][5:0])
+                    fail($sformatf("%s and %s have the same SHIFT", names[a], names[b]));
+                if (!map_differs)
+                    fail($sformatf("%s and %s have the same map", names[a], names[b]));
+            end
+        end
+    endfunction
+
+    function automatic string edge_name(int delta);
+        if (delta == 0)
+            return "N";
+        return $sformatf("N%s%0d", delta > 0 ? "+" : "-", delta > 0 ? delta : -delta);
+    endfunction
+
+    // Offers the frame's first beat for edge N + offset, N being the clk edge at which a register reset acts. A
+    // write response and read data wait through the reset, so that their fall marks edge N.
+    task automatic start_trial(input int frame, input int offset);
+        int          beat;
+        int          pin_edge;
+        int          reset_edge;
+        int          target;
+        int          first;
+        int          edges;
+        int          accepted;
+        int          handshake;
+        bit          write_taken;
+        bit          read_taken;
+        bit          ok;
+        bit          expected;
+        logic        ready           [2 * START_WINDOW + 1];
+        logic [11:0] reset_registers [4];
+        string       pattern;
+        logic [31:0] value;
+
+        reset_registers = '{CTRL_ADDR, GATES_ADDR, SCALE_ADDR, MAP_ADDR};
+        beat            = frame_start_beat[frame];
+        phase           = $sformatf("reset_start, first beat for %s", edge_name(offset));
+        while (schedule_wait_index != beat)
+            @(posedge clk);
+        wait_input_idle_ready();
+        axil_acquire();
+
+        // Set taken and ENABLE set
+        axil_read(STATUS_ADDR, 0, value, ok, handshake);
+        check_read(STATUS_ADDR, value, handshake);
+        if (value[3] !== 1'b0)
+            fail("STATUS.PENDING reads 1 before the register reset, the set before it is not taken");
+        axil_read(CTRL_ADDR, 0, value, ok, handshake);
+        check_read(CTRL_ADDR, value, handshake);
+
+        // Responses waiting
+        @(posedge axil_clk);
+        drive_point();
+        s_axil_awaddr  = 12'h014;
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata   = 32'h0000_0000;
+        s_axil_wstrb   = 4'hF;
+        s_axil_wvalid  = 1'b1;
+        s_axil_bready  = 1'b0;
+        s_axil_araddr  = ID_ADDR;
+        s_axil_arvalid = 1'b1;
+        s_axil_rready  = 1'b0;
+        edges = 0;
+        while (s_axil_awvalid || s_axil_arvalid) begin
+            @(posedge axil_clk);
+            write_taken = s_axil_awvalid && s_axil_awready;
+            read_taken  = s_axil_arvalid && s_axil_arready;
+            drive_point();
+            if (write_taken) begin
+                s_axil_awvalid = 1'b0;
+                s_axil_wvalid  = 1'b0;
+            end
+            if (read_taken)
+                s_axil_arvalid = 1'b0;
+            edges++;
+            if (edges == 4 && (s_axil_awvalid || s_axil_arvalid)) begin
+                fail("no handshake of the write and read before the register reset");
+                axil_idle();
+            end
+        end
+
+        // Reset of two axil_clk cycles
+        pin_edge         = clk_cycle;
+        reset_edge       = pin_edge + 2 * RESET_ACT_EDGES;
+        target           = reset_edge + offset;
+        schedule_go_edge = target - 1;
+        axil_rst_n       = 1'b0;
+        if (!is_axil_edge(pin_edge))
+            fail($sformatf("axil_rst_n was driven after clk edge %0d, which is not an axil_clk edge", pin_edge));
+
+        // Edges around N
+        first = reset_edge - START_WINDOW;
+        while (clk_cycle < reset_edge + START_WINDOW) begin
+            @(posedge clk);
+            if (clk_cycle >= first)
+                ready[clk_cycle - first] = s_axis_tready;
+            if (clk_cycle == reset_edge && {s_axil_bvalid, s_axil_rvalid} !== 2'b11)
+                fail($sformatf("bvalid %b rvalid %b at edge N = %0d: the register reset acted before edge N",
+                               s_axil_bvalid, s_axil_rvalid, reset_edge));
+            if (clk_cycle == reset_edge + 1 &&
+                {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq} !== 6'b0)
+                fail($sformatf("after edge N = %0d awready %b wready %b bvalid %b arready %b rvalid %b irq %b, all must be low: the register reset did not act at edge N",
+                               reset_edge, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready,
+                               s_axil_rvalid, irq));
+            if (clk_cycle == reset_edge) begin
+                drive_point();
+                axil_rst_n = 1'b1;
+            end
+        end
+
+        // tready against the window
+        pattern = "";
+        for (int k = 0; k <= 2 * START_WINDOW; k++) begin
+            pattern = {pattern, ready[k] === 1'b1 ? "1" : (ready[k] === 1'b0 ? "0" : "x")};
+            if (first + k <= target && first + k <= reset_edge)
+                expected = 1'b1;
+            else if (first + k <= target + 3 || offset > 0)
+                expected = 1'b0;
+            else
+                continue;
+            if (ready[k] !== expected)
+                fail($sformatf("s_axis_tready is %b at edge %s = %0d with the first beat offered for edge %s, expected %b",
+                               ready[k], edge_name(first + k - reset_edge), first + k, edge_name(offset), expected));
+        end
+        accepted = in_accept_cycle[beat];
+        note($sformatf("axil_rst_n low after edge %0d, acting at edge N = %0d, first beat offered for %s: tready %s at %s to %s, %s",
+                       pin_edge, reset_edge, edge_name(offset), pattern, edge_name(-START_WINDOW),
+                       edge_name(START_WINDOW),
+                       accepted >= 0 ? $sformatf("accepted at %s", edge_name(accepted - reset_edge)) : "held"));
+        if (offset <= 0 && accepted != target)
+            fail($sformatf("first beat offered for edge %s = %0d %s", edge_name(offset), target,
+                           accepted >= 0 ? $sformatf("was accepted at edge %0d", accepted) : "was not accepted"));
+        if (offset > 0 && accepted >= 0)
+            fail($sformatf("first beat offered after the register reset at edge N = %0d was accepted at edge %s with CTRL.ENABLE 0",
+                           reset_edge, edge_name(accepted - reset_edge)));
+
+        // Reset values
+        shadow_reset();
+        expect_pending       = 1'b0;
+        pending_known        = 1'b1;
+        pending_change_cycle = clk_cycle;
+        flags_changed();
+        axil_idle();
+        foreach (reset_registers[i]) begin
+            axil_read(reset_registers[i], 0, value, ok, handshake);
+            if (!ok)
+                fail($sformatf("read of %s after the register reset did not complete", register_name(reset_registers[i])));
+            check_read(reset_registers[i], value, handshake);
+        end
+        axil_release();
+        if (offset <= 0)
+            return;
+
+        // New set, then ENABLE
+        program_config(frame, CTRL_ENABLE);
+        repeat (START_HOLD) @(posedge clk);
+        axil_acquire();
+        if (in_accept_cycle[beat] >= 0)
+            fail($sformatf("first beat accepted at edge %0d, after a commit with CTRL.ENABLE 0", in_accept_cycle[beat]));
+        axil_read(STATUS_ADDR, 0, value, ok, handshake);
+        check_read(STATUS_ADDR, value, handshake);
+        if (value[3] !== 1'b1)
+            fail("STATUS.PENDING reads 0 after the commit, while the first beat waits");
+        axil_read(CTRL_ADDR, 0, value, ok, handshake);
+        check_read(CTRL_ADDR, value, handshake);
+        axil_write(CTRL_ADDR, config_word(frame, 0), 4'hF, ORDER_TOGETHER, 0, 0, ok);
+        handshake = write_handshake_cycle;
+        axil_release();
+        while (in_accept_cycle[beat] < 0 && clk_cycle < handshake + SETTLE_CYCLES)
+            @(posedge clk);
+        accepted = in_accept_cycle[beat];
+        note($sformatf("CTRL.ENABLE written at edge %0d, first beat %s", handshake,
+                       accepted >= 0 ? $sformatf("accepted at edge %0d", accepted) : "still held"));
+        if (accepted < 0)
+            fail($sformatf("first beat not accepted within %0d cycles of the write of CTRL.ENABLE", SETTLE_CYCLES));
+        else if (accepted < handshake + 2)
+            fail($sformatf("first beat accepted at edge %0d, before ENABLE written at edge %0d may act", accepted,
+                           handshake));
+    endtask
+
+    // Frame starts at N - 1, N and N + 1 of three register resets
+    task automatic test_reset_start();
+        int          source;
+        int          segment;
+        int          base;
+        logic [31:0] status;
+
+        source = load_case("r1_frames");
+        if (source < 0)
+            return;
+        segment = copy_frames("reset_start", source, '{START_OLD_FRAME, START_OLD_FRAME, START_OLD_FRAME,
+                                                       START_OLD_FRAME, START_OLD_FRAME, START_NEW_FRAME,
+                                                       START_OLD_FRAME});
+        if (segment < 0 || error_count > 0)
+            return;
+        base = segment_frame_base[segment];
+        check_start_sets(base, base + 5);
+        plan_stream(segment, segment + 1);
+        if (error_count > 0)
+            return;
+        scheduled_beat[frame_start_beat[base + 1]] = 1'b1;
+        scheduled_beat[frame_start_beat[base + 3]] = 1'b1;
+        scheduled_beat[frame_start_beat[base + 5]] = 1'b1;
+
+        phase            = "reset_start stream";
+        out_segment_base = segment_out_base[segment];
+        out_index        = out_segment_base;
+        out_limit        = out_segment_base + segment_out_count[segment];
+        program_config(base, 32'h0);
+        committed_count = base + 2;
+        fork
+            drive_input(segment_in_base[segment], segment_in_base[segment] + segment_in_count[segment], input_epoch);
+            status_poller();
+        join_none
+
+        start_trial(base + 1, -1);
+        program_config(base + 2, 32'h0);
+        committed_count = base + 4;
+        start_trial(base + 3, 0);
+        program_config(base + 4, 32'h0);
+
+        // The driver offers frame 5's first beat before its set is committed, so that the beat waits in the design
+        committed_count = base + 6;
+        start_trial(base + 5, 1);
+        while (frames_started <= base + 5)
+            @(posedge clk);
+        wait_pending(1'b0, base + 5, writer_epoch);
+        program_config(base + 6, 32'h0);
+        committed_count = base + 7;
+
+        wait_output_end(watchdog_limit);
+        phase = "reset_start end";
+        while (driver_busy)
+            @(posedge clk);
+        if (frames_started != base + 7 || done_events != 7)
+            fail($sformatf("%0d frames started and %0d done, expected 7 of each", frames_started - base, done_events));
+        register_read(STATUS_ADDR, status);
+        if (status[2] !== 1'b0)
+            fail("STATUS.ERROR reads 1, a stream error was raised");
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------------
 
@@ -2736,6 +3072,7 @@ module afft_tb;
             "workload":     test_workload();
             "reset_core":   test_reset_core();
             "reset_axil":   test_reset_axil();
+            "reset_start":  test_reset_start();
             "registers":    test_registers();
             "stream_error": test_stream_error();
             "r1_frames":    test_r1_frames();
