@@ -313,7 +313,7 @@ index fcc4a34..e3ab148 100644
          low     = rounded[17] & ~(rounded[16] & rounded[15]);
          if (high) begin
 diff --git a/tb/README.rst b/tb/README.rst
-index 7a700a0..901edf4 100644
+index b0c85d7..aa8cb56 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -58,12 +58,12 @@ The following protocol and status checks run throughout.
@@ -331,13 +331,15 @@ index 7a700a0..901edf4 100644
  random         ``+test=random``
  stalls         ``+test=stalls +seed=3``
  workload       ``+test=workload``
-@@ -75,12 +75,14 @@ r1_frames      ``+test=r1_frames``            R1
+@@ -75,6 +75,7 @@ r1_frames      ``+test=r1_frames``            R1
  r2_commit      ``+test=r2_commit +seed=9``    R2
  r3_r9          ``+test=r3_r9``                R3, R9
  r4_events      ``+test=r4_events +seed=11``   R4
 +rounding       ``+test=rounding``             ECO 1
  ============== ============================== =======
  
+ Run reset_start (``+test=reset_start``) is not in the list, because the sign-off takes at most twelve runs. It runs
+@@ -83,7 +84,8 @@ in the stand-alone build of Section 5 as the others do.
  3.1 smoke
  ---------
  
@@ -347,10 +349,11 @@ index 7a700a0..901edf4 100644
  
  3.2 random
  ----------
-@@ -168,6 +170,26 @@ event of each flag on an ``axil_clk`` rising edge and one between two give the f
+@@ -171,7 +173,27 @@ event of each flag on an ``axil_clk`` rising edge and one between two give the f
  A W1C of the flag then meets a set in the clear's first ``clk`` cycle (flag kept, irq stays high), one cycle before it
  (flag cleared) and in its second ``clk`` cycle (flag kept). At the end DONE and ERROR clear in one W1C.
  
+-3.13 reset_start
 +3.13 rounding
 +-------------
 +
@@ -371,9 +374,10 @@ index 7a700a0..901edf4 100644
 +and the sums of bin 0 (I, then Q) under the model, under round half up and, in units of 2^-8, exact. Round half up
 +lies 1.51 (I) and 1.49 (Q) above the exact mean and the model within 0.01 of it, in LSB.
 +
- 4. Requests That Meet
- =====================
++3.14 reset_start
+ ----------------
  
+ A frame start meets a register reset, for the rule of the datasheet, Section 10.2, that no new frame starts after the
 diff --git a/tb/afft_tb.sv b/tb/afft_tb.sv
 index 8daade3..c9dee0d 100644
 --- a/tb/afft_tb.sv

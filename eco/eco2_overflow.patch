@@ -277,7 +277,7 @@ index ef2e4a1..c293402 100644
                  default:     read_value = 32'd0;
              endcase
 diff --git a/tb/README.rst b/tb/README.rst
-index 901edf4..ab5f6dc 100644
+index aa8cb56..fc7cccc 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -46,7 +46,7 @@ The following protocol and status checks run throughout.
@@ -313,8 +313,8 @@ index 901edf4..ab5f6dc 100644
 +overflow       ``+test=overflow``             ECO 2
  ============== ============================== =======
  
- 3.1 smoke
-@@ -88,7 +90,8 @@ Case smoke at full rate with no stalls, and the status at the end of the run. Th
+ Run reset_start (``+test=reset_start``) is not in the list, because the sign-off takes at most twelve runs. It runs
+@@ -91,7 +93,8 @@ Case smoke at full rate with no stalls, and the status at the end of the run. Th
  ----------
  
  Case random, which has random maps and scaling. The register writes use random channel orders (address and data
@@ -324,10 +324,11 @@ index 901edf4..ab5f6dc 100644
  
  3.3 stalls
  ----------
-@@ -190,6 +193,26 @@ come from ``dc_bias.mean.hex``, which the case generator writes beside the case.
+@@ -193,7 +196,27 @@ come from ``dc_bias.mean.hex``, which the case generator writes beside the case.
  and the sums of bin 0 (I, then Q) under the model, under round half up and, in units of 2^-8, exact. Round half up
  lies 1.51 (I) and 1.49 (Q) above the exact mean and the model within 0.01 of it, in LSB.
  
+-3.14 reset_start
 +3.14 overflow
 +-------------
 +
@@ -348,10 +349,11 @@ index 901edf4..ab5f6dc 100644
 +it and ``rst_n`` alone must clear it, with a STATUS read issued in the first cycle after each reset and one during the
 +core reset.
 +
- 4. Requests That Meet
- =====================
++3.15 reset_start
+ ----------------
  
-@@ -200,7 +223,8 @@ Requests                                        Runs
+ A frame start meets a register reset, for the rule of the datasheet, Section 10.2, that no new frame starts after the
+@@ -231,7 +254,8 @@ Requests                                        Runs
  =============================================== ==================================
  Read and write of one register in one cycle     registers
  Write-one-to-clear and a set of one flag        r4_events

@@ -104,7 +104,7 @@ index c293402..5883b19 100644
      end
  
 diff --git a/tb/README.rst b/tb/README.rst
-index ada18dd..8cedbb1 100644
+index fc7cccc..e4a9aa6 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -46,16 +46,20 @@ The following protocol and status checks run throughout.
@@ -142,10 +142,10 @@ index ada18dd..8cedbb1 100644
 +Run overflow stays in the bench but is not in the list, because run interrupt repeats it in full before its own
 +steps.
 +
- 3.1 smoke
- ---------
+ Run reset_start (``+test=reset_start``) is not in the list, because the sign-off takes at most twelve runs. It runs
+ in the stand-alone build of Section 5 as the others do.
  
-@@ -196,7 +203,7 @@ lies 1.51 (I) and 1.49 (Q) above the exact mean and the model within 0.01 of it,
+@@ -199,7 +206,7 @@ lies 1.51 (I) and 1.49 (Q) above the exact mean and the model within 0.01 of it,
  3.14 overflow
  -------------
  
@@ -154,13 +154,14 @@ index ada18dd..8cedbb1 100644
  that clamps nothing and a frame in which cell 0 clamps exactly one result, the I part of bin 0 in stage 6, with
  ``SCALE.SHIFT`` at 0. The case generator checks both. One configuration serves every frame. The last beat of each
  clamping gate is held in the bench until every earlier cell has left, so that the clamp follows that beat by a fixed
-@@ -212,6 +219,44 @@ kept, once with the flag clear before and once with it set) and in its second (f
+@@ -215,8 +222,46 @@ kept, once with the flag clear before and once with it set) and in its second (f
  clean frame in between must leave the flag as it was. At the end, with the flag set, ``axil_rst_n`` alone must keep
  it and ``rst_n`` alone must clear it, with a STATUS read issued in the first cycle after each reset and one during the
  core reset.
 +3.15 interrupt
 +--------------
-+
+ 
+-3.15 reset_start
 +Run interrupt covers the overflow interrupt and ``ID`` 0x4146_0102 of the interface document, Section 4.2. It first
 +runs the ten loads of run overflow, which give the edge at which OVERFLOW is set after the held last beat and the
 +edge at which a W1C acts. Eight further loads of case overflow follow, one step each. The loads of steps 4 and 5 end
@@ -196,10 +197,12 @@ index ada18dd..8cedbb1 100644
 +IE_ERROR kept and the flags reading 0. ``ID`` is read after the register reset.
 +
 +The run fails on a design that raises ``irq`` from DONE and ERROR only (revisions 1.0 and 1.1).
++
++3.16 reset_start
+ ----------------
  
- 4. Requests That Meet
- =====================
-@@ -223,8 +268,9 @@ Requests                                        Runs
+ A frame start meets a register reset, for the rule of the datasheet, Section 10.2, that no new frame starts after the
+@@ -254,8 +299,9 @@ Requests                                        Runs
  =============================================== ==================================
  Read and write of one register in one cycle     registers
  Write-one-to-clear and a set of one flag        r4_events

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 8cedbb1..6b9cd71 100644
+index e4a9aa6..0726229 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -46,7 +46,7 @@ The following protocol and status checks run throughout.
@@ -31,7 +31,7 @@ index 8cedbb1..6b9cd71 100644
  
  ============== ============================== =======
  Name           Plusargs                       Finding
-@@ -75,23 +80,24 @@ workload       ``+test=workload``
+@@ -75,17 +80,17 @@ workload       ``+test=workload``
  reset_core     ``+test=reset_core +seed=5``
  reset_axil     ``+test=reset_axil +seed=6``
  registers      ``+test=registers +seed=7``
@@ -50,7 +50,9 @@ index 8cedbb1..6b9cd71 100644
 +Runs overflow and stream_error stay in the bench but are not in the list, because run interrupt repeats run
 +overflow in full before its own steps, and run framing repeats run stream_error in full before its own.
  
- 3.1 smoke
+ Run reset_start (``+test=reset_start``) is not in the list, because the sign-off takes at most twelve runs. It runs
+ in the stand-alone build of Section 5 as the others do.
+@@ -94,7 +99,8 @@ in the stand-alone build of Section 5 as the others do.
  ---------
  
  Case smoke at full rate with no stalls, and the status at the end of the run. This test is the default when no
@@ -60,10 +62,11 @@ index 8cedbb1..6b9cd71 100644
  
  3.2 random
  ----------
-@@ -258,6 +264,53 @@ IE_ERROR kept and the flags reading 0. ``ID`` is read after the register reset.
+@@ -261,7 +267,54 @@ IE_ERROR kept and the flags reading 0. ``ID`` is read after the register reset.
  
  The run fails on a design that raises ``irq`` from DONE and ERROR only (revisions 1.0 and 1.1).
  
+-3.16 reset_start
 +3.16 framing
 +------------
 +
@@ -111,10 +114,11 @@ index 8cedbb1..6b9cd71 100644
 +for the whole clear strobe instead of its first ``clk`` cycle, set only when the beat's ``tuser`` is right, and set
 +on a beat discarded while hunting.
 +
- 4. Requests That Meet
- =====================
++3.17 reset_start
+ ----------------
  
-@@ -267,9 +320,9 @@ The rows of the interface document's table of requests that meet are provoked by
+ A frame start meets a register reset, for the rule of the datasheet, Section 10.2, that no new frame starts after the
+@@ -298,9 +351,9 @@ The rows of the interface document's table of requests that meet are provoked by
  Requests                                        Runs
  =============================================== ==================================
  Read and write of one register in one cycle     registers
@@ -126,7 +130,7 @@ index 8cedbb1..6b9cd71 100644
  Write-one-to-clear of ``OVERFLOW`` alone        interrupt
  Commit and a frame start in one ``clk`` cycle   r2_commit
  Two commits before a frame start                r1_frames, registers, r2_commit
-@@ -279,7 +332,7 @@ Commit and write of ENABLE in one transfer      r2_commit, registers, every run
+@@ -310,7 +363,7 @@ Commit and write of ENABLE in one transfer      r2_commit, registers, every run
  ``rst_n`` and a beat on either stream           reset_core
  ``rst_n`` and a commit                          reset_core
  ``CTRL.ENABLE`` cleared during a frame          stalls
