@@ -67,7 +67,7 @@ xcheck-broken: $(XCHECK_DIR)/xcheck.f
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS := model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-check-selftest flow-ci \
+CI_CHECKS := model model-selftest bench eco-bench xcheck xcheck-selftest gate-check gate-check-selftest reset-start-selftest flow-ci \
              equivalence place early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest grade-ci narrow-ci \
              lp-ci d1024-ci eco4-ci
 CI_JOBS   ?= 3
@@ -215,10 +215,14 @@ gate_check_run = timeout $(GATE_CHECK_LIMIT) $(1)/obj/afft_tb $(2) $(GATE_CHECK_
 $(GATE_CHECK_DIR)/obj/afft_tb: $(GATE_CHECK_DESIGN) $(GATE_CHECK_RTL) $(GATE_CHECK_BENCH) verify.mk
 	$(call gate_check_build,$(GATE_CHECK_RTL),$(GATE_CHECK_DIR))
 
-# Every run of the design description must end in BENCH PASS with the gate check on
+# Runs of the bench beyond the design description's twelve, which the sign-off's bench check takes at most.
+# The own checks that run every bench run take them too.
+BENCH_EXTRA_RUNS := +test=reset_start
+
+# Every run of the design description and every extra run must end in BENCH PASS with the gate check on
 gate-check: $(GATE_CHECK_DIR)/obj/afft_tb
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-	    $(GATE_CHECK_DESIGN) > $(GATE_CHECK_DIR)/runs.txt
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"] + sys.argv[2:]))' \
+	    $(GATE_CHECK_DESIGN) $(BENCH_EXTRA_RUNS) > $(GATE_CHECK_DIR)/runs.txt
 	@test -s $(GATE_CHECK_DIR)/runs.txt
 	@runs=0; passed=0; \
 	 while IFS= read -r plusargs; do \
@@ -252,3 +256,27 @@ gate-check-selftest: $(GATE_MUTANT_DIR)/obj/afft_tb
 	     "BENCH FAIL"*"$(GATE_MUTANT_TEXT)"*) echo "gate-check-selftest: the mutant fails the smoke run on the gate check";; \
 	     *) echo "gate-check-selftest: the mutant was not caught: $${last:-no output}"; exit 1;; \
 	 esac
+
+# A copy without the hold of a frame start ahead of the register reset, in which the input slice sees
+# cfg_enable alone, must fail run reset_start
+RESET_MUTANT_DIR  = $(GATE_CHECK_DIR)_reset_start
+RESET_MUTANT_RTL  = $(addprefix $(RESET_MUTANT_DIR)/rtl/,$(notdir $(GATE_CHECK_RTL)))
+RESET_MUTANT_TEXT := was accepted at edge N+1 with CTRL.ENABLE 0
+
+.PHONY: reset-start-selftest
+$(RESET_MUTANT_DIR)/obj/afft_tb: $(GATE_CHECK_DESIGN) $(GATE_CHECK_RTL) $(GATE_CHECK_BENCH) verify.mk
+	@rm -rf $(RESET_MUTANT_DIR)/rtl && mkdir -p $(RESET_MUTANT_DIR)/rtl
+	@cp $(GATE_CHECK_RTL) $(RESET_MUTANT_DIR)/rtl/
+	sed -i 's/assign stream_enable = cfg_enable & ~register_reset_ahead;/assign stream_enable = cfg_enable;/' \
+	    $(RESET_MUTANT_DIR)/rtl/afft.sv
+	@grep -q 'assign stream_enable = cfg_enable;' $(RESET_MUTANT_DIR)/rtl/afft.sv \
+	    || { echo "reset-start-selftest: the hold in afft.sv did not change"; exit 1; }
+	$(call gate_check_build,$(RESET_MUTANT_RTL),$(RESET_MUTANT_DIR))
+
+reset-start-selftest: $(RESET_MUTANT_DIR)/obj/afft_tb
+	@$(call gate_check_run,$(RESET_MUTANT_DIR),+test=reset_start,$(RESET_MUTANT_DIR)/reset_start.log); \
+	 if grep -q '$(RESET_MUTANT_TEXT)' $(RESET_MUTANT_DIR)/reset_start.log && [ "$${last#BENCH FAIL}" != "$$last" ]; then \
+	     echo "reset-start-selftest: the copy without the hold fails run reset_start"; \
+	 else \
+	     echo "reset-start-selftest: the copy without the hold was not caught: $${last:-no output}"; exit 1; \
+	 fi

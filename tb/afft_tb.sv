@@ -129,10 +129,11 @@ module afft_tb;
     // synchronizer's two
     localparam int RESET_EDGES     = 3;
 
-    // Edges that see a reset pin low before the outputs must read low. The reset takes effect at the second edge
-    // after the pin falls, where the synchronizer's output clears the output flops, so the third edge samples
-    // them low.
-    localparam int RESET_ACT_EDGES = 2;
+    // Edges that see a reset pin low before the outputs must read low. The core reset takes effect at the second
+    // clk edge after the pin falls and the register reset at the third axil_clk edge, where the synchronizer's
+    // output clears the output flops, so the next edge samples them low.
+    localparam int CORE_RESET_ACT_EDGES     = 2;
+    localparam int REGISTER_RESET_ACT_EDGES = 3;
 
     // Clock edges allowed between an event and its effect on a flag, irq or a status read
     localparam int SETTLE_CYCLES   = 16;
@@ -1360,7 +1361,7 @@ module afft_tb;
             core_low_edges = 0;
         end
         core_up = started && core_high_edges > RESET_EDGES;
-        if (started && core_low_edges > RESET_ACT_EDGES) begin
+        if (started && core_low_edges > CORE_RESET_ACT_EDGES) begin
             if (s_axis_tready !== 1'b0)
                 fail($sformatf("s_axis_tready is not low at edge %0d of a core reset", core_low_edges));
             if (m_axis_tvalid !== 1'b0)
@@ -1377,7 +1378,7 @@ module afft_tb;
             register_low_edges = 0;
         end
         register_up = started && register_high_edges > RESET_EDGES;
-        if (started && register_low_edges > RESET_ACT_EDGES) begin
+        if (started && register_low_edges > REGISTER_RESET_ACT_EDGES) begin
             if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq} !== 6'b0)
                 fail($sformatf("at edge %0d of a register reset awready %b wready %b bvalid %b arready %b rvalid %b irq %b, all must be low",
                                register_low_edges, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready,
@@ -2040,8 +2041,8 @@ module afft_tb;
     // ------------------------------------------------------------------------
 
     // A register reset that takes effect at the edge where a write's and a read's ready would rise. The pin falls
-    // after edge 0 and the valids rise after edge 1, so without the reset awready, wready and arready would be high
-    // from edge 2 to edge 3. The caller holds the lock and the bus is idle with no response waiting.
+    // after edge 0 and the valids rise after edge 2, so without the reset awready, wready and arready would be high
+    // from edge 3 to edge 4. The caller holds the lock and the bus is idle with no response waiting.
     task automatic reset_meets_handshake();
         logic [31:0] value;
         bit          ok;
@@ -2050,7 +2051,7 @@ module afft_tb;
         @(posedge axil_clk);
         drive_point();
         axil_rst_n = 1'b0;
-        @(posedge axil_clk);
+        repeat (REGISTER_RESET_ACT_EDGES - 1) @(posedge axil_clk);
         drive_point();
         s_axil_awaddr  = GATES_ADDR;
         s_axil_awvalid = 1'b1;
@@ -2351,7 +2352,7 @@ module afft_tb;
 
         // Reset of two axil_clk cycles
         pin_edge         = clk_cycle;
-        reset_edge       = pin_edge + 2 * RESET_ACT_EDGES;
+        reset_edge       = pin_edge + 2 * REGISTER_RESET_ACT_EDGES;
         target           = reset_edge + offset;
         schedule_go_edge = target - 1;
         axil_rst_n       = 1'b0;
