@@ -138,6 +138,13 @@ export ECO_LEAF_FLOPS   = u_fft.g_butterfly*.u_butterfly.result_* u_fft.g_butter
 export ECO_LEAF_SINKS   = 6
 
 # ----------------------------------------------------------------------------
+# Final stage
+# ----------------------------------------------------------------------------
+
+# Nets that the final stage routes again, since the sign-off's extraction found them in two pieces (run 41)
+export REROUTE_NETS     = _18074_
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 
