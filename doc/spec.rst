@@ -454,6 +454,8 @@ advance leaves.
 ---------------------------------
 
 Paths between ``clk`` and ``axil_clk`` are timed as synchronous paths, with a full ``clk`` period in each direction.
+Because the SoC holds the skew between the two clock pins within 100 ps (integration notes, Section 2), these paths
+carry 350 ps of uncertainty for setup and 150 ps for hold, the clocks' own figures plus the pin skew, at every corner.
 The ``clk`` tree spans the 3.5 mm band and reaches its registers 2.5 to 3.5 ns after the pin at slow, while the small
 ``axil_clk`` tree at the west end would arrive in well under 1 ns. The ``axil_clk`` tree is therefore built to the
 ``clk`` insertion delay at the crossing registers, with a root delay of the same buffer type so that the two track

@@ -141,7 +141,7 @@ eco4-picture: $(ECO4_PICTURE)
 
 # The spare sites that the stage takes. The floorplan check holds their flops to logic-driven data and reset,
 # and every other site's flop to its ties.
-ECO4_USED_SITES := band_4_2 band_0_2
+ECO4_USED_SITES := band_4_3 band_0_2
 
 # The check must reject the derivative's own routed design with a site named as used, whose flop is tied
 ECO4_SPARES_SELFTEST := $(ECO4_HOME)/spares_selftest
@@ -150,9 +150,9 @@ ECO4_SPARES_SELFTEST := $(ECO4_HOME)/spares_selftest
 eco4-spares-selftest: $(D1024_FLOW)/6_final.def
 	@mkdir -p $(ECO4_SPARES_SELFTEST)
 	python3 scripts/check_floorplan.py --settings flow/settings.mk $(D1024_SETTINGS_MK) \
-	    --floorplan $(D1024_FLOW)/2_1_floorplan.def --placed $< --used-sites band_4_2 \
+	    --floorplan $(D1024_FLOW)/2_1_floorplan.def --placed $< --used-sites band_4_3 \
 	    > $(ECO4_SPARES_SELFTEST)/tied.log; test $$? -eq 1
-	grep -q 'FAIL spare flop spare_band_4_2_flop of a used site has D on .*, which no logic drives' \
+	grep -q 'FAIL spare flop spare_band_4_3_flop of a used site has D on .*, which no logic drives' \
 	    $(ECO4_SPARES_SELFTEST)/tied.log
 	@echo "eco4-spares-selftest: a used site whose flop is still tied was rejected"
 
