@@ -747,7 +747,7 @@ index 329b7ee..3ca9fad 100644
 +        irq_marks_clear();
          repeat (8) @(posedge axil_clk);
 +        if (with_interrupt)
-+            irq_expect_edge(1'b0, pin_edge + 4, $sformatf("after axil_rst_n fell after edge %0d", pin_edge));
++            irq_expect_edge(1'b0, pin_edge + 2 * REGISTER_RESET_ACT_EDGES, $sformatf("after axil_rst_n fell after edge %0d", pin_edge));
 +        irq_marks_clear();
          shadow_reset();
          drive_point();

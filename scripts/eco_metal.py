@@ -519,6 +519,14 @@ def special_text(element, widths):
     return '%s %d ( %d %d ) ( %d %d )' % (layer, y2 - y1, x1, centre, x2, centre)
 
 
+VIA_PATH = re.compile(r'^\S+ \( -?\d+ -?\d+ \) \S+$')
+
+
+def wiring_paths(routing):
+    """The paths of a net's routing, each on one line with single spaces."""
+    return [' '.join(path.split()) for path in re.split(r'\bNEW\b', routing) if path.strip()]
+
+
 def splice(args):
     text = open(args.cut).read()
     start, end, nets, order = split_nets(text)
@@ -535,7 +543,14 @@ def splice(args):
         if kind == 'route':
             nets[name] = Net(name, net.attributes + '\n      + ROUTED ' + wiring + ' ;')
         else:
-            nets[name] = Net(name, net.text.rstrip().rstrip(';').rstrip() + '\n      NEW ' + wiring + ' ;')
+            # A branch via on a via of the net's kept wiring is left out, since two cuts in one place are a
+            # short to the router's checker and the kept via joins the layers already
+            kept = set(wiring_paths(net.routing))
+            paths = [path for path in wiring_paths(wiring) if not (VIA_PATH.match(path) and path in kept)]
+            if not paths:
+                sys.exit('eco_metal: the branch %s adds no wiring to %s' % (scratch, name))
+            nets[name] = Net(name, net.text.rstrip().rstrip(';').rstrip() + '\n      NEW ' +
+                             '\n      NEW '.join(paths) + ' ;')
     body = [nets[name].text for name in order]
     with open(args.out, 'w') as out:
         out.write(text[:start] + 'NETS %d ;\n' % len(order) + '\n'.join(body) + '\nEND NETS' + text[end:])
