@@ -221,8 +221,7 @@ BENCH_EXTRA_RUNS := +test=reset_start
 
 # Every run of the design description and every extra run must end in BENCH PASS with the gate check on
 gate-check: $(GATE_CHECK_DIR)/obj/afft_tb
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"] + sys.argv[2:]))' \
-	    $(GATE_CHECK_DESIGN) $(BENCH_EXTRA_RUNS) > $(GATE_CHECK_DIR)/runs.txt
+	@python3 scripts/bench_runs.py $(GATE_CHECK_DESIGN) $(BENCH_EXTRA_RUNS) > $(GATE_CHECK_DIR)/runs.txt
 	@test -s $(GATE_CHECK_DIR)/runs.txt
 	@runs=0; passed=0; \
 	 while IFS= read -r plusargs; do \

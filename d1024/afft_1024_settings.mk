@@ -57,6 +57,3 @@ export SPARE_CELLS      = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor
 export SPARE_FLOP       = sg13g2_sdfrbpq_1
 export SPARE_FLOP_CLOCK = clk
 export SPARE_TIE_HIGH   = sg13g2_tiehi
-
-# The base's nets routed again are its own
-export REROUTE_NETS     =

@@ -15,37 +15,6 @@ global_connect
 check_placement -verbose -report_file_name $flow_dir/reports/final_placement.rpt
 
 # ----------------------------------------------------------------------------
-# Nets routed again
-# ----------------------------------------------------------------------------
-
-# The sign-off's extraction takes the wires of the nets in REROUTE_NETS apart at a pin, where the router's
-# checks and LVS find them joined (run 41). Each is routed again alone, with every other wire held, which
-# gives it another shape.
-if {[llength $::env(REROUTE_NETS)]} {
-    set_routing_layers -signal $::env(ROUTE_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX)
-    foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $share
-    }
-    global_route -start_incremental
-    foreach name $::env(REROUTE_NETS) {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-            error "final: no routed net $name to route again"
-        }
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    detailed_route \
-        -bottom_routing_layer $::env(SIGNAL_LAYER_MIN) \
-        -top_routing_layer    $::env(SIGNAL_LAYER_MAX) \
-        -output_drc           $flow_dir/reports/reroute_drc.rpt \
-        -droute_end_iter      64
-    if {[detailed_route_num_drvs]} {
-        error "final: [detailed_route_num_drvs] router markers after routing $::env(REROUTE_NETS) again"
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------------
 

@@ -48,6 +48,3 @@ export CAPTURE_LOGIC_DEPTH = 4
 # Every signal pin takes its released shape, so that the grade's abstract equals the released revisions'.
 # make grade-pins writes the table again from ECO 3's routed DEF.
 export PIN_PLACES = grade/afft_150_pins.txt
-
-# The base's nets routed again are its own
-export REROUTE_NETS     =

@@ -89,8 +89,7 @@ $(SRAM_CHECK_DIR)/obj/afft_tb: $(GRADE_SRC)/design.json $(SRAM_CHECK_BENCH) grad
 	$(call sram_check_build,$(GRADE_RTL),grade/afft_sram_cycle_bind.sv,$(SRAM_CHECK_DIR))
 
 sram-cycle-check: $(SRAM_CHECK_DIR)/obj/afft_tb
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"] + sys.argv[2:]))' \
-	    $(GRADE_SRC)/design.json $(BENCH_EXTRA_RUNS) > $(SRAM_CHECK_DIR)/runs.txt
+	@python3 scripts/bench_runs.py $(GRADE_SRC)/design.json $(BENCH_EXTRA_RUNS) > $(SRAM_CHECK_DIR)/runs.txt
 	@test -s $(SRAM_CHECK_DIR)/runs.txt
 	@runs=0; passed=0; captures=0; \
 	 while IFS= read -r plusargs; do \
@@ -154,9 +153,7 @@ $(SRAM_XCHECK_DIR)/%.pass:
 # The runs go through one inner make, since each parse of the makefiles costs about two seconds. The
 # simulator may read its standard input, so it gets none.
 sram-cycle-xcheck: $(SRAM_XCHECK_DIR)/bench.f grade/afft_sram_cycle_check.sv grade/afft_sram_cycle_bind.sv
-	@python3 -c 'import json, re, sys; [print(re.sub("[ =/]", "_", run.split(" +cases=")[0].replace("+", "")), run) \
-	    for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] + sys.argv[2:]]' $(GRADE_SRC)/design.json $(BENCH_EXTRA_RUNS) \
-	    > $(SRAM_XCHECK_DIR)/runs.txt
+	@python3 scripts/bench_runs.py --named $(GRADE_SRC)/design.json $(BENCH_EXTRA_RUNS) > $(SRAM_XCHECK_DIR)/runs.txt
 	@test -s $(SRAM_XCHECK_DIR)/runs.txt
 	@rm -f $(SRAM_XCHECK_DIR)/*.log $(SRAM_XCHECK_DIR)/*.pass; \
 	 timeout $$(($$(wc -l < $(SRAM_XCHECK_DIR)/runs.txt) * $(SRAM_CHECK_LIMIT))) $(MAKE) --no-print-directory -k \

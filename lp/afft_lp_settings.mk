@@ -29,6 +29,3 @@ export SPARE_TIE_HIGH   = sg13g2_tiehi
 # Every signal pin takes its released shape, so that the stepping's abstract equals ECO 3's. make lp-pins
 # writes the table again from ECO 3's routed DEF.
 export PIN_PLACES = lp/afft_lp_pins.txt
-
-# The base's nets routed again are its own
-export REROUTE_NETS     =

@@ -41,8 +41,7 @@ lp_check_run = timeout $(LP_CHECK_LIMIT) $(1)/obj/afft_tb $(2) $(GATE_CHECK_PERI
 # Every run of the design description and every extra run must end in BENCH PASS with both checks on and no fault of the new
 # gates. The workload's open rates are printed at the end.
 define lp_gate_check_recipe
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"] + sys.argv[2:]))' \
-	    $(CHECK_SRC)/design.json $(BENCH_EXTRA_RUNS) | sed 's|+cases=[^ ]*|+cases=$(CHECK_SRC)/tests/cases|' > $(CHECK_DIR)/runs.txt
+	@python3 scripts/bench_runs.py $(CHECK_SRC)/design.json $(BENCH_EXTRA_RUNS) | sed 's|+cases=[^ ]*|+cases=$(CHECK_SRC)/tests/cases|' > $(CHECK_DIR)/runs.txt
 	@test -s $(CHECK_DIR)/runs.txt
 	@runs=0; passed=0; \
 	 while IFS= read -r plusargs; do \
