@@ -12,6 +12,10 @@ LAYOUT_SETTINGS ?=
 ifneq ($(LAYOUT_SETTINGS),)
 include $(LAYOUT_SETTINGS)
 endif
+# The base's pins take the released abstract's shapes, which every later layout of the outline keeps. A
+# layout's own settings may name another table.
+export PIN_PLACES ?= flow/afft_pins.txt
+
 include tools/tools.mk
 include tools/simulator.mk
 include verify.mk

@@ -126,12 +126,16 @@ SIGNOFF_CHECKS_afft_1024_eco4  = $(ECO4_CHECKS)
 signoff-revision-%:
 	@mkdir -p build/signoff; rm -f build/signoff/status_$*.txt; status=0; \
 	 $(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$* -j $(SIGNOFF_THREADS) || status=1; \
-	 $(MAKE) --no-print-directory -j 1 $(SIGNOFF_SETTING_$*) xcheck gate-check scan-sim clock-report check-floorplan \
-	     $(SIGNOFF_CHECKS_$*) CHECK_FLOW=$(SIGNOFF_FLOW_$*) \
-	     XCHECK_DESIGN=$(SIGNOFF_SRC_$*)/design.json XCHECK_BENCH=$(SIGNOFF_SRC_$*)/tb/afft_xcheck_tb.sv \
-	     XCHECK_DIR=build/verify/$* GATE_CHECK_DESIGN=$(SIGNOFF_SRC_$*)/design.json \
-	     GATE_CHECK_TB=$(SIGNOFF_SRC_$*)/tb/afft_tb.sv GATE_CHECK_DIR=build/verify/$*/gate_check || status=1; \
+	 $(MAKE) --no-print-directory own-checks-$* || status=1; \
 	 echo "signoff: $* done, status $$status"; echo $$status > build/signoff/status_$*.txt
+
+# One revision's own checks alone, every one even after a failure
+own-checks-%:
+	$(MAKE) --no-print-directory -k -j 1 $(SIGNOFF_SETTING_$*) xcheck gate-check scan-sim clock-report check-floorplan \
+	    $(SIGNOFF_CHECKS_$*) CHECK_FLOW=$(SIGNOFF_FLOW_$*) \
+	    XCHECK_DESIGN=$(SIGNOFF_SRC_$*)/design.json XCHECK_BENCH=$(SIGNOFF_SRC_$*)/tb/afft_xcheck_tb.sv \
+	    XCHECK_DIR=build/verify/$* GATE_CHECK_DESIGN=$(SIGNOFF_SRC_$*)/design.json \
+	    GATE_CHECK_TB=$(SIGNOFF_SRC_$*)/tb/afft_tb.sv GATE_CHECK_DIR=build/verify/$*/gate_check
 
 signoff: signoff-flow eco-flow grade narrow lp d1024 eco4
 	@rm -f $(foreach name,$(SIGNOFF_NAMES),build/signoff/status_$(name).txt)

@@ -258,14 +258,19 @@ proc polarity_tree {net {inverted 0}} {
 # The net of a signal's buffer tree, in its own polarity, that is nearest a point and has room for more
 # loads within the fanout limit
 proc roomy_net {net limit x y {count 1}} {
+    # The tree's root lies behind every buffer and inverter, and a net of the root's tree carries the same
+    # signal when its inversions match those on the way up
     set root $net
+    set parity 0
     while {1} {
         set driver [$root getFirstOutput]
         if {$driver eq "NULL"} {
             break
         }
         set master [[[$driver getInst] getMaster] getName]
-        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        if {[string match sg13g2_inv_* $master]} {
+            set parity [expr {!$parity}]
+        } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
             break
         }
         set root [pin_net [$driver getInst] A]
@@ -274,7 +279,7 @@ proc roomy_net {net limit x y {count 1}} {
     foreach {name entry} [polarity_tree $root] {
         lassign $entry tree_net inverted
         set sinks [expr {[llength [$tree_net getITerms]] - ([$tree_net getFirstOutput] eq "NULL" ? 0 : 1)}]
-        if {$inverted || $sinks + $count > $limit} {
+        if {$inverted != $parity || $sinks + $count > $limit} {
             continue
         }
         set driver [$tree_net getFirstOutput]
@@ -652,6 +657,8 @@ proc eco_finish {stage} {
         -output_drc           $flow_dir/reports/eco_route_drc.rpt \
         -droute_end_iter      64
     set markers [detailed_route_num_drvs]
+
+    set markers [route_again_at_markers $flow_dir/reports/eco_route_drc.rpt $markers]
     check_antennas -report_file $flow_dir/reports/eco_antenna.rpt
     global_connect
 

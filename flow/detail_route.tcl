@@ -28,7 +28,7 @@ detailed_route \
     -output_drc           $flow_dir/reports/route_drc.rpt \
     -droute_end_iter      64
 
-set markers [detailed_route_num_drvs]
+set markers [route_again_at_markers $flow_dir/reports/route_drc.rpt [detailed_route_num_drvs]]
 puts "detailed route: $markers markers left"
 
 check_antennas -report_file $flow_dir/reports/antenna_route.rpt

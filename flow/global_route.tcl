@@ -36,6 +36,13 @@ global_route -start_incremental
 # repair keeps that share of every capacitance and slew limit in hand
 repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+
+# A cell of PADDED_CELLS keeps a free site on its right, where its output pin lies between two Metal1 tracks
+# at the edge. The router reaches such a pin from the track on the edge, and that via met the pin of a cell
+# abutting there, which no later pass could move (run 41).
+foreach master $::env(PADDED_CELLS) {
+    set_placement_padding -masters $master -right 1
+}
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $flow_dir/reports/congestion_repair.rpt
 

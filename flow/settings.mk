@@ -138,11 +138,11 @@ export ECO_LEAF_FLOPS   = u_fft.g_butterfly*.u_butterfly.result_* u_fft.g_butter
 export ECO_LEAF_SINKS   = 6
 
 # ----------------------------------------------------------------------------
-# Final stage
+# Legalization before routing
 # ----------------------------------------------------------------------------
 
-# Nets that the final stage routes again, since the sign-off's extraction found them in two pieces (run 41)
-export REROUTE_NETS     = _18074_
+# Cells that keep a free site on their right from the legalization before global routing on
+export PADDED_CELLS     = sg13g2_mux4_1
 
 # ----------------------------------------------------------------------------
 # Spare cells

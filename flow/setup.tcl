@@ -79,3 +79,56 @@ proc report_units {} {
     }
     puts [format "%-14s %8d %8d %12.0f" total {*}$totals]
 }
+
+# The router's markers that are left: the wires of their signal nets, and of every signal net of the cells
+# within a few microns, are taken out and routed again, up to three times. The first passes of a new route
+# can then move the wires off the fixed shape that the marker meets. Returns the markers left.
+proc route_again_at_markers {report markers} {
+    set block [ord::get_db_block]
+    set reach [dbu 3.0]
+    for {set round 1} {$markers && $round <= 3} {incr round} {
+        set in [open $report]
+        set text [read $in]
+        close $in
+        set names [regsub -all {net:} [regexp -all -inline {net:\S+} $text] {}]
+        foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+            set box [list [expr {[dbu $x0] - $reach}] [expr {[dbu $y0] - $reach}] [expr {[dbu $x1] + $reach}] \
+                         [expr {[dbu $y1] + $reach}]]
+            foreach inst [$block getInsts] {
+                set cell [$inst getBBox]
+                if {[$cell xMax] < [lindex $box 0] || [$cell xMin] > [lindex $box 2] ||
+                    [$cell yMax] < [lindex $box 1] || [$cell yMin] > [lindex $box 3]} {
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL"} {
+                        lappend names [[$iterm getNet] getName]
+                    }
+                }
+            }
+        }
+        global_route -start_incremental
+        set taken {}
+        foreach name [lsort -unique $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+                continue
+            }
+            odb::dbWire_destroy [$net getWire]
+            lappend taken $net
+        }
+        global_route -end_incremental
+        if {![llength $taken]} {
+            break
+        }
+        puts "route: round $round, the wires of [llength $taken] nets at the markers taken out"
+        detailed_route \
+            -bottom_routing_layer $::env(SIGNAL_LAYER_MIN) \
+            -top_routing_layer    $::env(SIGNAL_LAYER_MAX) \
+            -output_drc           $report \
+            -droute_end_iter      64
+        set markers [detailed_route_num_drvs]
+    }
+    return $markers
+}
+

@@ -48,3 +48,6 @@ export CAPTURE_LOGIC_DEPTH = 4
 # Every signal pin takes its released shape, so that the grade's abstract equals the released revisions'.
 # make grade-pins writes the table again from ECO 3's routed DEF.
 export PIN_PLACES = grade/afft_150_pins.txt
+
+# The layout met no output pin that the base's padded cells guard, and is kept as signed off (run 41)
+export PADDED_CELLS     =

@@ -29,3 +29,6 @@ export SPARE_TIE_HIGH   = sg13g2_tiehi
 # Every signal pin takes its released shape, so that the stepping's abstract equals ECO 3's. make lp-pins
 # writes the table again from ECO 3's routed DEF.
 export PIN_PLACES = lp/afft_lp_pins.txt
+
+# The layout met no output pin that the base's padded cells guard, and is kept as signed off (run 41)
+export PADDED_CELLS     =

@@ -48,3 +48,6 @@ export SPARE_CELLS      = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor
 export SPARE_FLOP       = sg13g2_sdfrbpq_1
 export SPARE_FLOP_CLOCK = clk
 export SPARE_TIE_HIGH   = sg13g2_tiehi
+
+# The layout met no output pin that the base's padded cells guard, and is kept as signed off (run 41)
+export PADDED_CELLS     =
