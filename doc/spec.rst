@@ -1012,7 +1012,7 @@ one gate and no compare is rebuilt from the beat counter's flops.
 Site                Cells                                     Function
 =================== ========================================= ============================================
 ``band_4_3``        ``sg13g2_nor2_1``                         cause from the kept beat and the tlast
-(1639.4, 1101.9 um)                                           compare, both inverted
+(1639.0, 1101.9 um)                                           compare, both inverted
                     ``sg13g2_sdfrbpq_1``                      cause register (``u_input.stream_framing``)
                     ``sg13g2_inv_2``                          drives the inverted cause to the flag site
 ``band_0_2``        ``sg13g2_nand2_1`` (2)                    ``FRAMING`` hold and set
@@ -1023,7 +1023,7 @@ Site                Cells                                     Function
                     ``sg13g2_or2_1``
 =================== ========================================= ============================================
 
-The cause site is the grid point nearest the beat counter, 186 um from its middle, and the flag site is the west
+The cause site is the grid point nearest the beat counter, 193.5 um from its middle, and the flag site is the west
 strip's point level with ``ERROR``. Each read term is qualified by the read-ready register, because the read-data
 registers fold their hold into the data input. Every tapped net keeps 8 loads or fewer. Each spare flop's output
 net takes its register's name, by which the equivalence checks pair the spare instance with the RTL register.
@@ -1032,12 +1032,13 @@ net takes its register's name, by which the equivalence checks pair the spare in
 -------------
 
 The cause crosses the strip from the input slice to the west strip. Column 0's north macro blocks Metal1 to Metal4
-from y = 880.7 um to the core's north edge, so the route runs west on Metal3 north of the band to x of about 1,190
-um, down on Metal2 and along the band at y of about 792 um on Metal3. The net is 1,915.6 um long and 0.217 pF at
-slow. The spare flop's output and ``sg13g2_inv_1`` have a capacitance limit of 0.3 pF, so the site's
-``sg13g2_inv_2`` (0.6 pF) drives the net with a worst transition of 0.712 ns, and the flag's set NAND takes the
-inverted cause, which restores the polarity. The extracted capacitance is about half the plan's estimate of 0.39 to
-0.45 pF, and the inv_2 keeps its margin to the limit either way.
+from y = 880.7 um to the core's north edge, so the route runs west on Metal3 north of the band to x of about 1,276
+um, down on Metal2 and along the band at y of about 785 um on Metal3. The net is 1,936.6 um long and 0.228 pF at slow
+(stage report of run 41). The spare flop's output
+and ``sg13g2_inv_1`` have a capacitance limit of 0.3 pF, so the site's ``sg13g2_inv_2`` (0.6 pF) drives the net with
+a worst transition of 0.748 ns, and the flag's set NAND takes the inverted cause, which restores the polarity. The
+extracted capacitance is about half the plan's estimate of 0.39 to 0.45 pF, and the inv_2 keeps its margin to the
+limit either way.
 
 21.4 Layers and Masks
 ---------------------
@@ -1050,11 +1051,11 @@ the grid are unchanged and listed in the frozen table of the sign-off configurat
 21.5 Clocks and Scan
 --------------------
 
-The spare flops hang from the ungated ``clk`` leaves that the spare stage gave them (``clknet_leaf_35_clk`` and
-``clknet_leaf_48_clk``), which run in every cycle, so each flop can take its data in any cycle. The clock report
-gives their arrival at 2.253 and 2.296 ns at slow, 0.072 and 0.028 ns before the clock's mean. Their reset pins
-move from the tie cells to leaves of the ``clk`` domain's synchronized reset tree that drive reset pins only. Both
-flops stay where they are in their scan chains, so the chains keep their order and lengths.
+The spare flops hang from the ungated ``clk`` leaves that the spare stage gave them (``clknet_leaf_31_clk`` and
+``clknet_leaf_63_clk``), which run in every cycle, so each flop can take its data in any cycle. The clock report
+gives their arrival at 2.293 and 2.353 ns at slow, 0.053 ns before and 0.008 ns after the clock's mean (run 41).
+Their reset pins move from the tie cells to leaves of the ``clk`` domain's synchronized reset tree that drive reset
+pins only. Both flops stay where they are in their scan chains, so the chains keep their order and lengths.
 
 21.6 Proof and Bench
 --------------------

@@ -124,11 +124,14 @@ drop over eight strap offsets and its power breakdown.
 * ``39_release_1_6.rst``: release 1.6, ``make signoff`` with the release bars on all nine revisions from a clean checkout.
 * ``40_release_check_eco4_supply.rst``: release 1.6's records rebuilt on a replaced machine with the release bars, the
   gate check's pipeline selftest, and ECO 4's IR offset sweep and power breakdown.
+* ``41_register_reset_and_skew.rst``: the frame start held from the register reset, the pin skew between the clocks
+  in the constraints, and all nine revisions laid out and signed off again.
 
-The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture`` from the layout of
-run 05, and ``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``
-from run 21's, and ``afft_lp_placed.png`` and ``afft_lp_routed.png`` by ``make lp-picture lp-routed-picture`` from
-run 27's, and ``afft_1024_placed.png`` and ``afft_1024_routed.png`` by ``make d1024-picture d1024-routed-picture``
-from run 32's, and ``afft_1024_eco4_change.png`` by ``make eco4-picture`` from run 36's. The congestion maps ``afft_congestion.png`` (the base revision), ``afft_narrow_congestion_1.png``
+The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture``,
+``afft_150_placed.png`` and ``afft_150_routed.png`` by ``make grade-picture grade-routed-picture``,
+``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``,
+``afft_lp_placed.png`` and ``afft_lp_routed.png`` by ``make lp-picture lp-routed-picture``, ``afft_1024_placed.png``
+and ``afft_1024_routed.png`` by ``make d1024-picture d1024-routed-picture``, and ``afft_1024_eco4_change.png`` by
+``make eco4-picture``, all from the layouts of run 41. The congestion maps ``afft_congestion.png`` (the base revision's first layout), ``afft_narrow_congestion_1.png``
 (run 21's attempt), and ``afft_1024_congestion_1.png`` and ``afft_1024_congestion_2.png`` (run 32's two attempts)
 are made by ``make congestion-map``, ``make narrow-congestion-map`` and ``make d1024-congestion-map``.

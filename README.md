@@ -14,49 +14,42 @@ shorter strip with four 1024x64 SRAMs, and its metal-only change `afft_1024_eco4
 
 ## Targets and Measured Figures
 
-The following table gives each target of the specification against the figures of each revision. A column's
-figures come from the run and commit in its first row, and a cell or a row that names another run takes its figure
-from that run. Slack is in ns at the slow corner for setup and at the fast corner for hold, with the 5% derate and
-the specification's uncertainty. A dash marks a target that does not apply to the revision.
+The following table gives each target of the specification against the figures of each revision, all from run 41,
+which laid out every revision again after the frame start was held from the register reset and the pin skew between
+the clocks entered the constraints. A column's figures come from the commit in its first row, and the sign-off
+figures are those of the sign-off command at that commit (`runs/signoff.csv`). Slack is in ns at the slow corner for
+setup and at the fast corner for hold, with the 5% derate and the specification's uncertainty, and 0.35 ns for setup
+and 0.15 ns for hold on paths between the clocks. A dash marks a target that does not apply to the revision.
 
 | Target (specification) | `afft` | `afft_eco1` | `afft_eco2` | `afft_eco3` | `afft_150` | `afft_narrow` | `afft_lp` | `afft_1024` | `afft_1024_eco4` |
 |---|---|---|---|---|---|---|---|---|---|
-| Figures from | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 25, `b8c8478` | run 27, `797d0e8` | run 32, `b0fd5b6` | run 36, `24f6d22` |
-| Sign-off with the release bars and every own check (run 39, `c5fb676`) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| Sustained cell time at most 96 cycles | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 |
-| Core clock 120 MHz (grade 150 MHz), setup | +1.093 | +1.093 | +1.094 | +1.094 | +0.649 | +1.251 | +0.911 | +0.840 | +0.840 |
-| Hold at every corner, both modes | +0.079 | +0.079 | +0.079 | +0.079 | +0.058 | +0.056 | +0.077 | +0.067 | +0.066 |
-| AXI4-Lite clock 60 MHz (grade 75 MHz), inter-clock setup and hold at slow | +5.22, +0.47 (run 15) | not recorded | +4.72, +0.49 (run 15) | +4.69, +0.49 (run 15) | +3.571, +0.271 (run 17) | not recorded | not recorded | +2.748, +0.256 (clock report) | +2.748, +0.196 (clock report) |
-| Scan shift 25 MHz on eight chains, shift setup | +2.758 | +2.758 | +2.757 | +2.757 | +1.910 | +2.812 | +2.093 | +2.494 | +2.367 |
-| Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.063 | 0.063 | 0.063 | 0.063 | 0.071 | 0.064 | 0.056 | 0.062 | 0.062 |
-| Clock skew and slew at the registers | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.146 ns, 55 ps | 0.173 ns, 66 ps | 0.234 ns, 62 ps | 0.183 ns, 67 ps | 0.265 ns, 62 ps | 0.265 ns, 62 ps |
-| Outline 3:1 at 45% starting utilization, die 4,493,000 to 4,493,400 um2 (narrow derivative 3,424,500 to 3,424,900 um2, 1024-word derivative 4,168,000 to 4,168,500 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, 45.11% (run 05) | 4,493,180 um2, base's outline and pins (frozen check) | 4,493,180 um2, ECO 1's outline and pins (frozen check) | 4,493,180 um2, ECO 2's outline and pins (frozen check) | 4,493,180 um2, abstract equal to ECO 3's (run 20) | 3624.00 x 945.00 um, 3,424,680 um2, 59.88% (run 21), ECO 3's north and south pins and west pin order | 4,493,180 um2, abstract equal to ECO 3's (run 29) | 3361.92 x 1239.84 um, 4,168,243 um2, 44.14%, ECO 3's pins with the east edge moved in (run 33) | 4,168,243 um2, the derivative's outline and pins (frozen check), abstract equal to the derivative's |
-| Static IR drop at most 3% a rail, VDD at the assumed feed points | 0.092%, and 0.752% on VSS at a 1,600 um SoC strap pitch (run 07) | 0.092% | 0.092% | 0.092% | 0.099% | 0.076%, and at most 0.474% at a 940 um pitch (run 28) | 0.084% | 0.071%, and at most 0.677% at a 1,600 um pitch over six offsets (run 33) | 0.071%, and at most 0.677% at a 1,600 um pitch over six offsets (run 40) |
-| DRC and LVS clean, main rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
-| The kit's extra DRC rules, which the release runs leave out | 0 markers (run 11) | not run | 0 markers (run 13) | 0 markers (run 13) | 0 markers (run 19) | 0 markers (run 24) | 0 markers (run 30) | 0 markers (run 34) | 0 markers (run 37) |
-| Cells at most 1.5 x 66,000, synthesized and placed | 40,319 and 49,992 | 40,325 and 50,004 | 40,200 and 50,086 | 40,314 and 50,086 | 41,460 and 55,246 | 40,314 and 51,532 | 40,095 and 51,541 | 38,795 and 48,886 | 39,694 and 48,886 |
-| Lines and branches covered | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 98.2% | 99.6%, 98.2% | 99.6%, 98.2% |
-| Mutants caught, all and control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Late change within 200 added or moved instances, SRAMs and clock tree frozen | - | 12 added, 0 moved (run 08) | 114 added, 32 removed, 0 moved (run 09) | 0 added, removed, resized or moved, 9 nets rerouted (run 15) | - | - | - | - | 0 added, removed, resized or moved, 34 nets rerouted, new masks Metal1 to Metal3 and Via1, Via2 |
-| No SRAM accessed on two consecutive cycles (grade) | - | - | - | - | 12 of 12 runs in both simulators | - | - | - | - |
-| Spare sites across the logic band, every cell within 300 um (grade, derivatives, stepping) | - | - | - | - | 27 sites, farthest cell 283.3 um (run 20) | 24 sites, farthest cell 246.1 um | 27 sites, farthest cell 287.7 um (run 31) | 28 sites, farthest cell 255.9 um | 28 sites, 2 used (`band_4_3`, `band_0_2`) |
-| Margin covers the SoC's metal fill (grade, derivatives, stepping), setup with fill | - | - | - | +0.985 (run 18) | +0.373 (run 18) | +1.100 (run 23) | +0.751 (run 29) | +0.631 (run 33) | +0.631 (run 36) |
-| Power in the workload at typical (stepping and 1024-word derivative at most 45.0 mW), run 31 | 56.437 mW | 56.285 mW | 56.31 mW | 56.311 mW | 68.15 mW | 57.052 mW | 37.512 mW | 34.75 mW (run 32) | 34.751 mW (run 36) |
+| Figures from | run 41, `cb4741b` | run 41, `cb4741b` | run 41, `cb4741b` | - | run 41, `6322fde` | run 41, `cb4741b` | run 41, `6322fde` | run 41, `6322fde` | run 41, `6322fde` |
+| Sign-off and every own check (run 41) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | not laid out (see Open Items) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Sustained cell time at most 96 cycles | 96 | 96 | 96 | - | 96 | 96 | 96 | 96 | 96 |
+| Core clock 120 MHz (grade 150 MHz), setup | +1.319 | +1.319 | +1.320 | - | +0.631 | +1.212 | +1.320 | +1.182 | +1.182 |
+| Hold at every corner, both modes | +0.082 | +0.082 | +0.080 | - | +0.074 | +0.080 | +0.072 | +0.057 | +0.057 |
+| Crossings between `clk` and `axil_clk` with 0.1 ns of pin skew, worst setup and hold at slow, typical and fast (clock report) | slow +4.990, +0.442; typ +6.151, +0.239; fast +6.787, +0.108 | slow +4.990, +0.443; typ +6.151, +0.239; fast +6.787, +0.108 | slow +4.739, +0.437; typ +6.016, +0.235; fast +6.729, +0.105 | - | slow +3.414, +0.613; typ +4.541, +0.321; fast +5.143, +0.170 | slow +5.010, +0.366; typ +6.195, +0.202; fast +6.806, +0.074 | slow +2.587, +0.292; typ +4.613, +0.150; fast +5.792, +0.054 | slow +2.789, +0.286; typ +4.763, +0.147; fast +5.882, +0.050 | slow +2.781, +0.284; typ +4.759, +0.145; fast +5.880, +0.049 |
+| Scan shift 25 MHz on eight chains, shift setup | +3.145 | +3.145 | +3.143 | - | +1.966 | +2.716 | +2.901 | +2.594 | +2.594 |
+| Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.056 | 0.056 | 0.057 | - | 0.071 | 0.037 | 0.063 | 0.109 | 0.109 |
+| Clock skew and slew at the registers | 0.229 ns, 61 ps | 0.228 ns, 61 ps | 0.235 ns, 61 ps | - | 0.135 ns, 64 ps | 0.149 ns, 71 ps | 0.246 ns, 66 ps | 0.208 ns, 58 ps | 0.208 ns, 58 ps |
+| Outline 3:1, die 4,493,000 to 4,493,400 um2 (narrow derivative 3,424,500 to 3,424,900 um2, 1024-word derivative 4,168,000 to 4,168,500 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.60% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.60% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.62% placed | - | 4,493,180 um2, the released pins, 51.50% placed | 3624.00 x 945.00 um, 3,424,680 um2, its pin table, 67.16% placed | 4,493,180 um2, the released pins, 51.04% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 49.88% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 49.88% placed |
+| Static IR drop at most 3% a rail, VDD at the assumed feed points (sparser SoC straps not run on these layouts) | 0.089% | 0.089% | 0.089% | - | 0.122% | 0.093% | 0.075% | 0.073% | 0.073% |
+| DRC and LVS clean, main rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | - | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
+| The kit's extra DRC rules, which the release runs leave out | not run on this layout | not run on this layout | not run on this layout | - | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout |
+| Cells at most 1.5 x 66,000, synthesized and placed | 40,091 and 51,151 | 40,016 and 51,163 | 40,199 and 51,241 | - | 41,764 and 54,446 | 40,232 and 50,894 | 40,326 and 52,931 | 38,751 and 49,055 | 38,906 and 49,055 |
+| Lines and branches covered | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | - | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 98.2% | 99.6%, 98.2% | 99.6%, 98.2% |
+| Mutants caught, all and control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | - | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Late change within 200 added or moved instances, SRAMs and clock tree frozen | - | 12 added, 0 moved or resized, 7 spare gates used | 106 added, 28 removed, 0 moved or resized, 6 spare gates used | - | - | - | - | - | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2 |
+| No SRAM accessed on two consecutive cycles (grade) | - | - | - | - | 13 of 13 runs in both simulators | - | - | - | - |
+| Spare sites across the logic band, every cell within 300 um (grade, derivatives, stepping) | - | - | - | - | 27 sites, farthest cell 283.3 um | 24 sites, farthest cell 244.9 um | 27 sites, farthest cell 285.9 um | 28 sites, farthest cell 256.4 um | 28 sites, 2 used (`band_4_3`, `band_0_2`) |
+| Margin covers the SoC's metal fill (grade, derivatives, stepping), setup with fill | - | - | - | - | +0.475 | +1.021 | +1.074 | +0.984 | not run on this layout |
+| Power in the workload at typical (stepping and 1024-word derivative at most 45.0 mW) | 54.352 mW | 54.201 mW | 54.224 mW | - | 69.262 mW | 55.580 mW | 36.693 mW | 35.923 mW | 35.923 mW |
 
-The runs named in the table were made at these commits: run 05 at `8fc691c`, run 07 at `fc78616`, runs 08 and 09 at
-`ef56d88`, run 11 at `893dd3c`, run 13 at `5ac4d56` for ECO 2 and `c2da6ab` for ECO 3, run 15 at `c2da6ab`, runs 17 to
-20 at `7b0d967`, runs 21, 23 and 24 at `db33ac7`, run 28 at `db3f6df`, run 29 at `5859ef2`, run 30 at `33208db`,
-run 31 at `40bd015`, runs 32 and 34 on the layout of `b0fd5b6`, run 33 at `50709b7` and `f0c4edd`, run 35 at
-`bf3cdfe`, run 36 at `24f6d22` on the stage of `9b2c1d2`, run 37 on that stage's GDS, run 38 at `24f6d22`, run 39 at `c5fb676`, and run 40 at `6e9b086` for the rebuild, `b0ead48` for the pipeline
-selftest and `1ca06cf` for ECO 4's supply. The
-1024-word derivative's shift setup is the figure of run 32's sign-off report, +2.494 ns, where this table gave +2.749 ns before,
-a figure that no sign-off report holds. Run 39 rebuilt all nine revisions at `c5fb676`, the eight released layouts
-identical to those of the working build, and its record check found each revision's figures within 2% of
-`runs/signoff.csv`. In run 39 every check of the sign-off that applies and every own check passed on each revision,
-among them the routing check (signals on Metal1 to Metal5), the equivalence and rtl checks, the gate simulation, the
-four-state reset check, the gate check and the scan shift of all eight chains, and the bench's 12 runs passed on every
-revision. Run 40 rebuilt all nine revisions again from a clean clone of `6e9b086` on a replaced machine, with the
-release bars: SIGNOFF PASS on each, the record check and every own check passing, and the figures of run 39.
+ECO 3 has no layout of run 41, because its metal-only stage stops with three router markers on the final base
+layout (run 41, Section 5), and `runs/signoff.csv` keeps its figures of release 1.6. The derivatives' layouts and the
+late change ECO 4 were built by the flow of `4d4081c` and signed off at `6322fde`, and no later commit changes them.
+The IR sweeps at sparser SoC straps, the kit's extra DRC rules and the hand-off's stand-alone timing were not run on
+the final layouts of the base and of ECO 1 and ECO 2. The figures of the earlier layouts stand in runs 05 to 40.
 
 ## Releases
 
@@ -80,9 +73,12 @@ The items in the following table are open. A miss of an own check stands in `sig
 
 | Item | Revision | Run | Key in `signoff/pending` |
 |---|---|---|---|
-| The hand-off's stand-alone timing check reads the `s_axis` input hold slack at slow in both modes as 0.3915 ns against the hand-off timing's 0.386 ns, 5.5 ps apart against its limit of 5 ps, so `make handoff` fails. The router's timer corrects the slew of the kept load-enable multiplexer for its two data inputs switching together, and the stand-alone timer has no such setting (run 38) | `afft_lp` | 29, 38 | `handoff-standalone-afft_lp` |
+| ECO 3 has no layout of run 41. Its metal-only stage stops with three router markers on the final base layout, where the branches of `ERROR` and `OVERFLOW` meet at the status site's `mux2_1`, so `make signoff` and `make handoff` stop at its stage. Its RTL, patch and bench carry both fixes | `afft_eco3` | 41 | - |
+| The hand-off's stand-alone timing check reads the `s_axis` input hold slack at slow in both modes as 0.4938 ns against the hand-off timing's 0.486 ns, 7.8 ps apart against its limit of 5 ps, so `make handoff` fails. The router's timer corrects the slew of the kept load-enable multiplexer for its two data inputs switching together, and the stand-alone timer has no such setting (run 38) | `afft_lp` | 38, 41 | `handoff-standalone-afft_lp` |
+| `make handoff` ran in run 41 before the base took the released pins, so the hand-off views, the abstract comparison and the stand-alone timing of the base and of ECO 1 and ECO 2 are not of their final layouts. On those earlier layouts the stand-alone timing read the `s_axis` input hold 5.5 to 5.8 ps from the hand-off timing, and the grade's abstract differed from the base's in every pin | `afft`, `afft_eco1`, `afft_eco2` | 41 | - |
+| The IR sweeps at sparser SoC straps, the kit's extra DRC rules and the fill study of ECO 4 were not run on the layouts of run 41 | every revision | 41 | - |
+| Run `reset_start` is outside the design description's twelve runs, so the sign-off's bench, coverage and mutant checks do not run it. The own checks that run every bench run take it, on every revision | every revision | 41 | - |
 | The patched RTL is not proved equal to ECO 3's, since the equivalence checker does not take the new clock gates as load enables. The bench, the gate check and the input compare stand in. | `afft_lp` | 27 | - |
-| The IR sweep at sparser SoC straps was not run, and no DRC was run on the filled copy. Run 29 timed the fill in functional mode and run 33 in shift mode. | `afft_lp` | 29, 33 | - |
 | The derivative's corner turn is not proved equal to the stepping's, since the equivalence checker cannot match their states. The mapping's model check and the former's compare stand in. | `afft_1024` | 32 | - |
 | Glitch power is not counted by the power check | every revision | 25, 27 | - |
 | The power check takes each SRAM's energy from the probabilities of its enable, write and read states taken one by one, so its SRAM figure does not follow the accesses. Counted from the workload's accesses the 1024-word derivative takes about 38.98 mW and the stepping 39.83 mW, both inside the goal. | every revision | 32 | - |
@@ -114,7 +110,9 @@ reject.
 | `make model` | the model's self-checks, the FFT schedule check, and the vectors compared with a fresh generation |
 | `make bench` | the sign-off's lock, design, bench, coverage and mutant checks on the base's RTL |
 | `make xcheck` | the four-state simulation from reset, in which a control output must not stay unknown |
-| `make gate-check` | every bench run with the check of the former's clock gate |
+| `make gate-check` | every bench run with the check of the former's clock gate, run `reset_start` included (the own checks that run every bench run take it beside the design description's twelve) |
+| `make own-checks-REVISION` | a revision's own checks alone, as `make signoff` runs them after the sign-off command, each even after a failure |
+| `make reset-start-selftest` | run `reset_start` on a copy whose input slice is not held ahead of the register reset, which must fail it |
 | `make place timing` | synthesis to detailed placement, and the placed design's timing at the slow corner with ideal clocks |
 | `make signoff-flow` | the base revision from synthesis to routed DEF and GDS, with its feed points |
 | `make equivalence` | equivalence of the netlist after global placement against the RTL (`equivalence-final` for the routed netlist) |
