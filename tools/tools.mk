@@ -51,6 +51,8 @@ endef
 
 # A constraint whose object is not found is only a warning in the timer: the log check makes it fatal
 STA_NOT_FOUND := '\[(WARNING|ERROR) STA-[0-9]+\].*not found'
+# The extraction's warning that a net's metal touches another net's, which is a short
+EXTRACT_SHORT := '\[(WARNING|ERROR) RCX-0572\]'
 
 # $(call router_step,SCRIPT,LOG[,ENVIRONMENT])
 define router_step
@@ -60,6 +62,7 @@ define router_step
 	 $(3) $(ROUTER) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }; \
 	 echo "router: $(1) took $$(( $$(date +%s) - start )) s"
 	@! grep -E $(STA_NOT_FOUND) $(2) || { echo "router: a constraint matches nothing ($(2))"; exit 1; }
+	@! grep -E $(EXTRACT_SHORT) $(2) || { echo "router: the extraction found metal of two nets touching ($(2))"; exit 1; }
 endef
 
 # $(call viewer_step,SCRIPT,LOG)
