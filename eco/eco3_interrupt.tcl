@@ -48,7 +48,8 @@ proc new_net {name} {
     return $net
 }
 
-# A spare gate of a site whose inputs are all still tied; the stage stops and names the gate if none is left
+# A spare gate of a site whose inputs are all still tied and whose output drives nothing; the stage stops
+# and names the gate if none is left
 proc free_spare {site master_name} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match spare_${site}_*_$master_name [$inst getName]]} {
@@ -57,6 +58,9 @@ proc free_spare {site master_name} {
         set free 1
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![is_tie_net [$iterm getNet]])} {
+                set free 0
+            }
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 set free 0
             }
         }
@@ -175,19 +179,23 @@ if {$phase eq "edit"} {
     # ------------------------------------------------------------------------
 
     # The interrupt register takes an inverted AND-OR of the flags and enables. The ERROR input of that gate
-    # moves to a multiplexer that passes OVERFLOW when it is set and ERROR when not, which is their OR.
+    # moves to a multiplexer that passes 1 when OVERFLOW is set and ERROR when not, which is their OR. The
+    # 1 comes from the site's tie-high cell, so that each flag's branch ends on one pin of the multiplexer.
     set irq_gate   [driver_of [pin_net [driver_of [pin_net [find_register u_regs.irq] D] sg13g2_inv_*] A] sg13g2_a22oi_*]
     set error_net  [register_output u_regs.error_flag]
     set overflow   [register_output u_regs.overflow_flag]
     set error_pin  [pin_on $irq_gate $error_net]
     set either     [new_net eco3_error_or_overflow]
+    set high       [new_net eco3_high]
+    set tie        [free_spare status sg13g2_tiehi]
     set mux        [free_spare status sg13g2_mux2_1]
+    move_pin $tie L_HI $high
     move_pin $mux A0 $error_net
-    move_pin $mux A1 $overflow
+    move_pin $mux A1 $high
     move_pin $mux S  $overflow
     move_pin $mux X  $either
     move_pin $irq_gate $error_pin $either
-    puts "eco: [$mux getName] gives ERROR or OVERFLOW to [$irq_gate getName]/$error_pin"
+    puts "eco: [$mux getName] gives ERROR or OVERFLOW to [$irq_gate getName]/$error_pin, its A1 held high by [$tie getName]"
 
     # ------------------------------------------------------------------------
     # ID 0x4146_0102
@@ -330,6 +338,10 @@ if {$phase eq "edit"} {
         lappend reach [format "net %-34s %8.1f um" $name [microns $length]]
     }
     foreach name [lsort -unique $spares] {
+        if {[string match *_tiehi $name]} {
+            lappend reach [format "spare %-32s ties an input high, no timing path" $name]
+            continue
+        }
         set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
         set setup [get_property [lindex [find_timing_paths -through $output -path_delay max -corner slow] 0] slack]
         set hold  [get_property [lindex [find_timing_paths -through $output -path_delay min -corner fast] 0] slack]

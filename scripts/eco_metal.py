@@ -228,6 +228,34 @@ def inside_element(box, element):
     return inside(box, element[2], element[3])
 
 
+def touches_element(box, element):
+    """Whether an element starts or ends inside box: a segment with either end, a via or patch with its
+    point."""
+    if element[0] == 'seg':
+        return inside(box, element[2], element[3]) or inside(box, element[4], element[5])
+    return inside(box, element[2], element[3])
+
+
+def outside_part(box, element):
+    """The part of a segment with one end inside box that lies outside it, from the box's edge on."""
+    _, layer, x1, y1, x2, y2 = element
+    if inside(box, x1, y1):
+        x1, y1, x2, y2 = x2, y2, x1, y1
+    if y1 == y2:
+        x2 = box[0] if x1 < box[0] else box[2]
+    else:
+        y2 = box[1] if y1 < box[1] else box[3]
+    return ('seg', layer, x1, y1, x2, y2)
+
+
+def overlaps_boxes(routing, boxes):
+    """Whether any point of a net's routing text lies in one of the boxes (a quick filter)."""
+    for x, y in re.findall(r'\(\s*(-?\d+)\s+(-?\d+)', routing):
+        if any(inside(box, int(x), int(y)) for box in boxes):
+            return True
+    return False
+
+
 def cut_pin(elements, box, route_layers, via_layers, keep_boxes=()):
     """Removes the branch that reaches a pin inside box: the pin's vias and Metal1 shapes, then the chain
     of lower-layer segments and vias that they lead to, up to a junction, a segment on the top routing
@@ -355,7 +383,9 @@ def prepare(args):
     scratch_nets = []
     cut_text = {}
     held_out = defaultdict(set)
+    held_part = defaultdict(list)
     report = []
+    joined = {inst for terms in added.values() for inst, _ in terms}
     for plain in touched:
         name = find_net(nets, plain)
         net = nets[name]
@@ -391,8 +421,9 @@ def prepare(args):
         if joining:
             # The nearest pin that stays on the net starts the branch. The net's own wiring inside that pin's
             # cell, on the layers that the change may use, is left out of the held wiring, so that the router
-            # can reach the pin through it: held, it stands as another net's wire over the pin. It stays in the
-            # cut DEF, and the branch joins it there.
+            # can reach the pin through it: held, it stands as another net's wire over the pin. A segment
+            # that leaves the cell is held from the cell's edge on. All of it stays in the cut DEF, and the
+            # branch joins it there.
             staying = [term for term in net.terms if term not in joining and term[0] in components]
             centre = lambda inst: ((components[inst][1][0] + components[inst][1][2]) // 2,
                                    (components[inst][1][1] + components[inst][1][3]) // 2)
@@ -406,10 +437,33 @@ def prepare(args):
             for number, element in enumerate(kept):
                 if set(element_layers(element, via_layers)) <= allowed and inside_element(box, element):
                     held_out[name].add(element)
+                elif set(element_layers(element, via_layers)) <= allowed and touches_element(box, element):
+                    held_out[name].add(element)
+                    held_part[name].append(outside_part(box, element))
             report.append('branch  %-40s from %s/%s to %s' % (
                 plain, anchor[0], anchor[1], ' '.join('%s/%s' % term for term in joining)))
         else:
             plan.append(('keep', name, name))
+
+    # A net on the routing layers alone whose wiring lies over a cell that takes a new connection is routed
+    # again whole, so that its wire does not stand over the pin that the new connection must reach. A net
+    # with a pin of its own on that cell stays.
+    joined_boxes = [components[inst][1] for inst in sorted(joined) if inst in components]
+    planned = {name for _, name, _ in plan}
+    for name in order:
+        if name in planned or len(nets[name].terms) < 2 or not overlaps_boxes(nets[name].routing, joined_boxes):
+            continue
+        elements = parse_routing(nets[name].routing, via_layers)
+        layers = {layer for element in elements for layer in element_layers(element, via_layers)}
+        own = [components[inst][1] for inst, _ in nets[name].terms if inst in joined and inst in components]
+        if not layers or layers - allowed or not any(inside_element(box, element) for box in joined_boxes
+                                                   if box not in own for element in elements):
+            continue
+        plan.append(('route', name, name))
+        scratch_nets.append((name, nets[name].terms))
+        cut_text[name] = net_text(nets[name], [])
+        report.append('route   %-40s %d pins, old wiring on %s, over a cell that takes a new connection' % (
+            name, len(nets[name].terms), ' '.join(sorted(layers))))
 
     # Window of the change
     insts = {inst for _, terms in scratch_nets for inst, _ in terms}
@@ -437,19 +491,28 @@ def prepare(args):
     # The held wiring of a branched net is named after its branch, so that a router marker between the two,
     # which are one net in the layout, can be told from one against another net
     branch_of = {name: branch for kind, name, branch in plan if kind == 'branch'}
+    # Held wiring carries the pins of its own net in the window, so that the router takes a wire on a pin of
+    # its own net for no marker, and its repair passes work on the new wiring alone. A pin that a scratch net
+    # joins stays with that net.
+    kept_components = [name for name, (_, box) in components.items() if overlaps(box)]
+    kept_set = set(kept_components)
+    scratch_terms = {term for _, terms in scratch_nets for term in terms}
     special = []
     held_count = 0
     for name in order:
         if name in routed_here:
             continue
         if name in cut_text:
-            elements = parse_routing(Net(name, cut_text[name]).routing, via_layers)
+            held_net = Net(name, cut_text[name])
         else:
             if not overlaps_any(nets[name].routing, window):
                 continue
-            elements = parse_routing(nets[name].routing, via_layers)
+            held_net = nets[name]
+        elements = parse_routing(held_net.routing, via_layers)
+        pins = ''.join(' ( %s %s )' % term for term in held_net.terms
+                       if term[0] in kept_set and term not in scratch_terms)
         lines = []
-        for element in elements:
+        for element in elements + held_part.get(name, []):
             if element in held_out.get(name, ()) or not overlaps(element_box(element, widths, via_layers)):
                 continue
             lines.append(special_text(element, widths))
@@ -458,14 +521,13 @@ def prepare(args):
             held_name = 'eco_held_%d' % held_count
             if name in branch_of:
                 held_name += '_of_' + branch_of[name]
-            special.append('    - %s\n      + ROUTED %s\n      + USE SIGNAL ;' % (
-                held_name, '\n      NEW '.join(lines)))
+            special.append('    - %s%s\n      + ROUTED %s\n      + USE SIGNAL ;' % (
+                held_name, pins, '\n      NEW '.join(lines)))
     power_start = re.search(r'^SPECIALNETS (\d+) ;\n', text, re.M)
     power_end = text.index('\nEND SPECIALNETS', power_start.end())
     power = text[power_start.end():power_end]
     power_count = int(power_start.group(1))
 
-    kept_components = [name for name, (_, box) in components.items() if overlaps(box)]
     header = text[:text.index('\nREGIONS')] if '\nREGIONS' in text else text[:text.index('\nCOMPONENTS')]
     with open(args.scratch, 'w') as out:
         out.write(header + '\n')
