@@ -153,7 +153,8 @@ $(ECO3_WORK)/scratch_routed.def: $(eco3_STAMPS)/route.sha256
 	    ECO_SCRATCH_DEF=$(ECO3_WORK)/scratch.def ECO_SCRATCH_ROUTED=$@ ECO_LAYERS="$(ECO3_LAYERS)")
 
 $(ECO3_WORK)/routed.def: $(ECO3_WORK)/scratch_routed.def $(ECO3_WORK)/cut.def $(ECO3_WORK)/plan.txt
-	python3 scripts/eco_metal.py splice --cut $(ECO3_WORK)/cut.def --routed $< --plan $(ECO3_WORK)/plan.txt --out $@
+	python3 scripts/eco_metal.py splice --cut $(ECO3_WORK)/cut.def --routed $< --plan $(ECO3_WORK)/plan.txt \
+	    --lef $(ECO3_LEF) --out $@
 
 $(eco3_STAMPS)/eco.sha256: FORCE $(ECO3_WORK)/routed.def $(ECO3_WORK)/eco3_before.txt $(ECO3_WORK)/eco3_changes.txt \
                             $(ECO3_START)/reports/scan_chains.txt \

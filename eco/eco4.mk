@@ -89,7 +89,8 @@ $(ECO4_WORK)/scratch_routed.def: $(ECO4_FLOW)/stamps/route.sha256
 	    ECO_SCRATCH_DEF=$(ECO4_WORK)/scratch.def ECO_SCRATCH_ROUTED=$@ ECO_LAYERS="$(ECO4_LAYERS)")
 
 $(ECO4_WORK)/routed.def: $(ECO4_WORK)/scratch_routed.def $(ECO4_WORK)/cut.def $(ECO4_WORK)/plan.txt
-	python3 scripts/eco_metal.py splice --cut $(ECO4_WORK)/cut.def --routed $< --plan $(ECO4_WORK)/plan.txt --out $@
+	python3 scripts/eco_metal.py splice --cut $(ECO4_WORK)/cut.def --routed $< --plan $(ECO4_WORK)/plan.txt \
+	    --lef $(ECO4_LEF) --out $@
 
 $(ECO4_FLOW)/stamps/eco.sha256: FORCE $(ECO4_WORK)/routed.def $(ECO4_WORK)/eco4_before.txt $(ECO4_WORK)/eco4_changes.txt \
                                  $(ECO4_START)/reports/scan_chains.txt eco/eco4_framing.tcl eco/eco_lib.tcl $(CORNER_FILES)

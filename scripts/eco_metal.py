@@ -49,6 +49,19 @@ def read_lef(paths):
     return widths, vias, sizes
 
 
+def read_via_pads(paths):
+    """Each LEF via's metal pad on each of its layers, as a box around its point in nm."""
+    pads = defaultdict(dict)
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r'^VIA\s+(\S+).*?^\s*END\s+\1\b', text, re.S | re.M | re.I):
+            for layer, rect in re.findall(r'^\s*LAYER\s+(Metal\d|TopMetal\d)\s*;\s*RECT\s+([-\d.\s]+);',
+                                          match.group(0), re.M):
+                x1, y1, x2, y2 = (round(float(value) * 1000) for value in rect.split())
+                pads[match.group(1)][layer] = (x1, y1, x2, y2)
+    return pads
+
+
 def def_vias(text):
     """Layers of the vias that the DEF defines itself."""
     vias = {}
@@ -589,10 +602,40 @@ def wiring_paths(routing):
     return [' '.join(path.split()) for path in re.split(r'\bNEW\b', routing) if path.strip()]
 
 
+def pad_patches(new, kept, pads, reach=210):
+    """Patches that join each new via's pad to an in-line pad of a kept via on the same layer."""
+    patches = []
+    for one in new:
+        if one[0] != 'via' or one[4] not in pads:
+            continue
+        for other in kept:
+            if other[0] != 'via' or other[4] not in pads or (other[2], other[3]) == (one[2], one[3]):
+                continue
+            for layer, box in pads[one[4]].items():
+                if layer not in pads[other[4]]:
+                    continue
+                a = (one[2] + box[0], one[3] + box[1], one[2] + box[2], one[3] + box[3])
+                o = pads[other[4]][layer]
+                b = (other[2] + o[0], other[3] + o[1], other[2] + o[2], other[3] + o[3])
+                in_column = a[0] == b[0] and a[2] == b[2] and max(a[1], b[1]) - min(a[3], b[3]) < reach
+                in_row = a[1] == b[1] and a[3] == b[3] and max(a[0], b[0]) - min(a[2], b[2]) < reach
+                if in_column or in_row:
+                    union = (min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3]))
+                    patches.append('%s ( %d %d ) RECT ( %d %d %d %d )' % (
+                        layer, one[2], one[3], union[0] - one[2], union[1] - one[3],
+                        union[2] - one[2], union[3] - one[3]))
+    return patches
+
+
 def splice(args):
+    _, via_layers, _ = read_lef(args.lef)
+    pads = read_via_pads(args.lef)
+    patched = 0
     text = open(args.cut).read()
+    via_layers.update(def_vias(text))
     start, end, nets, order = split_nets(text)
     routed_text = open(args.routed).read()
+    via_layers.update(def_vias(routed_text))
     _, _, routed, _ = split_nets(routed_text)
     plan = [line.split() for line in open(args.plan) if line.strip()]
     for kind, name, scratch in plan:
@@ -611,13 +654,20 @@ def splice(args):
             paths = [path for path in wiring_paths(wiring) if not (VIA_PATH.match(path) and path in kept)]
             if not paths:
                 sys.exit('eco_metal: the branch %s adds no wiring to %s' % (scratch, name))
+            # A branch via whose pad lies in line with a pad of the net's kept wiring and less than the
+            # routing layers' spacing (0.21 um) from it leaves a notch between the two, which the router did not see where the kept
+            # via lies in the anchor's cell: a patch covers both pads
+            patches = pad_patches(parse_routing(' NEW '.join(paths), via_layers),
+                                  parse_routing(net.routing, via_layers), pads)
+            paths += patches
+            patched += len(patches)
             nets[name] = Net(name, net.text.rstrip().rstrip(';').rstrip() + '\n      NEW ' +
                              '\n      NEW '.join(paths) + ' ;')
     body = [nets[name].text for name in order]
     with open(args.out, 'w') as out:
         out.write(text[:start] + 'NETS %d ;\n' % len(order) + '\n'.join(body) + '\nEND NETS' + text[end:])
-    print('eco_metal: %d nets spliced into %s' % (sum(1 for kind, _, _ in plan if kind in ('route', 'branch')),
-                                                   args.out))
+    print('eco_metal: %d nets spliced into %s, %d pad patches' % (
+        sum(1 for kind, _, _ in plan if kind in ('route', 'branch')), args.out, patched))
 
 
 def shapes_by_layer(path, via_layers):
@@ -672,6 +722,7 @@ def main():
     step = commands.add_parser('splice')
     step.add_argument('--cut', required=True)
     step.add_argument('--routed', required=True)
+    step.add_argument('--lef', nargs='+', required=True)
     step.add_argument('--plan', required=True)
     step.add_argument('--out', required=True)
     step = commands.add_parser('layers')
