@@ -95,10 +95,11 @@ R18   low      A reset of one domain with ``irq`` high:       None needed. ``axi
                                                               both.
 R19   medium   The spare gates of the status site stand at    The change uses the site's multiplexer and   ECO 3 stage report (routed length of
                the centre of the status flags, while the      XOR gate and one of its tie cells, with      each touched net and the slack
-               ``irq`` gate and the read-data logic of bits   routes of up to 330 um on Metal1 to Metal3,  through each spare) and the ECO 3
-               0 and 1 lie up to 300 um west of it. A long    and every path through them keeps 2.4 ns of  sign-off (slack, electrical, frozen
-               route from a 1x spare could break the slew     setup and 0.66 ns of hold slack. The site    layers)
-               limit or the timing of the read path.          has an inverter and a tie-high cell left.
+               ``irq`` gate and the read-data logic of bits   routes of up to 351 um on Metal1 to Metal3,  through each spare) and the ECO 3
+               0 and 1 lie up to 300 um west of it. A long    and every path through them keeps 2.5 ns of  sign-off (slack, electrical, frozen
+               route from a 1x spare could break the slew     setup and 0.55 ns of hold slack (run 42).    layers)
+               limit or the timing of the read path.          The site has an inverter and a tie-high cell
+                                                              left.
 G1    high     The macro's read access takes 6.37 to 6.48 ns  No macro is accessed on two consecutive      ``make sram-cycle-check`` on every
                at slow (about 6.9 ns in its Liberty view with ``clk`` cycles. A cell is read over eight    bench run of the grade, which fails
                the derate), longer than the 6.416 ns of a     cycles with each macro read every second     on ECO 3's one-cycle schedule

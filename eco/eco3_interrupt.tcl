@@ -179,23 +179,19 @@ if {$phase eq "edit"} {
     # ------------------------------------------------------------------------
 
     # The interrupt register takes an inverted AND-OR of the flags and enables. The ERROR input of that gate
-    # moves to a multiplexer that passes 1 when OVERFLOW is set and ERROR when not, which is their OR. The
-    # 1 comes from the site's tie-high cell, so that each flag's branch ends on one pin of the multiplexer.
+    # moves to a multiplexer that passes OVERFLOW when it is set and ERROR when not, which is their OR.
     set irq_gate   [driver_of [pin_net [driver_of [pin_net [find_register u_regs.irq] D] sg13g2_inv_*] A] sg13g2_a22oi_*]
     set error_net  [register_output u_regs.error_flag]
     set overflow   [register_output u_regs.overflow_flag]
     set error_pin  [pin_on $irq_gate $error_net]
     set either     [new_net eco3_error_or_overflow]
-    set high       [new_net eco3_high]
-    set tie        [free_spare status sg13g2_tiehi]
     set mux        [free_spare status sg13g2_mux2_1]
-    move_pin $tie L_HI $high
     move_pin $mux A0 $error_net
-    move_pin $mux A1 $high
+    move_pin $mux A1 $overflow
     move_pin $mux S  $overflow
     move_pin $mux X  $either
     move_pin $irq_gate $error_pin $either
-    puts "eco: [$mux getName] gives ERROR or OVERFLOW to [$irq_gate getName]/$error_pin, its A1 held high by [$tie getName]"
+    puts "eco: [$mux getName] gives ERROR or OVERFLOW to [$irq_gate getName]/$error_pin"
 
     # ------------------------------------------------------------------------
     # ID 0x4146_0102
