@@ -176,6 +176,17 @@ $(eval $(call eco_stream,eco3))
 eco3: $(eco3_FLOW)/1_synth.v $(eco3_FLOW)/6_final.def $(eco3_FLOW)/6_final.gds $(eco3_FLOW)/reports/eco_layers.txt \
       eco-metal-selftest
 
+# Picture of the change: the new nets and the two flags' nets over the window of the status site
+ECO3_PICTURE      := runs/afft_eco3_change.png
+ECO3_PICTURE_AREA := 200 660 820 760
+
+$(ECO3_PICTURE): $(eco3_FLOW)/6_final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --lef $(KIT_VIEWS)/lef/$(MACRO_MASTER).lef \
+	    --nets 'eco3_*' u_regs.error_flag u_regs.overflow_flag --area $(ECO3_PICTURE_AREA) --scale 0.5 --out $@
+
+.PHONY: eco3-picture
+eco3-picture: $(ECO3_PICTURE)
+
 # The layer comparison must see a wire moved by one track on Metal4 and nothing on an unchanged copy
 ECO_METAL_SELFTEST := build/eco3/flow/metal/selftest
 
