@@ -352,7 +352,7 @@ rule, and from ECO 3 on the rule by which it raises ``irq``. Software can tell t
 
 ECO 3 changes only the wiring on Metal1 to Metal3 and the vias Via1 and Via2. Every cell, the fill included, and every
 shape on Via3 and above is that of the changed revision, so the stepping needs five new masks. Its pins and abstract
-equal the changed revision's, and its worst setup and hold slacks are unchanged (run 12).
+equal the changed revision's, and its worst setup and hold slacks are unchanged (runs 12 and 42).
 
 9. Speed Grade afft_150
 =======================

@@ -56,6 +56,8 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 38   1024 review items  ``24f6d22`` --               --       --      --       --       --    48,886        915,869
 39   make signoff, all  ``c5fb676`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
 40   rebuild, ECO 4 IR  ``6e9b086`` propagated       +1.093   0.000   +0.079   0        0     49,992        962,131
+41   all laid out again ``cb4741b`` propagated       +1.319   0.000   +0.082   0        0     51,151        965,045
+42   ECO 3, hand-off    ``d7dd296`` propagated       +1.320   0.000   +0.080   0        0     51,241        965,918
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
@@ -75,7 +77,9 @@ outline, whose area leaves out its four 1024x64 SRAMs (1,055,785 um2), and run 3
 run 37 the kit's extra DRC rules on its GDS, and run 38 the derivative's latency and row gate checks, its clock
 spread, the cause of run 32's loss between attempts and the stepping's hand-off timing. Run 39 lists the base revision of the release
 of all nine, and run 40, the same release's records rebuilt on a replaced machine, lists it too and gives ECO 4's
-drop over eight strap offsets and its power breakdown.
+drop over eight strap offsets and its power breakdown. Run 41 lists the base revision after the register reset and
+pin skew faults were mended, and run 42 lists ECO 3, laid out again on that base, and gives the hand-off of the final
+layouts.
 
 2. Records
 ==========
@@ -126,6 +130,8 @@ drop over eight strap offsets and its power breakdown.
   gate check's pipeline selftest, and ECO 4's IR offset sweep and power breakdown.
 * ``41_register_reset_and_skew.rst``: the frame start held from the register reset, the pin skew between the clocks
   in the constraints, and all nine revisions laid out and signed off again.
+* ``42_eco3_final_base.rst``: ECO 3's metal-only stage on the final base, ECO 4's stage again, the sign-off on a
+  replaced machine and the hand-off of the final layouts.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture``,
 ``afft_150_placed.png`` and ``afft_150_routed.png`` by ``make grade-picture grade-routed-picture``,

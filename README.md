@@ -14,42 +14,46 @@ shorter strip with four 1024x64 SRAMs, and its metal-only change `afft_1024_eco4
 
 ## Targets and Measured Figures
 
-The following table gives each target of the specification against the figures of each revision, all from run 41,
+The following table gives each target of the specification against the figures of each revision, from run 41,
 which laid out every revision again after the frame start was held from the register reset and the pin skew between
-the clocks entered the constraints. A column's figures come from the commit in its first row, and the sign-off
-figures are those of the sign-off command at that commit (`runs/signoff.csv`). Slack is in ns at the slow corner for
-setup and at the fast corner for hold, with the 5% derate and the specification's uncertainty, and 0.35 ns for setup
-and 0.15 ns for hold on paths between the clocks. A dash marks a target that does not apply to the revision.
+the clocks entered the constraints, and from run 42, which laid out ECO 3 on the final base, staged ECO 4 again with
+the same metal script and signed off again on a replaced machine. A column's figures come from the run and commit in
+its first row, and the sign-off figures are those of the sign-off command at that commit (`runs/signoff.csv`). Slack
+is in ns at the slow corner for setup and at the fast corner for hold, with the 5% derate and the specification's
+uncertainty, and 0.35 ns for setup and 0.15 ns for hold on paths between the clocks. A dash marks a target that does
+not apply to the revision.
 
 | Target (specification) | `afft` | `afft_eco1` | `afft_eco2` | `afft_eco3` | `afft_150` | `afft_narrow` | `afft_lp` | `afft_1024` | `afft_1024_eco4` |
 |---|---|---|---|---|---|---|---|---|---|
-| Figures from | run 41, `cb4741b` | run 41, `cb4741b` | run 41, `cb4741b` | - | run 41, `6322fde` | run 41, `cb4741b` | run 41, `6322fde` | run 41, `6322fde` | run 41, `6322fde` |
-| Sign-off and every own check (run 41) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | not laid out (see Open Items) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| Sustained cell time at most 96 cycles | 96 | 96 | 96 | - | 96 | 96 | 96 | 96 | 96 |
-| Core clock 120 MHz (grade 150 MHz), setup | +1.319 | +1.319 | +1.320 | - | +0.631 | +1.212 | +1.320 | +1.182 | +1.182 |
-| Hold at every corner, both modes | +0.082 | +0.082 | +0.080 | - | +0.074 | +0.080 | +0.072 | +0.057 | +0.057 |
-| Crossings between `clk` and `axil_clk` with 0.1 ns of pin skew, worst setup and hold at slow, typical and fast (clock report) | slow +4.990, +0.442; typ +6.151, +0.239; fast +6.787, +0.108 | slow +4.990, +0.443; typ +6.151, +0.239; fast +6.787, +0.108 | slow +4.739, +0.437; typ +6.016, +0.235; fast +6.729, +0.105 | - | slow +3.414, +0.613; typ +4.541, +0.321; fast +5.143, +0.170 | slow +5.010, +0.366; typ +6.195, +0.202; fast +6.806, +0.074 | slow +2.587, +0.292; typ +4.613, +0.150; fast +5.792, +0.054 | slow +2.789, +0.286; typ +4.763, +0.147; fast +5.882, +0.050 | slow +2.781, +0.284; typ +4.759, +0.145; fast +5.880, +0.049 |
-| Scan shift 25 MHz on eight chains, shift setup | +3.145 | +3.145 | +3.143 | - | +1.966 | +2.716 | +2.901 | +2.594 | +2.594 |
-| Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.056 | 0.056 | 0.057 | - | 0.071 | 0.037 | 0.063 | 0.109 | 0.109 |
-| Clock skew and slew at the registers | 0.229 ns, 61 ps | 0.228 ns, 61 ps | 0.235 ns, 61 ps | - | 0.135 ns, 64 ps | 0.149 ns, 71 ps | 0.246 ns, 66 ps | 0.208 ns, 58 ps | 0.208 ns, 58 ps |
-| Outline 3:1, die 4,493,000 to 4,493,400 um2 (narrow derivative 3,424,500 to 3,424,900 um2, 1024-word derivative 4,168,000 to 4,168,500 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.60% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.60% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.62% placed | - | 4,493,180 um2, the released pins, 51.50% placed | 3624.00 x 945.00 um, 3,424,680 um2, its pin table, 67.16% placed | 4,493,180 um2, the released pins, 51.04% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 49.88% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 49.88% placed |
-| Static IR drop at most 3% a rail, VDD at the assumed feed points (sparser SoC straps not run on these layouts) | 0.089% | 0.089% | 0.089% | - | 0.122% | 0.093% | 0.075% | 0.073% | 0.073% |
-| DRC and LVS clean, main rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | - | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
-| The kit's extra DRC rules, which the release runs leave out | not run on this layout | not run on this layout | not run on this layout | - | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout |
-| Cells at most 1.5 x 66,000, synthesized and placed | 40,091 and 51,151 | 40,016 and 51,163 | 40,199 and 51,241 | - | 41,764 and 54,446 | 40,232 and 50,894 | 40,326 and 52,931 | 38,751 and 49,055 | 38,906 and 49,055 |
-| Lines and branches covered | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | - | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 98.2% | 99.6%, 98.2% | 99.6%, 98.2% |
-| Mutants caught, all and control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | - | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Late change within 200 added or moved instances, SRAMs and clock tree frozen | - | 12 added, 0 moved or resized, 7 spare gates used | 106 added, 28 removed, 0 moved or resized, 6 spare gates used | - | - | - | - | - | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2 |
+| Figures from | run 42, `52e625c` | run 42, `52e625c` | run 42, `52e625c` | run 42, `d7dd296` | run 42, `d7dd296` | run 41, `cb4741b` | run 41, `6322fde` | run 41, `6322fde` | run 42, `52e625c` |
+| Sign-off and every own check | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Sustained cell time at most 96 cycles | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 |
+| Core clock 120 MHz (grade 150 MHz), setup | +1.319 | +1.319 | +1.320 | +1.320 | +0.631 | +1.212 | +1.320 | +1.182 | +1.182 |
+| Hold at every corner, both modes | +0.082 | +0.082 | +0.080 | +0.080 | +0.074 | +0.080 | +0.072 | +0.057 | +0.057 |
+| Crossings between `clk` and `axil_clk` with 0.1 ns of pin skew, worst setup and hold at slow, typical and fast (clock report) | slow +4.990, +0.442; typ +6.151, +0.239; fast +6.787, +0.108 | slow +4.990, +0.443; typ +6.151, +0.239; fast +6.787, +0.108 | slow +4.739, +0.437; typ +6.016, +0.235; fast +6.729, +0.105 | slow +4.458, +0.437; typ +5.774, +0.235; fast +6.552, +0.105 | slow +3.414, +0.613; typ +4.541, +0.321; fast +5.143, +0.170 | slow +5.010, +0.366; typ +6.195, +0.202; fast +6.806, +0.074 | slow +2.587, +0.292; typ +4.613, +0.150; fast +5.792, +0.054 | slow +2.789, +0.286; typ +4.763, +0.147; fast +5.882, +0.050 | slow +2.787, +0.283; typ +4.762, +0.145; fast +5.882, +0.049 |
+| Scan shift 25 MHz on eight chains, shift setup | +3.145 | +3.145 | +3.143 | +3.143 | +1.966 | +2.716 | +2.901 | +2.594 | +2.594 |
+| Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.056 | 0.056 | 0.057 | 0.057 | 0.071 | 0.037 | 0.063 | 0.109 | 0.109 |
+| Clock skew and slew at the registers | 0.229 ns, 61 ps | 0.228 ns, 61 ps | 0.235 ns, 61 ps | 0.235 ns, 61 ps | 0.135 ns, 64 ps | 0.149 ns, 71 ps | 0.246 ns, 66 ps | 0.208 ns, 58 ps | 0.208 ns, 58 ps |
+| Outline 3:1, die 4,493,000 to 4,493,400 um2 (narrow derivative 3,424,500 to 3,424,900 um2, 1024-word derivative 4,168,000 to 4,168,500 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.60% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.60% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.62% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.62% placed | 4,493,180 um2, the released pins, 51.50% placed | 3624.00 x 945.00 um, 3,424,680 um2, its pin table, 67.16% placed | 4,493,180 um2, the released pins, 51.04% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 49.88% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 49.88% placed |
+| Static IR drop at most 3% a rail, VDD at the assumed feed points (sparser SoC straps not run on these layouts) | 0.089% | 0.089% | 0.089% | 0.089% | 0.122% | 0.093% | 0.075% | 0.073% | 0.073% |
+| DRC and LVS clean, main rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
+| The kit's extra DRC rules, which the release runs leave out | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout |
+| Cells at most 1.5 x 66,000, synthesized and placed | 40,091 and 51,151 | 40,016 and 51,163 | 40,199 and 51,241 | 40,232 and 51,241 | 41,764 and 54,446 | 40,232 and 50,894 | 40,326 and 52,931 | 38,751 and 49,055 | 38,906 and 49,055 |
+| Lines and branches covered | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 98.2% | 99.6%, 98.2% | 99.6%, 98.2% |
+| Mutants caught, all and control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Late change within 200 added or moved instances, SRAMs and clock tree frozen | - | 12 added, 0 moved or resized, 7 spare gates used | 106 added, 28 removed, 0 moved or resized, 6 spare gates used | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2, 2 spare gates used | - | - | - | - | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2 |
 | No SRAM accessed on two consecutive cycles (grade) | - | - | - | - | 13 of 13 runs in both simulators | - | - | - | - |
 | Spare sites across the logic band, every cell within 300 um (grade, derivatives, stepping) | - | - | - | - | 27 sites, farthest cell 283.3 um | 24 sites, farthest cell 244.9 um | 27 sites, farthest cell 285.9 um | 28 sites, farthest cell 256.4 um | 28 sites, 2 used (`band_4_3`, `band_0_2`) |
 | Margin covers the SoC's metal fill (grade, derivatives, stepping), setup with fill | - | - | - | - | +0.475 | +1.021 | +1.074 | +0.984 | not run on this layout |
-| Power in the workload at typical (stepping and 1024-word derivative at most 45.0 mW) | 54.352 mW | 54.201 mW | 54.224 mW | - | 69.262 mW | 55.580 mW | 36.693 mW | 35.923 mW | 35.923 mW |
+| Power in the workload at typical (stepping and 1024-word derivative at most 45.0 mW) | 54.352 mW | 54.201 mW | 54.224 mW | 54.224 mW | 69.262 mW | 55.580 mW | 36.693 mW | 35.923 mW | 35.923 mW |
 
-ECO 3 has no layout of run 41, because its metal-only stage stops with three router markers on the final base
-layout (run 41, Section 5), and `runs/signoff.csv` keeps its figures of release 1.6. The derivatives' layouts and the
-late change ECO 4 were built by the flow of `4d4081c` and signed off at `6322fde`, and no later commit changes them.
-The IR sweeps at sparser SoC straps, the kit's extra DRC rules and the hand-off's stand-alone timing were not run on
-the final layouts of the base and of ECO 1 and ECO 2. The figures of the earlier layouts stand in runs 05 to 40.
+Run 42 built every layout again from the committed sources in an empty build folder. The base, ECO 1 and ECO 2 gave
+figures equal to run 41's in every row, and the sign-off's figures in `runs/signoff.csv` did not change. The
+narrow-slot derivative, the stepping and the 1024-word derivative were built by flows that no commit after run 41
+changes, and were not signed off again in run 42, so their columns keep run 41's figures. ECO 4's stage changed with
+the metal script (run 42, Section 3), and ECO 3 and ECO 4 were signed off on their new layouts. The IR sweeps at
+sparser SoC straps, the kit's extra DRC rules and the fill studies were not run on the layouts of runs 41 and 42.
+The figures of the earlier layouts stand in runs 05 to 40.
 
 ## Releases
 
@@ -73,10 +77,8 @@ The items in the following table are open. A miss of an own check stands in `sig
 
 | Item | Revision | Run | Key in `signoff/pending` |
 |---|---|---|---|
-| ECO 3 has no layout of run 41. Its metal-only stage stops with three router markers on the final base layout, where the branches of `ERROR` and `OVERFLOW` meet at the status site's `mux2_1`, so `make signoff` and `make handoff` stop at its stage. Its RTL, patch and bench carry both fixes | `afft_eco3` | 41 | - |
-| The hand-off's stand-alone timing check reads the `s_axis` input hold slack at slow in both modes as 0.4938 ns against the hand-off timing's 0.486 ns, 7.8 ps apart against its limit of 5 ps, so `make handoff` fails. The router's timer corrects the slew of the kept load-enable multiplexer for its two data inputs switching together, and the stand-alone timer has no such setting (run 38) | `afft_lp` | 38, 41 | `handoff-standalone-afft_lp` |
-| `make handoff` ran in run 41 before the base took the released pins, so the hand-off views, the abstract comparison and the stand-alone timing of the base and of ECO 1 and ECO 2 are not of their final layouts. On those earlier layouts the stand-alone timing read the `s_axis` input hold 5.5 to 5.8 ps from the hand-off timing, and the grade's abstract differed from the base's in every pin | `afft`, `afft_eco1`, `afft_eco2` | 41 | - |
-| The IR sweeps at sparser SoC straps, the kit's extra DRC rules and the fill study of ECO 4 were not run on the layouts of run 41 | every revision | 41 | - |
+| The hand-off's stand-alone timing check reads the `s_axis` input hold slack at slow in both modes as 0.4938 ns against the hand-off timing's 0.486 ns, 7.8 ps apart against its limit of 5 ps, so `make handoff` fails. The router's timer corrects the slew of the kept load-enable multiplexer for its two data inputs switching together, and the stand-alone timer has no such setting (run 38) | `afft_lp` | 38, 41, 42 | `handoff-standalone-afft_lp` |
+| The IR sweeps at sparser SoC straps, the kit's extra DRC rules and the fill studies were not run on the layouts of runs 41 and 42 | every revision | 41, 42 | - |
 | Run `reset_start` is outside the design description's twelve runs, so the sign-off's bench, coverage and mutant checks do not run it. The own checks that run every bench run take it, on every revision | every revision | 41 | - |
 | The patched RTL is not proved equal to ECO 3's, since the equivalence checker does not take the new clock gates as load enables. The bench, the gate check and the input compare stand in. | `afft_lp` | 27 | - |
 | The derivative's corner turn is not proved equal to the stepping's, since the equivalence checker cannot match their states. The mapping's model check and the former's compare stand in. | `afft_1024` | 32 | - |
