@@ -137,7 +137,8 @@ The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make pict
 ``afft_150_placed.png`` and ``afft_150_routed.png`` by ``make grade-picture grade-routed-picture``,
 ``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``,
 ``afft_lp_placed.png`` and ``afft_lp_routed.png`` by ``make lp-picture lp-routed-picture``, ``afft_1024_placed.png``
-and ``afft_1024_routed.png`` by ``make d1024-picture d1024-routed-picture``, and ``afft_1024_eco4_change.png`` by
-``make eco4-picture``, all from the layouts of run 41. The congestion maps ``afft_congestion.png`` (the base revision's first layout), ``afft_narrow_congestion_1.png``
+and ``afft_1024_routed.png`` by ``make d1024-picture d1024-routed-picture``, all from the layouts of run 41, and
+``afft_eco3_change.png`` and ``afft_1024_eco4_change.png`` by ``make eco3-picture eco4-picture`` from the layouts of
+run 42. The congestion maps ``afft_congestion.png`` (the base revision's first layout), ``afft_narrow_congestion_1.png``
 (run 21's attempt), and ``afft_1024_congestion_1.png`` and ``afft_1024_congestion_2.png`` (run 32's two attempts)
 are made by ``make congestion-map``, ``make narrow-congestion-map`` and ``make d1024-congestion-map``.

@@ -134,7 +134,7 @@ reject.
 | `make eco4`, `make eco4-TARGET` | ECO 4's patched copy, its synthesis, the metal-only stage on the derivative's routed database and its GDS, and any flow or check target in the derivative's settings |
 | `make eco4-framing eco4-framing-mutants` | ECO 4's directed run on the revision and on the derivative, and on five mutants of the revision's RTL |
 | `make eco4-power` | the sign-off's power check alone on ECO 4 and on the 1024-word derivative, summed as for `lp-power` |
-| `make eco4-picture` | the picture of ECO 4's new nets over the change's window |
+| `make eco3-picture eco4-picture` | the pictures of ECO 3's and ECO 4's new nets over each change's window |
 | `make signoff` | every layout to GDS, then the sign-off and the own checks of each revision of `SIGNOFF_REVISIONS` (`SIGNOFF_JOBS` side by side, `SIGNOFF_THREADS` each) |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as a release is built (`--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, netlists, Liberty and SPEF at three corners, and constraints and timing in both modes at three corners, for the eight revisions of `HANDOFF_REVISIONS`, which are the base, ECO 2 (with ECO 1), ECO 3, the grade, the narrow-slot derivative, the stepping, the 1024-word derivative and ECO 4, each timed stand-alone, with the abstracts compared |
