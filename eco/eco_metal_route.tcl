@@ -28,10 +28,10 @@ detailed_route \
     -droute_end_iter      64
 write_def $::env(ECO_SCRATCH_ROUTED)
 
-# Held wiring meets the pins of its own nets, which the scratch does not join to it, so the router marks
-# those places. Only markers on a routed net count. A branch meets the held wiring of its own net, named
-# eco_held_N_of_BRANCH, which is one net with it in the layout, so a marker between only those two is no
-# marker either.
+# Held wiring carries the pins of its own nets in the window, but its shapes cut at the window's edge still
+# draw router markers. Only markers on a routed net count. A branch meets the held wiring of its own net,
+# named eco_held_N_of_BRANCH, which is one net with it in the layout, so a marker between only those two is
+# no marker either.
 set in [open $flow_dir/reports/eco_metal_route_drc.rpt]
 set text [read $in]
 close $in
