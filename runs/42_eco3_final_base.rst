@@ -108,7 +108,8 @@ Via3 to TopMetal2 and the supply nets unchanged. ``make eco3-picture`` draws the
 ran four revisions side by side with 8 threads each: two runs were killed by the kernel for want of memory (47 GB)
 and the base's gate-level simulation gave no verdict within its 20 minutes at a load of 34, so that round counts for
 nothing, and later rounds ran two to four revisions with 4 or 5 threads each. The base, ECO 1, ECO 2 and ECO 4 ran
-at ``52e625c``, ECO 3 and the grade at ``d7dd296``. The verdicts were these.
+at ``52e625c``, the others at ``d7dd296``, the 1024-word derivative without ``--record``, so that its record check
+compared its figures with ``runs/signoff.csv``. The verdicts were these.
 
 .. code-block:: text
 
@@ -117,16 +118,31 @@ at ``52e625c``, ECO 3 and the grade at ``d7dd296``. The verdicts were these.
    SIGNOFF PASS afft_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS afft_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS afft_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS afft_narrow: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS afft_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS afft_1024: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS afft_1024_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Every own check passed on the base, ECO 1, ECO 2, ECO 3 and ECO 4, run ``reset_start`` among the gate check's 13
-runs. The base, ECO 1, ECO 2 and the grade gave the same sign-off figures as in run 41 to the last digit that
-``runs/signoff.csv`` keeps, wire length included, and the same crossing slacks in the clock reports. ECO 3's figures
-on its new layout are these: setup +1.320 ns, hold +0.080 ns, shift setup +3.143 ns, 54.224 mW, 0 cells added,
-removed, resized or moved, 9 nets rerouted against ECO 2 and every layer from Via3 up unchanged, and between the
-clocks setup and hold of +4.458 and +0.437 ns at slow, +5.774 and +0.235 ns at typical and +6.552 and +0.105 ns at
-fast. ECO 4's setup, hold and power are those of run 41, with 36 nets rerouted against the derivative and the
-crossings at +2.787 and +0.283 ns (slow), +4.762 and +0.145 ns (typical) and +5.882 and +0.049 ns (fast).
+Every own check passed on the base, ECO 1 to ECO 4, the grade, the narrow-slot derivative and the stepping, run
+``reset_start`` among the runs of each gate check and of the grade's macro access checks, and the fill studies of
+the grade, the narrow-slot derivative and the stepping gave setup with fill of +0.475, +1.021 and +1.074 ns, as in
+run 41. The 1024-word derivative's own checks passed the four-state reset check, the gate check and its own gate
+check (13 of 13 runs each), the shift simulation of all eight chains, the clock report and the floorplan check, and
+were in the gate check's selftests when they were stopped at the end of the session to leave the cores to CI, so its
+mux, mapping, former, latency and spare checks and its fill study were not run in run 42; they passed in run 41.
+
+The base, ECO 1, ECO 2, the grade, the narrow-slot derivative, the stepping and the 1024-word derivative gave the
+same sign-off figures as in run 41 to the last digit that ``runs/signoff.csv`` keeps, wire length included (the
+1024-word derivative's record check: 16 of 16 figures equal), and the same crossing slacks in the clock reports
+where these were made. ECO 3's figures on its new layout are these: setup +1.320 ns, hold +0.080 ns, shift setup
++3.143 ns, 54.224 mW, 0 cells added, removed, resized or moved, 9 nets rerouted against ECO 2 and every layer from
+Via3 up unchanged, and between the clocks setup and hold of +4.458 and +0.437 ns at slow, +5.774 and +0.235 ns at
+typical and +6.552 and +0.105 ns at fast. ECO 4's setup, hold and power are those of run 41, with 36 nets rerouted
+against the derivative and the crossings at +2.787 and +0.283 ns (slow), +4.762 and +0.145 ns (typical) and +5.882
+and +0.049 ns (fast).
+
+CI (``.ci/run`` with an empty HOME on a fresh clone of ``238848c``, at low priority beside the sign-off runs)
+passed 22 checks, 0 failed, in 3,420 s.
 
 An earlier ECO 3 sign-off on the layout with the tie-high cell (``6cd03ec``) failed only its cell budget, and ECO
 4's first sign-off on the stage of ``6cd03ec`` failed only the routing check, as given in Section 3.
@@ -144,10 +160,22 @@ hand-off timing within 2.5 ps in both modes at every corner, and the stepping's 
 the ``s_axis`` input hold at slow in both modes, 0.4938 ns against 0.486 ns, 7.8 ps apart against the limit of 5 ps,
 as in run 41 (``handoff-standalone-afft_lp``).
 
-7. Not Run
+7. Supply
+=========
+
+``make ir-sweep IR_PITCHES="1600 800"`` on the base (31 minutes; the full sweep of seven pitches was stopped after
+its first run had taken ten minutes) gave these drops, against 3% a rail.
+
+.. code-block:: text
+
+   pitch 1600 um: drop/VDD 0.36508 %, 4.38 mV at _61196_ (1814.88, 1190.28); drop/VSS 0.75333 %, 9.04 mV at
+                  _35523_ (1740.85, 158.512) [VDD at 47 points, VSS at 48]
+   pitch 800 um:  drop/VDD 0.22767 %, 2.73 mV at clkbuf_4_0_0__00768_ (1531.92, 639.327); drop/VSS 0.28 %,
+                  3.36 mV at clkbuf_leaf_71_clk (1729.32, 159.137) [VDD at 94 points, VSS at 48]
+
+8. Not Run
 ==========
 
-The narrow-slot derivative, the stepping and the 1024-word derivative were not signed off again to the end in this
-run, so their figures are run 41's. The IR sweeps at sparser SoC straps, the kit's extra DRC rules, the fill studies
-and a release run with the release bars were not run on the layouts of runs 41 and 42. Run ``reset_start`` is still
+The IR sweeps at the other pitches and on the other revisions, the kit's extra DRC rules, ECO 4's fill study and a
+release run with the release bars were not run on the layouts of runs 41 and 42. Run ``reset_start`` is still
 outside the sign-off's bench, coverage and mutant checks.

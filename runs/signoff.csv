@@ -36,11 +36,11 @@ afft_1024_eco4,exceptions,8
 afft_1024_eco4,hold_slack_ns,0.057284
 afft_1024_eco4,max_delays_ns,24.999
 afft_1024_eco4,period_ns,8.333
-afft_1024_eco4,power_mw,35.923
+afft_1024_eco4,power_mw,35.9234
 afft_1024_eco4,setup_slack_ns,1.18238
 afft_1024_eco4,synth_cells,38906
 afft_1024_eco4,timed_endpoints,38008
-afft_1024_eco4,wire_length_um,2.98897e+06
+afft_1024_eco4,wire_length_um,2.98893e+06
 afft_150,bench_cell_cycles,96
 afft_150,cell_area_um2,1.00357e+06
 afft_150,core_area_um2,4.28063e+06
@@ -85,19 +85,19 @@ afft_eco2,synth_cells,40199
 afft_eco2,timed_endpoints,41102
 afft_eco2,wire_length_um,3.55914e+06
 afft_eco3,bench_cell_cycles,96
-afft_eco3,cell_area_um2,962991
+afft_eco3,cell_area_um2,965918
 afft_eco3,core_area_um2,4.28063e+06
 afft_eco3,die_area_um2,4.49318e+06
-afft_eco3,excepted_endpoints,2560
+afft_eco3,excepted_endpoints,2562
 afft_eco3,exceptions,8
-afft_eco3,hold_slack_ns,0.078953
+afft_eco3,hold_slack_ns,0.080139
 afft_eco3,max_delays_ns,24.999
 afft_eco3,period_ns,8.333
-afft_eco3,power_mw,56.3106
-afft_eco3,setup_slack_ns,1.09351
-afft_eco3,synth_cells,40314
-afft_eco3,timed_endpoints,41094
-afft_eco3,wire_length_um,3.59373e+06
+afft_eco3,power_mw,54.2241
+afft_eco3,setup_slack_ns,1.3198
+afft_eco3,synth_cells,40232
+afft_eco3,timed_endpoints,41102
+afft_eco3,wire_length_um,3.56109e+06
 afft_lp,bench_cell_cycles,96
 afft_lp,cell_area_um2,983956
 afft_lp,core_area_um2,4.28063e+06

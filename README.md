@@ -25,8 +25,8 @@ not apply to the revision.
 
 | Target (specification) | `afft` | `afft_eco1` | `afft_eco2` | `afft_eco3` | `afft_150` | `afft_narrow` | `afft_lp` | `afft_1024` | `afft_1024_eco4` |
 |---|---|---|---|---|---|---|---|---|---|
-| Figures from | run 42, `52e625c` | run 42, `52e625c` | run 42, `52e625c` | run 42, `d7dd296` | run 42, `d7dd296` | run 41, `cb4741b` | run 41, `6322fde` | run 41, `6322fde` | run 42, `52e625c` |
-| Sign-off and every own check | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Figures from | run 42, `52e625c` | run 42, `52e625c` | run 42, `52e625c` | run 42, `d7dd296` | run 42, `d7dd296` | run 42, `d7dd296` | run 42, `d7dd296` | run 42, `d7dd296` | run 42, `52e625c` |
+| Sign-off and every own check | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks with the record check; own checks stopped part-way, the rest passed in run 41 (run 42, Section 5) | SIGNOFF PASS, 30 checks |
 | Sustained cell time at most 96 cycles | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 |
 | Core clock 120 MHz (grade 150 MHz), setup | +1.319 | +1.319 | +1.320 | +1.320 | +0.631 | +1.212 | +1.320 | +1.182 | +1.182 |
 | Hold at every corner, both modes | +0.082 | +0.082 | +0.080 | +0.080 | +0.074 | +0.080 | +0.072 | +0.057 | +0.057 |
@@ -35,7 +35,7 @@ not apply to the revision.
 | Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.056 | 0.056 | 0.057 | 0.057 | 0.071 | 0.037 | 0.063 | 0.109 | 0.109 |
 | Clock skew and slew at the registers | 0.229 ns, 61 ps | 0.228 ns, 61 ps | 0.235 ns, 61 ps | 0.235 ns, 61 ps | 0.135 ns, 64 ps | 0.149 ns, 71 ps | 0.246 ns, 66 ps | 0.208 ns, 58 ps | 0.208 ns, 58 ps |
 | Outline 3:1, die 4,493,000 to 4,493,400 um2 (narrow derivative 3,424,500 to 3,424,900 um2, 1024-word derivative 4,168,000 to 4,168,500 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.60% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.60% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.62% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.62% placed | 4,493,180 um2, the released pins, 51.50% placed | 3624.00 x 945.00 um, 3,424,680 um2, its pin table, 67.16% placed | 4,493,180 um2, the released pins, 51.04% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 49.88% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 49.88% placed |
-| Static IR drop at most 3% a rail, VDD at the assumed feed points (sparser SoC straps not run on these layouts) | 0.089% | 0.089% | 0.089% | 0.089% | 0.122% | 0.093% | 0.075% | 0.073% | 0.073% |
+| Static IR drop at most 3% a rail, VDD at the assumed feed points, and on the base at sparser SoC straps | 0.089%; VDD 0.228%, VSS 0.280% at 800 um straps, 0.365% and 0.753% at 1,600 um | 0.089% | 0.089% | 0.089% | 0.122% | 0.093% | 0.075% | 0.073% | 0.073% |
 | DRC and LVS clean, main rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
 | The kit's extra DRC rules, which the release runs leave out | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout |
 | Cells at most 1.5 x 66,000, synthesized and placed | 40,091 and 51,151 | 40,016 and 51,163 | 40,199 and 51,241 | 40,232 and 51,241 | 41,764 and 54,446 | 40,232 and 50,894 | 40,326 and 52,931 | 38,751 and 49,055 | 38,906 and 49,055 |
@@ -47,13 +47,14 @@ not apply to the revision.
 | Margin covers the SoC's metal fill (grade, derivatives, stepping), setup with fill | - | - | - | - | +0.475 | +1.021 | +1.074 | +0.984 | not run on this layout |
 | Power in the workload at typical (stepping and 1024-word derivative at most 45.0 mW) | 54.352 mW | 54.201 mW | 54.224 mW | 54.224 mW | 69.262 mW | 55.580 mW | 36.693 mW | 35.923 mW | 35.923 mW |
 
-Run 42 built every layout again from the committed sources in an empty build folder. The base, ECO 1 and ECO 2 gave
-figures equal to run 41's in every row, and the sign-off's figures in `runs/signoff.csv` did not change. The
-narrow-slot derivative, the stepping and the 1024-word derivative were built by flows that no commit after run 41
-changes, and were not signed off again in run 42, so their columns keep run 41's figures. ECO 4's stage changed with
-the metal script (run 42, Section 3), and ECO 3 and ECO 4 were signed off on their new layouts. The IR sweeps at
-sparser SoC straps, the kit's extra DRC rules and the fill studies were not run on the layouts of runs 41 and 42.
-The figures of the earlier layouts stand in runs 05 to 40.
+Run 42 built every layout again from the committed sources in an empty build folder and signed off every revision
+again. The base, ECO 1, ECO 2, the grade, the narrow-slot derivative, the stepping and the 1024-word derivative gave
+figures equal to run 41's in every row, and the sign-off's figures in `runs/signoff.csv` did not change. ECO 4's
+stage changed with the metal script (run 42, Section 3), and ECO 3 and ECO 4 were signed off on their new layouts.
+The 1024-word derivative's own checks were stopped after its gate checks (13 of 13 runs), so its later own checks
+and its fill figure are run 41's. The kit's extra DRC rules, the IR sweeps of the revisions other than the base and
+the fill study of ECO 4 were not run on the layouts of runs 41 and 42. The figures of the earlier layouts stand in
+runs 05 to 40.
 
 ## Releases
 
@@ -78,7 +79,7 @@ The items in the following table are open. A miss of an own check stands in `sig
 | Item | Revision | Run | Key in `signoff/pending` |
 |---|---|---|---|
 | The hand-off's stand-alone timing check reads the `s_axis` input hold slack at slow in both modes as 0.4938 ns against the hand-off timing's 0.486 ns, 7.8 ps apart against its limit of 5 ps, so `make handoff` fails. The router's timer corrects the slew of the kept load-enable multiplexer for its two data inputs switching together, and the stand-alone timer has no such setting (run 38) | `afft_lp` | 38, 41, 42 | `handoff-standalone-afft_lp` |
-| The IR sweeps at sparser SoC straps, the kit's extra DRC rules and the fill studies were not run on the layouts of runs 41 and 42 | every revision | 41, 42 | - |
+| The kit's extra DRC rules were not run on the layouts of runs 41 and 42, nor the IR sweeps at sparser SoC straps but on the base at 800 and 1,600 um, nor ECO 4's fill study | every revision | 41, 42 | - |
 | Run `reset_start` is outside the design description's twelve runs, so the sign-off's bench, coverage and mutant checks do not run it. The own checks that run every bench run take it, on every revision | every revision | 41 | - |
 | The patched RTL is not proved equal to ECO 3's, since the equivalence checker does not take the new clock gates as load enables. The bench, the gate check and the input compare stand in. | `afft_lp` | 27 | - |
 | The derivative's corner turn is not proved equal to the stepping's, since the equivalence checker cannot match their states. The mapping's model check and the former's compare stand in. | `afft_1024` | 32 | - |
