@@ -151,13 +151,11 @@ module afft (
     // The register reset clears cfg_enable at the axil_clk edge at which it acts, which is also a clk edge,
     // and the input's ready register loads at that edge from the enable of before. The register
     // synchronizer has a third stage so that its second, already resolved, tells the clk domain one clk
-    // cycle ahead, and a frame start is held from the edge at which the reset acts.
-    always_ff @(posedge clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            register_reset_ahead <= 1'b0;
-        end else begin
-            register_reset_ahead <= ~register_reset_next_n;
-        end
+    // cycle ahead, and a frame start is held from the edge at which the reset acts. The flop takes no clk
+    // reset, as the stage that it follows has none, so that it is valid when a clk reset ends one edge
+    // before the register reset acts.
+    always_ff @(posedge clk) begin
+        register_reset_ahead <= ~register_reset_next_n;
     end
 
     assign stream_enable = cfg_enable & ~register_reset_ahead;
