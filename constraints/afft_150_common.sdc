@@ -115,7 +115,7 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves the timing of rst_n, so no hold check applies to it
 set_false_path -hold -from [get_ports rst_n]
 
-# axil_rst_n enters a two-flop synchronizer on axil_clk: bound its wire to one axil_clk period
+# axil_rst_n enters a three-flop synchronizer on axil_clk: bound its wire to one axil_clk period
 set_max_delay $axil_clk_period -ignore_clock_latency -from [get_ports axil_rst_n]
 # The synchronizer resolves the timing of axil_rst_n, so no hold check applies to it
 set_false_path -hold -from [get_ports axil_rst_n]
