@@ -49,6 +49,40 @@ def read_lef(paths):
     return widths, vias, sizes
 
 
+def read_pin_shapes(paths):
+    """Each cell pin's shapes from LEF files, as (layer, box) in nm in the cell's own frame."""
+    shapes = defaultdict(lambda: defaultdict(list))
+    for path in paths:
+        text = open(path).read()
+        for macro in re.finditer(r'^MACRO\s+(\S+)(.*?)^END\s+\1', text, re.S | re.M):
+            for pin in re.finditer(r'^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$', macro.group(2), re.S | re.M):
+                layer = None
+                for line in pin.group(2).splitlines():
+                    words = line.replace(';', ' ').split()
+                    if words[:1] == ['LAYER']:
+                        layer = words[1]
+                    elif words[:1] == ['RECT'] and layer:
+                        box = tuple(round(float(value) * 1000) for value in words[1:5])
+                        shapes[macro.group(1)][pin.group(1)].append((layer, box))
+    return shapes
+
+
+def placed_box(component, size, box):
+    """A box of a cell's own frame placed as the cell is placed (N, S, FN or FS)."""
+    _, (x, y, _, _), orient = component
+    width, height = size
+    x1, y1, x2, y2 = box
+    if orient in ('S', 'FN'):
+        x1, x2 = width - x2, width - x1
+    if orient in ('S', 'FS'):
+        y1, y2 = height - y2, height - y1
+    return x + x1, y + y1, x + x2, y + y2
+
+
+def boxes_meet(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
 def read_via_pads(paths):
     """Each LEF via's metal pad on each of its layers, as a box around its point in nm."""
     pads = defaultdict(dict)
@@ -339,7 +373,7 @@ def read_components(text, sizes):
             x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
             if orient in ('E', 'W', 'FE', 'FW'):
                 width, height = height, width
-            components[name] = (master, (x, y, x + width, y + height))
+            components[name] = (master, (x, y, x + width, y + height), orient)
         lines[name] = match.group(0).strip('\n')
     return components, lines
 
@@ -458,25 +492,44 @@ def prepare(args):
         else:
             plan.append(('keep', name, name))
 
-    # A net on the routing layers alone whose wiring lies over a cell that takes a new connection is routed
-    # again whole, so that its wire does not stand over the pin that the new connection must reach. A net
-    # with a pin of its own on that cell stays.
+    # A net on the routing layers alone whose Metal1 or Metal2 wiring, or a via to them, lies over or
+    # within one track of a pin that takes a new connection is routed again whole, so that its wire does
+    # not stand over the pin that the new connection must reach. A net with a pin of its own on that cell
+    # stays, and so does a net of a block port, since the scratch holds no port pins.
+    pin_shapes = read_pin_shapes(args.lef)
+    reach = 480
+    access = {'Metal1', 'Metal2'}
+    joined_pins = []
+    for terms in added.values():
+        for inst, pin in terms:
+            if inst not in components:
+                continue
+            master = components[inst][0]
+            for layer, box in pin_shapes[master][pin]:
+                x1, y1, x2, y2 = placed_box(components[inst], sizes[master], box)
+                joined_pins.append((inst, (x1 - reach, y1 - reach, x2 + reach, y2 + reach)))
+    if joined and not joined_pins:
+        sys.exit('eco_metal: no LEF shapes for the pins that take new connections')
     joined_boxes = [components[inst][1] for inst in sorted(joined) if inst in components]
     planned = {name for _, name, _ in plan}
     for name in order:
         if name in planned or len(nets[name].terms) < 2 or not overlaps_boxes(nets[name].routing, joined_boxes):
             continue
+        if any(inst == 'PIN' for inst, _ in nets[name].terms):
+            continue
         elements = parse_routing(nets[name].routing, via_layers)
         layers = {layer for element in elements for layer in element_layers(element, via_layers)}
-        own = [components[inst][1] for inst, _ in nets[name].terms if inst in joined and inst in components]
-        if not layers or layers - allowed or not any(inside_element(box, element) for box in joined_boxes
-                                                   if box not in own for element in elements):
+        own = {inst for inst, _ in nets[name].terms if inst in joined}
+        over = [inst for inst, box in joined_pins if inst not in own for element in elements
+                if set(element_layers(element, via_layers)) & access
+                and boxes_meet(box, element_box(element, widths, via_layers))]
+        if not layers or layers - allowed or not over:
             continue
         plan.append(('route', name, name))
         scratch_nets.append((name, nets[name].terms))
         cut_text[name] = net_text(nets[name], [])
-        report.append('route   %-40s %d pins, old wiring on %s, over a cell that takes a new connection' % (
-            name, len(nets[name].terms), ' '.join(sorted(layers))))
+        report.append('route   %-40s %d pins, old wiring on %s, over a pin of %s that takes a new connection' % (
+            name, len(nets[name].terms), ' '.join(sorted(layers)), over[0]))
 
     # Window of the change
     insts = {inst for _, terms in scratch_nets for inst, _ in terms}
@@ -507,7 +560,7 @@ def prepare(args):
     # Held wiring carries the pins of its own net in the window, so that the router takes a wire on a pin of
     # its own net for no marker, and its repair passes work on the new wiring alone. A pin that a scratch net
     # joins stays with that net.
-    kept_components = [name for name, (_, box) in components.items() if overlaps(box)]
+    kept_components = [name for name, (_, box, _) in components.items() if overlaps(box)]
     kept_set = set(kept_components)
     scratch_terms = {term for _, terms in scratch_nets for term in terms}
     special = []
