@@ -142,7 +142,7 @@ eco4-picture: $(ECO4_PICTURE)
 
 # The spare sites that the stage takes. The floorplan check holds their flops to logic-driven data and reset,
 # and every other site's flop to its ties.
-ECO4_USED_SITES := band_4_3 band_0_2
+ECO4_USED_SITES := band_4_2 band_0_2
 
 # The check must reject the derivative's own routed design with a site named as used, whose flop is tied
 ECO4_SPARES_SELFTEST := $(ECO4_HOME)/spares_selftest

@@ -290,9 +290,24 @@ if {$phase eq "edit"} {
     # of which synthesis left as nets, in one polarity or the other: a NOR takes both inverted and an AND both
     # true. The spare flop registers it, and the site's inv_2 drives the long wire to the flag site, since the
     # flop and inv_1 may not drive its capacitance.
-    lassign [any_function_net last_wrong {inverted true} $cause_x $cause_y] wrong wrong_polarity
+    # Where synthesis left tlast against position in no net of its own, the site's XOR gate makes it from
+    # tlast's register and the position compare, in the compare's polarity.
+    if {![catch {any_function_net last_wrong {inverted true} $cause_x $cause_y} found]} {
+        lassign $found wrong wrong_polarity
+        tap $wrong "tlast against position ($wrong_polarity)"
+    } else {
+        lassign [any_function_net last_position {inverted true} $cause_x $cause_y] position wrong_polarity
+        set beat_last [function_net beat_last true $cause_x $cause_y]
+        tap $position "last position ($wrong_polarity)"
+        tap $beat_last "tlast of the beat"
+        set wrong [new_net eco4_last_wrong]
+        set compare_gate [free_spare $cause_site sg13g2_xor2_1]
+        move_pin $compare_gate A $beat_last
+        move_pin $compare_gate B $position
+        move_pin $compare_gate X $wrong
+        puts "eco: [$compare_gate getName] compares tlast with the position ($wrong_polarity)"
+    }
     lassign [any_function_net beat_keep [list $wrong_polarity] $cause_x $cause_y] keep keep_polarity
-    tap $wrong "tlast against position ($wrong_polarity)"
     tap $keep "beat loaded and kept ($keep_polarity)"
 
     set cause_d [new_net eco4_cause_d]

@@ -6,6 +6,8 @@
 # netlist must carry, found by scripts/eco_nets.py
 beat_keep     = {u_input.beat_loaded} & ~({u_input.hunting} & ~{u_input.beat_user})
 last_wrong    = {u_input.beat_last} ^ ({u_input.beat_count[9:0]} == 1023)
+last_position = {u_input.beat_count[9:0]} == 1023
+beat_last     = {u_input.beat_last}
 error_clear   = {u_regs.error_clear_strobe} & ~{u_regs.error_clear_previous}
 status_select = {s_axil_araddr[11:2]} == 3
 id_select     = {s_axil_araddr[11:2]} == 4
