@@ -261,10 +261,15 @@ gate-check-selftest: $(GATE_MUTANT_DIR)/obj/afft_tb
 	 esac
 
 # A copy without the hold of a frame start ahead of the register reset, in which the input slice sees
-# cfg_enable alone, must fail run reset_start
+# cfg_enable alone, must fail run reset_start. So must a copy whose clk register of the hold takes the clk
+# reset again, which loads the hold one edge late when the clk reset ends at the edge before the register
+# reset acts.
 RESET_MUTANT_DIR  = $(GATE_CHECK_DIR)_reset_start
 RESET_MUTANT_RTL  = $(addprefix $(RESET_MUTANT_DIR)/rtl/,$(notdir $(GATE_CHECK_RTL)))
 RESET_MUTANT_TEXT := was accepted at edge N+1 with CTRL.ENABLE 0
+RESET_AHEAD_DIR   = $(GATE_CHECK_DIR)_reset_ahead
+RESET_AHEAD_RTL   = $(addprefix $(RESET_AHEAD_DIR)/rtl/,$(notdir $(GATE_CHECK_RTL)))
+RESET_AHEAD_TEXT  := and the clk reset ending at N-1 was accepted at edge N+1 with CTRL.ENABLE 0
 
 .PHONY: reset-start-selftest
 $(RESET_MUTANT_DIR)/obj/afft_tb: $(GATE_CHECK_DESIGN) $(GATE_CHECK_RTL) $(GATE_CHECK_BENCH) verify.mk
@@ -276,10 +281,25 @@ $(RESET_MUTANT_DIR)/obj/afft_tb: $(GATE_CHECK_DESIGN) $(GATE_CHECK_RTL) $(GATE_C
 	    || { echo "reset-start-selftest: the hold in afft.sv did not change"; exit 1; }
 	$(call gate_check_build,$(RESET_MUTANT_RTL),$(RESET_MUTANT_DIR))
 
-reset-start-selftest: $(RESET_MUTANT_DIR)/obj/afft_tb
+$(RESET_AHEAD_DIR)/obj/afft_tb: $(GATE_CHECK_DESIGN) $(GATE_CHECK_RTL) $(GATE_CHECK_BENCH) verify.mk
+	@rm -rf $(RESET_AHEAD_DIR)/rtl && mkdir -p $(RESET_AHEAD_DIR)/rtl
+	@cp $(GATE_CHECK_RTL) $(RESET_AHEAD_DIR)/rtl/
+	perl -0pi -e 's/always_ff \@\(posedge clk\) begin\n(\s*)register_reset_ahead <= ~register_reset_next_n;/always_ff \@(posedge clk or negedge core_reset_n) begin\n$$1if (!core_reset_n) register_reset_ahead <= 1\x27b0;\n$$1else register_reset_ahead <= ~register_reset_next_n;/' \
+	    $(RESET_AHEAD_DIR)/rtl/afft.sv
+	@grep -q "if (!core_reset_n) register_reset_ahead <= 1'b0;" $(RESET_AHEAD_DIR)/rtl/afft.sv \
+	    || { echo "reset-start-selftest: the clk register of the hold in afft.sv did not change"; exit 1; }
+	$(call gate_check_build,$(RESET_AHEAD_RTL),$(RESET_AHEAD_DIR))
+
+reset-start-selftest: $(RESET_MUTANT_DIR)/obj/afft_tb $(RESET_AHEAD_DIR)/obj/afft_tb
 	@$(call gate_check_run,$(RESET_MUTANT_DIR),+test=reset_start,$(RESET_MUTANT_DIR)/reset_start.log); \
 	 if grep -q '$(RESET_MUTANT_TEXT)' $(RESET_MUTANT_DIR)/reset_start.log && [ "$${last#BENCH FAIL}" != "$$last" ]; then \
 	     echo "reset-start-selftest: the copy without the hold fails run reset_start"; \
 	 else \
 	     echo "reset-start-selftest: the copy without the hold was not caught: $${last:-no output}"; exit 1; \
+	 fi
+	@$(call gate_check_run,$(RESET_AHEAD_DIR),+test=reset_start,$(RESET_AHEAD_DIR)/reset_start.log); \
+	 if grep -q '$(RESET_AHEAD_TEXT)' $(RESET_AHEAD_DIR)/reset_start.log && [ "$${last#BENCH FAIL}" != "$$last" ]; then \
+	     echo "reset-start-selftest: the copy with the hold's clk register on the clk reset fails run reset_start at N-1"; \
+	 else \
+	     echo "reset-start-selftest: the copy with the hold's clk register on the clk reset was not caught: $${last:-no output}"; exit 1; \
 	 fi

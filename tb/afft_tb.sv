@@ -1927,6 +1927,15 @@ module afft_tb;
     // Core reset in the middle of traffic
     // ------------------------------------------------------------------------
 
+    // The core reset clears the flags and empties the block
+    function automatic void core_reset_expect(int settle_cycle);
+        expect_done       = 1'b0;
+        expect_error      = 1'b0;
+        busy_gates        = 0;
+        busy_change_cycle = settle_cycle;
+        flag_change_cycle = settle_cycle;
+    endfunction
+
     task automatic test_reset_core();
         int          segment_a;
         int          segment_b;
@@ -1961,13 +1970,7 @@ module afft_tb;
         input_epoch++;
         writer_epoch++;
         cut = out_index - segment_out_base[segment_a];
-
-        // The core reset clears the flags and empties the block
-        expect_done       = 1'b0;
-        expect_error      = 1'b0;
-        busy_gates        = 0;
-        busy_change_cycle = clk_cycle + RESET_EDGES;
-        flag_change_cycle = clk_cycle + RESET_EDGES;
+        core_reset_expect(clk_cycle + RESET_EDGES);
         note($sformatf("rst_n asserted after %0d output beats of reset_a", cut));
         phase = "core reset";
 
@@ -2179,13 +2182,18 @@ module afft_tb;
     // Frame start meeting a register reset
     // ------------------------------------------------------------------------
 
-    // Frames of case r1_frames with the sets before and after the resets
-    localparam int START_OLD_FRAME = 2;
-    localparam int START_NEW_FRAME = 1;
+    // Frames of case r1_frames with the sets before and after the resets, and of case reset_b with the set after
+    // the resets that meet a clk reset
+    localparam int START_OLD_FRAME  = 2;
+    localparam int START_NEW_FRAME  = 1;
+    localparam int START_CORE_FRAME = 0;
 
     // tready window either side of edge N, and wait after a commit with ENABLE low
-    localparam int START_WINDOW    = 3;
-    localparam int START_HOLD      = 40;
+    localparam int START_WINDOW     = 3;
+    localparam int START_HOLD       = 40;
+
+    // Edges from the fall of rst_n to edge N where a clk reset meets the register reset
+    localparam int START_CORE_LEAD  = 14;
 
     // One frame of a segment without stream errors, with its set and expected output
     function automatic void append_frame(int segment, int frame);
@@ -2224,9 +2232,13 @@ module afft_tb;
         frame_total++;
     endfunction
 
-    // Segment of frames copied from a loaded segment
-    function automatic int copy_frames(string name, int source, int frames[$]);
+    // Segment of frames copied from loaded segments, frame i from segment sources[i]
+    function automatic int copy_frames(string name, int sources[$], int frames[$]);
         int segment;
+        if (sources.size() != frames.size()) begin
+            fail($sformatf("segment %s: %0d sources for %0d frames", name, sources.size(), frames.size()));
+            return -1;
+        end
         if (segment_count == MAX_SEGMENTS) begin
             fail($sformatf("segment %s does not fit the bench's arrays", name));
             return -1;
@@ -2238,7 +2250,7 @@ module afft_tb;
         segment_frame_base[segment] = frame_total;
         segment_count++;
         foreach (frames[i])
-            append_frame(source, frames[i]);
+            append_frame(sources[i], frames[i]);
         segment_in_count[segment]    = in_total - segment_in_base[segment];
         segment_out_count[segment]   = out_total - segment_out_base[segment];
         segment_frame_count[segment] = frame_total - segment_frame_base[segment];
@@ -2246,35 +2258,35 @@ module afft_tb;
         return segment;
     endfunction
 
-    // Sets before and after the resets and the reset values, pairwise different
-    function automatic void check_start_sets(int old_frame, int new_frame);
-        logic [31:0] sets  [3][CONFIG_WORDS];
-        string       names [3];
+    // Two sets of the run, or a set and the reset values (frame -1), must differ in shift and map, and in gate count
+    // where asked
+    function automatic void check_sets_differ(int frame_a, int frame_b, bit gates, string name_a, string name_b);
+        logic [31:0] sets   [2][CONFIG_WORDS];
+        int          frames [2];
         bit          map_differs;
 
-        names = '{"the set before the resets", "the set after them", "the reset values"};
-        for (int w = 0; w < CONFIG_WORDS; w++) begin
-            sets[0][w] = config_word(old_frame, w);
-            sets[1][w] = config_word(new_frame, w);
-        end
-        sets[2][1] = reset_value(GATES_ADDR);
-        sets[2][2] = reset_value(SCALE_ADDR);
-        for (int w = 0; w < 16; w++)
-            sets[2][3 + w] = reset_value(MAP_ADDR + 12'(4 * w));
-
-        for (int a = 0; a < 2; a++) begin
-            for (int b = a + 1; b < 3; b++) begin
-                map_differs = 1'b0;
-                for (int w = 3; w < 19; w++)
-                    map_differs |= (sets[a][w] & stored_mask(MAP_ADDR)) != (sets[b][w] & stored_mask(MAP_ADDR));
-                if (sets[a][1][7:0] == sets[b][1][7:0])
-                    fail($sformatf("%s and %s have the same gate count", names[a], names[b]));
-                if (sets[a][2][5:0] == sets[b][2][5:0])
-                    fail($sformatf("%s and %s have the same SHIFT", names[a], names[b]));
-                if (!map_differs)
-                    fail($sformatf("%s and %s have the same map", names[a], names[b]));
+        frames = '{frame_a, frame_b};
+        for (int k = 0; k < 2; k++) begin
+            if (frames[k] >= 0) begin
+                for (int w = 0; w < CONFIG_WORDS; w++)
+                    sets[k][w] = config_word(frames[k], w);
+            end else begin
+                sets[k][1] = reset_value(GATES_ADDR);
+                sets[k][2] = reset_value(SCALE_ADDR);
+                for (int w = 0; w < 16; w++)
+                    sets[k][3 + w] = reset_value(MAP_ADDR + 12'(4 * w));
             end
         end
+
+        map_differs = 1'b0;
+        for (int w = 3; w < 19; w++)
+            map_differs |= (sets[0][w] & stored_mask(MAP_ADDR)) != (sets[1][w] & stored_mask(MAP_ADDR));
+        if (gates && sets[0][1][7:0] == sets[1][1][7:0])
+            fail($sformatf("%s and %s have the same gate count", name_a, name_b));
+        if (sets[0][2][5:0] == sets[1][2][5:0])
+            fail($sformatf("%s and %s have the same SHIFT", name_a, name_b));
+        if (!map_differs)
+            fail($sformatf("%s and %s have the same map", name_a, name_b));
     endfunction
 
     function automatic string edge_name(int delta);
@@ -2284,10 +2296,15 @@ module afft_tb;
     endfunction
 
     // Offers the frame's first beat for edge N + offset, N being the clk edge at which a register reset acts. A
-    // write response and read data wait through the reset, so that their fall marks edge N.
-    task automatic start_trial(input int frame, input int offset);
+    // write response and read data wait through the reset, so that their fall marks edge N. With core_reset, a clk
+    // reset that takes effect at edge N - 12 ends at edge N + core_end, and the register reset's pin is low for two
+    // axil_clk cycles instead of three.
+    task automatic start_trial(input int frame, input int offset, input bit core_reset, input int core_end);
         int          beat;
+        int          core_edge;
+        int          core_release;
         int          pin_edge;
+        int          pin_release;
         int          reset_edge;
         int          target;
         int          first;
@@ -2301,14 +2318,21 @@ module afft_tb;
         logic        ready           [2 * START_WINDOW + 1];
         logic [11:0] reset_registers [4];
         string       pattern;
+        string       core_text;
         logic [31:0] value;
 
         reset_registers = '{CTRL_ADDR, GATES_ADDR, SCALE_ADDR, MAP_ADDR};
         beat            = frame_start_beat[frame];
-        phase           = $sformatf("reset_start, first beat for %s", edge_name(offset));
+        core_edge       = -1;
+        core_text       = core_reset ? $sformatf(" and the clk reset ending at %s", edge_name(core_end)) : "";
+        phase           = $sformatf("reset_start, first beat for %s%s", edge_name(offset), core_text);
         while (schedule_wait_index != beat)
             @(posedge clk);
         wait_input_idle_ready();
+
+        // The clk reset drops the data in the block, so the frames before must have left
+        while (core_reset && busy_gates > 0)
+            @(posedge clk);
         axil_acquire();
 
         // Set taken and ENABLE set
@@ -2350,9 +2374,21 @@ module afft_tb;
             end
         end
 
-        // Reset of two axil_clk cycles
+        // Clk reset first, from edge N - START_CORE_LEAD
+        if (core_reset) begin
+            core_edge = clk_cycle;
+            rst_n     = 1'b0;
+            core_reset_expect(core_edge + RESET_EDGES);
+            while (clk_cycle < core_edge + START_CORE_LEAD - 2 * REGISTER_RESET_ACT_EDGES)
+                @(posedge clk);
+            drive_point();
+        end
+
+        // Register reset
         pin_edge         = clk_cycle;
         reset_edge       = pin_edge + 2 * REGISTER_RESET_ACT_EDGES;
+        pin_release      = core_reset ? reset_edge - 2 : reset_edge;
+        core_release     = reset_edge + core_end - CORE_RESET_ACT_EDGES;
         target           = reset_edge + offset;
         schedule_go_edge = target - 1;
         axil_rst_n       = 1'b0;
@@ -2373,16 +2409,23 @@ module afft_tb;
                 fail($sformatf("after edge N = %0d awready %b wready %b bvalid %b arready %b rvalid %b irq %b, all must be low: the register reset did not act at edge N",
                                reset_edge, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready,
                                s_axil_rvalid, irq));
-            if (clk_cycle == reset_edge) begin
+            if (clk_cycle == pin_release || (core_reset && clk_cycle == core_release)) begin
                 drive_point();
-                axil_rst_n = 1'b1;
+                if (clk_cycle == pin_release)
+                    axil_rst_n = 1'b1;
+                if (core_reset && clk_cycle == core_release)
+                    rst_n = 1'b1;
             end
         end
+        if (core_reset && rst_n !== 1'b1)
+            fail($sformatf("rst_n was not released after edge %s", edge_name(core_release - reset_edge)));
 
         // tready against the window
         pattern = "";
         for (int k = 0; k <= 2 * START_WINDOW; k++) begin
             pattern = {pattern, ready[k] === 1'b1 ? "1" : (ready[k] === 1'b0 ? "0" : "x")};
+            if (core_reset && first + k <= reset_edge)
+                continue;
             if (first + k <= target && first + k <= reset_edge)
                 expected = 1'b1;
             else if (first + k <= target + 3 || offset > 0)
@@ -2390,11 +2433,14 @@ module afft_tb;
             else
                 continue;
             if (ready[k] !== expected)
-                fail($sformatf("s_axis_tready is %b at edge %s = %0d with the first beat offered for edge %s, expected %b",
-                               ready[k], edge_name(first + k - reset_edge), first + k, edge_name(offset), expected));
+                fail($sformatf("s_axis_tready is %b at edge %s = %0d with the first beat offered for edge %s%s, expected %b",
+                               ready[k], edge_name(first + k - reset_edge), first + k, edge_name(offset), core_text,
+                               expected));
         end
         accepted = in_accept_cycle[beat];
-        note($sformatf("axil_rst_n low after edge %0d, acting at edge N = %0d, first beat offered for %s: tready %s at %s to %s, %s",
+        note($sformatf("%saxil_rst_n low after edge %0d, acting at edge N = %0d, first beat offered for %s: tready %s at %s to %s, %s",
+                       core_reset ? $sformatf("rst_n low after %s and high after %s, ", edge_name(core_edge - reset_edge),
+                                              edge_name(core_release - reset_edge)) : "",
                        pin_edge, reset_edge, edge_name(offset), pattern, edge_name(-START_WINDOW),
                        edge_name(START_WINDOW),
                        accepted >= 0 ? $sformatf("accepted at %s", edge_name(accepted - reset_edge)) : "held"));
@@ -2402,8 +2448,8 @@ module afft_tb;
             fail($sformatf("first beat offered for edge %s = %0d %s", edge_name(offset), target,
                            accepted >= 0 ? $sformatf("was accepted at edge %0d", accepted) : "was not accepted"));
         if (offset > 0 && accepted >= 0)
-            fail($sformatf("first beat offered after the register reset at edge N = %0d was accepted at edge %s with CTRL.ENABLE 0",
-                           reset_edge, edge_name(accepted - reset_edge)));
+            fail($sformatf("first beat offered after the register reset at edge N = %0d%s was accepted at edge %s with CTRL.ENABLE 0",
+                           reset_edge, core_text, edge_name(accepted - reset_edge)));
 
         // Reset values
         shadow_reset();
@@ -2449,29 +2495,39 @@ module afft_tb;
                            handshake));
     endtask
 
-    // Frame starts at N - 1, N and N + 1 of three register resets
+    // Frame starts at N - 1, N and N + 1 of three register resets, then at N + 1 of three more that meet a clk reset
     task automatic test_reset_start();
         int          source;
+        int          core_source;
         int          segment;
         int          base;
+        int          trial;
+        int          core_ends [3];
         logic [31:0] status;
 
-        source = load_case("r1_frames");
-        if (source < 0)
+        source      = load_case("r1_frames");
+        core_source = load_case("reset_b");
+        if (source < 0 || core_source < 0)
             return;
-        segment = copy_frames("reset_start", source, '{START_OLD_FRAME, START_OLD_FRAME, START_OLD_FRAME,
-                                                       START_OLD_FRAME, START_OLD_FRAME, START_NEW_FRAME,
-                                                       START_OLD_FRAME});
+        segment = copy_frames("reset_start",
+                              '{source, source, source, source, source, source, source, core_source, source,
+                                core_source, source, core_source},
+                              '{START_OLD_FRAME, START_OLD_FRAME, START_OLD_FRAME, START_OLD_FRAME, START_OLD_FRAME,
+                                START_NEW_FRAME, START_OLD_FRAME, START_CORE_FRAME, START_OLD_FRAME,
+                                START_CORE_FRAME, START_OLD_FRAME, START_CORE_FRAME});
         if (segment < 0 || error_count > 0)
             return;
         base = segment_frame_base[segment];
-        check_start_sets(base, base + 5);
+        check_sets_differ(base, base + 5, 1'b1, "the set before the resets", "the set after them");
+        check_sets_differ(base, -1, 1'b1, "the set before the resets", "the reset values");
+        check_sets_differ(base + 5, -1, 1'b1, "the set after the resets", "the reset values");
+        check_sets_differ(base + 7, base, 1'b0, "the set after the clk resets", "the set before the resets");
+        check_sets_differ(base + 7, -1, 1'b1, "the set after the clk resets", "the reset values");
         plan_stream(segment, segment + 1);
         if (error_count > 0)
             return;
-        scheduled_beat[frame_start_beat[base + 1]] = 1'b1;
-        scheduled_beat[frame_start_beat[base + 3]] = 1'b1;
-        scheduled_beat[frame_start_beat[base + 5]] = 1'b1;
+        for (int f = 1; f < 12; f += 2)
+            scheduled_beat[frame_start_beat[base + f]] = 1'b1;
 
         phase            = "reset_start stream";
         out_segment_base = segment_out_base[segment];
@@ -2484,27 +2540,34 @@ module afft_tb;
             status_poller();
         join_none
 
-        start_trial(base + 1, -1);
+        start_trial(base + 1, -1, 1'b0, 0);
         program_config(base + 2, 32'h0);
         committed_count = base + 4;
-        start_trial(base + 3, 0);
+        start_trial(base + 3, 0, 1'b0, 0);
         program_config(base + 4, 32'h0);
 
-        // The driver offers frame 5's first beat before its set is committed, so that the beat waits in the design
+        // The driver offers a trial's first beat before its set is committed, so that the beat waits in the design
         committed_count = base + 6;
-        start_trial(base + 5, 1);
-        while (frames_started <= base + 5)
-            @(posedge clk);
-        wait_pending(1'b0, base + 5, writer_epoch);
-        program_config(base + 6, 32'h0);
-        committed_count = base + 7;
+        start_trial(base + 5, 1, 1'b0, 0);
+
+        // Clk resets ending at N - 1, N - 3 and N + 1, each after a frame with the set before
+        core_ends = '{-1, -3, 1};
+        foreach (core_ends[i]) begin
+            trial = base + 7 + 2 * i;
+            while (frames_started <= trial - 2)
+                @(posedge clk);
+            wait_pending(1'b0, trial - 2, writer_epoch);
+            program_config(trial - 1, 32'h0);
+            committed_count = trial + 1;
+            start_trial(trial, 1, 1'b1, core_ends[i]);
+        end
 
         wait_output_end(watchdog_limit);
         phase = "reset_start end";
         while (driver_busy)
             @(posedge clk);
-        if (frames_started != base + 7 || done_events != 7)
-            fail($sformatf("%0d frames started and %0d done, expected 7 of each", frames_started - base, done_events));
+        if (frames_started != base + 12 || done_events != 12)
+            fail($sformatf("%0d frames started and %0d done, expected 12 of each", frames_started - base, done_events));
         register_read(STATUS_ADDR, status);
         if (status[2] !== 1'b0)
             fail("STATUS.ERROR reads 1, a stream error was raised");
