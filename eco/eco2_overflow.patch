@@ -284,12 +284,12 @@ index ef2e4a1..c293402 100644
                  default:     read_value = 32'd0;
              endcase
 diff --git a/tb/README.rst b/tb/README.rst
-index aa8cb56..fc7cccc 100644
+index 019bf81..e493b41 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -46,7 +46,7 @@ The following protocol and status checks run throughout.
  * ``s_axis_tready`` and ``m_axis_tvalid`` are low during a core reset, and the AXI4-Lite ready and valid outputs and
-   ``irq`` during a register reset, from the third edge of the domain's clock that sees the pin low.
+   ``irq`` during a register reset, from the edge after the reset takes effect (Section 5).
  * Every read of a read-write register returns what the bench last wrote, masked to its fields. Unmapped addresses
 -  and the reserved bits of ``STATUS`` read 0.
 +  and the reserved bits [31:5] of ``STATUS`` read 0, and ``ID`` reads 0x4146_0101.
@@ -360,7 +360,7 @@ index aa8cb56..fc7cccc 100644
  ----------------
  
  A frame start meets a register reset, for the rule of the datasheet, Section 10.2, that no new frame starts after the
-@@ -231,7 +254,8 @@ Requests                                        Runs
+@@ -241,7 +264,8 @@ Requests                                        Runs
  =============================================== ==================================
  Read and write of one register in one cycle     registers
  Write-one-to-clear and a set of one flag        r4_events
@@ -371,7 +371,7 @@ index aa8cb56..fc7cccc 100644
  Two commits before a frame start                r1_frames, registers, r2_commit
  Write to a working register after a commit      r1_frames
 diff --git a/tb/afft_tb.sv b/tb/afft_tb.sv
-index c9dee0d..329b7ee 100644
+index 2d065e6..1aa7156 100644
 --- a/tb/afft_tb.sv
 +++ b/tb/afft_tb.sv
 @@ -22,12 +22,13 @@ module afft_tb;
@@ -393,7 +393,7 @@ index c9dee0d..329b7ee 100644
  
      // ========================================================================
      // Stream geometry and vector layout
-@@ -596,6 +597,9 @@ module afft_tb;
+@@ -597,6 +598,9 @@ module afft_tb;
      int  busy_change_cycle;
      int  busy_gates;
      bit  busy_known;
@@ -403,7 +403,7 @@ index c9dee0d..329b7ee 100644
      logic [31:0] ctrl_shadow;
  
      function automatic void flags_changed();
-@@ -912,10 +916,16 @@ module afft_tb;
+@@ -913,10 +917,16 @@ module afft_tb;
                  fail($sformatf("ID read 0x%08h, expected 0x%08h", data, ID_VALUE));
              return;
          end
@@ -422,7 +422,7 @@ index c9dee0d..329b7ee 100644
          if (flag_change_cycle < handshake_cycle - SETTLE_CYCLES) begin
              flag_checks++;
              if (data[1] !== expect_done)
-@@ -1224,6 +1234,7 @@ module afft_tb;
+@@ -1225,6 +1235,7 @@ module afft_tb;
                  if (pred_gate_start[index]) begin
                      busy_gates++;
                      busy_change_cycle = clk_cycle;
@@ -430,7 +430,7 @@ index c9dee0d..329b7ee 100644
                  end
              end
              if (index >= 0 && pred_error[index]) begin
-@@ -1655,6 +1666,9 @@ module afft_tb;
+@@ -1656,6 +1667,9 @@ module afft_tb;
          busy_change_cycle   = 0;
          busy_gates          = 0;
          busy_known          = 1'b1;
@@ -440,7 +440,7 @@ index c9dee0d..329b7ee 100644
          for (int i = 0; i < MAX_FRAMES; i++) begin
              pending_kept[i]      = 1'b0;
              enable_pause[i]      = 1'b0;
-@@ -1763,8 +1777,8 @@ module afft_tb;
+@@ -1764,8 +1778,8 @@ module afft_tb;
              fail("STATUS.BUSY is 1 after every accepted gate has left");
          if (irq !== expected_irq() && status_model_on)
              fail($sformatf("irq %b at the end, expected %b", irq, expected_irq()));
@@ -451,26 +451,26 @@ index c9dee0d..329b7ee 100644
      endtask
  
      // ========================================================================
-@@ -2055,11 +2069,13 @@ module afft_tb;
-         cut = out_index - segment_out_base[segment_a];
+@@ -2022,11 +2036,13 @@ module afft_tb;
  
-         // The core reset clears the flags and empties the block
+     // The core reset clears the flags and empties the block
+     function automatic void core_reset_expect(int settle_cycle);
 -        expect_done       = 1'b0;
 -        expect_error      = 1'b0;
 -        busy_gates        = 0;
--        busy_change_cycle = clk_cycle + RESET_EDGES;
--        flag_change_cycle = clk_cycle + RESET_EDGES;
+-        busy_change_cycle = settle_cycle;
+-        flag_change_cycle = settle_cycle;
 +        expect_done           = 1'b0;
 +        expect_error          = 1'b0;
 +        busy_gates            = 0;
-+        busy_change_cycle     = clk_cycle + RESET_EDGES;
-+        flag_change_cycle     = clk_cycle + RESET_EDGES;
++        busy_change_cycle     = settle_cycle;
++        flag_change_cycle     = settle_cycle;
 +        overflow_known        = 1'b1;
-+        overflow_change_cycle = clk_cycle + RESET_EDGES;
-         note($sformatf("rst_n asserted after %0d output beats of reset_a", cut));
-         phase = "core reset";
++        overflow_change_cycle = settle_cycle;
+     endfunction
  
-@@ -2089,6 +2105,8 @@ module afft_tb;
+     task automatic test_reset_core();
+@@ -2093,6 +2109,8 @@ module afft_tb;
              fail("STATUS.PENDING is not 1 after a commit during the core reset");
          if (value[2:1] !== 2'b00)
              fail($sformatf("STATUS DONE and ERROR read %b during the core reset, not cleared", value[2:1]));
@@ -479,7 +479,7 @@ index c9dee0d..329b7ee 100644
          register_check(GATES_ADDR);
          register_check(MAP_ADDR + 12'h020);
          reset_cycles = core_low_edges;
-@@ -2802,6 +2820,358 @@ module afft_tb;
+@@ -3202,6 +3220,358 @@ module afft_tb;
          final_checks();
      endtask
  
@@ -838,7 +838,7 @@ index c9dee0d..329b7ee 100644
      // ========================================================================
      // Main sequence
      // ========================================================================
-@@ -2836,6 +3206,7 @@ module afft_tb;
+@@ -3237,6 +3607,7 @@ module afft_tb;
              "r3_r9":        test_r3_r9();
              "r4_events":    test_r4_events();
              "rounding":     test_rounding();

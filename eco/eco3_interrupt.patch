@@ -105,12 +105,12 @@ index c293402..5883b19 100644
      end
  
 diff --git a/tb/README.rst b/tb/README.rst
-index fc7cccc..e4a9aa6 100644
+index e493b41..96e71cd 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -46,16 +46,20 @@ The following protocol and status checks run throughout.
  * ``s_axis_tready`` and ``m_axis_tvalid`` are low during a core reset, and the AXI4-Lite ready and valid outputs and
-   ``irq`` during a register reset, from the third edge of the domain's clock that sees the pin low.
+   ``irq`` during a register reset, from the edge after the reset takes effect (Section 5).
  * Every read of a read-write register returns what the bench last wrote, masked to its fields. Unmapped addresses
 -  and the reserved bits [31:5] of ``STATUS`` read 0, and ``ID`` reads 0x4146_0101.
 +  and the reserved bits [31:5] of ``STATUS`` read 0, and ``ID`` reads 0x4146_0102.
@@ -191,7 +191,7 @@ index fc7cccc..e4a9aa6 100644
 +==== ============ ================================================= ==============================================
 +
 +The stream then drains with OVERFLOW set, so ``irq`` is high under IE_ERROR alone. ``axil_rst_n`` is asserted alone.
-+``irq`` must fall at the second ``axil_clk`` edge after the pin falls, OVERFLOW must read 1 in the first cycle after
++``irq`` must fall at the third ``axil_clk`` edge after the pin falls, OVERFLOW must read 1 in the first cycle after
 +the release and CTRL its reset value, and ``irq`` must stay low until IE_ERROR is written again, when it rises at the
 +exact edge. ``rst_n`` is then asserted alone. It takes effect at the second ``clk`` edge after the pin falls
 +(integration notes, Section 3), and ``irq`` must fall at the first ``axil_clk`` edge after that and stay low, with
@@ -203,7 +203,7 @@ index fc7cccc..e4a9aa6 100644
  ----------------
  
  A frame start meets a register reset, for the rule of the datasheet, Section 10.2, that no new frame starts after the
-@@ -254,8 +299,9 @@ Requests                                        Runs
+@@ -264,8 +309,9 @@ Requests                                        Runs
  =============================================== ==================================
  Read and write of one register in one cycle     registers
  Write-one-to-clear and a set of one flag        r4_events
@@ -216,7 +216,7 @@ index fc7cccc..e4a9aa6 100644
  Two commits before a frame start                r1_frames, registers, r2_commit
  Write to a working register after a commit      r1_frames
 diff --git a/tb/afft_tb.sv b/tb/afft_tb.sv
-index 329b7ee..3ca9fad 100644
+index 1aa7156..712400d 100644
 --- a/tb/afft_tb.sv
 +++ b/tb/afft_tb.sv
 @@ -28,7 +28,7 @@ module afft_tb;
@@ -237,7 +237,7 @@ index 329b7ee..3ca9fad 100644
      localparam int MAX_CELLS     = MAX_OUT_BEATS / BEATS_PER_CELL;
  
      // Clock edges allowed for the start or end of a reset to reach the outputs and flags, one more than the
-@@ -599,7 +599,9 @@ module afft_tb;
+@@ -600,7 +600,9 @@ module afft_tb;
      bit  busy_known;
      int  overflow_checks;
      bit  overflow_known;
@@ -247,7 +247,7 @@ index 329b7ee..3ca9fad 100644
      logic [31:0] ctrl_shadow;
  
      function automatic void flags_changed();
-@@ -607,7 +609,31 @@ module afft_tb;
+@@ -608,7 +610,31 @@ module afft_tb;
      endfunction
  
      function automatic bit expected_irq();
@@ -280,7 +280,7 @@ index 329b7ee..3ca9fad 100644
      endfunction
  
      // ========================================================================
-@@ -891,6 +917,12 @@ module afft_tb;
+@@ -892,6 +918,12 @@ module afft_tb;
                  expect_done = 1'b0;
              if (data[2])
                  expect_error = 1'b0;
@@ -293,7 +293,7 @@ index 329b7ee..3ca9fad 100644
              flags_changed();
          end
      endfunction
-@@ -920,12 +952,14 @@ module afft_tb;
+@@ -921,12 +953,14 @@ module afft_tb;
              fail($sformatf("STATUS read 0x%08h: reserved bits [31:5] are not 0", data));
          if (!status_model_on)
              return;
@@ -311,7 +311,7 @@ index 329b7ee..3ca9fad 100644
          if (flag_change_cycle < handshake_cycle - SETTLE_CYCLES) begin
              flag_checks++;
              if (data[1] !== expect_done)
-@@ -1234,7 +1268,8 @@ module afft_tb;
+@@ -1235,7 +1269,8 @@ module afft_tb;
                  if (pred_gate_start[index]) begin
                      busy_gates++;
                      busy_change_cycle = clk_cycle;
@@ -321,7 +321,7 @@ index 329b7ee..3ca9fad 100644
                  end
              end
              if (index >= 0 && pred_error[index]) begin
-@@ -1541,10 +1576,11 @@ module afft_tb;
+@@ -1542,10 +1577,11 @@ module afft_tb;
                  last_irq_fall = clk_cycle - 1;
              irq_sample = irq;
          end
@@ -336,7 +336,7 @@ index 329b7ee..3ca9fad 100644
      end
  
      // ========================================================================
-@@ -1668,7 +1704,9 @@ module afft_tb;
+@@ -1669,7 +1705,9 @@ module afft_tb;
          busy_known          = 1'b1;
          overflow_checks     = 0;
          overflow_known      = 1'b1;
@@ -346,7 +346,7 @@ index 329b7ee..3ca9fad 100644
          for (int i = 0; i < MAX_FRAMES; i++) begin
              pending_kept[i]      = 1'b0;
              enable_pause[i]      = 1'b0;
-@@ -1775,7 +1813,7 @@ module afft_tb;
+@@ -1776,7 +1814,7 @@ module afft_tb;
                         out_index - out_segment_base, out_mismatches));
          if (status_model_on && busy_known && status[0] !== 1'b0 && busy_gates == 0)
              fail("STATUS.BUSY is 1 after every accepted gate has left");
@@ -355,7 +355,7 @@ index 329b7ee..3ca9fad 100644
              fail($sformatf("irq %b at the end, expected %b", irq, expected_irq()));
          note($sformatf("%0d register writes and %0d reads; STATUS reads checked for DONE and ERROR %0d, PENDING %0d, BUSY %0d, OVERFLOW %0d times",
                         write_count, read_count, flag_checks, pending_checks, busy_checks, overflow_checks));
-@@ -1859,6 +1897,7 @@ module afft_tb;
+@@ -1860,6 +1898,7 @@ module afft_tb;
              seen        = is_error ? error_events : done_events;
              event_cycle = is_error ? last_error_cycle : last_done_cycle;
              other_high  = is_error ? expect_done && ctrl_shadow[8] : expect_error && ctrl_shadow[9];
@@ -363,7 +363,7 @@ index 329b7ee..3ca9fad 100644
              repeat (SETTLE_CYCLES + 4) @(posedge clk);
              if (ctrl_shadow[is_error ? 9 : 8]) begin
                  if (irq !== 1'b1 || (!other_high && last_irq_rise < event_cycle))
-@@ -1879,7 +1918,7 @@ module afft_tb;
+@@ -1880,7 +1919,7 @@ module afft_tb;
              if ((is_error ? error_events : done_events) == seen) begin
                  if ((status & bit_mask) != 0)
                      fail($sformatf("W1C did not clear STATUS.%s", name));
@@ -372,7 +372,7 @@ index 329b7ee..3ca9fad 100644
                      fail($sformatf("irq is %b after %s was cleared, expected %b", irq, name, expected_irq()));
              end
          end
-@@ -1939,8 +1978,9 @@ module afft_tb;
+@@ -1940,8 +1979,9 @@ module afft_tb;
          register_read(STATUS_ADDR, status);
          if (status[2:1] !== 2'b00)
              fail($sformatf("DONE and ERROR read %b after one W1C of both", status[2:1]));
@@ -384,15 +384,15 @@ index 329b7ee..3ca9fad 100644
      endtask
  
      // Every later frame's set goes in after a scratch set was committed, and scratch values follow its commit
-@@ -2075,6 +2115,7 @@ module afft_tb;
-         busy_change_cycle     = clk_cycle + RESET_EDGES;
-         flag_change_cycle     = clk_cycle + RESET_EDGES;
+@@ -2042,6 +2082,7 @@ module afft_tb;
+         busy_change_cycle     = settle_cycle;
+         flag_change_cycle     = settle_cycle;
          overflow_known        = 1'b1;
 +        expect_overflow       = 1'b0;
-         overflow_change_cycle = clk_cycle + RESET_EDGES;
-         note($sformatf("rst_n asserted after %0d output beats of reset_a", cut));
-         phase = "core reset";
-@@ -2421,7 +2462,7 @@ module afft_tb;
+         overflow_change_cycle = settle_cycle;
+     endfunction
+ 
+@@ -2821,7 +2862,7 @@ module afft_tb;
          register_check(STATUS_ADDR);
          repeat (SETTLE_CYCLES + 4) @(posedge clk);
          if (irq !== 1'b0)
@@ -401,7 +401,7 @@ index 329b7ee..3ca9fad 100644
          register_write(CTRL_ADDR, 32'h0);
          for (int i = 0; i < 32; i++)
              register_check(12'(4 * i));
-@@ -2640,6 +2681,8 @@ module afft_tb;
+@@ -3040,6 +3081,8 @@ module afft_tb;
          int          fall_before;
          int          accepted_before;
          bit          ok;
@@ -410,7 +410,7 @@ index 329b7ee..3ca9fad 100644
  
          name     = flag == R4_DONE ? "DONE" : "ERROR";
          bit_mask = flag == R4_DONE ? STATUS_DONE : STATUS_ERROR;
-@@ -2651,8 +2694,10 @@ module afft_tb;
+@@ -3051,8 +3094,10 @@ module afft_tb;
          if (step < 2) begin
              axil_write(STATUS_ADDR, bit_mask, 4'hF, ORDER_TOGETHER, 0, 0, ok);
              repeat (8) @(posedge clk);
@@ -423,7 +423,7 @@ index 329b7ee..3ca9fad 100644
              target = clk_cycle + 6;
              if (is_axil_edge(target) != (step == 0))
                  target++;
-@@ -2812,8 +2857,9 @@ module afft_tb;
+@@ -3212,8 +3257,9 @@ module afft_tb;
          register_read(STATUS_ADDR, status);
          if (status[2:1] !== 2'b00)
              fail($sformatf("DONE and ERROR read %b after one W1C of both", status[2:1]));
@@ -435,7 +435,7 @@ index 329b7ee..3ca9fad 100644
  
          ready_mode = READY_ALWAYS;
          wait_output_end(watchdog_limit);
-@@ -2841,6 +2887,7 @@ module afft_tb;
+@@ -3241,6 +3287,7 @@ module afft_tb;
      int overflow_low;       // edges from the last beat to a read handshake that still reads 0
      int overflow_high;      // and that reads 1
      int overflow_latency;   // edges from the last beat to the edge at which the set acts
@@ -443,7 +443,7 @@ index 329b7ee..3ca9fad 100644
  
      task automatic overflow_expect(input bit value, input string when);
          logic [31:0] status;
-@@ -3027,7 +3074,8 @@ module afft_tb;
+@@ -3427,7 +3474,8 @@ module afft_tb;
          while (clk_cycle < raise)
              @(posedge axil_clk);
          axil_write(STATUS_ADDR, STATUS_OVERFLOW, 4'hF, ORDER_TOGETHER, 0, 0, ok);
@@ -453,7 +453,7 @@ index 329b7ee..3ca9fad 100644
          overflow_wait_set();
          actual = in_accept_cycle[overflow_beat] + overflow_latency - (handshake + overflow_clear);
          note($sformatf("OVERFLOW %0s before, set at edge %0d, W1C handshake at %0d: set %0d clk cycles after the clear's first",
-@@ -3047,17 +3095,296 @@ module afft_tb;
+@@ -3447,17 +3495,296 @@ module afft_tb;
          overflow_expect(1'b1, "after a frame that clamps");
      endtask
  
@@ -529,9 +529,9 @@ index 329b7ee..3ca9fad 100644
 +    endfunction
 +
 +    task automatic interrupt_status(input logic [31:0] expected, input string when);
-         logic [31:0] status;
-         bit          ok;
-         int          handshake;
++        logic [31:0] status;
++        bit          ok;
++        int          handshake;
 +        axil_read(STATUS_ADDR, 0, status, ok, handshake);
 +        if (!ok || (status & STATUS_FLAGS) !== expected)
 +            fail($sformatf("STATUS reads 0x%08h %s; DONE, ERROR and OVERFLOW must read %b, %b and %b", status, when,
@@ -732,9 +732,9 @@ index 329b7ee..3ca9fad 100644
 +    // Register reset alone, then core reset alone, each with a read in the first cycle after it. Run interrupt
 +    // enters each with irq high from OVERFLOW under IE_ERROR.
 +    task automatic overflow_resets(input bit with_interrupt);
-+        logic [31:0] status;
-+        bit          ok;
-+        int          handshake;
+         logic [31:0] status;
+         bit          ok;
+         int          handshake;
 +        int          pin_edge;
  
          phase = "overflow register reset";
@@ -752,7 +752,7 @@ index 329b7ee..3ca9fad 100644
          shadow_reset();
          drive_point();
          axil_rst_n = 1'b1;
-@@ -3069,18 +3396,40 @@ module afft_tb;
+@@ -3469,18 +3796,40 @@ module afft_tb;
              note("OVERFLOW kept through a register reset");
          axil_read(ID_ADDR, 0, status, ok, handshake);
          check_read(ID_ADDR, status, handshake);
@@ -793,7 +793,7 @@ index 329b7ee..3ca9fad 100644
          @(posedge axil_clk);
          drive_point();
          rst_n = 1'b1;
-@@ -3090,27 +3439,41 @@ module afft_tb;
+@@ -3490,27 +3839,41 @@ module afft_tb;
              fail($sformatf("STATUS reads 0x%08h in the first cycle after a core reset, OVERFLOW must be 0", status));
          else
              note("OVERFLOW cleared by a core reset");
@@ -839,7 +839,7 @@ index 329b7ee..3ca9fad 100644
              segment = first_segment + k;
              scheduled_beat[segment_in_base[segment] + segment_in_count[segment] - 1] = 1'b1;
          end
-@@ -3142,13 +3505,20 @@ module afft_tb;
+@@ -3542,13 +3905,20 @@ module afft_tb;
  
          meeting          = 0;
          overflow_latency = -1;
@@ -862,7 +862,7 @@ index 329b7ee..3ca9fad 100644
                  phase = $sformatf("overflow calibration %0d", k);
                  overflow_search(segment);
              end else if (meeting < OVERFLOW_MEETINGS) begin
-@@ -3167,7 +3537,7 @@ module afft_tb;
+@@ -3567,7 +3937,7 @@ module afft_tb;
          phase = "overflow drain";
          wait_output_end(watchdog_limit);
          axil_acquire();
@@ -871,7 +871,7 @@ index 329b7ee..3ca9fad 100644
          axil_release();
          final_checks();
      endtask
-@@ -3206,7 +3576,8 @@ module afft_tb;
+@@ -3607,7 +3977,8 @@ module afft_tb;
              "r3_r9":        test_r3_r9();
              "r4_events":    test_r4_events();
              "rounding":     test_rounding();

@@ -1,10 +1,10 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index e4a9aa6..0726229 100644
+index 96e71cd..b0c565b 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -46,7 +46,7 @@ The following protocol and status checks run throughout.
  * ``s_axis_tready`` and ``m_axis_tvalid`` are low during a core reset, and the AXI4-Lite ready and valid outputs and
-   ``irq`` during a register reset, from the third edge of the domain's clock that sees the pin low.
+   ``irq`` during a register reset, from the edge after the reset takes effect (Section 5).
  * Every read of a read-write register returns what the bench last wrote, masked to its fields. Unmapped addresses
 -  and the reserved bits [31:5] of ``STATUS`` read 0, and ``ID`` reads 0x4146_0102.
 +  and the reserved bits [31:6] of ``STATUS`` read 0, and ``ID`` reads 0x4146_0103.
@@ -118,7 +118,7 @@ index e4a9aa6..0726229 100644
  ----------------
  
  A frame start meets a register reset, for the rule of the datasheet, Section 10.2, that no new frame starts after the
-@@ -298,9 +351,9 @@ The rows of the interface document's table of requests that meet are provoked by
+@@ -308,9 +361,9 @@ The rows of the interface document's table of requests that meet are provoked by
  Requests                                        Runs
  =============================================== ==================================
  Read and write of one register in one cycle     registers
@@ -130,7 +130,7 @@ index e4a9aa6..0726229 100644
  Write-one-to-clear of ``OVERFLOW`` alone        interrupt
  Commit and a frame start in one ``clk`` cycle   r2_commit
  Two commits before a frame start                r1_frames, registers, r2_commit
-@@ -310,7 +363,7 @@ Commit and write of ENABLE in one transfer      r2_commit, registers, every run
+@@ -320,7 +373,7 @@ Commit and write of ENABLE in one transfer      r2_commit, registers, every run
  ``rst_n`` and a beat on either stream           reset_core
  ``rst_n`` and a commit                          reset_core
  ``CTRL.ENABLE`` cleared during a frame          stalls
@@ -140,7 +140,7 @@ index e4a9aa6..0726229 100644
  
  5. Conventions
 diff --git a/tb/afft_tb.sv b/tb/afft_tb.sv
-index 3ca9fad..aa9356d 100644
+index 712400d..b671a43 100644
 --- a/tb/afft_tb.sv
 +++ b/tb/afft_tb.sv
 @@ -27,8 +27,9 @@ module afft_tb;
@@ -154,7 +154,7 @@ index 3ca9fad..aa9356d 100644
  
      // ========================================================================
      // Stream geometry and vector layout
-@@ -458,6 +459,7 @@ module afft_tb;
+@@ -459,6 +460,7 @@ module afft_tb;
      bit pred_error       [MAX_IN_BEATS];
      bit pred_gate_start  [MAX_IN_BEATS];
      bit pred_gate_drop   [MAX_IN_BEATS];
@@ -162,7 +162,7 @@ index 3ca9fad..aa9356d 100644
  
      // Per frame
      int frame_start_beat [MAX_FRAMES];
-@@ -506,9 +508,11 @@ module afft_tb;
+@@ -507,9 +509,11 @@ module afft_tb;
              pred_error[i]      = 1'b0;
              pred_gate_start[i] = 1'b0;
              pred_gate_drop[i]  = 1'b0;
@@ -174,7 +174,7 @@ index 3ca9fad..aa9356d 100644
                  predict_error(i);
                  continue;
              end
-@@ -602,12 +606,20 @@ module afft_tb;
+@@ -603,12 +607,20 @@ module afft_tb;
      bit  expect_overflow;
      int  overflow_change_cycle;
      int  overflow_clear_cycle;
@@ -195,7 +195,7 @@ index 3ca9fad..aa9356d 100644
      function automatic bit expected_irq();
          return (expect_done && ctrl_shadow[8]) || ((expect_error || expect_overflow) && ctrl_shadow[9]);
      endfunction
-@@ -923,6 +935,8 @@ module afft_tb;
+@@ -924,6 +936,8 @@ module afft_tb;
                  overflow_change_cycle = clk_cycle;
                  overflow_clear_cycle  = clk_cycle;
              end
@@ -204,7 +204,7 @@ index 3ca9fad..aa9356d 100644
              flags_changed();
          end
      endfunction
-@@ -948,8 +962,14 @@ module afft_tb;
+@@ -949,8 +963,14 @@ module afft_tb;
                  fail($sformatf("ID read 0x%08h, expected 0x%08h", data, ID_VALUE));
              return;
          end
@@ -221,7 +221,7 @@ index 3ca9fad..aa9356d 100644
          if (!status_model_on)
              return;
          // Only runs overflow and interrupt know which cells clamp. Elsewhere OVERFLOW is known to be 0 until a gate
-@@ -1280,6 +1300,8 @@ module afft_tb;
+@@ -1281,6 +1301,8 @@ module afft_tb;
                  expect_error     = 1'b1;
                  last_error_cycle = clk_cycle;
                  error_events++;
@@ -230,7 +230,7 @@ index 3ca9fad..aa9356d 100644
                  flags_changed();
              end
          end
-@@ -1707,6 +1729,9 @@ module afft_tb;
+@@ -1708,6 +1730,9 @@ module afft_tb;
          expect_overflow     = 1'b0;
          overflow_change_cycle = 0;
          overflow_clear_cycle  = -1;
@@ -240,7 +240,7 @@ index 3ca9fad..aa9356d 100644
          for (int i = 0; i < MAX_FRAMES; i++) begin
              pending_kept[i]      = 1'b0;
              enable_pause[i]      = 1'b0;
-@@ -1722,6 +1747,7 @@ module afft_tb;
+@@ -1723,6 +1748,7 @@ module afft_tb;
              pred_error[i]      = 1'b0;
              pred_gate_start[i] = 1'b0;
              pred_gate_drop[i]  = 1'b0;
@@ -248,7 +248,7 @@ index 3ca9fad..aa9356d 100644
          end
          for (int i = 0; i < MAX_IN_BEATS; i++)
              in_accept_cycle[i] = -1;
-@@ -1817,6 +1843,7 @@ module afft_tb;
+@@ -1818,6 +1844,7 @@ module afft_tb;
              fail($sformatf("irq %b at the end, expected %b", irq, expected_irq()));
          note($sformatf("%0d register writes and %0d reads; STATUS reads checked for DONE and ERROR %0d, PENDING %0d, BUSY %0d, OVERFLOW %0d times",
                         write_count, read_count, flag_checks, pending_checks, busy_checks, overflow_checks));
@@ -256,15 +256,15 @@ index 3ca9fad..aa9356d 100644
      endtask
  
      // ========================================================================
-@@ -2117,6 +2144,7 @@ module afft_tb;
+@@ -2084,6 +2111,7 @@ module afft_tb;
          overflow_known        = 1'b1;
          expect_overflow       = 1'b0;
-         overflow_change_cycle = clk_cycle + RESET_EDGES;
-+        framing_changed(1'b0, clk_cycle + RESET_EDGES);
-         note($sformatf("rst_n asserted after %0d output beats of reset_a", cut));
-         phase = "core reset";
+         overflow_change_cycle = settle_cycle;
++        framing_changed(1'b0, settle_cycle);
+     endfunction
  
-@@ -3415,6 +3443,7 @@ module afft_tb;
+     task automatic test_reset_core();
+@@ -3815,6 +3843,7 @@ module afft_tb;
          drive_point();
          rst_n = 1'b0;
          input_epoch++;
@@ -272,7 +272,7 @@ index 3ca9fad..aa9356d 100644
          irq_marks_clear();
          while (core_low_edges <= RESET_EDGES + 2)
              @(posedge clk);
-@@ -3542,6 +3571,340 @@ module afft_tb;
+@@ -3942,6 +3971,340 @@ module afft_tb;
          final_checks();
      endtask
  
@@ -613,7 +613,7 @@ index 3ca9fad..aa9356d 100644
      // ========================================================================
      // Main sequence
      // ========================================================================
-@@ -3578,6 +3941,20 @@ module afft_tb;
+@@ -3979,6 +4342,20 @@ module afft_tb;
              "rounding":     test_rounding();
              "overflow":     test_overflow(1'b0);
              "interrupt":    test_overflow(1'b1);
