@@ -289,9 +289,9 @@ E1     The revision's bench passes its 12 runs on the RTL and on the synthesized
        directed run ``framing`` fails on the derivative's RTL with 62 errors, 30 of them on ``FRAMING`` (run 36).
 E2     Each of the five mutants fails the directed run on ``FRAMING``, and the sign-off's mutant check catches 29
        of 30 and 19 of 20 with the derivative's two survivors (run 36).
-E3     The cause net is 1,936.6 um and 0.228 pF at slow, driven by the ``inv_2`` at a transition of 0.748 ns, and
-       the electrical, antenna and slack checks pass, with +4.856 ns of setup and +0.344 ns of hold at fast at the
-       cause flop (run 41).
+E3     The cause net is 1,647.0 um and 0.297 pF at slow, driven by the ``inv_2`` at a transition of 0.957 ns, and
+       the electrical, antenna and slack checks pass, with +4.729 ns of setup at slow and +0.348 ns of hold at fast
+       at the cause flop (run 43).
 ====== ===========================================================================================
 
 3. Cases That Held

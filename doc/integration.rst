@@ -820,8 +820,8 @@ keep their 20 cells each.
 ========== ====== ===============================================================================================
 Site       Used   Cells left
 ========== ====== ===============================================================================================
-band_4_3   3      ``nand2_1`` (2), ``nor2_1``, ``and2_1``, ``or2_1``, ``inv_1`` (2), ``mux2_1``, ``xor2_1``,
-                  ``a21o_1``, ``tiehi``
+band_4_2   4      ``nand2_1`` (2), ``nor2_1``, ``and2_1``, ``or2_1``, ``inv_1`` (2), ``mux2_1``, ``a21o_1``,
+                  ``tiehi``
 band_0_2   8      ``nor2_1``, ``inv_1``, ``inv_2``, ``mux2_1``, ``xor2_1``, ``tiehi``
 ========== ====== ===============================================================================================
 

@@ -1001,29 +1001,31 @@ takes it into bit 5 of ``STATUS``.
 21.2 Logic and Sites
 --------------------
 
-The change takes two spare flops, eight spare gates and two existing nets of the reset tree, as given in the
+The change takes two spare flops, ten spare gates and two existing nets of the reset tree, as given in the
 following table. The tapped nets are found in the derivative's routed netlist by their function of the registers
 and ports (``eco/eco4_functions.txt``, ``scripts/eco_nets.py``), which matches every net over random values and
 then proves each match over every value of the registers and ports that it depends on. The netlist has the kept
-beat (``beat_loaded & ~beat_discard``) and the inverse of the tlast compare as nets of their own, so the cause takes
-one gate and no compare is rebuilt from the beat counter's flops.
+beat (``beat_loaded & ~beat_discard``) and the last-position compare (``beat_count == 1023``) as inverted nets of
+their own, but no net of the tlast compare, so an XOR gate compares the tlast register with the inverted position,
+which gives the inverted tlast compare, and a NOR gate takes it with the inverted kept beat.
 
 =================== ========================================= ============================================
 Site                Cells                                     Function
 =================== ========================================= ============================================
-``band_4_3``        ``sg13g2_nor2_1``                         cause from the kept beat and the tlast
-(1639.0, 1101.9 um)                                           compare, both inverted
+``band_4_2``        ``sg13g2_xor2_1``                         tlast compare, inverted
+(1629.4, 780.6 um)  ``sg13g2_nor2_1``                         cause from the kept beat and the tlast
+                                                              compare, both inverted
                     ``sg13g2_sdfrbpq_1``                      cause register (``u_input.stream_framing``)
                     ``sg13g2_inv_2``                          drives the inverted cause to the flag site
 ``band_0_2``        ``sg13g2_nand2_1`` (2)                    ``FRAMING`` hold and set
-(38.6, 780.6 um)    ``sg13g2_sdfrbpq_1``                      ``FRAMING`` register (``u_regs.framing_flag``)
+(30.0, 780.6 um)    ``sg13g2_sdfrbpq_1``                      ``FRAMING`` register (``u_regs.framing_flag``)
                     ``sg13g2_and2_1``, ``sg13g2_a21o_1``      ``FRAMING`` into read bit 5 when ``STATUS``
                                                               is read
                     ``sg13g2_inv_1``, ``sg13g2_nor2_1``,      read bit 0 set when ``ID`` is read
                     ``sg13g2_or2_1``
 =================== ========================================= ============================================
 
-The cause site is the grid point nearest the beat counter, 193.5 um from its middle, and the flag site is the west
+The cause site is the grid point nearest the beat counter, 211.9 um from its middle, and the flag site is the west
 strip's point level with ``ERROR``. Each read term is qualified by the read-ready register, because the read-data
 registers fold their hold into the data input. Every tapped net keeps 8 loads or fewer. Each spare flop's output
 net takes its register's name, by which the equivalence checks pair the spare instance with the RTL register.
@@ -1031,14 +1033,11 @@ net takes its register's name, by which the equivalence checks pair the spare in
 21.3 Long Net
 -------------
 
-The cause crosses the strip from the input slice to the west strip. Column 0's north macro blocks Metal1 to Metal4
-from y = 880.7 um to the core's north edge, so the route runs west on Metal3 north of the band to x of about 1,276
-um, down on Metal2 and along the band at y of about 785 um on Metal3. The net is 1,936.6 um long and 0.228 pF at slow
-(stage report of run 41). The spare flop's output
-and ``sg13g2_inv_1`` have a capacitance limit of 0.3 pF, so the site's ``sg13g2_inv_2`` (0.6 pF) drives the net with
-a worst transition of 0.748 ns, and the flag's set NAND takes the inverted cause, which restores the polarity. The
-extracted capacitance is about half the plan's estimate of 0.39 to 0.45 pF, and the inv_2 keeps its margin to the
-limit either way.
+The cause crosses the strip from the input slice to the west strip along the band, on Metal3 at y of 774 to 783 um
+(1,594.8 um) with 51.8 um on Metal2. The net is 1,647.0 um long and 0.297 pF at slow (stage report of run 43). The
+spare flop's output and ``sg13g2_inv_1`` have a capacitance limit of 0.3 pF, so the site's ``sg13g2_inv_2`` (0.6
+pF) drives the net with a worst transition of 0.957 ns, and the flag's set NAND takes the inverted cause, which
+restores the polarity.
 
 21.4 Layers and Masks
 ---------------------
@@ -1051,9 +1050,9 @@ the grid are unchanged and listed in the frozen table of the sign-off configurat
 21.5 Clocks and Scan
 --------------------
 
-The spare flops hang from the ungated ``clk`` leaves that the spare stage gave them (``clknet_leaf_31_clk`` and
-``clknet_leaf_63_clk``), which run in every cycle, so each flop can take its data in any cycle. The clock report
-gives their arrival at 2.293 and 2.353 ns at slow, 0.053 ns before and 0.008 ns after the clock's mean (run 41).
+The spare flops hang from the ungated ``clk`` leaves that the spare stage gave them (``clknet_leaf_62_clk`` and
+``clknet_leaf_54_clk``), which run in every cycle, so each flop can take its data in any cycle. The clock report
+gives their arrival at 2.414 and 2.384 ns at slow, 0.005 ns after and 0.025 ns before the clock's mean (run 43).
 Their reset pins move from the tie cells to leaves of the ``clk`` domain's synchronized reset tree that drive reset
 pins only. Both flops stay where they are in their scan chains, so the chains keep their order and lengths.
 
