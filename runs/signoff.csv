@@ -1,46 +1,46 @@
 name,figure,value
 afft,bench_cell_cycles,96
-afft,cell_area_um2,965045
+afft,cell_area_um2,966375
 afft,core_area_um2,4.28063e+06
 afft,die_area_um2,4.49318e+06
-afft,excepted_endpoints,2556
+afft,excepted_endpoints,2554
 afft,exceptions,8
-afft,hold_slack_ns,0.082426
+afft,hold_slack_ns,0.092633
 afft,max_delays_ns,24.999
 afft,period_ns,8.333
-afft,power_mw,54.352
-afft,setup_slack_ns,1.31925
-afft,synth_cells,40091
-afft,timed_endpoints,41084
-afft,wire_length_um,3.54281e+06
+afft,power_mw,56.2407
+afft,setup_slack_ns,0.992132
+afft,synth_cells,40102
+afft,timed_endpoints,41082
+afft,wire_length_um,3.50164e+06
 afft_1024,bench_cell_cycles,96
-afft_1024,cell_area_um2,923297
+afft_1024,cell_area_um2,931078
 afft_1024,core_area_um2,3.96758e+06
 afft_1024,die_area_um2,4.16824e+06
-afft_1024,excepted_endpoints,2574
+afft_1024,excepted_endpoints,2572
 afft_1024,exceptions,8
-afft_1024,hold_slack_ns,0.057261
+afft_1024,hold_slack_ns,0.081166
 afft_1024,max_delays_ns,24.999
 afft_1024,period_ns,8.333
-afft_1024,power_mw,35.9225
-afft_1024,setup_slack_ns,1.18238
-afft_1024,synth_cells,38751
-afft_1024,timed_endpoints,38000
-afft_1024,wire_length_um,2.98401e+06
+afft_1024,power_mw,35.4372
+afft_1024,setup_slack_ns,0.662546
+afft_1024,synth_cells,38693
+afft_1024,timed_endpoints,37998
+afft_1024,wire_length_um,3.01291e+06
 afft_1024_eco4,bench_cell_cycles,96
-afft_1024_eco4,cell_area_um2,923297
+afft_1024_eco4,cell_area_um2,931078
 afft_1024_eco4,core_area_um2,3.96758e+06
 afft_1024_eco4,die_area_um2,4.16824e+06
-afft_1024_eco4,excepted_endpoints,2578
+afft_1024_eco4,excepted_endpoints,2576
 afft_1024_eco4,exceptions,8
-afft_1024_eco4,hold_slack_ns,0.057284
+afft_1024_eco4,hold_slack_ns,0.081173
 afft_1024_eco4,max_delays_ns,24.999
 afft_1024_eco4,period_ns,8.333
-afft_1024_eco4,power_mw,35.9234
-afft_1024_eco4,setup_slack_ns,1.18238
-afft_1024_eco4,synth_cells,38906
-afft_1024_eco4,timed_endpoints,38008
-afft_1024_eco4,wire_length_um,2.98893e+06
+afft_1024_eco4,power_mw,35.4403
+afft_1024_eco4,setup_slack_ns,0.662546
+afft_1024_eco4,synth_cells,38871
+afft_1024_eco4,timed_endpoints,38006
+afft_1024_eco4,wire_length_um,3.0165e+06
 afft_150,bench_cell_cycles,96
 afft_150,cell_area_um2,1.00357e+06
 afft_150,core_area_um2,4.28063e+06
@@ -85,19 +85,19 @@ afft_eco2,synth_cells,40199
 afft_eco2,timed_endpoints,41102
 afft_eco2,wire_length_um,3.55914e+06
 afft_eco3,bench_cell_cycles,96
-afft_eco3,cell_area_um2,965918
+afft_eco3,cell_area_um2,967278
 afft_eco3,core_area_um2,4.28063e+06
 afft_eco3,die_area_um2,4.49318e+06
-afft_eco3,excepted_endpoints,2562
+afft_eco3,excepted_endpoints,2560
 afft_eco3,exceptions,8
-afft_eco3,hold_slack_ns,0.080139
+afft_eco3,hold_slack_ns,0.092614
 afft_eco3,max_delays_ns,24.999
 afft_eco3,period_ns,8.333
-afft_eco3,power_mw,54.2241
-afft_eco3,setup_slack_ns,1.3198
-afft_eco3,synth_cells,40232
-afft_eco3,timed_endpoints,41102
-afft_eco3,wire_length_um,3.56109e+06
+afft_eco3,power_mw,56.1253
+afft_eco3,setup_slack_ns,0.992091
+afft_eco3,synth_cells,40275
+afft_eco3,timed_endpoints,41100
+afft_eco3,wire_length_um,3.52282e+06
 afft_lp,bench_cell_cycles,96
 afft_lp,cell_area_um2,983956
 afft_lp,core_area_um2,4.28063e+06

@@ -14,47 +14,43 @@ shorter strip with four 1024x64 SRAMs, and its metal-only change `afft_1024_eco4
 
 ## Targets and Measured Figures
 
-The following table gives each target of the specification against the figures of each revision, from run 41,
-which laid out every revision again after the frame start was held from the register reset and the pin skew between
-the clocks entered the constraints, and from run 42, which laid out ECO 3 on the final base, staged ECO 4 again with
-the same metal script and signed off again on a replaced machine. A column's figures come from the run and commit in
-its first row, and the sign-off figures are those of the sign-off command at that commit (`runs/signoff.csv`). Slack
-is in ns at the slow corner for setup and at the fast corner for hold, with the 5% derate and the specification's
-uncertainty, and 0.35 ns for setup and 0.15 ns for hold on paths between the clocks. A dash marks a target that does
-not apply to the revision.
+The following table gives each target of the specification against the figures of each revision from run 43, which
+laid out every revision again after the register that holds a frame start ahead of the register reset lost its
+`clk` reset. A column's figures come from the run and commit in its first row, and the sign-off figures are those of
+the sign-off command at that commit (`runs/signoff.csv`). Slack is in ns at the slow corner for setup and at the fast
+corner for hold, with the 5% derate and the specification's uncertainty, and 0.35 ns for setup and 0.15 ns for hold
+on paths between the clocks. A dash marks a target that does not apply to the revision.
 
 | Target (specification) | `afft` | `afft_eco1` | `afft_eco2` | `afft_eco3` | `afft_150` | `afft_narrow` | `afft_lp` | `afft_1024` | `afft_1024_eco4` |
-|---|---|---|---|---|---|---|---|---|---|
-| Figures from | run 42, `52e625c` | run 42, `52e625c` | run 42, `52e625c` | run 42, `d7dd296` | run 42, `d7dd296` | run 42, `d7dd296` | run 42, `d7dd296` | run 42, `d7dd296` | run 42, `52e625c` |
-| Sign-off and every own check | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks with the record check; own checks stopped part-way, the rest passed in run 41 (run 42, Section 5) | SIGNOFF PASS, 30 checks |
-| Sustained cell time at most 96 cycles | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 |
-| Core clock 120 MHz (grade 150 MHz), setup | +1.319 | +1.319 | +1.320 | +1.320 | +0.631 | +1.212 | +1.320 | +1.182 | +1.182 |
-| Hold at every corner, both modes | +0.082 | +0.082 | +0.080 | +0.080 | +0.074 | +0.080 | +0.072 | +0.057 | +0.057 |
-| Crossings between `clk` and `axil_clk` with 0.1 ns of pin skew, worst setup and hold at slow, typical and fast (clock report) | slow +4.990, +0.442; typ +6.151, +0.239; fast +6.787, +0.108 | slow +4.990, +0.443; typ +6.151, +0.239; fast +6.787, +0.108 | slow +4.739, +0.437; typ +6.016, +0.235; fast +6.729, +0.105 | slow +4.458, +0.437; typ +5.774, +0.235; fast +6.552, +0.105 | slow +3.414, +0.613; typ +4.541, +0.321; fast +5.143, +0.170 | slow +5.010, +0.366; typ +6.195, +0.202; fast +6.806, +0.074 | slow +2.587, +0.292; typ +4.613, +0.150; fast +5.792, +0.054 | slow +2.789, +0.286; typ +4.763, +0.147; fast +5.882, +0.050 | slow +2.787, +0.283; typ +4.762, +0.145; fast +5.882, +0.049 |
-| Scan shift 25 MHz on eight chains, shift setup | +3.145 | +3.145 | +3.143 | +3.143 | +1.966 | +2.716 | +2.901 | +2.594 | +2.594 |
-| Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.056 | 0.056 | 0.057 | 0.057 | 0.071 | 0.037 | 0.063 | 0.109 | 0.109 |
-| Clock skew and slew at the registers | 0.229 ns, 61 ps | 0.228 ns, 61 ps | 0.235 ns, 61 ps | 0.235 ns, 61 ps | 0.135 ns, 64 ps | 0.149 ns, 71 ps | 0.246 ns, 66 ps | 0.208 ns, 58 ps | 0.208 ns, 58 ps |
-| Outline 3:1, die 4,493,000 to 4,493,400 um2 (narrow derivative 3,424,500 to 3,424,900 um2, 1024-word derivative 4,168,000 to 4,168,500 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.60% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.60% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.62% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.62% placed | 4,493,180 um2, the released pins, 51.50% placed | 3624.00 x 945.00 um, 3,424,680 um2, its pin table, 67.16% placed | 4,493,180 um2, the released pins, 51.04% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 49.88% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 49.88% placed |
-| Static IR drop at most 3% a rail, VDD at the assumed feed points, and on the base at sparser SoC straps | 0.089%; VDD 0.228%, VSS 0.280% at 800 um straps, 0.365% and 0.753% at 1,600 um | 0.089% | 0.089% | 0.089% | 0.122% | 0.093% | 0.075% | 0.073% | 0.073% |
-| DRC and LVS clean, main rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
-| The kit's extra DRC rules, which the release runs leave out | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout | not run on this layout |
-| Cells at most 1.5 x 66,000, synthesized and placed | 40,091 and 51,151 | 40,016 and 51,163 | 40,199 and 51,241 | 40,232 and 51,241 | 41,764 and 54,446 | 40,232 and 50,894 | 40,326 and 52,931 | 38,751 and 49,055 | 38,906 and 49,055 |
-| Lines and branches covered | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 98.2% | 99.6%, 98.2% | 99.6%, 98.2% |
-| Mutants caught, all and control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Late change within 200 added or moved instances, SRAMs and clock tree frozen | - | 12 added, 0 moved or resized, 7 spare gates used | 106 added, 28 removed, 0 moved or resized, 6 spare gates used | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2, 2 spare gates used | - | - | - | - | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2 |
-| No SRAM accessed on two consecutive cycles (grade) | - | - | - | - | 13 of 13 runs in both simulators | - | - | - | - |
-| Spare sites across the logic band, every cell within 300 um (grade, derivatives, stepping) | - | - | - | - | 27 sites, farthest cell 283.3 um | 24 sites, farthest cell 244.9 um | 27 sites, farthest cell 285.9 um | 28 sites, farthest cell 256.4 um | 28 sites, 2 used (`band_4_3`, `band_0_2`) |
-| Margin covers the SoC's metal fill (grade, derivatives, stepping), setup with fill | - | - | - | - | +0.475 | +1.021 | +1.074 | +0.984 | not run on this layout |
-| Power in the workload at typical (stepping and 1024-word derivative at most 45.0 mW) | 54.352 mW | 54.201 mW | 54.224 mW | 54.224 mW | 69.262 mW | 55.580 mW | 36.693 mW | 35.923 mW | 35.923 mW |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Figures from | run 43, `4250818` | run 43 layout, `4250818` | run 43 layout, `4250818` | run 43, `4250818` | run 43 layout, `4250818` | run 43 layout, `4250818` | run 43 layout, `4250818` | run 43, `4250818` | run 43, `4250818` |
+| Sign-off and every own check | SIGNOFF PASS, 29 checks, every own check passing | not signed off on this layout | not signed off on this layout | SIGNOFF PASS, 30 checks; own checks not run on this layout but the clock report | not signed off on this layout | not signed off on this layout | not signed off on this layout | SIGNOFF PASS, 29 checks; own checks not run on this layout but the clock report | SIGNOFF PASS, 30 checks; own checks not run on this layout but the clock report |
+| Sustained cell time at most 96 cycles | 96 | not signed off on this layout | not signed off on this layout | 96 | not signed off on this layout | not signed off on this layout | not signed off on this layout | 96 | 96 |
+| Core clock 120 MHz (grade 150 MHz), setup | +0.992 | not signed off on this layout | not signed off on this layout | +0.992 | not signed off on this layout | not signed off on this layout | not signed off on this layout | +0.663 | +0.663 |
+| Hold at every corner, both modes | +0.093 | not signed off on this layout | not signed off on this layout | +0.093 | not signed off on this layout | not signed off on this layout | not signed off on this layout | +0.081 | +0.081 |
+| Crossings between `clk` and `axil_clk` with 0.1 ns of pin skew, worst setup and hold at slow, typical and fast (clock report) | slow +5.488, +0.480; typ +6.466, +0.258; fast +6.985, +0.120 | not signed off on this layout | not signed off on this layout | slow +4.358, +0.503; typ +5.720, +0.272; fast +6.518, +0.129 | not signed off on this layout | not signed off on this layout | not signed off on this layout | slow +1.028, +0.215; typ +3.722, +0.143; fast +5.220, +0.107 | slow +1.025, +0.105; typ +3.720, +0.084; fast +5.219, +0.060 |
+| Scan shift 25 MHz on eight chains, shift setup | +2.947 | not signed off on this layout | not signed off on this layout | +2.946 | not signed off on this layout | not signed off on this layout | not signed off on this layout | +2.337 | +2.156 |
+| Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.078 | not signed off on this layout | not signed off on this layout | 0.075 | not signed off on this layout | not signed off on this layout | not signed off on this layout | 0.070 | 0.070 |
+| Clock skew and slew at the registers | 0.166 ns, 60 ps | not signed off on this layout | not signed off on this layout | 0.166 ns, 60 ps | not signed off on this layout | not signed off on this layout | not signed off on this layout | 0.151 ns, 63 ps | 0.151 ns, 63 ps |
+| Outline 3:1, die 4,493,000 to 4,493,400 um2 (narrow derivative 3,424,500 to 3,424,900 um2, 1024-word derivative 4,168,000 to 4,168,500 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.63% placed | not signed off on this layout | not signed off on this layout | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.65% placed | not signed off on this layout | not signed off on this layout | not signed off on this layout | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 50.08% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 50.08% placed |
+| Static IR drop at most 3% a rail, VDD at the assumed feed points, and on the base at sparser SoC straps | 0.100%; sparser SoC straps not run on this layout | not signed off on this layout | not signed off on this layout | 0.100% | not signed off on this layout | not signed off on this layout | not signed off on this layout | 0.076% | 0.076% |
+| DRC and LVS clean, main rules | 0 markers, LVS pass | not signed off on this layout | not signed off on this layout | 0 markers, LVS pass | not signed off on this layout | not signed off on this layout | not signed off on this layout | 0 markers, LVS pass | 0 markers, LVS pass |
+| The kit's extra DRC rules, which the release runs leave out | not run on this layout | not signed off on this layout | not signed off on this layout | not run on this layout | not signed off on this layout | not signed off on this layout | not signed off on this layout | not run on this layout | not run on this layout |
+| Cells at most 1.5 x 66,000, synthesized and placed | 40,102 and 51,254 | not signed off on this layout | not signed off on this layout | 40,275 and 51,349 | not signed off on this layout | not signed off on this layout | not signed off on this layout | 38,693 and 49,965 | 38,871 and 49,965 |
+| Lines and branches covered | 99.6%, 99.3% | not signed off on this layout | not signed off on this layout | 99.6%, 99.3% | not signed off on this layout | not signed off on this layout | not signed off on this layout | 99.6%, 98.2% | 99.6%, 98.2% |
+| Mutants caught, all and control | 29 of 30, 20 of 20 | not signed off on this layout | not signed off on this layout | 29 of 30, 20 of 20 | not signed off on this layout | not signed off on this layout | not signed off on this layout | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Late change within 200 added or moved instances, SRAMs and clock tree frozen | - | not signed off on this layout | not signed off on this layout | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2, 2 spare gates used | - | - | - | - | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2 |
+| No SRAM accessed on two consecutive cycles (grade) | - | - | - | - | not signed off on this layout | - | - | - | - |
+| Spare sites across the logic band, every cell within 300 um (grade, derivatives, stepping) | - | - | - | - | not signed off on this layout | not signed off on this layout | not signed off on this layout | floorplan check not run on this layout | 28 sites, 2 used (`band_4_2`, `band_0_2`); floorplan check not run on this layout |
+| Margin covers the SoC's metal fill (grade, derivatives, stepping), setup with fill | - | - | - | - | not signed off on this layout | not signed off on this layout | not signed off on this layout | not run on this layout | not run on this layout |
+| Power in the workload at typical (stepping and 1024-word derivative at most 45.0 mW) | 56.241 mW | not signed off on this layout | not signed off on this layout | 56.125 mW | not signed off on this layout | not signed off on this layout | not signed off on this layout | 35.437 mW | 35.440 mW |
 
-Run 42 built every layout again from the committed sources in an empty build folder and signed off every revision
-again. The base, ECO 1, ECO 2, the grade, the narrow-slot derivative, the stepping and the 1024-word derivative gave
-figures equal to run 41's in every row, and the sign-off's figures in `runs/signoff.csv` did not change. ECO 4's
-stage changed with the metal script (run 42, Section 3), and ECO 3 and ECO 4 were signed off on their new layouts.
-The 1024-word derivative's own checks were stopped after its gate checks (13 of 13 runs), so its later own checks
-and its fill figure are run 41's. The kit's extra DRC rules, the IR sweeps of the revisions other than the base and
-the fill study of ECO 4 were not run on the layouts of runs 41 and 42. The figures of the earlier layouts stand in
-runs 05 to 40.
+The base, ECO 3, the 1024-word derivative and ECO 4 signed off on the layouts of run 43. The sign-offs of ECO 2 and
+the grade were stopped by the kernel for want of memory, and those of ECO 1, the narrow-slot derivative and the
+stepping did not complete in the session, so these five revisions have new layouts without a sign-off, and their
+earlier figures (runs 41 and 42) are not of the current layouts. Of the own checks only the base's all ran, and the
+clock reports of ECO 3, the 1024-word derivative and ECO 4. The hand-off views were built again for the stepping
+alone (run 43, Section 4).
 
 ## Releases
 
@@ -74,13 +70,15 @@ commit.
 
 ## Open Items
 
-The items in the following table are open. A miss of an own check stands in `signoff/pending` under the key given.
+The items in the following table are open. No own check misses its limit, so the project has no `signoff/pending` file.
 
 | Item | Revision | Run | Key in `signoff/pending` |
 |---|---|---|---|
-| The hand-off's stand-alone timing check reads the `s_axis` input hold slack at slow in both modes as 0.4938 ns against the hand-off timing's 0.486 ns, 7.8 ps apart against its limit of 5 ps, so `make handoff` fails. The router's timer corrects the slew of the kept load-enable multiplexer for its two data inputs switching together, and the stand-alone timer has no such setting (run 38) | `afft_lp` | 38, 41, 42 | `handoff-standalone-afft_lp` |
-| The kit's extra DRC rules were not run on the layouts of runs 41 and 42, nor the IR sweeps at sparser SoC straps but on the base at 800 and 1,600 um, nor ECO 4's fill study | every revision | 41, 42 | - |
-| Run `reset_start` is outside the design description's twelve runs, so the sign-off's bench, coverage and mutant checks do not run it. The own checks that run every bench run take it, on every revision | every revision | 41 | - |
+| The hand-off's stand-alone timing check passes on the stepping's new layout, where the worst `s_axis` input hold path at slow reads 0.3704 ns against the hand-off timing's 0.369 ns (1.4 ps), but 28 of the 134 `s_axis` input hold paths at slow still differ by more than 5 ps (up to 7.3 ps on `s_axis_tdata[26]`), the nearest of them 25 ps above the group's worst. The router's timer corrects the slew of the load-enable multiplexer for its two select inputs switching together and the stand-alone timer does not, and on run 42's layout the sign-off's figures of these paths agree with the uncorrected value within 0.5 ps, so the hand-off is the more pessimistic of the two | `afft_lp` | 43 | - |
+| The sign-off of ECO 1, ECO 2, the grade, the narrow-slot derivative and the stepping did not complete on the layouts of run 43 (two runs stopped for want of memory, three unfinished at the end of the session) | `afft_eco1`, `afft_eco2`, `afft_150`, `afft_narrow`, `afft_lp` | 43 | - |
+| The own checks were not run on the layouts of run 43 but the base's and the clock reports of ECO 3, the 1024-word derivative and ECO 4, nor were the hand-off views built again but the stepping's, nor the pictures of the grade, the narrow-slot derivative, the 1024-word derivative and the stepping's routed picture | every revision | 43 | - |
+| The kit's extra DRC rules, the IR sweeps at sparser SoC straps and ECO 4's fill study were not run on the layouts of run 43 | every revision | 43 | - |
+| Run `reset_start` is outside the design description's twelve runs, so the sign-off's bench, coverage and mutant checks do not run it. The own checks that run every bench run take it, on every revision | every revision | 41, 43 | - |
 | The patched RTL is not proved equal to ECO 3's, since the equivalence checker does not take the new clock gates as load enables. The bench, the gate check and the input compare stand in. | `afft_lp` | 27 | - |
 | The derivative's corner turn is not proved equal to the stepping's, since the equivalence checker cannot match their states. The mapping's model check and the former's compare stand in. | `afft_1024` | 32 | - |
 | Glitch power is not counted by the power check | every revision | 25, 27 | - |
@@ -115,7 +113,7 @@ reject.
 | `make xcheck` | the four-state simulation from reset, in which a control output must not stay unknown |
 | `make gate-check` | every bench run with the check of the former's clock gate, run `reset_start` included (the own checks that run every bench run take it beside the design description's twelve) |
 | `make own-checks-REVISION` | a revision's own checks alone, as `make signoff` runs them after the sign-off command, each even after a failure |
-| `make reset-start-selftest` | run `reset_start` on a copy whose input slice is not held ahead of the register reset, which must fail it |
+| `make reset-start-selftest` | run `reset_start` on a copy whose input slice is not held ahead of the register reset, and on a copy whose hold register takes the `clk` reset, each of which must fail it |
 | `make place timing` | synthesis to detailed placement, and the placed design's timing at the slow corner with ideal clocks |
 | `make signoff-flow` | the base revision from synthesis to routed DEF and GDS, with its feed points |
 | `make equivalence` | equivalence of the netlist after global placement against the RTL (`equivalence-final` for the routed netlist) |
