@@ -118,8 +118,16 @@ and then two more with 2, beside CI. The base, ECO 3, the 1024-word derivative a
    SIGNOFF PASS afft_1024_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The kernel stopped the sign-offs of the grade and of ECO 2 for want of memory (47 GB, exit 137) after 10 and 6
-checks had passed, and the stepping's had passed 11 checks when the session ended. ECO 1 and the narrow-slot
-derivative were not started. The figures of the four revisions are given in the following table against run 42's.
+checks had passed. ECO 2 and the narrow-slot derivative were started again late, and ECO 2's second run and the
+stepping's had passed 12 and 13 checks when the session ended. ECO 1 and the grade were not started again. The
+narrow-slot derivative's run failed its electrical check on one pin, which the layout flow's repair had not seen.
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 863 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _52284_/Y 312.3 fF (at most 300)
+         fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst _52284_/Y 312.3 fF (at most 300)
+ The figures of the four revisions are given in the following table against run 42's.
 
 ============== ============= ============= ============ ============ ============= =============
 Revision       Setup before  Setup now     Hold before  Hold now     Power before  Power now
@@ -148,9 +156,9 @@ checks passed (``make own-checks-afft``): the four-state reset check, the gate c
 6. Not Run
 ==========
 
-The sign-offs of ECO 1, ECO 2, the grade, the narrow-slot derivative and the stepping, the own checks of every
-revision but the base (the clock reports of ECO 3, the 1024-word derivative and ECO 4 aside), the hand-off views of
-every revision but the stepping, the kit's extra DRC rules, the IR sweeps at sparser straps, the fill studies and a
+The sign-offs of ECO 1, ECO 2, the grade and the stepping, a repair of the narrow-slot derivative's overloaded
+pin, the own checks of every revision but the base (the clock reports of ECO 3, the 1024-word derivative and ECO 4
+aside), the hand-off views of every revision but the stepping, the kit's extra DRC rules, the IR sweeps at sparser straps, the fill studies and a
 release run were not run or did not complete on the layouts of this run. A ``make -k handoff`` was started beside
 the sign-offs and stopped to leave them the memory. A picture run beside the sign-offs rebuilt ECO 2's source copy
 while its sign-off read it, because the copies take the documents too; that sign-off was later stopped by the

@@ -45,10 +45,12 @@ on paths between the clocks. A dash marks a target that does not apply to the re
 | Margin covers the SoC's metal fill (grade, derivatives, stepping), setup with fill | - | - | - | - | not signed off on this layout | not signed off on this layout | not signed off on this layout | not run on this layout | not run on this layout |
 | Power in the workload at typical (stepping and 1024-word derivative at most 45.0 mW) | 56.241 mW | not signed off on this layout | not signed off on this layout | 56.125 mW | not signed off on this layout | not signed off on this layout | not signed off on this layout | 35.437 mW | 35.440 mW |
 
-The base, ECO 3, the 1024-word derivative and ECO 4 signed off on the layouts of run 43. The sign-offs of ECO 2 and
-the grade were stopped by the kernel for want of memory, and those of ECO 1, the narrow-slot derivative and the
-stepping did not complete in the session, so these five revisions have new layouts without a sign-off, and their
-earlier figures (runs 41 and 42) are not of the current layouts. Of the own checks only the base's all ran, and the
+The base, ECO 3, the 1024-word derivative and ECO 4 signed off on the layouts of run 43. The first sign-offs of ECO 2
+and the grade were stopped by the kernel for want of memory, ECO 2's second and the stepping's had not finished at
+the end of the session, ECO 1's and the grade's were not started again, and the narrow-slot derivative's new layout
+fails the sign-off's capacitance limit on one pin (`_52284_/Y`, 312.3 fF against 300 fF at slow, in both modes), so
+these five revisions have new layouts without a sign-off, and their earlier figures (runs 41 and 42) are not of the
+current layouts. Of the own checks only the base's all ran, and the
 clock reports of ECO 3, the 1024-word derivative and ECO 4. The hand-off views were built again for the stepping
 alone (run 43, Section 4).
 
@@ -70,12 +72,13 @@ commit.
 
 ## Open Items
 
-The items in the following table are open. No own check misses its limit, so the project has no `signoff/pending` file.
+The items in the following table are open. No own check misses its limit, so the project has no `signoff/pending` file, and the narrow-slot derivative's sign-off miss is listed here until its layout is repaired.
 
 | Item | Revision | Run | Key in `signoff/pending` |
 |---|---|---|---|
 | The hand-off's stand-alone timing check passes on the stepping's new layout, where the worst `s_axis` input hold path at slow reads 0.3704 ns against the hand-off timing's 0.369 ns (1.4 ps), but 28 of the 134 `s_axis` input hold paths at slow still differ by more than 5 ps (up to 7.3 ps on `s_axis_tdata[26]`), the nearest of them 25 ps above the group's worst. The router's timer corrects the slew of the load-enable multiplexer for its two select inputs switching together and the stand-alone timer does not, and on run 42's layout the sign-off's figures of these paths agree with the uncorrected value within 0.5 ps, so the hand-off is the more pessimistic of the two | `afft_lp` | 43 | - |
-| The sign-off of ECO 1, ECO 2, the grade, the narrow-slot derivative and the stepping did not complete on the layouts of run 43 (two runs stopped for want of memory, three unfinished at the end of the session) | `afft_eco1`, `afft_eco2`, `afft_150`, `afft_narrow`, `afft_lp` | 43 | - |
+| The narrow-slot derivative's new layout fails the sign-off's electrical check on one pin, `_52284_/Y` at 312.3 fF against the 300 fF limit at slow in both modes, which the layout flow's repair did not see. The layout needs a repair stage before its sign-off can pass | `afft_narrow` | 43 | - |
+| The sign-off of ECO 1, ECO 2, the grade and the stepping did not complete on the layouts of run 43 (two runs stopped for want of memory, two unfinished at the end of the session, two not started again) | `afft_eco1`, `afft_eco2`, `afft_150`, `afft_lp` | 43 | - |
 | The own checks were not run on the layouts of run 43 but the base's and the clock reports of ECO 3, the 1024-word derivative and ECO 4, nor were the hand-off views built again but the stepping's, nor the pictures of the grade, the narrow-slot derivative, the 1024-word derivative and the stepping's routed picture | every revision | 43 | - |
 | The kit's extra DRC rules, the IR sweeps at sparser SoC straps and ECO 4's fill study were not run on the layouts of run 43 | every revision | 43 | - |
 | Run `reset_start` is outside the design description's twelve runs, so the sign-off's bench, coverage and mutant checks do not run it. The own checks that run every bench run take it, on every revision | every revision | 41, 43 | - |
