@@ -51,3 +51,14 @@ export SPARE_TIE_HIGH   = sg13g2_tiehi
 
 # The layout met no output pin that the base's padded cells guard, and is kept as signed off (run 41)
 export PADDED_CELLS     =
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Sign-off times the slow corner at 1.12 times the extraction rules' capacitance, so the base's margin of
+# 15 % leaves about 3 % for routes longer than the estimate that the repair sees. The long nets across
+# this outline's narrower band need more: one inverter's two-load net, under 255 fF at global route, came
+# out of the router at 279.8 fF and read 312.3 fF against the 300 fF limit at slow. With 25 % the repair
+# keeps such a net under 225 fF, which leaves 19 % for the router before the limit.
+export REPAIR_CAP_MARGIN = 25
