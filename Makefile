@@ -218,9 +218,11 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.mk
                   --floorplan $(FLOW_DIR)/2_1_floorplan.def
 
 # The routed design, with its scan chains and clock tree
-# A late change names the spare sites that it used (SPARE_USED_SITES)
-check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(CHECK_FLOW)/6_final.def
-	$(FLOORPLAN_CHECK) --placed $(CHECK_FLOW)/6_final.def $(if $(SPARE_USED_SITES),--used-sites $(SPARE_USED_SITES))
+# A late change names the spare sites that it used (SPARE_USED_SITES), and one that added flops its stage's
+# change list (ADDED_FLOPS), since those flops join the clock leaves kept for them
+check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(CHECK_FLOW)/6_final.def $(ADDED_FLOPS)
+	$(FLOORPLAN_CHECK) --placed $(CHECK_FLOW)/6_final.def $(if $(SPARE_USED_SITES),--used-sites $(SPARE_USED_SITES)) \
+	    $(if $(ADDED_FLOPS),--added-flops $(ADDED_FLOPS))
 
 # The check must reject, as a fault (exit 1) and not as an input that it cannot read (exit 2), a routed
 # design with one north macro flipped, one with a flop cut out of a scan chain, and the stitched design

@@ -103,6 +103,10 @@ SIGNOFF_NAMES     := $(foreach revision,$(SIGNOFF_REVISIONS),$(word 1,$(subst :,
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval SIGNOFF_FLOW_$(word 1,$(subst :, ,$(revision))) := $(word 2,$(subst :, ,$(revision)))))
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval SIGNOFF_SRC_$(word 1,$(subst :, ,$(revision))) := $(word 3,$(subst :, ,$(revision)))))
 
+# ECO 2 adds three flops, two of them on the status flags' leaves kept for them, and ECO 3 keeps them
+SIGNOFF_SETTING_afft_eco2   = ADDED_FLOPS=build/eco2/flow/reports/eco_changes.txt
+SIGNOFF_CHECKS_afft_eco2    = check-floorplan-eco-selftest
+SIGNOFF_SETTING_afft_eco3   = ADDED_FLOPS=build/eco2/flow/reports/eco_changes.txt
 SIGNOFF_SETTING_afft_150    = $(GRADE_VARS) FILL_REVISION=afft_150
 SIGNOFF_CHECKS_afft_150     = sram-cycle-check sram-cycle-xcheck sram-cycle-xcheck-selftest check-spares-selftest fill-cost
 SIGNOFF_SETTING_afft_narrow = $(NARROW_VARS) FILL_REVISION=afft_narrow

@@ -101,6 +101,30 @@ $(ECO2_CONES): build/eco1/flow/6_final.v $(eco2_FLOW)/1_synth.v scripts/eco_cone
 	python3 scripts/eco_cones.py --base build/eco1/flow/6_final.v --patched $(eco2_FLOW)/1_synth.v \
 	    --scan-flops '$(SCAN_FLOPS)' --registers '$(ECO2_TARGETS)' --prefix eco2 --out $@
 
+# The floorplan check on ECO 2 must still reject a leaf whose other sinks pass the reserve, with the change
+# list short of one of the two flops on the kept leaves, and a leaf past the fanout limit, with two more flops
+# of the change on it
+ECO_LEAF_SELFTEST := build/eco2/flow/selftest
+
+.PHONY: check-floorplan-eco-selftest
+check-floorplan-eco-selftest: build/flow/2_1_floorplan.def $(eco2_FLOW)/6_final.def $(eco2_FLOW)/reports/eco_changes.txt
+	@mkdir -p $(ECO_LEAF_SELFTEST)
+	grep -v '^added_flop u_regs.overflow_flag' $(eco2_FLOW)/reports/eco_changes.txt > $(ECO_LEAF_SELFTEST)/short.txt
+	! cmp -s $(eco2_FLOW)/reports/eco_changes.txt $(ECO_LEAF_SELFTEST)/short.txt
+	$(FLOORPLAN_CHECK) --placed $(eco2_FLOW)/6_final.def --added-flops $(ECO_LEAF_SELFTEST)/short.txt \
+	    > $(ECO_LEAF_SELFTEST)/short.log; test $$? -eq 1
+	grep -q 'FAIL clock leaf .* of .* has 7 sinks besides the late change.s flops, more than 6' $(ECO_LEAF_SELFTEST)/short.log
+	sed 's/( u_regs.overflow_flag$$_DFF_PP0_ CLK )/& ( selftest_a CLK ) ( selftest_b CLK )/' $(eco2_FLOW)/6_final.def \
+	    > $(ECO_LEAF_SELFTEST)/wide.def
+	! cmp -s $(eco2_FLOW)/6_final.def $(ECO_LEAF_SELFTEST)/wide.def
+	{ cat $(eco2_FLOW)/reports/eco_changes.txt; echo "added_flop selftest_a"; echo "added_flop selftest_b"; } \
+	    > $(ECO_LEAF_SELFTEST)/wide.txt
+	$(FLOORPLAN_CHECK) --placed $(ECO_LEAF_SELFTEST)/wide.def --added-flops $(ECO_LEAF_SELFTEST)/wide.txt \
+	    > $(ECO_LEAF_SELFTEST)/wide.log; test $$? -eq 1
+	grep -q 'FAIL clock leaf .* has 9 sinks with the late change.s flops, more than the fanout limit of 8' \
+	    $(ECO_LEAF_SELFTEST)/wide.log
+	@echo "check-floorplan-eco-selftest: the reserve without one added flop and a leaf past the fanout limit were rejected"
+
 eco-src: build/eco1/src/design.json build/eco2/src/design.json build/eco3/src/design.json
 eco-flow: eco1 eco2 eco3
 

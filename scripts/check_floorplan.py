@@ -605,10 +605,14 @@ def check_chains(settings, design, faults):
 
 
 def check_eco_leaves(settings, design, faults):
-    """The clock leaves of the flops that the late changes join keep room under the fanout limit."""
+    """The clock leaves of the flops that the late changes join keep room under the fanout limit. On a
+    revision made by a late change, the flops that the change added (ADDED_FLOPS) join those leaves as
+    planned: the other sinks keep to the reserve, and all of them to the kit's fanout limit."""
     masters, drivers, loads, pins = netlist(design)
     patterns = settings["ECO_LEAF_FLOPS"].split()
     limit = int(settings["ECO_LEAF_SINKS"])
+    added = settings.get("ADDED_FLOPS", set())
+    fanout = int(settings["CTS_CLUSTER_SIZE"]) if added else None
     leaves = {}
     for component in design["components"]:
         if any(fnmatch.fnmatchcase(component["name"], pattern) for pattern in patterns):
@@ -617,16 +621,25 @@ def check_eco_leaves(settings, design, faults):
         faults.append("no flop matches ECO_LEAF_FLOPS")
         return
     widest = 0
+    joined = 0
     for net, flops in sorted(leaves.items(), key=lambda item: str(item[0])):
         driver = drivers.get(net)
         if driver is None or not REPEATER.match(masters.get(driver[0], "")):
             faults.append(f"flop {flops[0]} is clocked by {net}, which no clock buffer drives")
             continue
         sinks = len(loads.get(net, []))
+        new = sum(1 for load in loads.get(net, []) if load[0].replace("\\", "") in added)
+        joined += new
         widest = max(widest, sinks)
-        if sinks > limit:
-            faults.append(f"clock leaf {net} of {flops[0]} has {sinks} sinks, more than {limit}")
-    print(f"clock leaves of the late changes: {len(leaves)}, the widest with {widest} sinks")
+        if sinks - new > limit:
+            faults.append(f"clock leaf {net} of {flops[0]} has {sinks - new} sinks besides the late change's flops, "
+                          f"more than {limit}" if added else
+                          f"clock leaf {net} of {flops[0]} has {sinks} sinks, more than {limit}")
+        if fanout is not None and sinks > fanout:
+            faults.append(f"clock leaf {net} of {flops[0]} has {sinks} sinks with the late change's flops, more "
+                          f"than the fanout limit of {fanout}")
+    print(f"clock leaves of the late changes: {len(leaves)}, the widest with {widest} sinks"
+          + (f", {joined} of them flops that the late change added" if added else ""))
 
 
 # ----------------------------------------------------------------------------
@@ -798,6 +811,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--used-sites", nargs="*", default=[], help="spare sites that a late change used")
+    parser.add_argument("--added-flops", help="change list of the late change's stage, whose added_flop lines "
+                                              "name the flops that it added")
     arguments = parser.parse_args()
 
     try:
@@ -807,6 +822,14 @@ def main():
                             os.path.join(views, settings["MACRO_MASTER"] + ".lef")])
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
+        if arguments.added_flops:
+            with open(arguments.added_flops) as changes:
+                lines = [line.split() for line in changes if line.strip()]
+            if any(len(line) != 2 for line in lines):
+                raise Unreadable(f"{arguments.added_flops}: a line is not a kind and a name")
+            settings["ADDED_FLOPS"] = {name.replace("\\", "") for kind, name in lines if kind == "added_flop"}
+            if not settings["ADDED_FLOPS"]:
+                raise Unreadable(f"{arguments.added_flops}: no added_flop line")
     except (Unreadable, OSError) as error:
         print(f"check_floorplan: cannot run: {error}")
         return 2
