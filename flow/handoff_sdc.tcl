@@ -33,6 +33,9 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
+# The router's timer shortens a gate's delay where two of its inputs switch together; the sign-off's timer
+# and a parent's stand-alone timer do not, so the hand-off is timed without that correction (run 44)
+set_joint_inputs 0
 
 # The lines of a constraints file without its banner
 proc lines {file} {

@@ -46,6 +46,9 @@ if {$mode ne "summary"} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     read_spef $spef
+    # The router's timer shortens a gate's delay where two of its inputs switch together; the sign-off's timer
+    # and a parent's stand-alone timer do not, so the hand-off is timed without that correction (run 44)
+    set_joint_inputs 0
 
     # Recovery, removal and clock gating checks count, as in sign-off
     set sta_recovery_removal_checks_enabled 1

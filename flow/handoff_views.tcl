@@ -48,6 +48,9 @@ if {$corner eq ""} {
     read_sdc $::env(HANDOFF_SDC)
     set_propagated_clock [all_clocks]
     read_spef $handoff/spef/${design}_$corner.spef
+    # The router's timer shortens a gate's delay where two of its inputs switch together; the sign-off's timer
+    # and a parent's stand-alone timer do not, so the hand-off is timed without that correction (run 44)
+    set_joint_inputs 0
     set sta_recovery_removal_checks_enabled 1
     set sta_gated_clock_checks_enabled 1
 
