@@ -7,9 +7,9 @@
 # port group's setup and hold slack must equal the one in the copy's timing report of the same mode and
 # corner within 5 ps; exits 1 if one does not.
 
-# The reports round to 1 ps, and this timer, which reads the netlist rather than the routed database,
-# differs from the router's on a few hold paths: by 2.7 ps at most with the mean arrival, and by 3.2 ps
-# on the s_axis inputs in shift mode at slow once the arrival is derated. The cause was not found.
+# The reports round to 1 ps. The hand-off's timing is made with the router's correction for inputs that
+# switch together turned off, as this timer has none; with it, paths through such gates read up to 31 ps
+# apart (run 44). The widest gap left on the current layouts is 3.2 ps (run 44).
 set tolerance 0.005
 
 source [file join [file dirname [info script]] handoff_ports.tcl]
