@@ -260,11 +260,12 @@ revisions differ by 1 ps at most.
 ``make handoff`` then copies each revision's hand-off folder to ``/tmp`` and times the copy with OpenROAD's
 timer in a mount namespace in which the project's folders and the sign-off installation are empty. The timer
 reads the copy's netlist, SPEF and constraints with the kit's LEF and Liberty views. At every mode and corner of
-the three revisions it reads the constraints without error and gives every port group's setup and hold slack, and
-the worst slacks, within 3.4 ps of the copy's own timing summaries, against a limit of 5 ps. The difference comes
-from the rounding of the summaries to 1 ps and from a few hold paths at the slow corner that the router's timer,
-on the routed database, times up to 3 ps apart from the timer on the netlist. The cause of that difference was not
-found. ``make handoff-standalone-selftest`` shows that a copy whose constraints still source the sign-off
+the three revisions, and of the other hand-off revisions, it reads the constraints without error and gives every port
+group's setup and hold slack, and the worst slacks, within 3.2 ps of the copy's own timing summaries on the current
+layouts, against a limit of 5 ps (run 44). The hand-off's constraints, timing models and timing reports are made with
+the router's correction for two inputs of a gate switching together turned off, since neither this timer nor the
+sign-off's makes it. With that correction on, the hand-off read up to 31 ps less hold slack than the copy on a path
+through such a gate (run 44). ``make handoff-standalone-selftest`` shows that a copy whose constraints still source the sign-off
 procedure fails in that timer.
 
 7.7 Layer Density

@@ -626,6 +626,11 @@ former's staging with the shuffle into both butterflies and the working store's 
 to west in the narrow band. The first layout needed no padding or region there: its global routes left no edge
 short of tracks, and detailed routing ended with no violation.
 
+The derivative's repair keeps 25% of each output load limit free, against the base's 15%. The sign-off times the slow
+corner at 1.12 times the extracted capacitance. With the base's margin one two-load net across the narrow band came
+out of the router at 279.8 fF, 10% over the 255 fF that the repair allows, and read 312.3 fF against its 300 fF limit
+at slow. With 25% the worst output load reads 0.61 of its limit at that scaling (run 44).
+
 Over the macros only Metal5 is free for signals, between the macros' straps, so every signal of the band routes in
 the band. The north-south leg from the capture strips to each column's half select shrinks from about 367 um to
 219 um.
