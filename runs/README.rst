@@ -59,6 +59,7 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 41   all laid out again ``cb4741b`` propagated       +1.319   0.000   +0.082   0        0     51,151        965,045
 42   ECO 3, hand-off    ``d7dd296`` propagated       +1.320   0.000   +0.080   0        0     51,241        965,918
 43   relaid, 4 signed   ``4250818`` propagated       +0.992   0.000   +0.093   0        0     51,254        966,375
+44   5 signed, hand-off ``51d8fb8`` propagated       +1.161   0.000   +0.046   0        0     51,521        971,555
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
@@ -81,7 +82,9 @@ of all nine, and run 40, the same release's records rebuilt on a replaced machin
 drop over eight strap offsets and its power breakdown. Run 41 lists the base revision after the register reset and
 pin skew faults were mended, and run 42 lists ECO 3, laid out again on that base, and gives the hand-off of the final
 layouts. Run 43 lists the base revision laid out again after the frame start fault that a clock reset ending just
-before the register reset left, and gives the other revisions that it signed off in its record.
+before the register reset left, and gives the other revisions that it signed off in its record. Run 44 lists the
+narrow-slot derivative laid out again with a wider repair margin, and gives the other four revisions that it signed
+off, the own checks of every revision and the hand-off views in its record.
 
 2. Records
 ==========
@@ -136,13 +139,16 @@ before the register reset left, and gives the other revisions that it signed off
   replaced machine and the hand-off of the final layouts.
 * ``43_clk_reset_before_register_reset.rst``: the frame start when the clock reset ends just before the register
   reset, every revision laid out again, ECO 4's stage on the new derivative, and the stepping's hand-off timing.
+* ``44_signoff_of_relaid_revisions.rst``: the sign-off of the five revisions that run 43 left, the narrow-slot
+  derivative's repair margin, the floorplan check on ECO 2's flag flops, the hand-off timed without the router's
+  joint-input correction, and the own checks and pictures of the current layouts.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture``,
 ``afft_150_placed.png`` and ``afft_150_routed.png`` by ``make grade-picture grade-routed-picture``,
 ``afft_narrow_placed.png`` and ``afft_narrow_routed.png`` by ``make narrow-picture narrow-routed-picture``,
 ``afft_lp_placed.png`` and ``afft_lp_routed.png`` by ``make lp-picture lp-routed-picture``, ``afft_1024_placed.png``
 and ``afft_1024_routed.png`` by ``make d1024-picture d1024-routed-picture``, and ``afft_eco3_change.png`` and
-``afft_1024_eco4_change.png`` by ``make eco3-picture eco4-picture``. The base's two pictures, the stepping's placed
-picture and the two change pictures are of the layouts of run 43, and the others of run 41's. The congestion maps ``afft_congestion.png`` (the base revision's first layout), ``afft_narrow_congestion_1.png``
+``afft_1024_eco4_change.png`` by ``make eco3-picture eco4-picture``. The pictures are of the current layouts: the base's, the stepping's
+placed picture and the two change pictures from run 43, the others from run 44. The congestion maps ``afft_congestion.png`` (the base revision's first layout), ``afft_narrow_congestion_1.png``
 (run 21's attempt), and ``afft_1024_congestion_1.png`` and ``afft_1024_congestion_2.png`` (run 32's two attempts)
 are made by ``make congestion-map``, ``make narrow-congestion-map`` and ``make d1024-congestion-map``.

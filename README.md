@@ -14,45 +14,43 @@ shorter strip with four 1024x64 SRAMs, and its metal-only change `afft_1024_eco4
 
 ## Targets and Measured Figures
 
-The following table gives each target of the specification against the figures of each revision from run 43, which
-laid out every revision again after the register that holds a frame start ahead of the register reset lost its
-`clk` reset. A column's figures come from the run and commit in its first row, and the sign-off figures are those of
-the sign-off command at that commit (`runs/signoff.csv`). Slack is in ns at the slow corner for setup and at the fast
+The following table gives each target of the specification against the figures of each revision on its current
+layout. Run 43 laid out every revision again after the register that holds a frame start ahead of the register reset
+lost its `clk` reset, and signed off four of them; run 44 signed off the other five, the narrow-slot derivative on a
+layout made again with a wider repair margin, and ran every revision's own checks. A column's figures come from the
+run and commit in its first row, and the sign-off figures are those of the sign-off command at that commit
+(`runs/signoff.csv`); ECO 1, ECO 2, the grade and the stepping were signed off at `b599d09` on the layouts of run 43. Slack is in ns at the slow corner for setup and at the fast
 corner for hold, with the 5% derate and the specification's uncertainty, and 0.35 ns for setup and 0.15 ns for hold
 on paths between the clocks. A dash marks a target that does not apply to the revision.
 
 | Target (specification) | `afft` | `afft_eco1` | `afft_eco2` | `afft_eco3` | `afft_150` | `afft_narrow` | `afft_lp` | `afft_1024` | `afft_1024_eco4` |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Figures from | run 43, `4250818` | run 43 layout, `4250818` | run 43 layout, `4250818` | run 43, `4250818` | run 43 layout, `4250818` | run 43 layout, `4250818` | run 43 layout, `4250818` | run 43, `4250818` | run 43, `4250818` |
-| Sign-off and every own check | SIGNOFF PASS, 29 checks, every own check passing | not signed off on this layout | not signed off on this layout | SIGNOFF PASS, 30 checks; own checks not run on this layout but the clock report | not signed off on this layout | not signed off on this layout | not signed off on this layout | SIGNOFF PASS, 29 checks; own checks not run on this layout but the clock report | SIGNOFF PASS, 30 checks; own checks not run on this layout but the clock report |
-| Sustained cell time at most 96 cycles | 96 | not signed off on this layout | not signed off on this layout | 96 | not signed off on this layout | not signed off on this layout | not signed off on this layout | 96 | 96 |
-| Core clock 120 MHz (grade 150 MHz), setup | +0.992 | not signed off on this layout | not signed off on this layout | +0.992 | not signed off on this layout | not signed off on this layout | not signed off on this layout | +0.663 | +0.663 |
-| Hold at every corner, both modes | +0.093 | not signed off on this layout | not signed off on this layout | +0.093 | not signed off on this layout | not signed off on this layout | not signed off on this layout | +0.081 | +0.081 |
-| Crossings between `clk` and `axil_clk` with 0.1 ns of pin skew, worst setup and hold at slow, typical and fast (clock report) | slow +5.488, +0.480; typ +6.466, +0.258; fast +6.985, +0.120 | not signed off on this layout | not signed off on this layout | slow +4.358, +0.503; typ +5.720, +0.272; fast +6.518, +0.129 | not signed off on this layout | not signed off on this layout | not signed off on this layout | slow +1.028, +0.215; typ +3.722, +0.143; fast +5.220, +0.107 | slow +1.025, +0.105; typ +3.720, +0.084; fast +5.219, +0.060 |
-| Scan shift 25 MHz on eight chains, shift setup | +2.947 | not signed off on this layout | not signed off on this layout | +2.946 | not signed off on this layout | not signed off on this layout | not signed off on this layout | +2.337 | +2.156 |
-| Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.078 | not signed off on this layout | not signed off on this layout | 0.075 | not signed off on this layout | not signed off on this layout | not signed off on this layout | 0.070 | 0.070 |
-| Clock skew and slew at the registers | 0.166 ns, 60 ps | not signed off on this layout | not signed off on this layout | 0.166 ns, 60 ps | not signed off on this layout | not signed off on this layout | not signed off on this layout | 0.151 ns, 63 ps | 0.151 ns, 63 ps |
-| Outline 3:1, die 4,493,000 to 4,493,400 um2 (narrow derivative 3,424,500 to 3,424,900 um2, 1024-word derivative 4,168,000 to 4,168,500 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.63% placed | not signed off on this layout | not signed off on this layout | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.65% placed | not signed off on this layout | not signed off on this layout | not signed off on this layout | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 50.08% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 50.08% placed |
-| Static IR drop at most 3% a rail, VDD at the assumed feed points, and on the base at sparser SoC straps | 0.100%; sparser SoC straps not run on this layout | not signed off on this layout | not signed off on this layout | 0.100% | not signed off on this layout | not signed off on this layout | not signed off on this layout | 0.076% | 0.076% |
-| DRC and LVS clean, main rules | 0 markers, LVS pass | not signed off on this layout | not signed off on this layout | 0 markers, LVS pass | not signed off on this layout | not signed off on this layout | not signed off on this layout | 0 markers, LVS pass | 0 markers, LVS pass |
-| The kit's extra DRC rules, which the release runs leave out | not run on this layout | not signed off on this layout | not signed off on this layout | not run on this layout | not signed off on this layout | not signed off on this layout | not signed off on this layout | not run on this layout | not run on this layout |
-| Cells at most 1.5 x 66,000, synthesized and placed | 40,102 and 51,254 | not signed off on this layout | not signed off on this layout | 40,275 and 51,349 | not signed off on this layout | not signed off on this layout | not signed off on this layout | 38,693 and 49,965 | 38,871 and 49,965 |
-| Lines and branches covered | 99.6%, 99.3% | not signed off on this layout | not signed off on this layout | 99.6%, 99.3% | not signed off on this layout | not signed off on this layout | not signed off on this layout | 99.6%, 98.2% | 99.6%, 98.2% |
-| Mutants caught, all and control | 29 of 30, 20 of 20 | not signed off on this layout | not signed off on this layout | 29 of 30, 20 of 20 | not signed off on this layout | not signed off on this layout | not signed off on this layout | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Late change within 200 added or moved instances, SRAMs and clock tree frozen | - | not signed off on this layout | not signed off on this layout | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2, 2 spare gates used | - | - | - | - | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2 |
-| No SRAM accessed on two consecutive cycles (grade) | - | - | - | - | not signed off on this layout | - | - | - | - |
-| Spare sites across the logic band, every cell within 300 um (grade, derivatives, stepping) | - | - | - | - | not signed off on this layout | not signed off on this layout | not signed off on this layout | floorplan check not run on this layout | 28 sites, 2 used (`band_4_2`, `band_0_2`); floorplan check not run on this layout |
-| Margin covers the SoC's metal fill (grade, derivatives, stepping), setup with fill | - | - | - | - | not signed off on this layout | not signed off on this layout | not signed off on this layout | not run on this layout | not run on this layout |
-| Power in the workload at typical (stepping and 1024-word derivative at most 45.0 mW) | 56.241 mW | not signed off on this layout | not signed off on this layout | 56.125 mW | not signed off on this layout | not signed off on this layout | not signed off on this layout | 35.437 mW | 35.440 mW |
+| Figures from | run 43, `4250818` | run 44, `b599d09` | run 44, `b599d09` | run 43, `4250818` | run 44, `b599d09` | run 44, `51d8fb8` | run 44, `b599d09` | run 43, `4250818` | run 43, `4250818` |
+| Sign-off and every own check | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 30 checks, every own check passing | SIGNOFF PASS, 30 checks, every own check passing | SIGNOFF PASS, 30 checks, every own check passing | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 29 checks; every own check passing but the fill study's Metal2 density (`signoff/pending`) | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 30 checks; own checks not completed on this layout but the clock report |
+| Sustained cell time at most 96 cycles | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 |
+| Core clock 120 MHz (grade 150 MHz), setup | +0.992 | +0.992 | +0.992 | +0.992 | +0.352 | +1.161 | +0.946 | +0.663 | +0.663 |
+| Hold at every corner, both modes | +0.093 | +0.093 | +0.093 | +0.093 | +0.080 | +0.046 | +0.079 | +0.081 | +0.081 |
+| Crossings between `clk` and `axil_clk` with 0.1 ns of pin skew, worst setup and hold at slow, typical and fast (clock report) | slow +5.488, +0.480; typ +6.466, +0.258; fast +6.985, +0.120 | slow +5.488, +0.480; typ +6.466, +0.258; fast +6.985, +0.120 | slow +4.376, +0.503; typ +5.760, +0.272; fast +6.555, +0.129 | slow +4.358, +0.503; typ +5.720, +0.272; fast +6.518, +0.129 | slow +2.719, +0.412; typ +4.139, +0.228; fast +4.849, +0.093 | slow +4.845, +0.417; typ +6.032, +0.215; fast +6.709, +0.072 | slow +2.176, +0.364; typ +4.399, +0.195; fast +5.618, +0.074 | slow +1.028, +0.215; typ +3.722, +0.143; fast +5.220, +0.107 | slow +1.025, +0.105; typ +3.720, +0.084; fast +5.219, +0.060 |
+| Scan shift 25 MHz on eight chains, shift setup | +2.947 | +2.947 | +2.946 | +2.946 | +1.849 | +2.562 | +2.178 | +2.337 | +2.156 |
+| Port budgets 3.3, 3.8 and 8.3 ns from the mean arrival, port skew | 0.078 | 0.078 | 0.075 | 0.075 | 0.058 | 0.079 | 0.080 | 0.070 | 0.070 |
+| Clock skew and slew at the registers | 0.166 ns, 60 ps | 0.166 ns, 60 ps | 0.166 ns, 60 ps | 0.166 ns, 60 ps | 0.221 ns, 83 ps | 0.191 ns, 74 ps | 0.307 ns, 61 ps | 0.151 ns, 63 ps | 0.151 ns, 63 ps |
+| Outline 3:1, die 4,493,000 to 4,493,400 um2 (narrow derivative 3,424,500 to 3,424,900 um2, 1024-word derivative 4,168,000 to 4,168,500 um2) | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.63% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.63% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.65% placed | 3624.00 x 1239.84 um, 4,493,180 um2, the released pins (`flow/afft_pins.txt`), 50.65% placed | 4,493,180 um2, the released pins, 51.53% placed | 3624.00 x 945.00 um, 3,424,680 um2, its pin table, 67.38% placed | 4,493,180 um2, the released pins, 50.87% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 50.08% placed | 3361.92 x 1239.84 um, 4,168,243 um2, its pin table, 50.08% placed |
+| Static IR drop at most 3% a rail, VDD at the assumed feed points, and on the base at sparser SoC straps | 0.100%; sparser SoC straps not run on this layout | 0.100% | 0.100% | 0.100% | 0.118% | 0.083% | 0.078% | 0.076% | 0.076% |
+| DRC and LVS clean, main rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
+| The kit's extra DRC rules, which the release runs leave out | 0 markers (run 44) | not run on this layout | not run on this layout | not run on this layout | not run on this layout | 0 markers (run 44) | not run on this layout | not run on this layout | not run on this layout |
+| Cells at most 1.5 x 66,000, synthesized and placed | 40,102 and 51,254 | 40,032 and 51,267 | 40,182 and 51,349 | 40,275 and 51,349 | 41,731 and 55,564 | 40,275 and 51,521 | 40,314 and 51,901 | 38,693 and 49,965 | 38,871 and 49,965 |
+| Lines and branches covered | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 98.2% | 99.6%, 98.2% | 99.6%, 98.2% |
+| Mutants caught, all and control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Late change within 200 added or moved instances, SRAMs and clock tree frozen | - | 13 added, 0 moved or resized, 7 spare gates used | 110 added, 28 removed, 0 moved or resized, 6 spare gates used | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2, 2 spare gates used | - | - | - | - | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2 |
+| No SRAM accessed on two consecutive cycles (grade) | - | - | - | - | 13 of 13 runs in two and in four states | - | - | - | - |
+| Spare sites across the logic band, every cell within 300 um (grade, derivatives, stepping) | - | - | - | - | 27 sites, farthest cell 279.2 um | 24 sites, farthest cell 246.5 um | 27 sites, farthest cell 286.1 um | 28 sites, farthest cell 256.3 um | 28 sites, 2 used (`band_4_2`, `band_0_2`); floorplan check not run on this layout |
+| Margin covers the SoC's metal fill (grade, derivatives, stepping), setup with fill | - | - | - | - | +0.138 | +1.026, with Metal2 filled to 34.9% of the die against 35.0% | +0.771 | +0.511 | not run on this layout |
+| Power in the workload at typical (stepping and 1024-word derivative at most 45.0 mW) | 56.241 mW | 56.097 mW | 56.125 mW | 56.125 mW | 68.161 mW | 55.605 mW | 36.695 mW | 35.437 mW | 35.440 mW |
 
-The base, ECO 3, the 1024-word derivative and ECO 4 signed off on the layouts of run 43. The first sign-offs of ECO 2
-and the grade were stopped by the kernel for want of memory, ECO 2's second and the stepping's had not finished at
-the end of the session, ECO 1's and the grade's were not started again, and the narrow-slot derivative's new layout
-fails the sign-off's capacitance limit on one pin (`_52284_/Y`, 312.3 fF against 300 fF at slow, in both modes), so
-these five revisions have new layouts without a sign-off, and their earlier figures (runs 41 and 42) are not of the
-current layouts. Of the own checks only the base's all ran, and the
-clock reports of ECO 3, the 1024-word derivative and ECO 4. The hand-off views were built again for the stepping
-alone (run 43, Section 4).
+All nine revisions signed off (SIGNOFF PASS) on their current layouts. Every own check passes on every revision but
+ECO 4, whose own checks had not completed when this table was written, and the narrow-slot derivative, whose fill
+study fills Metal2 to 34.9% of the die against the kit's minimum of 35.0% (Open Items). The hand-off views of all eight hand-off revisions were built again in run 44, timed without
+the router's correction for inputs switching together, and the stand-alone timer agrees with each within 3.2 ps.
 
 ## Releases
 
@@ -72,15 +70,14 @@ commit.
 
 ## Open Items
 
-The items in the following table are open. No own check misses its limit, so the project has no `signoff/pending` file, and the narrow-slot derivative's sign-off miss is listed here until its layout is repaired.
+The items in the following table are open. The one own check that misses its limit is also listed in
+`signoff/pending`.
 
 | Item | Revision | Run | Key in `signoff/pending` |
 |---|---|---|---|
-| The hand-off's stand-alone timing check passes on the stepping's new layout, where the worst `s_axis` input hold path at slow reads 0.3704 ns against the hand-off timing's 0.369 ns (1.4 ps), but 28 of the 134 `s_axis` input hold paths at slow still differ by more than 5 ps (up to 7.3 ps on `s_axis_tdata[26]`), the nearest of them 25 ps above the group's worst. The router's timer corrects the slew of the load-enable multiplexer for its two select inputs switching together and the stand-alone timer does not, and on run 42's layout the sign-off's figures of these paths agree with the uncorrected value within 0.5 ps, so the hand-off is the more pessimistic of the two | `afft_lp` | 43 | - |
-| The narrow-slot derivative's new layout fails the sign-off's electrical check on one pin, `_52284_/Y` at 312.3 fF against the 300 fF limit at slow in both modes, which the layout flow's repair did not see. The layout needs a repair stage before its sign-off can pass | `afft_narrow` | 43 | - |
-| The sign-off of ECO 1, ECO 2, the grade and the stepping did not complete on the layouts of run 43 (two runs stopped for want of memory, two unfinished at the end of the session, two not started again) | `afft_eco1`, `afft_eco2`, `afft_150`, `afft_lp` | 43 | - |
-| The own checks were not run on the layouts of run 43 but the base's and the clock reports of ECO 3, the 1024-word derivative and ECO 4, nor were the hand-off views built again but the stepping's, nor the pictures of the grade, the narrow-slot derivative, the 1024-word derivative and the stepping's routed picture | every revision | 43 | - |
-| The kit's extra DRC rules, the IR sweeps at sparser SoC straps and ECO 4's fill study were not run on the layouts of run 43 | every revision | 43 | - |
+| The fill study of the narrow-slot derivative's current layout fills Metal2 to 34.9% of the die against the kit's minimum of 35.0% (run 41's layout reached 35.3% with the same fill rules), so it stands for a fill that would miss the density rule by 0.1 point. With it the functional setup slack at slow is +1.026 ns and the shift setup slack +2.117 ns | `afft_narrow` | 44 | `fill-cost-afft_narrow` |
+| ECO 4's own checks were started in run 44 on the current layout and had not completed when the records were written; its clock report (run 43) is the only one of them with a result on this layout | `afft_1024_eco4` | 44 | - |
+| The kit's extra DRC rules were run on the current layouts of the base and the narrow-slot derivative only (0 markers each, run 44), and the IR sweeps at sparser SoC straps and ECO 4's fill study were not run on the current layouts | every revision | 43, 44 | - |
 | Run `reset_start` is outside the design description's twelve runs, so the sign-off's bench, coverage and mutant checks do not run it. The own checks that run every bench run take it, on every revision | every revision | 41, 43 | - |
 | The patched RTL is not proved equal to ECO 3's, since the equivalence checker does not take the new clock gates as load enables. The bench, the gate check and the input compare stand in. | `afft_lp` | 27 | - |
 | The derivative's corner turn is not proved equal to the stepping's, since the equivalence checker cannot match their states. The mapping's model check and the former's compare stand in. | `afft_1024` | 32 | - |
@@ -96,8 +93,8 @@ registers) rest on 20,000 random cycles (run 25). The sign-off's mutant check le
 mutant alive, which `make gate-check` catches, and on the stepping also the register file's read data without their
 load enable, which the netlist check `make lp-mux-check` rejects (run 27), and `make d1024-mux-check` on the
 1024-word derivative (run 32). The hand-off timing models describe
-functional mode only, and on the released revisions the stand-alone timer differs from the hand-off timing by up to
-3.4 ps (run 14), whose likely cause run 29 gives. The grade's macro access rule rests on a check over every bench run,
+functional mode only, and on the current layouts the stand-alone timer differs from the hand-off timing by up to
+3.2 ps (run 44). The grade's macro access rule rests on a check over every bench run,
 not on a proof (run 16). The fill's timing cost is that of grounded fill at the kit's least spacing, an upper bound
 (run 18). The status site of the 120 MHz revisions has only an inverter and a tie-high cell left, so a further change
 there needs a base stepping with more spares (run 12).
