@@ -130,7 +130,7 @@ off on the current layouts.
 =============
 
 ``make own-checks-NAME THREADS=2`` ran on every revision but the base, whose checks passed in run 43, up to three
-side by side. Each but ECO 4's, which had not ended when this record was written, ran every check of its list (the four-state reset check, the gate check on 13 runs with
+side by side. Each ran every check of its list (the four-state reset check, the gate check on 13 runs with
 ``reset_start``, the shift simulation of all eight chains, the clock report, the floorplan check and the revision's
 own list) and gave the following.
 
@@ -146,7 +146,8 @@ afft_150       pass         2,448   macro access 13 of 13 runs in two and in fou
 afft_narrow    fail         1,598   fill study only (Section 7); spare sites 24, farthest cell 246.5 um
 afft_lp        pass         1,980   spare sites 27, farthest cell 286.1 um; setup with fill +0.771 ns
 afft_1024      pass         5,563   spare sites 28, farthest cell 256.3 um; setup with fill +0.511 ns
-afft_1024_eco4 not ended    --      running when this record was written
+afft_1024_eco4 pass         6,865   5 of 5 mutants fail the framing run; spare sites 28, used band_4_2
+                                    and band_0_2, farthest cell 256.3 um
 ============== ============ ======= =================================================================
 
 The stepping's first run was stopped in its gate check's mutant build and started again, so that the 1024-word
@@ -184,6 +185,5 @@ the shift setup slack +2.117 ns.
 CI (``.ci/run`` with an empty HOME on a fresh clone of ``0553f35``) passed 22 checks, 0 failed, in 3,039 s beside
 these runs.
 
-Not run or not ended on the current layouts: ECO 4's own checks (but its clock report of run 43), the kit's extra
-DRC rules on the other seven revisions, the IR sweeps at sparser SoC
+Not run on the current layouts: the kit's extra DRC rules on the other seven revisions, the IR sweeps at sparser SoC
 straps, ECO 4's fill study, and a release run.
