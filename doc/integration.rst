@@ -159,7 +159,7 @@ parasitics of the SPEF of the same corner and the hand-off constraints of that c
 tree path timing contain the block's clock tree. Recovery, removal and clock gating checks are enabled, as in
 sign-off. The input drivers of the constraints are left out, because the timer would count the driver into every
 arc of the model, and the SoC times its own drivers. At the slow corner the model gives ``clk`` a minimum period
-of 7.240 ns, which is the period less the worst internal setup slack of sign-off (8.333 ns less 1.093 ns).
+equal to the period less the worst internal setup slack at hand-off, as given in Section 7.6.
 
 7.4 Parasitics
 --------------
@@ -195,44 +195,41 @@ delay and early for a minimum one. The generated file takes the mean that the pr
 at that corner, derates it as the constraints derate the tree (1.05 late, 0.95 early), adds it to every input delay
 and subtracts it from every output delay, and states the mean and the derates in its header. A delay that the
 project sets for both checks (the reset inputs) becomes one line for each. The means differ between corners but
-not between modes, and are given in the following table in ns.
+not between modes. Those of the current layouts' hand-off (run 44) are given in the following table in ns.
 
 ======= ============ ================= ============ ================= ============ =================
 Corner  ``clk``,     ``axil_clk``,     ``clk``,     ``axil_clk``,     ``clk``,     ``axil_clk``,
         base         base              eco          eco               eco3         eco3
 ======= ============ ================= ============ ================= ============ =================
-slow    2.1851       2.2186            2.1858       2.2208            2.1858       2.2208
-typ     1.4221       1.4090            1.4225       1.4103            1.4225       1.4103
-fast    0.9941       0.9792            0.9943       0.9799            0.9943       0.9799
+slow    2.1820       2.2768            2.1830       2.2796            2.1830       2.2797
+typ     1.4211       1.4444            1.4216       1.4461            1.4216       1.4461
+fast    0.9896       1.0028            0.9897       1.0038            0.9897       1.0038
 ======= ============ ================= ============ ================= ============ =================
 
 7.6 Timing at Hand-off
 ----------------------
 
-The worst slack at each mode and corner, as the hand-off views gave it in ``make handoff`` at commit ``4e5769f``
-(run 14), is listed in the following table beside sign-off's figures of the release run (run 15). The figures are in
-ns, and no path fails. The changed revision and ECO 3 give the same figures, with a setup slack of 1.093 ns at slow
-against sign-off's 1.094 ns, which is the same value (1.0935 ns) rounded.
+The worst slack at each mode and corner, as the hand-off views of the current layouts give it (run 44), is listed
+in the following table in ns. No path fails, and ECO 3 gives the changed revision's figures.
 
 ===== ====== ========= ========= ========= =========
 Mode  Corner Setup     Setup     Hold      Hold
-             hand-off  sign-off  hand-off  sign-off
+             base      eco, eco3 base      eco, eco3
 ===== ====== ========= ========= ========= =========
-func  slow   1.093     1.093     0.278     0.278
-func  typ    2.725     2.725     0.162     0.162
-func  fast   3.288     3.288     0.079     0.079
-shift slow   2.758     2.758     0.278     0.278
-shift typ    4.789     4.789     0.162     0.162
-shift fast   5.891     5.891     0.079     0.079
+func  slow   0.991     0.991     0.303     0.301
+func  typ    2.670     2.670     0.172     0.173
+func  fast   3.258     3.258     0.092     0.092
+shift slow   2.948     2.947     0.303     0.301
+shift typ    4.916     4.915     0.172     0.173
+shift fast   6.014     6.014     0.092     0.092
 ===== ====== ========= ========= ========= =========
 
-Every figure agrees with sign-off within 1 ps, which is the tolerance that the views are held to. Before the
-constraints carried the derate, the setup slack of the paths that start at a port (``m_axis_tready`` in
-functional mode, ``rst_n`` in shift mode) was 50 to 110 ps above sign-off's, and before the SPEF carried sign-off's
-capacitance the slow model's setup slack was 1.157 ns, 64 ps above. The timing models are written from the same
-SPEF and constraints. At the slow corner the ``clk`` minimum period of every revision's model is 7.240 ns, the
-period less sign-off's worst internal setup slack. A Liberty model holds no internal hold check, so hold inside the
-block rests on the timing above, and the models carry the hold arcs of the ports.
+Sign-off of the same layouts (runs 43 and 44) gives each of the three revisions a worst setup slack of 0.992 ns and
+a worst hold slack of 0.093 ns. Sign-off's figures at the other modes and corners are not recorded for the current
+layouts. The timing models are written from the same SPEF and constraints. At the slow corner the ``clk`` minimum
+period of the model is 7.342 ns on each of the three revisions, the period less the worst internal setup slack above,
+and Sections 9 to 13 give the other revisions' figures. A Liberty model holds no internal hold check, so hold inside
+the block rests on the timing above, and the models carry the hold arcs of the ports.
 
 The time that the SoC can take outside the block on each port group in functional mode is given in the following
 table. It is the budget of section 5 plus the group's least setup slack over the three corners, which falls at
@@ -242,31 +239,30 @@ the slow corner for every group. The hold slack is the least over the corners an
 Group               Direction Budget   Setup slack  Outside    Hold slack   Setup slack  Setup slack
                                        base         base       base         eco          eco3
 =================== ========= ======== ============ ========== ============ ============ ============
-``s_axis_*``        input     3.300    3.309        6.609      0.108        3.309        3.309
-``s_axis_tready``   output    3.300    2.716        6.016      0.689        2.716        2.716
-``m_axis_tready``   input     3.800    1.699        5.499      0.201        1.699        1.699
-``m_axis_*``        output    3.800    3.138        6.938      0.158        3.138        3.138
-``s_axil_*``        input     8.300    4.297        12.597     0.099        2.100        1.967
-``s_axil_*``, irq   output    8.300    7.032        15.332     0.163        6.716        6.716
-``scan_in``         input     3.300    2.864        6.164      0.080        2.864        2.864
-``scan_out``        output    3.300    3.369        6.669      0.185        3.369        3.369
+``s_axis_*``        input     3.300    3.048        6.348      0.092        3.047        3.047
+``s_axis_tready``   output    3.300    1.637        4.937      0.923        1.638        1.638
+``m_axis_tready``   input     3.800    1.644        5.444      0.145        1.643        1.643
+``m_axis_*``        output    3.800    3.055        6.855      0.186        3.055        3.055
+``s_axil_*``        input     8.300    4.118        12.418     0.101        2.661        1.597
+``s_axil_*``, irq   output    8.300    6.834        15.134     0.153        6.894        6.894
+``scan_in``         input     3.300    3.414        6.714      0.101        3.413        3.413
+``scan_out``        output    3.300    3.319        6.619      0.171        3.320        3.320
 =================== ========= ======== ============ ========== ============ ============ ============
 
-The longest AXI4-Lite input path inside the block takes 5.417 ns in the changed revision and 5.569 ns in ECO 3,
-against 3.201 ns in the base revision, through the read-data logic that ECO 2 added and, in ECO 3, the 325 um
-route of read bit 1. That leaves the group 2.100 and 1.967 ns of setup slack. The hold slacks of the three
-revisions differ by 1 ps at most.
+The longest AXI4-Lite input path inside the block takes 4.727 ns in the changed revision and 5.947 ns in ECO 3,
+against 3.392 ns in the base revision, through the read-data logic that ECO 2 added. That leaves the group 2.661 and
+1.597 ns of setup slack. The hold slacks of the three revisions differ by 1 ps at most.
 
 ``make handoff`` then copies each revision's hand-off folder to ``/tmp`` and times the copy with OpenROAD's
 timer in a mount namespace in which the project's folders and the sign-off installation are empty. The timer
 reads the copy's netlist, SPEF and constraints with the kit's LEF and Liberty views. At every mode and corner of
 the three revisions, and of the other hand-off revisions, it reads the constraints without error and gives every port
-group's setup and hold slack, and the worst slacks, within 3.2 ps of the copy's own timing summaries on the current
-layouts, against a limit of 5 ps (run 44). The hand-off's constraints, timing models and timing reports are made with
-the router's correction for two inputs of a gate switching together turned off, since neither this timer nor the
-sign-off's makes it. With that correction on, the hand-off read up to 31 ps less hold slack than the copy on a path
-through such a gate (run 44). ``make handoff-standalone-selftest`` shows that a copy whose constraints still source the sign-off
-procedure fails in that timer.
+group's setup and hold slack, and the worst slacks, within 3.2 ps of the copy's own timing summaries, against a limit
+of 5 ps. The hand-off's constraints, timing models and timing reports are made with the router's correction for two
+inputs of a gate switching together turned off, since neither this timer nor the sign-off's makes it. With that
+correction on, a path through such a gate can read up to 31 ps less hold slack at hand-off than in the copy.
+``make handoff-standalone-selftest`` shows that a copy whose constraints still source the sign-off procedure fails
+in that timer.
 
 7.7 Layer Density
 -----------------
@@ -370,28 +366,28 @@ Only the corner turn's read schedule and the output register's clock gate differ
 
 The two clocks keep their relation of Section 2, at 6.666 ns and 13.332 ns, and the paths between them are timed
 with one ``clk`` period. Scan shift stays at 25 MHz. The port budgets of Section 5 are unchanged. The time that the
-SoC can take outside the block on each port group in functional mode, from the grade's hand-off at commit
-``7b0d967``, is given in the following table in ns, with the setup slack after the SoC's metal fill (Section 9.4).
-The setup slack falls at the slow corner and the hold slack at the fast corner for every group.
+SoC can take outside the block on each port group in functional mode, from the hand-off of the grade's current
+layout (run 44), is given in the following table in ns, with the change of the setup slack under the SoC's metal fill
+(Section 9.4). The setup slack falls at the slow corner and the hold slack at the fast corner for every group.
 
 =================== ========= ======== ============ ========== ============ ==============
-Group               Direction Budget   Setup slack  Outside    Hold slack   Setup slack
+Group               Direction Budget   Setup slack  Outside    Hold slack   Setup change
                                                                             with fill
 =================== ========= ======== ============ ========== ============ ==============
-``s_axis_*``        input     3.300    1.358        4.658      0.121        0.963
-``s_axis_tready``   output    3.300    1.492        4.792      0.477        0.984
-``m_axis_tready``   input     3.800    0.650        4.450      0.125        0.423
-``m_axis_*``        output    3.800    1.647        5.447      0.145        1.345
-``s_axil_*``        input     8.300    1.666        9.966      0.086        1.557
-``s_axil_*``, irq   output    8.300    3.064        11.364     0.168        2.840
-``scan_in``         input     3.300    1.202        4.502      0.092        --
-``scan_out``        output    3.300    1.632        4.932      0.194        --
+``s_axis_*``        input     3.300    1.340        4.640      0.121        -0.261
+``s_axis_tready``   output    3.300    1.119        4.419      0.622        -0.145
+``m_axis_tready``   input     3.800    0.588        4.388      0.150        -0.124
+``m_axis_*``        output    3.800    1.161        4.961      0.159        -0.171
+``s_axil_*``        input     8.300    1.298        9.598      0.088        -0.272
+``s_axil_*``, irq   output    8.300    3.852        12.152     0.158        -0.067
+``scan_in``         input     3.300    1.435        4.735      0.079        -0.497
+``scan_out``        output    3.300    1.780        5.080      0.180        -0.373
 =================== ========= ======== ============ ========== ============ ==============
 
-The mean clock arrivals at the registers, which the hand-off constraints state, are 2.3749 ns (``clk``) and
-2.5242 ns (``axil_clk``) at slow, 1.5368 and 1.6154 ns at typ, and 1.0538 and 1.1324 ns at fast. They are later than
-the 120 MHz revisions' by up to 0.31 ns, so a parent that balances its own tree to the block uses the grade's
-figures with the grade's views.
+The mean clock arrivals at the registers, which the hand-off constraints state, are 2.4316 ns (``clk``) and
+2.5035 ns (``axil_clk``) at slow, 1.5600 and 1.5869 ns at typ, and 1.0535 and 1.1014 ns at fast. They are later than
+those of the base revision and ECO 3 by up to 0.25 ns, so a parent that balances its own tree to the block uses the
+grade's figures with the grade's views.
 
 9.2 Views
 ---------
@@ -399,25 +395,26 @@ figures with the grade's views.
 ``make handoff`` writes the grade's views under ``build/handoff/afft_150``, with the same files as Section 7.1, from
 the grade's own constraints (``constraints/afft_150_func.sdc`` and ``afft_150_shift.sdc``, whose periods come from
 ``constraints/afft_150_clocks.sdc``). The hand-off constraints hold the periods and the clock waveforms as numbers
-and inline the two-cycle exception of the SRAM read data. The worst slack of each mode and corner at hand-off equals
-sign-off's within 1 ps, and is given in the following table in ns.
+and inline the two-cycle exception of the SRAM read data. The worst slack of each mode and corner at hand-off is
+given in the following table in ns.
 
 ===== ====== ========= =========
 Mode  Corner Setup     Hold
 ===== ====== ========= =========
-func  slow   0.650     0.251
-func  typ    1.407     0.141
-func  fast   1.843     0.059
-shift slow   1.911     0.252
-shift typ    3.648     0.141
-shift fast   4.625     0.059
+func  slow   0.351     0.286
+func  typ    1.368     0.167
+func  fast   1.810     0.079
+shift slow   1.850     0.286
+shift typ    3.595     0.167
+shift fast   4.583     0.079
 ===== ====== ========= =========
 
-The timing models are written as in Section 7.3, one run for each corner. At the slow corner the grade's model
-gives ``clk`` a minimum period of 5.989 ns, the period less the worst internal setup slack (0.678 ns, a butterfly
-product stage); the port path of ``m_axis_tready`` at +0.650 ns lies outside it. A timer given only a copy of the
-grade's hand-off folder, as in Section 7.6, gives every figure within 1.8 ps of the copy's timing summaries. The netlists hold 55,246 standard cells besides the eight SRAMs, and the layout 159,047
-fill cells. Power in the typical workload is 68.2 mW, and the static IR drop 0.099% at the feed points of Section 4.
+Sign-off of the same layout gives a worst setup slack of 0.352 ns and a worst hold slack of 0.080 ns. The timing
+models are written as in Section 7.3, one run for each corner. At the slow corner the grade's model gives ``clk`` a
+minimum period of 6.315 ns, the period less the worst internal setup slack of 0.351 ns. A timer given only a copy of
+the grade's hand-off folder, as in Section 7.6, gives every figure within 1.2 ps of the copy's timing summaries. The
+netlists hold 55,246 standard cells besides the eight SRAMs, and the layout 159,047 fill cells. Power in the typical
+workload is 68.2 mW, and the static IR drop 0.099% at the feed points of Section 4.
 
 9.3 Spare Sites
 ---------------
@@ -443,13 +440,13 @@ scan data follow the chain's order, so a change that uses it must keep or bypass
 9.4 Metal Fill
 --------------
 
-The SoC's fill over the block (Section 7.7) was modelled on copies of the grade's and ECO 3's routed layouts by
-``make fill-cost`` (run 18): the kit's fill shapes at the least spacing its rules allow, 41 to 54% on Metal1 to
-Metal5 and about 41 and 46% on TopMetal1 and TopMetal2, taken as grounded wires, which the extraction sees and which
-bound the cost of floating fill from above. Wire capacitance rose by 17.5%. The worst setup slack at slow fell from
-+0.650 to +0.373 ns on the grade and from +1.093 to +0.985 ns on ECO 3, the worst hold slack at fast stayed above
-+0.048 ns, and every port group kept a positive slack, as the table of Section 9.1 gives for the grade. The grade's
-sign-off margin therefore covers the fill, with ``m_axis_tready`` at +0.423 ns.
+The SoC's fill over the block (Section 7.7) was modelled on a copy of the grade's routed layout by ``make fill-cost``
+(run 44): the kit's fill shapes at the least spacing its rules allow, 41 to 52% on Metal1 to Metal5 and about 41 and
+46% on TopMetal1 and TopMetal2, taken as grounded wires, which the extraction sees and which bound the cost of
+floating fill from above. Wire capacitance rose by 18.2%. The worst setup slack at slow fell from +0.351 to +0.138
+ns, the worst hold slack at fast rose from +0.079 to +0.088 ns, and every port group kept a positive slack, as the
+table of Section 9.1 gives. The grade's sign-off margin therefore covers the fill, with ``m_axis_tready`` at +0.464
+ns. The fill study of ECO 3 was not run on its current layout.
 
 10. Narrow-Slot Derivative afft_narrow
 ======================================
@@ -468,26 +465,26 @@ north edge, so the neighbours' wiring to them keeps its x positions. The 129 wes
 to north at a pitch of 3.36 um from 255.36 to 685.44 um. ``make handoff`` compares the derivative's abstract with
 ECO 3's across the change of outline: 132 north, 139 south and 129 west pins agree, the north ones after the change
 of height and the west ones in order. The time that the SoC can take outside the block on each port group in
-functional mode, from the derivative's hand-off, is given in the following table in ns, with the change of the setup
-slack under the SoC's metal fill (Section 10.5). The setup slack is at the slow corner and the hold slack at the fast
-one.
+functional mode, from the hand-off of the derivative's current layout (run 44), is given in the following table in
+ns, with the change of the setup slack under the SoC's metal fill (Section 10.5). The setup slack is at the slow
+corner and the hold slack at the fast one.
 
 =================== ========= ======== ============ ========== ============ ==============
 Group               Direction Budget   Setup slack  Outside    Hold slack   Setup change
                                                                             with fill
 =================== ========= ======== ============ ========== ============ ==============
-``s_axis_*``        input     3.300    2.546        5.846      0.119        -0.131
-``s_axis_tready``   output    3.300    2.095        5.395      0.785        -0.229
-``m_axis_tready``   input     3.800    1.570        5.370      0.200        -0.133
-``m_axis_*``        output    3.800    2.896        6.696      0.172        -0.108
-``s_axil_*``        input     8.300    4.285        12.585     0.081        -0.168
-``s_axil_*``, irq   output    8.300    5.737        14.037     0.157        -0.081
-``scan_in``         input     3.300    3.433        6.733      0.092        --
-``scan_out``        output    3.300    3.863        7.163      0.190        --
+``s_axis_*``        input     3.300    2.958        6.258      0.140        -0.158
+``s_axis_tready``   output    3.300    2.543        5.843      0.681        -0.159
+``m_axis_tready``   input     3.800    1.665        5.465      0.239        -0.129
+``m_axis_*``        output    3.800    2.947        6.747      0.173        -0.376
+``s_axil_*``        input     8.300    4.454        12.754     0.100        -0.206
+``s_axil_*``, irq   output    8.300    6.425        14.725     0.156        -0.053
+``scan_in``         input     3.300    3.449        6.749      0.155        -0.121
+``scan_out``        output    3.300    3.787        7.087      0.147        -0.171
 =================== ========= ======== ============ ========== ============ ==============
 
-The mean clock arrivals at the registers, which the hand-off constraints state, are 2.2379 ns (``clk``) and 2.1937 ns
-(``axil_clk``) at slow, 1.4423 and 1.3923 ns at typ, and 0.9874 and 0.9670 ns at fast. The derivative's scan
+The mean clock arrivals at the registers, which the hand-off constraints state, are 2.3455 ns (``clk``) and 2.2935 ns
+(``axil_clk``) at slow, 1.5107 and 1.4755 ns at typ, and 1.0336 and 1.0399 ns at fast. The derivative's scan
 chains are longer than ECO 3's by its spare flops: chain 0 on ``axil_clk`` has 843 flops and chains 1 to 7 on ``clk``
 1,161 flops each.
 
@@ -495,23 +492,24 @@ chains are longer than ECO 3's by its spare flops: chain 0 on ``axil_clk`` has 8
 ----------
 
 ``make handoff`` writes the derivative's views under ``build/handoff/afft_narrow``, with the files of Section 7.1, from
-the released constraints. The worst slack of each mode and corner at hand-off equals sign-off's within 1 ps, and is
-given in the following table in ns.
+the released constraints. The worst slack of each mode and corner at hand-off is given in the following table in ns.
 
 ===== ====== ========= =========
 Mode  Corner Setup     Hold
 ===== ====== ========= =========
-func  slow   1.251     0.265
-func  typ    2.671     0.145
-func  fast   3.258     0.056
-shift slow   2.812     0.265
-shift typ    4.837     0.145
-shift fast   5.966     0.056
+func  slow   1.160     0.238
+func  typ    2.695     0.119
+func  fast   3.266     0.046
+shift slow   2.563     0.238
+shift typ    4.721     0.119
+shift fast   5.913     0.046
 ===== ====== ========= =========
 
-A timer given only a copy of the derivative's hand-off folder, as in Section 7.6, gives every figure within 2.9 ps of
-the copy's timing summaries. The netlists hold 51,532 standard cells besides the eight SRAMs. Power in the typical
-workload is 57.1 mW.
+Sign-off of the same layout gives a worst setup slack of 1.161 ns and a worst hold slack of 0.046 ns. At the slow
+corner the derivative's model gives ``clk`` a minimum period of 7.173 ns, the period less the worst internal setup
+slack. A timer given only a copy of the derivative's hand-off folder, as in Section 7.6, gives every figure within
+1.7 ps of the copy's timing summaries. The netlists hold 51,532 standard cells besides the eight SRAMs. Power in the
+typical workload is 57.1 mW.
 
 10.3 Power
 ----------
@@ -569,10 +567,12 @@ Row   y          Sites  Chain   x of the sites
 10.5 Metal Fill
 ---------------
 
-``make narrow-fill-cost FILL_REVISION=afft_narrow`` (run 23) filled a copy of the derivative's routed layout with the
-kit's fill shapes at their least spacing, taken as grounded wires. Wire capacitance rose by 13.5%. The worst setup
-slack at slow fell from +1.251 to +1.100 ns and the worst hold slack at fast from +0.056 to +0.047 ns, and every port
-group kept a positive slack, as the table of Section 10.1 gives. The derivative's margin therefore covers the fill.
+``make narrow-fill-cost FILL_REVISION=afft_narrow`` (run 44) filled a copy of the derivative's routed layout with the
+kit's fill shapes at their least spacing, taken as grounded wires. Wire capacitance rose by 14.5%. The worst setup
+slack at slow fell from +1.160 to +1.026 ns and the worst hold slack at fast rose from +0.046 to +0.067 ns, and every
+port group kept a positive slack, as the table of Section 10.1 gives. The derivative's margin therefore covers the
+fill. That fill reaches 34.9% on Metal2 over the die, below the kit's minimum of 35.0%, and meets the limits on every
+other filled layer.
 
 11. Low-Power Stepping afft_lp
 ==============================
@@ -597,46 +597,43 @@ rises while a frame's cells are computed and falls between frames, and the SoC's
 --------------------
 
 ``make handoff`` writes the stepping's views under ``build/handoff/afft_lp`` from the released constraints. The time
-that the SoC can take outside the block on each port group in functional mode is given in the following table in ns,
-with the setup slack at the slow corner and the hold slack at the fast one.
+that the SoC can take outside the block on each port group in functional mode, from the hand-off of the stepping's
+current layout (run 44), is given in the following table in ns, with the setup slack at the slow corner and the hold
+slack at the fast one.
 
 =================== ========= ======== ============ ========== ============ ==============
 Group               Direction Budget   Setup slack  Outside    Hold slack   Setup change
                                                                             with fill
 =================== ========= ======== ============ ========== ============ ==============
-``s_axis_*``        input     3.300    3.304        6.604      0.092        -0.172
-``s_axis_tready``   output    3.300    2.068        5.368      0.880        -0.291
-``m_axis_tready``   input     3.800    1.269        5.069      0.128        -0.261
-``m_axis_*``        output    3.800    2.964        6.764      0.232        -0.182
-``s_axil_*``        input     8.300    3.644        11.944     0.105        -0.229
-``s_axil_*``, irq   output    8.300    7.125        15.425     0.155        -0.022
-``scan_in``         input     3.300    3.322        6.622      0.093        --
-``scan_out``        output    3.300    2.926        6.226      0.199        --
+``s_axis_*``        input     3.300    3.147        6.447      0.096        -0.192
+``s_axis_tready``   output    3.300    2.644        5.944      0.669        -0.192
+``m_axis_tready``   input     3.800    1.635        5.435      0.115        -0.103
+``m_axis_*``        output    3.800    2.780        6.580      0.203        -0.259
+``s_axil_*``        input     8.300    4.093        12.393     0.103        -0.154
+``s_axil_*``, irq   output    8.300    6.954        15.254     0.140        -0.155
+``scan_in``         input     3.300    3.111        6.411      0.078        -0.522
+``scan_out``        output    3.300    3.355        6.655      0.215        -0.356
 =================== ========= ======== ============ ========== ============ ==============
 
-The mean clock arrivals at the registers, which the hand-off constraints state, are 2.2575 ns (``clk``) and 2.2400 ns
-(``axil_clk``) at slow, 1.4743 and 1.4136 ns at typ, and 1.0333 and 0.9712 ns at fast. The worst slack of each mode
-and corner at hand-off equals sign-off's within 1 ps, and is given in the following table in ns.
+The mean clock arrivals at the registers, which the hand-off constraints state, are 2.7239 ns (``clk``) and 2.7883 ns
+(``axil_clk``) at slow, 1.7265 and 1.7647 ns at typ, and 1.1615 and 1.2172 ns at fast. The worst slack of each mode
+and corner at hand-off is given in the following table in ns.
 
 ===== ====== ========= =========
 Mode  Corner Setup     Hold
 ===== ====== ========= =========
-func  slow   0.911     0.227
-func  typ    2.448     0.138
-func  fast   3.111     0.077
-shift slow   2.094     0.227
-shift typ    4.421     0.138
-shift fast   5.694     0.077
+func  slow   0.946     0.275
+func  typ    2.655     0.155
+func  fast   3.240     0.078
+shift slow   2.179     0.275
+shift typ    4.488     0.155
+shift fast   5.769     0.078
 ===== ====== ========= =========
 
-A timer given only a copy of the stepping's hand-off folder, as in Section 7.6, gives every figure within 4.7 ps of
-the copy's timing summaries at typ and 1.5 ps at fast, but at slow the ``s_axis_*`` input hold slack reads 0.3915
-ns against the summaries' 0.386 ns, 5.5 ps apart, beyond the limit of 5 ps, so ``make handoff`` fails on it. The
-path is the beat register's data bit through its kept load-enable multiplexer (an ``sg13g2_a22oi_1``): at the
-multiplexer's output the timer on the netlist carries a slew of 0.120 ns and the router's timer on the routed
-database 0.104 ns, for the same load and delay, and the inverter after it then takes 4.2 ps longer. The two timers
-merge the slews of a multi-input cell's arcs differently on the early path, which is also the likely cause of the
-released revisions' gap of up to 3.4 ps. Both figures are met with more than 0.38 ns to spare.
+Sign-off of the same layout gives a worst setup slack of 0.946 ns and a worst hold slack of 0.079 ns. At the slow
+corner the stepping's model gives ``clk`` a minimum period of 7.387 ns, the period less the worst internal setup
+slack. A timer given only a copy of the stepping's hand-off folder, as in Section 7.6, gives every figure within
+1.2 ps of the copy's timing summaries.
 
 11.3 Spare Sites
 ----------------
@@ -661,10 +658,10 @@ um from every site or a spare flop is off its chain or off the nearest leaf as d
 11.4 Metal Fill
 ---------------
 
-``make fill-cost FILL_REVISION=afft_lp`` (run 29) filled a copy of the stepping's routed layout with the kit's fill
-shapes at their least spacing, taken as grounded wires. Wire capacitance rose by 17.4%. The worst setup slack at
-slow fell from +0.911 to +0.751 ns and the worst hold slack at fast from +0.077 to +0.071 ns, and every port group
-kept a positive slack, as the table of Section 11.2 gives. The stepping's margin therefore covers the fill.
+``make fill-cost FILL_REVISION=afft_lp`` (run 44) filled a copy of the stepping's routed layout with the kit's fill
+shapes at their least spacing, taken as grounded wires. Wire capacitance rose by 18.1%. The worst setup slack at
+slow fell from +0.946 to +0.771 ns and the worst hold slack at fast rose from +0.078 to +0.079 ns, and every port
+group kept a positive slack, as the table of Section 11.2 gives. The stepping's margin therefore covers the fill.
 
 12. 1024-Word Derivative afft_1024
 ==================================
@@ -684,45 +681,50 @@ Every signal pin keeps ECO 3's shape and layer: the 129 west pins their y from 2
 the derivative's abstract with ECO 3's across the move of the east edge, and every signal pin agrees. The supply pins
 are the TopMetal1 straps of Section 4 at the released x positions, which end with the derivative's core at x =
 3341.76 um. The time that the SoC can take outside the block on each port group in functional mode, from the
-derivative's hand-off, is given in the following table in ns, with the change of the setup slack under the SoC's
-metal fill (Section 12.5). The setup slack is at the slow corner and the hold slack at the fast one.
+hand-off of the derivative's current layout (run 44), is given in the following table in ns, with the change of the
+setup slack under the SoC's metal fill (Section 12.5). The setup slack is at the slow corner and the hold slack at
+the fast one.
 
 =================== ========= ======== ============ ========== ============ ==============
 Group               Direction Budget   Setup slack  Outside    Hold slack   Setup change
                                                                             with fill
 =================== ========= ======== ============ ========== ============ ==============
-``s_axis_*``        input     3.300    3.189        6.489      0.119        -0.229
-``s_axis_tready``   output    3.300    1.895        5.195      0.893        -0.174
-``m_axis_tready``   input     3.800    1.382        5.182      0.166        -0.186
-``m_axis_*``        output    3.800    3.340        7.140      0.153        -0.184
-``s_axil_*``        input     8.300    4.414        12.714     0.108        -0.201
-``s_axil_*``, irq   output    8.300    7.029        15.329     0.139        -0.067
-``scan_in``         input     3.300    3.173        6.473      0.067        -0.592
-``scan_out``        output    3.300    3.110        6.410      0.163        -0.441
+``s_axis_*``        input     3.300    3.142        6.442      0.107        -0.437
+``s_axis_tready``   output    3.300    2.811        6.111      0.605        -0.147
+``m_axis_tready``   input     3.800    1.416        5.216      0.111        -0.209
+``m_axis_*``        output    3.800    3.254        7.054      0.129        -0.058
+``s_axil_*``        input     8.300    4.423        12.723     0.100        -0.287
+``s_axil_*``, irq   output    8.300    7.122        15.422     0.154        -0.093
+``scan_in``         input     3.300    3.154        6.454      0.113        -0.443
+``scan_out``        output    3.300    2.930        6.230      0.180        -0.537
 =================== ========= ======== ============ ========== ============ ==============
 
-The mean clock arrivals at the registers, which the hand-off constraints state, are 2.5068 ns (``clk``) and 2.7236 ns
-(``axil_clk``) at slow, 1.6282 and 1.6947 ns at typ, and 1.1207 and 1.1277 ns at fast. The scan chains hold the
+The mean clock arrivals at the registers, which the hand-off constraints state, are 2.6751 ns (``clk``) and 2.8623 ns
+(``axil_clk``) at slow, 1.7977 and 1.7850 ns at typ, and 1.2868 and 1.1896 ns at fast. The scan chains hold the
 derivative's spare flops: chain 0 on ``axil_clk`` has 843 flops and chains 1 to 7 on ``clk`` 1,086 or 1,087 each.
 
 12.2 Views
 ----------
 
 ``make handoff`` writes the derivative's views under ``build/handoff/afft_1024``, with the files of Section 7.1, from
-the released constraints and the 1024-word macro's views. The worst slack of each mode and corner at hand-off equals
-sign-off's within 1 ps, and is given in the following table in ns. A timer given only a copy of the hand-off folder,
-as in Section 7.6, gives every figure within 4.0 ps of the copy's timing summaries.
+the released constraints and the 1024-word macro's views. The worst slack of each mode and corner at hand-off is
+given in the following table in ns.
 
 ===== ====== ========= =========
 Mode  Corner Setup     Hold
 ===== ====== ========= =========
-func  slow   0.840     0.263
-func  typ    2.484     0.153
-func  fast   3.137     0.067
-shift slow   2.495     0.264
-shift typ    4.634     0.153
-shift fast   5.826     0.067
+func  slow   0.662     0.292
+func  typ    2.517     0.156
+func  fast   3.127     0.081
+shift slow   2.336     0.292
+shift typ    4.494     0.156
+shift fast   5.701     0.081
 ===== ====== ========= =========
+
+Sign-off of the same layout gives a worst setup slack of 0.663 ns and a worst hold slack of 0.081 ns. At the slow
+corner the derivative's model gives ``clk`` a minimum period of 7.671 ns, the period less the worst internal setup
+slack. A timer given only a copy of the hand-off folder, as in Section 7.6, gives every figure within 3.2 ps of the
+copy's timing summaries.
 
 12.3 Power and Supply
 ---------------------
@@ -782,11 +784,11 @@ as its own.
 12.5 Metal Fill
 ---------------
 
-``make d1024-fill-cost FILL_REVISION=afft_1024`` (run 33) filled a copy of the derivative's routed layout with the
+``make d1024-fill-cost FILL_REVISION=afft_1024`` (run 44) filled a copy of the derivative's routed layout with the
 kit's fill shapes at their least spacing, taken as grounded wires, and timed it in both modes. Wire capacitance rose
-by 18.1%. In functional mode the worst setup slack at slow fell from +0.840 to +0.631 ns and the worst hold slack at
-fast went from +0.067 to +0.068 ns. In shift mode the worst setup slack at slow, on the reset pins, fell from +2.495 to
-+1.912 ns. Every port group kept a positive slack in both modes, as the table of Section 12.1 gives for functional
+by 17.9%. In functional mode the worst setup slack at slow fell from +0.662 to +0.511 ns, and with fill the worst hold
+slack at fast was +0.081 ns. In shift mode the worst setup slack at slow, on the reset pins, fell from +2.336 to
++1.643 ns. Every port group kept a positive slack in both modes, as the table of Section 12.1 gives for functional
 mode. The derivative's margin therefore covers the fill.
 
 13. Late Change ECO 4 afft_1024_eco4
@@ -835,17 +837,34 @@ in place with fewer loads.
 
 ``make handoff`` writes the revision's views under ``build/handoff/afft_1024_eco4`` from the derivative's constraints
 and macro views. Its abstract agrees with the derivative's in outline, pins and pin shapes, and the timer given only a
-copy of the folder gives every figure within 4.0 ps of the views' timing summaries (run 36). The hand-off timing is the
-derivative's but for the shift-mode setup at slow, +2.366 ns on the ``FRAMING`` flop's reset pin against +2.495 ns,
-and the hold at fast, +0.066 ns against +0.067 ns.
+copy of the folder gives every figure within 3.1 ps of the views' timing summaries. The hand-off timing of the
+current layout (run 44) is the derivative's of Section 12, with the same ``clk`` minimum period of 7.671 ns at slow,
+except for the figures in the following table in ns.
+
+===================================== ========== ==========
+Figure                                ECO 4      Derivative
+===================================== ========== ==========
+Worst setup slack, shift, slow        2.156      2.336
+Worst setup slack, shift, typ         4.393      4.494
+Worst setup slack, shift, fast        5.672      5.701
+``s_axis_tready`` setup slack         2.806      2.811
+``s_axis_tready`` outside             6.106      6.111
+``s_axis_tready`` hold slack          0.606      0.605
+``s_axil_*`` input setup slack        3.967      4.423
+``s_axil_*`` input outside            12.267     12.723
+Mean clock arrival ``clk``, slow      2.6752     2.6751
+Mean clock arrival ``axil_clk``, slow 2.8642     2.8623
+Mean clock arrival ``axil_clk``, typ  1.7860     1.7850
+Mean clock arrival ``axil_clk``, fast 1.1901     1.1896
+===================================== ========== ==========
+
+The worst shift-mode setup path at slow ends at the ``FRAMING`` flop's reset pin.
 
 13.5 Metal Fill
 ---------------
 
-``make eco4-fill-cost FILL_REVISION=afft_1024_eco4`` (run 36) gave the derivative's functional figures with the SoC's
-fill, +0.631 ns of setup at slow and +0.068 ns of hold at fast. In shift mode the worst setup at slow, on the
-``FRAMING`` flop's reset pin, fell from +2.366 to +1.773 ns. Every slack stayed positive, so the revision's margin
-covers the fill.
+The fill study of the revision (``make eco4-fill-cost FILL_REVISION=afft_1024_eco4``) was not run on its current
+layout, so no slack with the SoC's fill is given for it.
 
 13.6 Power and Supply
 ---------------------
