@@ -41,8 +41,11 @@ def layer_rules(name, layer, prefix, values):
     long_side, short_side = value("size_x"), value("size_y")
     shapes = [(long_side, short_side)]
     if prefix == "MFil":
-        # Gaps between wires that the kit's shape cannot use take 2 x 1 um, then 1 x 1 um shapes
-        shapes += [(2 * LEAST_METAL_FILL_UM, LEAST_METAL_FILL_UM), (LEAST_METAL_FILL_UM, LEAST_METAL_FILL_UM)]
+        # Gaps between wires that the kit's shape cannot use take its 2 um width at 2 um long, then strips of the
+        # least width at 5, 2 and 1 um long. The narrow-slot derivative's crowded band leaves most of its free
+        # Metal2 in gaps between pin wires that only such strips fill well.
+        least = LEAST_METAL_FILL_UM
+        shapes += [(short_side, short_side), (long_side, least), (2 * least, least), (least, least)]
 
     # Fill shapes lie at the fill space of the kit's settings (MFil_b, 0.6 um on Metal(n)) and not at its
     # default fill pitch (MFil_space, 1.2 um), which left Metal2 and Metal3 of afft_150 at 34.6% and 34.9%
