@@ -374,14 +374,14 @@ layout (run 44), is given in the following table in ns, with the change of the s
 Group               Direction Budget   Setup slack  Outside    Hold slack   Setup change
                                                                             with fill
 =================== ========= ======== ============ ========== ============ ==============
-``s_axis_*``        input     3.300    1.340        4.640      0.121        -0.261
-``s_axis_tready``   output    3.300    1.119        4.419      0.622        -0.145
-``m_axis_tready``   input     3.800    0.588        4.388      0.150        -0.124
-``m_axis_*``        output    3.800    1.161        4.961      0.159        -0.171
-``s_axil_*``        input     8.300    1.298        9.598      0.088        -0.272
-``s_axil_*``, irq   output    8.300    3.852        12.152     0.158        -0.067
-``scan_in``         input     3.300    1.435        4.735      0.079        -0.497
-``scan_out``        output    3.300    1.780        5.080      0.180        -0.373
+``s_axis_*``        input     3.300    1.340        4.640      0.121        -0.266
+``s_axis_tready``   output    3.300    1.119        4.419      0.622        -0.224
+``m_axis_tready``   input     3.800    0.588        4.388      0.150        -0.127
+``m_axis_*``        output    3.800    1.161        4.961      0.159        -0.248
+``s_axil_*``        input     8.300    1.298        9.598      0.088        -0.285
+``s_axil_*``, irq   output    8.300    3.852        12.152     0.158        -0.066
+``scan_in``         input     3.300    1.435        4.735      0.079        -0.506
+``scan_out``        output    3.300    1.780        5.080      0.180        -0.484
 =================== ========= ======== ============ ========== ============ ==============
 
 The mean clock arrivals at the registers, which the hand-off constraints state, are 2.4316 ns (``clk``) and
@@ -441,12 +441,13 @@ scan data follow the chain's order, so a change that uses it must keep or bypass
 --------------
 
 The SoC's fill over the block (Section 7.7) was modelled on a copy of the grade's routed layout by ``make fill-cost``
-(run 44): the kit's fill shapes at the least spacing its rules allow, 41 to 52% on Metal1 to Metal5 and about 41 and
-46% on TopMetal1 and TopMetal2, taken as grounded wires, which the extraction sees and which bound the cost of
-floating fill from above. Wire capacitance rose by 18.2%. The worst setup slack at slow fell from +0.351 to +0.138
-ns, the worst hold slack at fast rose from +0.079 to +0.088 ns, and every port group kept a positive slack, as the
-table of Section 9.1 gives. The grade's sign-off margin therefore covers the fill, with ``m_axis_tready`` at +0.464
-ns. The fill study of ECO 3 was not run on its current layout.
+(run 45). The fill takes the kit's shape of 5 x 2 um and, in gaps that it cannot use, shapes of 2 x 2, 5 x 1, 2 x 1
+and 1 x 1 um, 0.6 um apart and 0.42 um from the layer's metal. It brings Metal1 to Metal5 to 42 to 53% and
+TopMetal1 and TopMetal2 to about 41 and 46% over the die, and is taken as grounded wires, which the extraction sees
+and which bound the cost of floating fill from above. Wire capacitance rose by 18.6%. The worst setup slack at slow
+fell from +0.351 to +0.137 ns, the worst hold slack at fast rose from +0.079 to +0.088 ns, and every port group kept
+a positive slack, as the table of Section 9.1 gives. The grade's sign-off margin therefore covers the fill, with
+``m_axis_tready`` at +0.461 ns. The fill study of ECO 3 was not run on its current layout.
 
 10. Narrow-Slot Derivative afft_narrow
 ======================================
@@ -473,14 +474,14 @@ corner and the hold slack at the fast one.
 Group               Direction Budget   Setup slack  Outside    Hold slack   Setup change
                                                                             with fill
 =================== ========= ======== ============ ========== ============ ==============
-``s_axis_*``        input     3.300    2.958        6.258      0.140        -0.158
-``s_axis_tready``   output    3.300    2.543        5.843      0.681        -0.159
-``m_axis_tready``   input     3.800    1.665        5.465      0.239        -0.129
-``m_axis_*``        output    3.800    2.947        6.747      0.173        -0.376
-``s_axil_*``        input     8.300    4.454        12.754     0.100        -0.206
-``s_axil_*``, irq   output    8.300    6.425        14.725     0.156        -0.053
-``scan_in``         input     3.300    3.449        6.749      0.155        -0.121
-``scan_out``        output    3.300    3.787        7.087      0.147        -0.171
+``s_axis_*``        input     3.300    2.958        6.258      0.140        -0.159
+``s_axis_tready``   output    3.300    2.543        5.843      0.681        -0.161
+``m_axis_tready``   input     3.800    1.665        5.465      0.239        -0.131
+``m_axis_*``        output    3.800    2.947        6.747      0.173        -0.379
+``s_axil_*``        input     8.300    4.454        12.754     0.100        -0.216
+``s_axil_*``, irq   output    8.300    6.425        14.725     0.156        -0.054
+``scan_in``         input     3.300    3.449        6.749      0.155        -0.124
+``scan_out``        output    3.300    3.787        7.087      0.147        -0.175
 =================== ========= ======== ============ ========== ============ ==============
 
 The mean clock arrivals at the registers, which the hand-off constraints state, are 2.3455 ns (``clk``) and 2.2935 ns
@@ -567,12 +568,12 @@ Row   y          Sites  Chain   x of the sites
 10.5 Metal Fill
 ---------------
 
-``make narrow-fill-cost FILL_REVISION=afft_narrow`` (run 44) filled a copy of the derivative's routed layout with the
-kit's fill shapes at their least spacing, taken as grounded wires. Wire capacitance rose by 14.5%. The worst setup
-slack at slow fell from +1.160 to +1.026 ns and the worst hold slack at fast rose from +0.046 to +0.067 ns, and every
-port group kept a positive slack, as the table of Section 10.1 gives. The derivative's margin therefore covers the
-fill. That fill reaches 34.9% on Metal2 over the die, below the kit's minimum of 35.0%, and meets the limits on every
-other filled layer.
+``make fill-cost FILL_REVISION=afft_narrow`` (run 45) filled a copy of the derivative's routed layout with the fill
+of Section 9.4, taken as grounded wires. Wire capacitance rose by 14.8%. The worst setup slack at slow fell from
++1.160 to +1.019 ns and the worst hold slack at fast rose from +0.046 to +0.067 ns, and every port group kept a
+positive slack, as the table of Section 10.1 gives. The derivative's margin therefore covers the fill. Metal2
+with fill reaches 35.6% over the die against the kit's minimum of 35.0%, the least margin of the filled layers,
+because the derivative's band is more crowded than the released one and leaves its free Metal2 in narrow gaps.
 
 11. Low-Power Stepping afft_lp
 ==============================
@@ -605,14 +606,14 @@ slack at the fast one.
 Group               Direction Budget   Setup slack  Outside    Hold slack   Setup change
                                                                             with fill
 =================== ========= ======== ============ ========== ============ ==============
-``s_axis_*``        input     3.300    3.147        6.447      0.096        -0.192
-``s_axis_tready``   output    3.300    2.644        5.944      0.669        -0.192
-``m_axis_tready``   input     3.800    1.635        5.435      0.115        -0.103
-``m_axis_*``        output    3.800    2.780        6.580      0.203        -0.259
-``s_axil_*``        input     8.300    4.093        12.393     0.103        -0.154
-``s_axil_*``, irq   output    8.300    6.954        15.254     0.140        -0.155
-``scan_in``         input     3.300    3.111        6.411      0.078        -0.522
-``scan_out``        output    3.300    3.355        6.655      0.215        -0.356
+``s_axis_*``        input     3.300    3.147        6.447      0.096        -0.197
+``s_axis_tready``   output    3.300    2.644        5.944      0.669        -0.198
+``m_axis_tready``   input     3.800    1.635        5.435      0.115        -0.106
+``m_axis_*``        output    3.800    2.780        6.580      0.203        -0.272
+``s_axil_*``        input     8.300    4.093        12.393     0.103        -0.159
+``s_axil_*``, irq   output    8.300    6.954        15.254     0.140        -0.158
+``scan_in``         input     3.300    3.111        6.411      0.078        -0.527
+``scan_out``        output    3.300    3.355        6.655      0.215        -0.364
 =================== ========= ======== ============ ========== ============ ==============
 
 The mean clock arrivals at the registers, which the hand-off constraints state, are 2.7239 ns (``clk``) and 2.7883 ns
@@ -658,10 +659,10 @@ um from every site or a spare flop is off its chain or off the nearest leaf as d
 11.4 Metal Fill
 ---------------
 
-``make fill-cost FILL_REVISION=afft_lp`` (run 44) filled a copy of the stepping's routed layout with the kit's fill
-shapes at their least spacing, taken as grounded wires. Wire capacitance rose by 18.1%. The worst setup slack at
-slow fell from +0.946 to +0.771 ns and the worst hold slack at fast rose from +0.078 to +0.079 ns, and every port
-group kept a positive slack, as the table of Section 11.2 gives. The stepping's margin therefore covers the fill.
+``make fill-cost FILL_REVISION=afft_lp`` (run 45) filled a copy of the stepping's routed layout with the fill of
+Section 9.4, taken as grounded wires. Wire capacitance rose by 18.4%. The worst setup slack at slow fell from +0.946
+to +0.758 ns and the worst hold slack at fast stayed at +0.078 ns, and every port group kept a positive slack, as the
+table of Section 11.2 gives. The stepping's margin therefore covers the fill.
 
 12. 1024-Word Derivative afft_1024
 ==================================
@@ -689,14 +690,14 @@ the fast one.
 Group               Direction Budget   Setup slack  Outside    Hold slack   Setup change
                                                                             with fill
 =================== ========= ======== ============ ========== ============ ==============
-``s_axis_*``        input     3.300    3.142        6.442      0.107        -0.437
-``s_axis_tready``   output    3.300    2.811        6.111      0.605        -0.147
-``m_axis_tready``   input     3.800    1.416        5.216      0.111        -0.209
-``m_axis_*``        output    3.800    3.254        7.054      0.129        -0.058
-``s_axil_*``        input     8.300    4.423        12.723     0.100        -0.287
-``s_axil_*``, irq   output    8.300    7.122        15.422     0.154        -0.093
-``scan_in``         input     3.300    3.154        6.454      0.113        -0.443
-``scan_out``        output    3.300    2.930        6.230      0.180        -0.537
+``s_axis_*``        input     3.300    3.142        6.442      0.107        -0.443
+``s_axis_tready``   output    3.300    2.811        6.111      0.605        -0.196
+``m_axis_tready``   input     3.800    1.416        5.216      0.111        -0.216
+``m_axis_*``        output    3.800    3.254        7.054      0.129        -0.184
+``s_axil_*``        input     8.300    4.423        12.723     0.100        -0.291
+``s_axil_*``, irq   output    8.300    7.122        15.422     0.154        -0.090
+``scan_in``         input     3.300    3.154        6.454      0.113        -0.446
+``scan_out``        output    3.300    2.930        6.230      0.180        -0.542
 =================== ========= ======== ============ ========== ============ ==============
 
 The mean clock arrivals at the registers, which the hand-off constraints state, are 2.6751 ns (``clk``) and 2.8623 ns
@@ -784,11 +785,10 @@ as its own.
 12.5 Metal Fill
 ---------------
 
-``make d1024-fill-cost FILL_REVISION=afft_1024`` (run 44) filled a copy of the derivative's routed layout with the
-kit's fill shapes at their least spacing, taken as grounded wires, and timed it in both modes. Wire capacitance rose
-by 17.9%. In functional mode the worst setup slack at slow fell from +0.662 to +0.511 ns, and with fill the worst hold
-slack at fast was +0.081 ns. In shift mode the worst setup slack at slow, on the reset pins, fell from +2.336 to
-+1.643 ns. Every port group kept a positive slack in both modes, as the table of Section 12.1 gives for functional
+``make fill-cost FILL_REVISION=afft_1024`` (run 45) filled a copy of the derivative's routed layout with the fill of
+Section 9.4, taken as grounded wires, and timed it in both modes. Wire capacitance rose by 18.2%. In functional mode
+the worst setup slack at slow fell from +0.662 to +0.508 ns, and with fill the worst hold slack at fast was +0.089 ns.
+In shift mode the worst setup slack at slow, on the reset pins, fell from +2.336 to +1.632 ns. Every port group kept a positive slack in both modes, as the table of Section 12.1 gives for functional
 mode. The derivative's margin therefore covers the fill.
 
 13. Late Change ECO 4 afft_1024_eco4
@@ -863,7 +863,7 @@ The worst shift-mode setup path at slow ends at the ``FRAMING`` flop's reset pin
 13.5 Metal Fill
 ---------------
 
-The fill study of the revision (``make eco4-fill-cost FILL_REVISION=afft_1024_eco4``) was not run on its current
+The fill study of the revision (``make fill-cost FILL_REVISION=afft_1024_eco4``) was not run on its current
 layout, so no slack with the SoC's fill is given for it.
 
 13.6 Power and Supply
