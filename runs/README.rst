@@ -60,6 +60,7 @@ Run  Stage reached      Commit      Clocks           WNS ns   TNS ns  Hold ns  O
 42   ECO 3, hand-off    ``d7dd296`` propagated       +1.320   0.000   +0.080   0        0     51,241        965,918
 43   relaid, 4 signed   ``4250818`` propagated       +0.992   0.000   +0.093   0        0     51,254        966,375
 44   5 signed, hand-off ``51d8fb8`` propagated       +1.161   0.000   +0.046   0        0     51,521        971,555
+45   narrow fill        ``375c3d4`` propagated       +1.161   0.000   +0.046   0        0     51,521        971,555
 ==== ================== =========== ================ ======== ======= ======== ======== ===== ============= =========
 
 Cells and area count standard cells only, without fill and without the eight SRAMs (1,200,819 um2). From run 03 on,
@@ -142,6 +143,9 @@ off, the own checks of every revision and the hand-off views in its record.
 * ``44_signoff_of_relaid_revisions.rst``: the sign-off of the five revisions that run 43 left, the narrow-slot
   derivative's repair margin, the floorplan check on ECO 2's flag flops, the hand-off timed without the router's
   joint-input correction, and the own checks and pictures of the current layouts.
+* ``45_narrow_metal2_fill.rst``: the cause of the narrow-slot derivative's Metal2 fill below the kit's density, the
+  fill study's shapes for narrow gaps, every current fill study again, and the integration notes' hand-off timing of
+  the current layouts.
 
 The pictures ``afft_placed.png`` and ``afft_routed.png`` are made by ``make picture routed-picture``,
 ``afft_150_placed.png`` and ``afft_150_routed.png`` by ``make grade-picture grade-routed-picture``,

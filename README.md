@@ -17,7 +17,9 @@ shorter strip with four 1024x64 SRAMs, and its metal-only change `afft_1024_eco4
 The following table gives each target of the specification against the figures of each revision on its current
 layout. Run 43 laid out every revision again after the register that holds a frame start ahead of the register reset
 lost its `clk` reset, and signed off four of them; run 44 signed off the other five, the narrow-slot derivative on a
-layout made again with a wider repair margin, and ran every revision's own checks. A column's figures come from the
+layout made again with a wider repair margin, and ran every revision's own checks. Run 45 gave the fill study shapes
+for the narrow gaps between pin wires, ran every current fill study again and signed off the narrow-slot derivative
+again on the same layout. A column's figures come from the
 run and commit in its first row, and the sign-off figures are those of the sign-off command at that commit
 (`runs/signoff.csv`); ECO 1, ECO 2, the grade and the stepping were signed off at `b599d09` on the layouts of run 43. Slack is in ns at the slow corner for setup and at the fast
 corner for hold, with the 5% derate and the specification's uncertainty, and 0.35 ns for setup and 0.15 ns for hold
@@ -25,8 +27,8 @@ on paths between the clocks. A dash marks a target that does not apply to the re
 
 | Target (specification) | `afft` | `afft_eco1` | `afft_eco2` | `afft_eco3` | `afft_150` | `afft_narrow` | `afft_lp` | `afft_1024` | `afft_1024_eco4` |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Figures from | run 43, `4250818` | run 44, `b599d09` | run 44, `b599d09` | run 43, `4250818` | run 44, `b599d09` | run 44, `51d8fb8` | run 44, `b599d09` | run 43, `4250818` | run 43, `4250818` |
-| Sign-off and every own check | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 30 checks, every own check passing | SIGNOFF PASS, 30 checks, every own check passing | SIGNOFF PASS, 30 checks, every own check passing | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 29 checks; every own check passing but the fill study's Metal2 density (`signoff/pending`) | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 30 checks, every own check passing |
+| Figures from | run 43, `4250818` | run 44, `b599d09` | run 44, `b599d09` | run 43, `4250818` | run 44, `b599d09` | run 45, `375c3d4` | run 44, `b599d09` | run 43, `4250818` | run 43, `4250818` |
+| Sign-off and every own check | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 30 checks, every own check passing | SIGNOFF PASS, 30 checks, every own check passing | SIGNOFF PASS, 30 checks, every own check passing | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 29 checks, every own check passing | SIGNOFF PASS, 30 checks, every own check passing |
 | Sustained cell time at most 96 cycles | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 | 96 |
 | Core clock 120 MHz (grade 150 MHz), setup | +0.992 | +0.992 | +0.992 | +0.992 | +0.352 | +1.161 | +0.946 | +0.663 | +0.663 |
 | Hold at every corner, both modes | +0.093 | +0.093 | +0.093 | +0.093 | +0.080 | +0.046 | +0.079 | +0.081 | +0.081 |
@@ -44,13 +46,12 @@ on paths between the clocks. A dash marks a target that does not apply to the re
 | Late change within 200 added or moved instances, SRAMs and clock tree frozen | - | 13 added, 0 moved or resized, 7 spare gates used | 110 added, 28 removed, 0 moved or resized, 6 spare gates used | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2, 2 spare gates used | - | - | - | - | 0 added, removed, resized or moved, new masks Metal1 to Metal3 and Via1, Via2 |
 | No SRAM accessed on two consecutive cycles (grade) | - | - | - | - | 13 of 13 runs in two and in four states | - | - | - | - |
 | Spare sites across the logic band, every cell within 300 um (grade, derivatives, stepping) | - | - | - | - | 27 sites, farthest cell 279.2 um | 24 sites, farthest cell 246.5 um | 27 sites, farthest cell 286.1 um | 28 sites, farthest cell 256.3 um | 28 sites, 2 used (`band_4_2`, `band_0_2`), farthest cell 256.3 um |
-| Margin covers the SoC's metal fill (grade, derivatives, stepping), setup with fill | - | - | - | - | +0.138 | +1.026, with Metal2 filled to 34.9% of the die against 35.0% | +0.771 | +0.511 | not run on this layout |
+| Margin covers the SoC's metal fill (grade, derivatives, stepping), setup with fill | - | - | - | - | +0.137 (run 45) | +1.019, Metal2 filled to 35.6% of the die against 35.0% | +0.758 (run 45) | +0.508 (run 45) | not run on this layout |
 | Power in the workload at typical (stepping and 1024-word derivative at most 45.0 mW) | 56.241 mW | 56.097 mW | 56.125 mW | 56.125 mW | 68.161 mW | 55.605 mW | 36.695 mW | 35.437 mW | 35.440 mW |
 
-All nine revisions signed off (SIGNOFF PASS) on their current layouts. Every own check passes on every revision but
-the narrow-slot derivative, whose fill study fills Metal2 to 34.9% of the die against the kit's minimum of 35.0%
-(Open Items). The hand-off views of all eight hand-off revisions were built again in run 44, timed without
-the router's correction for inputs switching together, and the stand-alone timer agrees with each within 3.2 ps.
+All nine revisions signed off (SIGNOFF PASS) on their current layouts, and every own check passes on every revision.
+The hand-off views of all eight hand-off revisions were built again in run 44, timed without the router's correction
+for inputs switching together, and the stand-alone timer agrees with each within 3.2 ps (runs 44 and 45).
 
 ## Releases
 
@@ -70,21 +71,21 @@ commit.
 
 ## Open Items
 
-The items in the following table are open. The one own check that misses its limit is also listed in
+The items in the following table are open. None of them is a check that misses its limit, so no row stands in
 `signoff/pending`.
 
-| Item | Revision | Run | Key in `signoff/pending` |
-|---|---|---|---|
-| The fill study of the narrow-slot derivative's current layout fills Metal2 to 34.9% of the die against the kit's minimum of 35.0% (run 41's layout reached 35.3% with the same fill rules), so it stands for a fill that would miss the density rule by 0.1 point. With it the functional setup slack at slow is +1.026 ns and the shift setup slack +2.117 ns | `afft_narrow` | 44 | `fill-cost-afft_narrow` |
-| The kit's extra DRC rules were run on the current layouts of the base and the narrow-slot derivative only (0 markers each, run 44), and the IR sweeps at sparser SoC straps and ECO 4's fill study were not run on the current layouts | every revision | 43, 44 | - |
-| Run `reset_start` is outside the design description's twelve runs, so the sign-off's bench, coverage and mutant checks do not run it. The own checks that run every bench run take it, on every revision | every revision | 41, 43 | - |
-| The patched RTL is not proved equal to ECO 3's, since the equivalence checker does not take the new clock gates as load enables. The bench, the gate check and the input compare stand in. | `afft_lp` | 27 | - |
-| The derivative's corner turn is not proved equal to the stepping's, since the equivalence checker cannot match their states. The mapping's model check and the former's compare stand in. | `afft_1024` | 32 | - |
-| Glitch power is not counted by the power check | every revision | 25, 27 | - |
-| The power check takes each SRAM's energy from the probabilities of its enable, write and read states taken one by one, so its SRAM figure does not follow the accesses. Counted from the workload's accesses the 1024-word derivative takes about 38.98 mW and the stepping 39.83 mW, both inside the goal. | every revision | 32 | - |
-| The latency check holds every beat at exactly +4 cycles on ten of the twelve runs. On run `stalls` only the 2 beats before the first wait for ready are held exactly and about 2,000 more to no earlier than the stepping, and on run `interrupt` each gate is held relative to its last input beat. Run `framing`, which the stepping lacks, is not compared | `afft_1024`, `afft_1024_eco4` | 38 | - |
-| The derivative's former compare is held to the stepping, so a fault that both share is not seen. The pipeline gate's rule over staging rows 4 to 7 has a selftest on row 5 only, and row 6's gate held open was not tried | `afft_1024` | 32, 38, 40 | - |
-| `FRAMING` takes no part in `irq`, and since it never reads 1 while `ERROR` reads 0, no bench case can tell an `irq` built from it apart | `afft_1024_eco4` | 36 | - |
+| Item | Revision | Run |
+|---|---|---|
+| The kit's extra DRC rules were run on the current layouts of the base and the narrow-slot derivative only (0 markers each, run 44), and the IR sweeps at sparser SoC straps and ECO 4's fill study were not run on the current layouts | every revision | 43, 44 |
+| Run `reset_start` is outside the design description's twelve runs, so the sign-off's bench, coverage and mutant checks do not run it. The own checks that run every bench run take it, on every revision | every revision | 41, 43 |
+| The patched RTL is not proved equal to ECO 3's, since the equivalence checker does not take the new clock gates as load enables. The bench, the gate check and the input compare stand in. | `afft_lp` | 27 |
+| The derivative's corner turn is not proved equal to the stepping's, since the equivalence checker cannot match their states. The mapping's model check and the former's compare stand in. | `afft_1024` | 32 |
+| The integration notes give the hand-off timing and fill figures of the current layouts, but their power in the typical workload, cell and fill-cell counts and IR drops (Sections 7.1, 7.7 and 9 to 13) are of earlier layouts | every revision | 45 |
+| Glitch power is not counted by the power check | every revision | 25, 27 |
+| The power check takes each SRAM's energy from the probabilities of its enable, write and read states taken one by one, so its SRAM figure does not follow the accesses. Counted from the workload's accesses the 1024-word derivative takes about 38.98 mW and the stepping 39.83 mW, both inside the goal. | every revision | 32 |
+| The latency check holds every beat at exactly +4 cycles on ten of the twelve runs. On run `stalls` only the 2 beats before the first wait for ready are held exactly and about 2,000 more to no earlier than the stepping, and on run `interrupt` each gate is held relative to its last input beat. Run `framing`, which the stepping lacks, is not compared | `afft_1024`, `afft_1024_eco4` | 38 |
+| The derivative's former compare is held to the stepping, so a fault that both share is not seen. The pipeline gate's rule over staging rows 4 to 7 has a selftest on row 5 only, and row 6's gate held open was not tried | `afft_1024` | 32, 38, 40 |
+| `FRAMING` takes no part in `irq`, and since it never reads 1 while `ERROR` reads 0, no bench case can tell an `irq` built from it apart | `afft_1024_eco4` | 36 |
 
 These limits stay. The SRAMs are black boxes in LVS and DRC, and density is left to the SoC's fill. The rtl check
 proves all but 348 of about 29,300 compare points of each released revision, and those (the butterflies' product
@@ -94,8 +95,8 @@ load enable, which the netlist check `make lp-mux-check` rejects (run 27), and `
 1024-word derivative (run 32). The hand-off timing models describe
 functional mode only, and on the current layouts the stand-alone timer differs from the hand-off timing by up to
 3.2 ps (run 44). The grade's macro access rule rests on a check over every bench run,
-not on a proof (run 16). The fill's timing cost is that of grounded fill at the kit's least spacing, an upper bound
-(run 18). The status site of the 120 MHz revisions has only an inverter and a tie-high cell left, so a further change
+not on a proof (run 16). The fill's timing cost is that of grounded fill of the kit's shapes 0.6 um apart, an upper
+bound (runs 18 and 45). The status site of the 120 MHz revisions has only an inverter and a tie-high cell left, so a further change
 there needs a base stepping with more spares (run 12).
 
 ## Commands
