@@ -2,9 +2,9 @@
 .. 45_narrow_metal2_fill.rst    Narrow derivative's Metal2 fill, hand-off figures in the notes
 .. ----------------------------------------------------------------------------
 
-===============================================================================
+================================================================================
 Run 45: Metal2 Fill of the Narrow-Slot Derivative and the Notes' Hand-off Timing
-===============================================================================
+================================================================================
 
 Run 44 left one own check failing: the narrow-slot derivative's fill study filled Metal2 to 34.9% of the die
 against the kit's minimum of 35.0%, where run 41's layout of the derivative had reached 35.3% with the same fill
