@@ -161,4 +161,6 @@ as in run 44, and within 1.7 ps on the narrow-slot derivative.
 
 The fill studies of ECO 3 and ECO 4 were not run on their current layouts. The kit's extra DRC rules were run on
 the base and the narrow-slot derivative only (run 44), and the IR sweeps at sparser SoC straps and a release run were
-not run on the current layouts. CI is given in the README.
+not run on the current layouts.
+
+CI (``.ci/run`` with an empty HOME on a fresh clone of ``f15c7b5``) passed 22 checks, 0 failed, in 2,814 s.
